@@ -17,6 +17,7 @@ RTL := $(shell sed -e 's,//.*,,' -e 's,\#.*,,' $(RTL_LIST) 2>/dev/null)
 
 FLOW_COMMON := flow/common/platform.tcl flow/common/settings.tcl
 STAGE_COMMON := $(FLOW_COMMON) flow/common/open.tcl flow/common/report.tcl
+BACK_END_COMMON := $(STAGE_COMMON) flow/common/clock_pins.tcl
 
 # link partition, hardened twice
 LEVELS := dar_link_ns dar_link_ew
@@ -28,12 +29,16 @@ dar_link_ns.inputs := $(PARTITION_INPUTS)
 dar_link_ns.floorplan := $(PARTITION_FLOORPLAN)
 dar_link_ns.pdn := flow/dar_link/pdn.tcl
 dar_link_ns.views := SS TT FF
+dar_link_ns.lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+dar_link_ns.gds :=
 
 dar_link_ew.settings := flow/dar_link/settings.tcl
 dar_link_ew.inputs := $(PARTITION_INPUTS)
 dar_link_ew.floorplan := $(PARTITION_FLOORPLAN)
 dar_link_ew.pdn := flow/dar_link/pdn.tcl
 dar_link_ew.views := SS TT FF
+dar_link_ew.lefs := $(dar_link_ns.lefs)
+dar_link_ew.gds :=
 
 include $(wildcard mk/*.mk)
 
@@ -91,7 +96,38 @@ $$($(1)_dir)/4_dpl.md5: $$($(1)_dir)/4_gpl.odb flow/common/detail_place.tcl $(ST
 $$($(1)_dir)/4_dpl.odb: $$($(1)_dir)/4_dpl.md5
 	$$(call run_openroad,$(1),4_dpl,flow/common/detail_place.tcl)
 
-$$($(1)_dir)/views.md5: $$($(1)_dir)/4_dpl.odb flow/common/abstract.tcl $(STAGE_COMMON) $($(1).inputs) FORCE
+$$($(1)_dir)/4_chains.md5: $$($(1)_dir)/4_dpl.odb flow/common/scan_chains.tcl $(STAGE_COMMON) $($(1).inputs) FORCE
+	$$(stamp)
+$$($(1)_dir)/4_chains.odb: $$($(1)_dir)/4_chains.md5
+	$$(call run_openroad,$(1),4_chains,flow/common/scan_chains.tcl)
+
+$$($(1)_dir)/5_cts.md5: $$($(1)_dir)/4_chains.odb flow/common/cts.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_cts.odb: $$($(1)_dir)/5_cts.md5
+	$$(call run_openroad,$(1),5_cts,flow/common/cts.tcl)
+
+$$($(1)_dir)/5_grt.md5: $$($(1)_dir)/5_cts.odb flow/common/global_route.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_grt.odb: $$($(1)_dir)/5_grt.md5
+	$$(call run_openroad,$(1),5_grt,flow/common/global_route.tcl)
+
+$$($(1)_dir)/5_route.md5: $$($(1)_dir)/5_grt.odb flow/common/detail_route.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_route.odb: $$($(1)_dir)/5_route.md5
+	$$(call run_openroad,$(1),5_route,flow/common/detail_route.tcl)
+
+$$($(1)_dir)/6_final.md5: $$($(1)_dir)/5_route.odb flow/common/final.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
+	$$(stamp)
+$$($(1)_dir)/6_final.odb: $$($(1)_dir)/6_final.md5
+	$$(call run_openroad,$(1),6_final,flow/common/final.tcl)
+
+$$($(1)_dir)/6_final.gds.md5: $$($(1)_dir)/6_final.odb scripts/gds.sh scripts/stream_def.py $($(1).gds) FORCE
+	$$(stamp)
+$$($(1)_dir)/6_final.gds: $$($(1)_dir)/6_final.gds.md5
+	bash scripts/gds.sh $(1) $$($(1)_dir) "$($(1).lefs)" "$($(1).gds)" > $$($(1)_dir)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 $$($(1)_dir)/logs/6_gds.log; exit 1; }
+
+$$($(1)_dir)/views.md5: $$($(1)_dir)/6_final.odb flow/common/abstract.tcl $(STAGE_COMMON) $($(1).inputs) FORCE
 	$$(stamp)
 $$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/views.md5
 	@mkdir -p $$(@D) $$($(1)_dir)/logs
@@ -101,18 +137,24 @@ $$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/views.md5
 	    $(OPENROAD) flow/common/abstract.tcl > $$$$log 2>&1 || { tail -n 30 $$$$log; exit 1; }; \
 	done
 
-doc/images/$(1).png: $$($(1)_dir)/4_dpl.odb flow/common/image.tcl scripts/layout_image.py
+doc/images/$(1).png: $$($(1)_dir)/6_final.odb flow/common/image.tcl scripts/layout_image.py
 	$$(call run_openroad,$(1),image,flow/common/image.tcl)
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-views
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views
 $(1)-synth: $$($(1)_dir)/1_synth.odb
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
 $(1)-pdn: $$($(1)_dir)/3_pdn.odb
 $(1)-scan: $$($(1)_dir)/3_scan.odb
 $(1)-gpl: $$($(1)_dir)/4_gpl.odb
 $(1)-dpl: $$($(1)_dir)/4_dpl.odb
+$(1)-chains: $$($(1)_dir)/4_chains.odb
+$(1)-cts: $$($(1)_dir)/5_cts.odb
+$(1)-grt: $$($(1)_dir)/5_grt.odb
+$(1)-route: $$($(1)_dir)/5_route.odb
+$(1)-final: $$($(1)_dir)/6_final.odb
+$(1)-gds: $$($(1)_dir)/6_final.gds
 $(1)-views: $$(if $($(1).views),$$($(1)_dir)/views/$(1).lef)
-$(1): $(1)-dpl $(1)-views
+$(1): $(1)-gds $(1)-views
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -163,7 +205,7 @@ check-floorplan-bad: $(BUILD)/dar_link_ns/4_gpl.odb
 	LEVEL=dar_link_ns SETTINGS=$(dar_link_ns.settings) BUILD_DIR=$(BUILD)/dar_link_ns THREADS=$(THREADS) \
 	  $(OPENROAD) scripts/break_floorplan.tcl > $(BUILD)/dar_link_ns/bad/break.log 2>&1
 	! $(call CHECK_FLOORPLAN,dar_link_ns,$(BUILD)/dar_link_ns/bad) > $(BUILD)/dar_link_ns/bad/check.log 2>&1
-	@for fault in utilization orientation core edge layer reserve scan; do \
+	@for fault in utilization orientation core edge layer reserve scan slvt; do \
 	  grep -q "FAIL $$fault" $(BUILD)/dar_link_ns/bad/check.log || { echo "not caught: $$fault"; exit 1; }; \
 	done
 	@grep FAIL $(BUILD)/dar_link_ns/bad/check.log

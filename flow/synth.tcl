@@ -1,14 +1,13 @@
 yosys -import
 source flow/common/settings.tcl
 
-# sources, without the macro models and the modules that the level takes as black boxes
+# sources, without the macro models
 set sources {}
 set list [open $::env(RTL_LIST)]
 foreach line [split [read $list] \n] {
     set line [string trim $line]
     if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
     if {[string match "views/*" $line]} continue
-    if {[file rootname [file tail $line]] in $synth_black_boxes} continue
     lappend sources $line
 }
 close $list
@@ -22,10 +21,16 @@ foreach name $macro_masters {
     read_liberty -lib [macro_lib $name]
 }
 foreach lib [dict get $extra_libs SS] {
+    if {[lsearch -glob $synth_black_boxes [regsub {_ss\.lib$} [file tail $lib] ""]] >= 0} continue
     read_liberty -lib $lib
 }
 
-read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$sources
+# hardened levels enter as black boxes of their own rtl, so that the top does not wait for their views
+set black_box_args {}
+foreach name $synth_black_boxes {
+    lappend black_box_args --blackboxed-module $name
+}
+read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$black_box_args {*}$sources
 hierarchy -check -top $top
 
 # modules that hold registers stay as levels of hierarchy, and the others are flattened

@@ -5,11 +5,13 @@ TOP_VIEW_LIBS := $(foreach master,dar_link_ns dar_link_ew,$(foreach corner,ss tt
 TOP_PLL := views/dar_pll.lef views/dar_pll_ss.lib views/dar_pll_tt.lib views/dar_pll_ff.lib
 
 dar_top.settings := flow/dar_top/settings.tcl
-dar_top.synth := $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
+dar_top.synth := $(TOP_PLL)
 dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl constraints/dar_top_func.sdc $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
 dar_top.floorplan := flow/dar_top/outline.tcl flow/dar_top/blocks.tcl flow/dar_top/pins.tcl
 dar_top.pdn := flow/dar_top/pdn.tcl
 dar_top.views :=
+dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))
+dar_top.gds := build/dar_link_ns/6_final.gds build/dar_link_ew/6_final.gds
 
 # the partitions' Liberty views are written by the same recipe as their LEF
 $(TOP_VIEW_LIBS): build/%.lib: | $(TOP_VIEWS)
@@ -23,7 +25,7 @@ $(BUILD)/dar_top/power_sources.toml: $(BUILD)/dar_top/3_pdn.odb scripts/top_bump
 	@grep '^bumps:' $(BUILD)/dar_top/logs/bumps.log
 
 # floorplan targets on the placed top, and the same check on a broken copy, which must fail
-TOP_FAULTS := channel partition keepout isolation pins
+TOP_FAULTS := channel partition keepout isolation pins slvt
 
 .PHONY: dar_top-bumps check-top-floorplan check-top-floorplan-bad
 dar_top-bumps: $(BUILD)/dar_top/power_sources.toml

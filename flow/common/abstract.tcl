@@ -1,12 +1,12 @@
 source flow/common/settings.tcl
 set corner $::env(CORNER)
 set abstract_view 1
-set stage_input 4_dpl.odb
+set clock_tree_built 1
+set stage_input 6_final.odb
 source flow/common/open.tcl
 
-source $rc_script
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_spef $build_dir/6_final.spef
+set_propagated_clock [all_clocks]
 
 set name ${level}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $top $build_dir/views/$name.lib

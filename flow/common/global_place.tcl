@@ -2,6 +2,7 @@ source flow/common/settings.tcl
 set stage_input 3_scan.odb
 source flow/common/open.tcl
 source flow/common/report.tcl
+source flow/common/fanout.tcl
 
 source $rc_script
 # the platform's clock wire figure averages every layer, but the tree is routed on M5
@@ -18,8 +19,17 @@ foreach tie [list $tie_low $tie_high] {
 buffer_ports
 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# the test pins are held by case analysis in mode func, which keeps them unbuffered
+foreach name $test_inputs {
+    unset_case_analysis [get_ports $name]
+    build_fanout_tree $name
+}
 estimate_parasitics -placement
 repair_design
+foreach name $test_inputs {
+    set_case_analysis 0 [get_ports $name]
+}
 global_connect
 
 check_supplies

@@ -50,3 +50,4 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # supply and layers
 set corner_voltage [dict create SS 0.63 TT 0.70 FF 0.77]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -1,19 +1,21 @@
-proc stage_report {stage {placed 0}} {
+proc stage_report {stage {placed 0} {timed 1}} {
     global build_dir corner
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
     # instances by kind
-    set count [dict create cells 0 taps 0 macros 0 flops 0 scan 0 slvt 0 clock_gates 0]
-    set area [dict create cells 0.0 taps 0.0 macros 0.0]
+    set count [dict create cells 0 taps 0 fill 0 macros 0 flops 0 scan 0 slvt 0 clock_gates 0]
+    set area [dict create cells 0.0 taps 0.0 fill 0.0 macros 0.0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             set kind macros
-        } elseif {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+        } elseif {[$master getType] in {CORE_WELLTAP ENDCAP}} {
             set kind taps
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            set kind fill
         } else {
             set kind cells
             if {[regexp {^(DFF|SDF)} $name]} {
@@ -47,6 +49,7 @@ proc stage_report {stage {placed 0}} {
         [dict get $count cells] [dict get $count flops] [dict get $count scan] [dict get $count clock_gates] \
         [dict get $count slvt] [expr {100.0 * [dict get $count slvt] / max(1, [dict get $count cells])}]]
     lappend lines [format "  taps           %d" [dict get $count taps]]
+    lappend lines [format "  fill           %d" [dict get $count fill]]
     lappend lines [format "  macros         %d" [dict get $count macros]]
     lappend lines [format "  area_um2       cells %.1f, taps %.1f, macros %.1f" \
         [dict get $area cells] [dict get $area taps] [dict get $area macros]]
@@ -54,8 +57,19 @@ proc stage_report {stage {placed 0}} {
         set used [expr {[dict get $area cells] + [dict get $area taps] + [dict get $area macros]}]
         lappend lines [format "  utilization    %.1f%% (cells, taps and macros over the core)" [expr {100.0 * $used / $core_area}]]
     }
-    lappend lines [format "  setup_ps       wns %s, tns %s (%s, func)" \
-        [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] $corner]
+    if {!$timed} {
+        lappend lines "  timing         not reported at this stage"
+    } elseif {[info exists ::repair_corners]} {
+        foreach name $::repair_corners {
+            lappend lines [format "  setup_ps       wns %.1f, tns %.1f (%s)" \
+                [worst_slack -max -corner $name] [total_negative_slack -max -corner $name] $name]
+            lappend lines [format "  hold_ps        wns %.1f, tns %.1f (%s)" \
+                [worst_slack -min -corner $name] [total_negative_slack -min -corner $name] $name]
+        }
+    } else {
+        lappend lines [format "  setup_ps       wns %s, tns %s (%s, func)" \
+            [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] $corner]
+    }
     set illegal 0
     if {$placed} {
         set illegal [catch {check_placement -verbose} message]
@@ -67,7 +81,7 @@ proc stage_report {stage {placed 0}} {
     close $file
     puts [join $lines \n]
 
-    if {$placed} {
+    if {$placed && $timed} {
         report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
             -fields {slew cap fanout} -digits 1 > $build_dir/reports/${stage}_paths.rpt
         report_path_groups $build_dir/reports/${stage}_groups.rpt

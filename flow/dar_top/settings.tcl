@@ -14,7 +14,7 @@ foreach master $partition_masters {
 }
 
 # synthesis and repair
-# the partitions enter synthesis as black boxes from their Liberty views
+# the partitions enter synthesis as black boxes made from their RTL
 set synth_black_boxes $partition_masters
 set synth_vts {LVT RVT}
 set place_vts {LVT RVT SLVT}
@@ -57,6 +57,13 @@ set drop_width 0.288
 # the reset and lock synchronizers are kept out of the chains, because a shift through them would
 # reset the router, and the reset synchronizer's DFFASRHQNx1 has no scan twin
 set scan_excluded {u_clock_reset/u_reset_sync/* u_clock_reset/u_lock_sync/*}
+# chains 0 to 15 run through the partitions, and the top's own flops take scan ports 16 to 23
+set scan_chains 8
+set scan_first_chain 16
+
+# clock tree
+set clock_outputs {dbg_clk_out}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 
 # placement
 set signal_layers M2-M7

@@ -1,0 +1,64 @@
+source flow/common/settings.tcl
+set repair_corners {SS FF}
+set stage_input 4_chains.odb
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/common/clock_pins.tcl
+
+source $rc_script
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# the tree builder would give the sram clock pins a macro tree of their own, clocked
+# well ahead of the registers, so they leave the net now and join the register tree after.
+# forwarded clock outputs do the same.
+set block [ord::get_db_block]
+set detached [concat [detach_clock_pins $block $macro_masters] [detach_clock_outputs $block $clock_outputs]]
+puts "clock pins detached: [llength $detached]"
+
+# hardened blocks are balanced by hand after the tree, with the insertion delay their views publish
+set blocks_detached {}
+set insertion [dict create]
+if {[info exists partition_masters]} {
+    set blocks_detached [detach_clock_pins $block $partition_masters]
+    foreach master $partition_masters {
+        dict set insertion $master [published_insertion $master]
+    }
+}
+
+# a level with hardened blocks balances them itself, and the tool's balancing of macro
+# sinks stops in dbBTerm::getBBox on the top, whose clock starts at the pll's pin
+set extra_args [expr {[llength $blocks_detached] ? "-no_insertion_delay" : ""}]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -sink_clustering_buffer $clock_leaf_buffer -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$extra_args
+attach_clock_pins $block $detached
+
+# budgets after the tree count from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[llength $blocks_detached]} {
+    delay_register_tree $block [lindex $blocks_detached 0 1]
+    estimate_parasitics -placement
+    attach_block_clock_pins $block $blocks_detached $insertion
+    estimate_parasitics -placement
+}
+report_clock_tree clock_tree_before_repair
+
+detailed_placement -max_displacement $place_displacement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+detailed_placement -max_displacement $place_displacement
+optimize_mirroring
+estimate_parasitics -placement
+global_connect
+
+report_clock_tree clock_tree
+check_supplies
+check_constraints
+stage_report 5_cts 1
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,26 @@
+source flow/common/settings.tcl
+set clock_tree_built 1
+set stage_input 5_grt.odb
+source flow/common/open.tcl
+source flow/common/report.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report $build_dir/reports/5_route_drc.rpt
+detailed_route -output_drc $drc_report \
+    -droute_end_iter $route_iterations -verbose 1
+
+# antenna repair reroutes only what it touched
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $drc_report \
+        -droute_end_iter $route_iterations -verbose 1
+}
+check_antennas -report_file $build_dir/reports/5_route_antennas.rpt
+
+set violations [expr {[file exists $drc_report] ? [llength [regexp -all -inline -line {^violation type} [exec cat $drc_report]]] : 0}]
+puts "routing violations: $violations"
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+stage_report 5_route 1 0
+write_db $build_dir/5_route.odb

@@ -1,0 +1,40 @@
+source flow/common/settings.tcl
+set repair_corners {SS FF}
+set clock_tree_built 1
+set stage_input 5_cts.odb
+source flow/common/open.tcl
+source flow/common/report.tcl
+source flow/common/clock_pins.tcl
+
+source $rc_script
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set_propagated_clock [all_clocks]
+foreach {layers adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+set congestion $build_dir/reports/5_grt_congestion.rpt
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+
+# repair on the routes' parasitics, each round legalised and rerouted where cells moved
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $place_displacement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement $place_displacement
+global_route -end_incremental -congestion_report_file $congestion
+
+estimate_parasitics -global_routing
+global_connect
+report_clock_tree 5_grt_clock_tree
+check_supplies
+stage_report 5_grt 1
+write_guides $build_dir/5_grt.guide
+write_db $build_dir/5_grt.odb
