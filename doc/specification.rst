@@ -479,6 +479,47 @@ Every flip-flop has a synchronous reset or none, apart from the reset and lock
 synchronizers, which are excluded from scan. Clock gates, synchronizers, the
 clock mux and the SRAMs stand behind wrappers.
 
+Scan
+----
+
+Every flip-flop is a scan flop (``SDFH``), apart from the two flops of the
+reset synchronizer and the two of the lock synchronizer, which are in no chain
+because a shift through them would reset the router. A scan flop has no set or
+reset, takes ``SI`` in place of ``D`` while ``scan_en`` is 1, and has only the
+inverted output ``QN``. The chains shift on the rising edge of ``shift_clk``.
+
+Each partition has four chains on its own ``scan_in`` and ``scan_out`` pins,
+and the top has eight of its own on ports 16 to 23. The top's ports 0 to 15 are
+wired straight to the partitions' pins, as the interface description lists, so
+a chain never crosses a partition boundary other than at its two ends.
+
+============  ======  ========  ==========  ==============
+Level         Chains  Ports     Scan flops  Flops a chain
+============  ======  ========  ==========  ==============
+``dar_link``  4       0 to 3    2,084       521
+``dar_top``   8       16 to 23  13,359      1,669 or 1,670
+============  ======  ========  ==========  ==============
+
+The chains of a level hold every one of its scan flops exactly once, and their
+lengths differ by at most one flop. The flop counts follow the netlist. The
+chains are stitched after placement, in the order of placement: the core is
+divided into as many bands as chains, parallel to the edge of the scan pins and
+with equal flop counts, and each chain runs from its ``scan_in`` pin out
+through its band and back to its ``scan_out`` pin. The order within a chain has
+no other meaning.
+
+Every flop of a chain inverts, and the stitching adds no inverter. A chain of
+``n`` flops therefore shows at ``scan_out`` the bit presented at ``scan_in``
+``n`` shifts earlier, inverted when ``n`` is odd (every partition chain and the
+top's chain of 1,669 flops). The chain report of each level gives each chain's
+length and this parity.
+
+The shift test holds ``test_mode`` and ``scan_en`` at 1, clocks ``ref_clk``
+(``clk`` at a partition) and shifts one pseudo-random sequence into every chain
+at once, for the length of the longest chain plus 32 shifts. Each ``scan_out``
+must equal its ``scan_in`` delayed and inverted as above, and must never be
+unknown once its chain is full.
+
 Floorplan
 ---------
 
