@@ -280,3 +280,95 @@ sign-off supplies itself::
     build/tb/obj/Vdar_tb +test=workload +period_ns=10
 
 ``+verbose`` prints every flit and credit pulse at the ports.
+
+Own checks
+----------
+
+Four checks of the project cover what the bench and sign-off do not measure.
+Each runs from the repository root, fails when it cannot run, and has been seen
+to fail on a broken input.
+
+=================== ================================== ========================================================== =========================================================
+Check               Command                            Reads                                                      Broken input, seen to fail
+=================== ================================== ========================================================== =========================================================
+Reset simulation    ``scripts/reset_sim.sh``           ``rtl/files.f``, or the netlists or databases of the top   ``--bad``: a copy of the RTL without the reset of ``lost``
+                    (``NETLISTS`` optional)            and both partitions given as arguments, with               in ``dar_link_state``
+                                                       ``tb/reset_tb.sv`` and the kit's cell models
+Latency             ``scripts/latency_check.sh``       the bench's ``+test=latency`` run, built from              ``--bad``: a copy with one more register in front of the
+                                                       ``designs/dar_top.json``, the specification's pipeline     egress input register of every link
+                                                       table and ``signoff/dar_top.limits.toml``
+Partition floorplan ``make check-floorplan``           ``2_floorplan.odb`` and the stage in ``STAGE_DB``          ``make check-floorplan-bad``: one fault of each kind,
+                                                       (``4_gpl.odb`` unless set) of ``dar_link_ns``              every second cell on its SLVT twin among them
+Top floorplan       ``make check-top-floorplan``       the stage in ``STAGE_DB`` (``4_dpl.odb`` unless set) of    ``make check-top-floorplan-bad``: as above
+                                                       ``dar_top``
+=================== ================================== ========================================================== =========================================================
+
+The reset testbench ``reset_tb`` starts with every register unknown and every
+input at a known value. It holds ``rst_n`` low for six reference clock cycles
+with ``pll_div`` at 10. The PLL model keeps its output low in reset and locks
+16 reference cycles after ``rst_n`` rises, so the synchronous resets act on the
+first debug clock edges after that. Each party at a port raises ``up`` one edge
+after ``ready``. A second ``rst_n`` pulse then falls between two edges of the
+running clock. ``dar_link_ns`` runs beside the top on a clock of its own, with
+its reset held for 16 cycles and ``cfg_enable`` and ``cfg_port_en`` raised 3
+cycles later, as the top drives them. The outputs below are sampled every
+0.25 ns, a quarter of a cycle away from each clock edge. Each must be 0 or 1,
+and every ``ready``, valid and credit output must be 0 while its reset is
+asserted.
+
+=============== ========================================================================== =====================================
+Level           Outputs                                                                    Judged
+=============== ========================================================================== =====================================
+``dar_top``     ``dbg_clk_out``, every ``ready``, ``tx_valid`` and ``rx_credit``           from the start
+``dar_top``     ``lnk_d_tx_vc``                                                            after 16 debug clock cycles
+``dar_link_ns`` ``lnk_ready``, ``lnk_tx_valid``, ``lnk_rx_credit``                         from the start
+``dar_link_ns`` ``lnk_tx_vc``, ``sw_rx_valid``, ``sw_tx_credit``, every ``sts_*`` output   from the second clock edge of reset
+=============== ========================================================================== =====================================
+
+``lnk_d_tx_vc`` has a synchronous reset, and the PLL stops the debug clock
+while ``rst_n`` is low, so it is unknown until the clock runs. ``tx_valid`` is
+low then, so no receiver samples it. Icarus cannot index a packed array of two
+dimensions with a loop variable (as in ``dar_busy_flags``), so Yosys elaborates
+the RTL first (``read_slang``, no optimisation) and Icarus simulates the Verilog
+that it writes, with every register and reset as written. Netlists run on the
+kit's RVT cell models without delays, with LVT and SLVT cells mapped to their
+RVT twins. Given a database, the script writes its netlist first, without taps
+and fill.
+
+The latency check builds the bench with Verilator from the files that the
+design description lists, with the kit's models of the three cells that the
+RTL instantiates. It runs ``+test=latency`` and reads the two ``FIGURE`` lines,
+each of which must equal the number of stages in the specification's pipeline
+table and stay within the limit, and the run must pass. The build is kept
+while its inputs are unchanged.
+
+The floorplan checks read the stage named by ``STAGE_DB``, so the same checks
+run on ``6_final.odb``. Besides the floorplan targets they report the
+utilization at that stage (cells, taps and macros over the core, fill aside)
+and hold the SLVT share of the level's own standard cells to the
+specification's 35%. The share is counted as the stage reports count it:
+masters whose names end in ``_SL`` over every standard cell, taps and fill
+aside.
+
+=================================== ======= ============================================================== ========
+Run                                 Result  Figures                                                        Time
+=================================== ======= ============================================================== ========
+Reset simulation, RTL               pass    3,318 samples, no control output unknown                       10 s
+Reset simulation, placed netlists   pass    ``4_dpl.odb`` of the three levels, no control output unknown   40 s
+Reset simulation, ``--bad``         caught  every ``ready`` of the top unknown from 227.6 ns, when the     14 s
+                                            gate opens, and ``lnk_ready``, ``sts_ready`` and ``sts_lost``
+                                            of the partition
+Latency                             pass    link 8 and halt 8 cycles, 8 stages, limit 13                   4.6 min
+Latency, ``--bad``                  caught  link 9 and halt 9 cycles                                       4.6 min
+Partition floorplan, ``4_gpl.odb``  pass    SLVT 0 of 10,159 cells, utilization 57.4%                      1 s
+Partition floorplan, broken copy    caught  ``FAIL slvt`` at 50.0%, with the seven other faults            2 s
+Top floorplan, ``4_dpl.odb``        pass    SLVT 878 of 66,799 cells (1.3%), utilization 75.7%             65 s
+Top floorplan, broken copy          caught  ``FAIL slvt`` at 50.7%, with the five other faults             50 s
+=================================== ======= ============================================================== ========
+
+No control output is unknown after reset, in the RTL or in the placed
+netlists, and no X-pessimism of the cell models shows at the ports. Every flit
+bit at the outputs (1,024 in all) stays unknown, because the flit registers
+have no reset, which shows that unknown values do reach the ports. The times
+of the latency runs are those of the bench build. The routed netlists and
+databases (``6_final``) have not been run yet.

@@ -1,4 +1,5 @@
 source flow/common/settings.tcl
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_gpl.odb"}]
 file mkdir $build_dir/bad
 
 # floorplan without its trace queue, far below the target utilization
@@ -13,7 +14,7 @@ write_db $build_dir/bad/2_floorplan.odb
 
 # placed database with one fault of each kind
 set placed [odb::dbDatabase_create]
-odb::read_db $placed $build_dir/4_gpl.odb
+odb::read_db $placed $build_dir/$stage_db
 set block [[$placed getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}
@@ -43,4 +44,15 @@ odb::dbObstruction_destroy [lindex [$block getObstructions] 0]
 
 odb::dbInst_create $block [$placed findMaster DFFHQNx1_ASAP7_75t_L] unscanned_flop
 
-odb::write_db $placed $build_dir/bad/4_gpl.odb
+# every second cell on its slvt twin
+set seen 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    if {[incr seen] % 2} continue
+    if {[regsub {_(L|R)$} [$master getName] _SL twin]} {
+        $inst swapMaster [$placed findMaster $twin]
+    }
+}
+
+odb::write_db $placed $build_dir/bad/$stage_db

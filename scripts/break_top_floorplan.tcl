@@ -1,6 +1,7 @@
 source flow/common/settings.tcl
 source flow/dar_top/query.tcl
-read_db $build_dir/4_dpl.odb
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_dpl.odb"}]
+read_db $build_dir/$stage_db
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -33,5 +34,16 @@ odb::dbSBox_create $wire [$strap getTechLayer] [$strap xMin] [$strap yMin] [$str
 # pins: a north link port on the west edge
 place_pin -pin_name lnk_n_up -layer M4 -location {0 100} -pin_size {0.2 0.024} -force_to_die_boundary
 
+# slvt: every second cell on its slvt twin
+set seen 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    if {[incr seen] % 2} continue
+    if {[regsub {_(L|R)$} [$master getName] _SL twin]} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+    }
+}
+
 file mkdir $build_dir/bad
-write_db $build_dir/bad/4_dpl.odb
+write_db $build_dir/bad/$stage_db

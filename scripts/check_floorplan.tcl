@@ -1,5 +1,5 @@
 source flow/common/settings.tcl
-set placed_input [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "4_gpl.odb"}]
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_gpl.odb"}]
 set failures 0
 
 proc verdict {check ok detail} {
@@ -33,10 +33,31 @@ set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 verdict utilization [expr {abs($utilization - 100 * $utilization_target) <= 2.0}] \
     [format "%.1f%% at the floorplan, target %.0f%%" $utilization [expr {100 * $utilization_target}]]
 
-read_db $build_dir/$placed_input
+read_db $build_dir/$stage_db
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# utilization and slvt share at this stage, fill aside
+set used 0.0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "utilization: %.1f%% at %s (cells, taps and macros over the core)" \
+    [expr {100.0 * $used / ([$core dx] * double([$core dy]))}] $stage_db]
+set slvt_limit 0.35
+verdict slvt [expr {$slvt <= $slvt_limit * $cells}] \
+    [format "%d of %d cells SLVT (%.1f%%) at %s, limit %.0f%%" $slvt $cells [expr {100.0 * $slvt / max(1, $cells)}] \
+        $stage_db [expr {100 * $slvt_limit}]]
 
 # macros in a legal orientation, inside the core, apart
 set boxes {}

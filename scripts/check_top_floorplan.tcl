@@ -1,7 +1,7 @@
 source flow/common/settings.tcl
 source flow/dar_top/query.tcl
-set placed_input [expr {[info exists ::env(PLACED)] ? $::env(PLACED) : "4_dpl.odb"}]
-read_db $build_dir/$placed_input
+set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_dpl.odb"}]
+read_db $build_dir/$stage_db
 set failures 0
 
 proc verdict {check ok detail} {
@@ -242,18 +242,38 @@ foreach net {VDD VSS VDDPLL} {
     verdict supply [expr {![catch {check_power_grid -net $net} message]}] "$net connected in metal"
 }
 
-# utilization of the area left to the top's own cells
+# utilization and slvt share at this stage, fill aside
 set free [expr {double([$die dx]) * [$die dy]}]
 foreach {name box} $placed_blocks { set free [expr {$free - double([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}] }
 set cells 0.0
+set used 0.0
+set cell_count 0
+set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set size [expr {double([$master getWidth]) * [$master getHeight]}]
+    set used [expr {$used + $size}]
     if {[$master isBlock]} continue
-    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    set cells [expr {$cells + $size}]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    incr cell_count
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
 }
 verdict utilization [expr {$cells / $free <= $place_density}] \
     [format "%.1f%% of the %.0f um2 outside the blocks, limit %.0f%%" [expr {100 * $cells / $free}] \
         [expr {$free / [$block getDbUnitsPerMicron] / [$block getDbUnitsPerMicron]}] [expr {100 * $place_density}]]
+set core [$block getCoreArea]
+puts [format "utilization: %.1f%% at %s (cells, taps, partitions and macros over the core)" \
+    [expr {100.0 * $used / ([$core dx] * double([$core dy]))}] $stage_db]
+
+# the top's own cells only, because each partition is checked at its own level
+set slvt_limit 0.35
+verdict slvt [expr {$slvt <= $slvt_limit * $cell_count}] \
+    [format "%d of %d cells SLVT (%.1f%%) at %s, limit %.0f%%" $slvt $cell_count [expr {100.0 * $slvt / max(1, $cell_count)}] \
+        $stage_db [expr {100 * $slvt_limit}]]
 
 # routing layers
 verdict layers [expr {[lindex [split $signal_layers -] end] eq "M7"}] "signal routing $signal_layers"
