@@ -46,7 +46,7 @@ step floorplan_check_fails_on_bad_input make check-floorplan-bad
 step flow_check_fails_on_bad_input make ci-flow-bad
 
 step synth_dar_link_ew make THREADS=8 dar_link_ew-synth
-step synth_dar_top make THREADS=8 dar_top-synth
+step synth_dar_top make THREADS=8 build/dar_top/1_synth.v
 
 step early_dar_link_ns signoff_step build/ci/early_link_ns.log \
   signoff/dar_link.toml -D variant=ns --early build/dar_link_ns/4_gpl.odb --out build/ci/early_link_ns

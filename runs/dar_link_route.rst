@@ -1,0 +1,72 @@
+Partition: first routed layouts
+===============================
+
+The back end (chains, clock tree, repair at SS and FF together, global and
+detailed routing, fill, extraction and GDS) first ran on ``dar_link_ns``
+placed without chains, as a trial of the stage scripts, and then through
+``make`` on both variants. Both routed with no violation left, and the first
+full sign-off run of ``dar_link-ns`` on that layout failed five checks. Each
+had a cause in the flow, not in the RTL.
+
+========================================== ===================== =====================
+Figure (run "first route, make")           ``dar_link_ns``       ``dar_link_ew``
+========================================== ===================== =====================
+Cells at the end (fill and taps aside)     12,816                13,252
+Utilization (cells, taps, macros)          63.2%                 64.3%
+Setup WNS at SS, extracted (flow)          +11.8 ps              +10.9 ps
+Hold WNS at FF, extracted (flow)           +5.6 ps               +6.8 ps
+Detailed routing                           18.6 min, 0 left      20.7 min, 0 left
+Antenna violations                         0                     0
+========================================== ===================== =====================
+
+Detailed routing ran with six threads for each variant, side by side. The
+trial on the unstitched placement routed in 12 minutes with eight threads.
+
+What sign-off found
+-------------------
+
+``lvs`` failed with two wires of the database missing from the GDS::
+
+    fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS:
+        on M2 at 80.934 5.517 um, on M2 at 60.996 43.857 um
+
+Both are wire ends where the router left a stub a few nanometres long with no
+extension, written to the DEF as ``( 81009 * ) ( 80940 * ) ( 80937 * 0 )``.
+KLayout joins the stub to the wire ("Joining path ... because of short-edged
+begin or end segments") and the joined path loses the extension at the point
+before the stub, which the database keeps. ``scripts/stream_def.py`` now leaves
+such stubs out of the copy of the DEF that is streamed, when the stub is no
+longer than the smallest half width and so lies inside that extension (four
+stubs in ``dar_link_ns``, three in ``dar_link_ew``). The next run passed
+``lvs``.
+
+``routing`` failed with 8,611 ``Min_Area`` faults on M2 and several hundred
+``Corner_Spacing`` and ``Min_Area`` faults on M3 to M5. Sign-off's own note
+gave the cause: "no wire has a patch: extract_parasitics drops them, so write
+the database and the DEF before it". The final stage now writes the database,
+DEF and netlist before extraction.
+
+``electrical`` and ``slack`` in mode ``shift`` failed on ``scan_en``, which had
+no buffer at all: 2,085 loads, a slew of 27 ns and a capacitance of 2.5 pF.
+The port is held at 0 by case analysis in mode ``func``, so ``buffer_ports``
+and the repair left it alone. The global placement stage now lifts the case
+analysis on ``test_mode`` and ``scan_en`` after placement, puts a buffer at
+the port and a tree of ``BUFx4`` by location under it (groups of 24 loads, 90
+and then 4 buffers in a partition), repairs, and sets the case analysis again.
+At the top, the tool's own repair of the 13,364 loads of ``scan_en`` stopped
+with ``RSZ-2008`` ("wire step options empty"), which is why the tree is built
+by the flow.
+
+``clocks`` failed on the clock slew at TT, 73.7 ps against 60 ps on 36 flops,
+all behind ``BUFx8`` leaf buffers that drove 13 to 17 sinks. The tree is now
+built with leaf clusters of at most 10 sinks within 20 um, driven by
+``BUFx12``.
+
+The remaining checks passed: ``placement``, ``grid``, ``size`` (8,968 cells
+against 44,000), ``structure``, ``design``, ``equiv``, ``crossings``,
+``parasitics``, ``corners``, ``macros``, ``constrained``, ``exceptions`` and
+``sdc``. Setup and hold in mode ``func`` passed at every corner.
+
+The hold margin of the repair was raised from 10 to 15 ps at the same time,
+since the extracted fast-corner hold (+5.6 ps) came in below the flat timing
+loss of 4 to 6 ps that a block can see at the top.

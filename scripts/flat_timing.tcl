@@ -1,0 +1,482 @@
+source flow/common/platform.tcl
+suppress_msg 1212
+
+set level $::env(FLAT_LEVEL)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set netlists $::env(FLAT_NETLISTS)
+set parasitics $::env(FLAT_SPEFS)
+set no_spef $::env(FLAT_NO_SPEF)
+file mkdir $out
+set log [open $out/checks.rpt w]
+
+set partitions [dict create u_link_n dar_link_ns u_link_s dar_link_ns u_link_e dar_link_ew u_link_w dar_link_ew]
+if {$level ne "dar_top"} {
+    set partitions [dict create]
+}
+set sdc constraints/[dict get {dar_top dar_top dar_link_ns dar_link dar_link_ew dar_link} $level]_$mode.sdc
+set faults {}
+set started [clock seconds]
+
+proc note {text} {
+    puts $::log $text
+    puts $text
+}
+
+proc mark {label} {
+    note [format "%6d s  %s" [expr {[clock seconds] - $::started}] $label]
+}
+
+proc fault {text} {
+    lappend ::faults $text
+    note "FAULT $text"
+}
+
+proc result_row {status} {
+    global out level mode corner
+    set file [open $out/row.txt w]
+    puts $file [join [list $level $mode $corner {*}$status] \t]
+    close $file
+}
+
+# a step whose warnings are faults: nothing may be left unread or unmatched
+proc strict_step {label script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} message]
+    set text [sta::redirect_string_end]
+    puts $::log "--- $label\n$text"
+    foreach line [split $text \n] {
+        if {[regexp {^(Warning|Error)} $line]} {
+            fault "$label: $line"
+        }
+    }
+    if {$failed} {
+        fault "$label: $message"
+    }
+    return $failed
+}
+
+proc stop {} {
+    result_row [list - - - - - - - - - - "fault: [lindex $::faults 0]"]
+    close $::log
+    exit 1
+}
+
+proc region {name} {
+    set head [lindex [split $name /] 0]
+    if {[dict exists $::partitions $head]} {
+        return $head
+    }
+    return [expr {[dict size $::partitions] ? "top" : $::level}]
+}
+
+proc ps {value} {
+    if {![string is double -strict $value] || abs($value) > 1e20} {
+        return -
+    }
+    return [format %.1f $value]
+}
+
+# inputs
+set verilog [list [dict get $netlists $level]]
+foreach master [lsort -unique [dict values $partitions]] {
+    lappend verilog [dict get $netlists $master]
+}
+set spef [dict create]
+if {!$no_spef} {
+    foreach instance [concat . [dict keys $partitions]] {
+        if {[dict exists $parasitics $instance]} {
+            dict set spef $instance [dict get $parasitics $instance]
+        } else {
+            fault "no parasitics given for [expr {$instance eq "." ? $level : $instance}]"
+        }
+    }
+}
+foreach file [concat $verilog [dict values $spef]] {
+    if {![file readable $file]} {
+        fault "missing input $file"
+    }
+}
+if {[llength $faults]} {
+    stop
+}
+note "netlists $verilog"
+note "parasitics $spef"
+
+# libraries of the corner
+foreach lib [cell_libs $corner {LVT RVT SLVT}] {
+    read_liberty $lib
+}
+foreach name {fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty [macro_lib $name]
+}
+if {$level eq "dar_top"} {
+    read_liberty views/dar_pll_[string tolower $corner].lib
+}
+
+mark "libraries read"
+
+# netlists, the partitions as modules of their own
+foreach file $verilog {
+    strict_step "read_verilog $file" {read_verilog $file}
+}
+if {[strict_step "link_design $level" {link_design -no_black_boxes $level}]} {
+    stop
+}
+dict for {instance master} $partitions {
+    set cell [get_cells -quiet $instance]
+    if {$cell eq "" || [get_property $cell ref_name] ne $master || ![get_property $cell is_hierarchical]} {
+        fault "$instance is not a hierarchical $master"
+    }
+}
+if {[llength $faults]} {
+    stop
+}
+
+mark "netlists linked"
+
+# parasitics
+if {!$no_spef} {
+    strict_step "read_spef [dict get $spef .]" {read_spef [dict get $spef .]}
+    dict for {instance master} $partitions {
+        strict_step "read_spef -path $instance" {read_spef -path $instance [dict get $spef $instance]}
+    }
+}
+
+mark "parasitics read"
+
+# every driver with a load must be annotated; drivers of dangling nets have nothing to time
+set annotation ""
+if {!$no_spef} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+}
+set unannotated [dict create]
+set section ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found [0-9]+ (partially )?unannotated} $line -> partial]} {
+        set section [expr {$partial eq "" ? "unannotated" : "partial"}]
+        continue
+    }
+    set name [string trim $line]
+    if {$section eq "" || $name eq ""} continue
+    set net ""
+    if {[get_pins -quiet $name] ne ""} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net in {"" NULL}} continue
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    }
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+    dict lappend unannotated [region $name] "$section $name"
+}
+set annotation_file [open $out/unannotated.rpt w]
+puts $annotation_file "$annotation\nloaded:"
+set unannotated_count 0
+dict for {place names} $unannotated {
+    incr unannotated_count [llength $names]
+    puts $annotation_file [join $names \n]
+}
+close $annotation_file
+if {$no_spef} {
+    note "no parasitics read: development run"
+}
+dict for {place names} $unannotated {
+    fault "$place: [llength $names] loaded nets without parasitics, such as [lindex $names 0]"
+}
+
+mark "annotation checked"
+
+# constraints of the mode, with the tree built
+set clock_tree_built 1
+strict_step "read_sdc $sdc" {read_sdc $sdc}
+set_propagated_clock [all_clocks]
+foreach name [array names ::clock_arrival::chosen] {
+    note "port budgets reference [lindex [split $name ,] 0] at [join [lrange [split $name ,] 1 end] ,]"
+}
+
+mark "constraints read"
+
+# registers without a clock arrival must sit behind a clock gate: OpenSTA passes no clock edge
+# through a gate whose test enable is held at 1, so in shift these registers are left untimed
+set test_gated [dict create]
+set gated_cells {}
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {[ps [get_property $pin arrival_max_rise]] ne "-"} continue
+    incr unclocked
+    set from $pin
+    for {set hop 0} {$hop < 32} {incr hop} {
+        set driver ""
+        set net [get_nets -quiet -of_objects $from]
+        if {$net in {"" NULL}} break
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "output" && ![get_property $other is_hierarchical]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} break
+        set cell [get_cells -of_objects $driver]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            dict set test_gated [get_full_name [get_cells -of_objects $pin]] [region [get_full_name $pin]]
+            lappend gated_cells [get_cells -of_objects $pin]
+            break
+        }
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] != 1} break
+        set from [lindex $inputs 0]
+    }
+}
+if {$unclocked > [dict size $test_gated]} {
+    fault "[expr {$unclocked - [dict size $test_gated]}] registers without a clock and not behind a clock gate"
+}
+set gated_fanout [dict create]
+if {[llength $gated_cells]} {
+    foreach pin [get_fanout -flat -endpoints_only -from [get_pins -of_objects $gated_cells -filter "direction == output"]] {
+        dict set gated_fanout [get_full_name $pin] 1
+    }
+}
+
+# unconstrained endpoints pass only as a clock's output port, behind set_max_delay bounds,
+# or at and behind the registers of a clock gate held open in test
+proc endpoint_category {name} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_full_name $source] eq $name} {
+                return clock_output
+            }
+        }
+    }
+    set object [get_ports -quiet $name]
+    if {$object eq ""} {
+        set object [get_pins -quiet $name]
+        if {$object eq ""} {
+            return unknown
+        }
+        if {[dict exists $::test_gated [get_full_name [get_cells -of_objects $object]]]} {
+            return test_gated
+        }
+    }
+    if {[dict exists $::gated_fanout $name]} {
+        return test_gated
+    }
+    set starts [get_fanin -to $object -startpoints_only]
+    if {![llength $starts]} {
+        return unknown
+    }
+    foreach start $starts {
+        set path [find_timing_paths -from $start -to $object -path_delay max]
+        if {[llength $path] != 1 || ![$path is_path_delay]} {
+            return unknown
+        }
+    }
+    return max_delay
+}
+
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_check [sta::redirect_string_end]
+puts $log "--- check_setup\n$setup_check"
+set heading ""
+set accepted [dict create]
+foreach line [split $setup_check \n] {
+    if {[regexp {^(Warning|Error)} $line]} {
+        set heading $line
+        if {![string match "*unconstrained endpoint*" $line]} {
+            fault "check_setup: $line"
+        }
+        continue
+    }
+    set name [string trim $line]
+    if {![string match "*unconstrained endpoint*" $heading] || $name eq ""} continue
+    set category [endpoint_category $name]
+    if {$category eq "unknown"} {
+        fault "unconstrained endpoint $name"
+    } else {
+        dict incr accepted $category
+    }
+}
+dict for {category count} $accepted {
+    note "check_setup: $count unconstrained endpoints accepted as $category"
+}
+if {[dict size $test_gated]} {
+    note "[dict size $test_gated] registers untimed behind clock gates held open in test"
+}
+
+mark "endpoints checked"
+
+# slack
+set figures [dict create]
+foreach {check side} {setup max hold min} {
+    dict set figures ${check}_wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    dict set figures ${check}_tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    dict set figures ${check}_failing [sta::endpoint_violation_count $side]
+    report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $out/${check}_paths.rpt
+}
+
+mark "slack reported"
+
+# the worst endpoints and the levels their paths run through
+proc route {path_end} {
+    set places {}
+    foreach point [get_property $path_end points] {
+        set place [region [get_full_name [get_property $point pin]]]
+        if {[lindex $places end] ne $place} {
+            lappend places $place
+        }
+    }
+    return [join $places " > "]
+}
+
+set worst [open $out/worst_endpoints.rpt w]
+foreach {check side} {setup max hold min} {
+    puts $worst [format "%-6s %10s  %-28s %s" $check slack_ps route "start -> end"]
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        puts $worst [format "%-6s %10s  %-28s %s -> %s" $check [ps [get_property $path_end slack]] [route $path_end] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+    puts $worst ""
+}
+close $worst
+
+mark "worst endpoints listed"
+
+# paths across a partition boundary, through any partition pin but the clock
+dict set figures cross_setup -
+dict set figures cross_hold -
+if {[dict size $partitions]} {
+    set boundary {}
+    set crossing [open $out/crossing.rpt w]
+    puts $crossing [format "%-10s %12s %12s" partition setup_wns_ps hold_wns_ps]
+    dict for {instance master} $partitions {
+        set pins [get_pins -quiet $instance/* -filter "name != clk"]
+        lappend boundary {*}$pins
+        set row [list $instance]
+        foreach side {max min} {
+            set path_end [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+            lappend row [expr {$path_end eq "" ? "-" : [ps [get_property $path_end slack]]}]
+        }
+        puts $crossing [format "%-10s %12s %12s" {*}$row]
+    }
+    set count_limit 10000
+    foreach {check side} {setup max hold min} {
+        set path_end [lindex [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+        dict set figures cross_$check [expr {$path_end eq "" ? "-" : [get_property $path_end slack]}]
+        set count [llength [find_timing_paths -through $boundary -path_delay $side -slack_max 0 \
+            -group_path_count $count_limit -endpoint_path_count 1]]
+        puts $crossing "failing $check endpoints across a boundary: [expr {$count < $count_limit ? $count : "$count_limit or more"}]"
+        report_checks -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/crossing_${check}_paths.rpt
+    }
+    close $crossing
+}
+
+mark "crossing paths reported"
+
+# clock arrival at the registers and macros, late edge, by level and partition
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq "dar_pll"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} continue
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    set kind [expr {[string match fakeregfile* $master] ? "macros" : "registers"}]
+    dict lappend arrivals [list [join $clocks +] [region [get_full_name $pin]] $kind] $arrival
+}
+
+# where the clock enters each partition: its first loads inside
+set entries [dict create]
+set clock_nets [expr {[dict size $partitions] ? [lmap instance [dict keys $partitions] {list $instance $instance/clk}] : [list [list $level clk]]}]
+foreach item $clock_nets {
+    lassign $item place net_name
+    set times {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $net_name]] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            lappend times $arrival
+        }
+    }
+    if {[llength $times]} {
+        dict set entries $place [tcl::mathfunc::min {*}$times]
+    }
+}
+
+set clock_file [open $out/clock.txt w]
+set mean_of [dict create]
+foreach key [lsort [dict keys $arrivals]] {
+    lassign $key clock place kind
+    set times [dict get $arrivals $key]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set mean_of $clock $place $kind $mean
+    set entry -
+    set inside -
+    if {$place ne "top" && [dict exists $entries $place]} {
+        set entry [ps [dict get $entries $place]]
+        set inside [ps [expr {$mean - [dict get $entries $place]}]]
+    }
+    puts $clock_file [join [list $level $mode $corner $clock $place $kind [llength $times] \
+        [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]] $entry $inside] \t]
+}
+set untimed [dict create]
+dict for {instance place} $test_gated {
+    dict incr untimed $place
+}
+dict for {place count} $untimed {
+    puts $clock_file [join [list $level $mode $corner - $place untimed $count - - - - - -] \t]
+}
+close $clock_file
+
+# the forwarded clock against the mean of every register and of the top's own
+set forwarded [get_ports -quiet dbg_clk_out]
+set forwarded_file [open $out/forwarded.txt w]
+if {$forwarded ne ""} {
+    set arrival [get_property [sta::get_port_pin $forwarded] arrival_max_rise]
+    foreach clock [dict keys $mean_of] {
+        set times {}
+        foreach key [dict keys $arrivals] {
+            if {[lindex $key 0] eq $clock && [lindex $key 2] eq "registers"} {
+                lappend times {*}[dict get $arrivals $key]
+            }
+        }
+        if {![llength $times] || [ps $arrival] eq "-" || ![dict exists $mean_of $clock top registers]} continue
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set own [dict get $mean_of $clock top registers]
+        puts $forwarded_file [join [list $level $mode $corner $clock [ps $arrival] [ps $mean] [ps [expr {$arrival - $mean}]] \
+            [ps $own] [ps [expr {$arrival - $own}]]] \t]
+    }
+}
+close $forwarded_file
+
+mark "clock arrival measured"
+
+# result
+set status complete
+if {[llength $faults]} {
+    set status "fault: [lindex $faults 0]"
+    if {[llength $faults] > 1} {
+        append status " (and [expr {[llength $faults] - 1}] more)"
+    }
+} elseif {$no_spef} {
+    set status "no parasitics (development)"
+} elseif {[dict get $figures setup_wns] < 0 || [dict get $figures hold_wns] < 0} {
+    set status violated
+}
+result_row [list [ps [dict get $figures setup_wns]] [ps [dict get $figures setup_tns]] [dict get $figures setup_failing] \
+    [ps [dict get $figures hold_wns]] [ps [dict get $figures hold_tns]] [dict get $figures hold_failing] \
+    [ps [dict get $figures cross_setup]] [ps [dict get $figures cross_hold]] \
+    [expr {$no_spef ? "-" : $unannotated_count}] $status]
+note "result $status"
+close $log
+if {[llength $faults]} {
+    exit 1
+}
+if {$status eq "violated"} {
+    exit 3
+}
+exit 0
