@@ -20,6 +20,12 @@ power grid  ``flow/common/pdn.tcl``            ``3_pdn.odb``         rails, stra
 scan        ``flow/common/scan.tcl``           ``3_scan.odb``        scan flops in place of the plain flops
 global      ``flow/common/global_place.tcl``   ``4_gpl.odb``         ties, port buffers, timing and routability driven placement, ``repair_design``
 detailed    ``flow/common/detail_place.tcl``   ``4_dpl.odb``         legalisation, ``repair_timing`` at SS, legalisation again
+chains      ``flow/common/scan_chains.tcl``    ``4_chains.odb``      scan chains stitched by location
+clock tree  ``flow/common/cts.tcl``            ``5_cts.odb``         clock trees, SDC read again, repair of setup and hold at SS and FF together
+route       ``flow/common/global_route.tcl``   ``5_grt.odb``         global routing, repair on its parasitics, incremental rerouting
+            ``flow/common/detail_route.tcl``   ``5_route.odb``       detailed routing, antenna check and repair
+final       ``flow/common/final.tcl``          ``6_final.odb``       fill, extraction (``6_final.spef``), netlist (``6_final.v``), DEF, timing and clock reports
+GDS         ``scripts/gds.sh``                 ``6_final.gds``       KLayout stream of the DEF with the cell layouts and, at the top, the partitions' GDS
 views       ``flow/common/abstract.tcl``       ``views/LEVEL.lef``   abstract LEF, and a Liberty view for each corner (``views/LEVEL_ss.lib``, ``_tt``, ``_ff``)
 =========== ================================== ===================== =======================================
 
@@ -117,7 +123,7 @@ Variable                   Meaning
 ========================== ==============================================================================================
 ``top``                    the top module (the level's name unless set)
 ``macro_masters``          kit macros that the level instantiates
-``synth_black_boxes``      modules that synthesis takes as black boxes from ``extra_libs``, whose RTL files it leaves out
+``synth_black_boxes``      hardened modules that synthesis takes as black boxes of their own RTL
 ``extra_lefs``             further LEF files (black boxes, child levels' abstracts)
 ``extra_libs``             further Liberty files, a dictionary by corner (SS, TT, FF)
 ``synth_vts``              threshold flavours for synthesis, the first one for flops
@@ -155,8 +161,9 @@ at SS. ``DFFHQx4`` and the other flops without a scan twin
 are barred, so that every register can become a scan flop. The fakeregfile
 macros and the kit cells that the wrappers instantiate (the clock gate, and the
 inverter and AO22 of the bypass clock mux) are black boxes from their Liberty
-files. A level that lists modules in ``synth_black_boxes`` gets them from its
-``extra_libs`` in the same way, and the RTL files named after them are not read.
+files. A level that lists modules in ``synth_black_boxes`` takes them as black
+boxes of their own RTL (``read_slang --blackboxed-module``), so the top is
+synthesised without waiting for the partitions' views.
 
 SLVT cells are left to repair in OpenROAD. The SLVT share is reported at every
 stage, and must stay under the specification's 35% of cells.
@@ -170,6 +177,181 @@ flavour, under the same instance name. ``SE`` is connected to ``scan_en`` and
 so that the placed design already carries the chains' load on ``QN``. Flops
 whose instance names match ``scan_excluded`` are left as they are. The stage
 fails if any other flop without a scan twin remains.
+
+After detailed placement, ``flow/common/scan_chains.tcl`` stitches the chains
+and writes ``4_chains.odb``. The level's settings give the number of chains
+(``scan_chains``) and the index of its first scan port (``scan_first_chain``),
+4 from 0 in the partition and 8 from 16 at the top. The scan flops are sorted
+into as many bands as chains, of equal flop count and parallel to the die edge
+nearest the scan pins. Each band is cut into runs where it holds no flop over
+10 um of its depth (a partition or a macro row), and each run is ordered as a
+serpentine of an even number of stripes, so that the chain leaves the edge and
+comes back to it. A 2-opt pass then tries every hop longer than 5 um against
+every other hop of the same chain and reverses the part between them when that
+shortens the two. The first ``SI`` takes the ``scan_in`` net, or the output of
+its input buffer, and the last ``QN`` replaces the tie cell on ``scan_out`` or
+on its output buffer, and the tie is removed. Every other ``SI`` moves from its
+own ``QN`` to the previous flop's. No cell is added, so the stage runs no
+detailed placement, and the long hops are left to the repair after the clock
+tree.
+
+The stage stops when a scan flop matches ``scan_excluded``, has a pin other
+than ``CLK``, ``D``, ``SE``, ``SI`` and ``QN``, is in no chain or in two, or
+when the lengths differ by more than one flop. It writes
+``reports/scan_chains.txt``, one line per chain with the fields below separated
+by single spaces, which the shift simulation and the chain check read. Flop
+names are written as in the database, with the brackets escaped.
+
+===== ==================================================================
+Field Content
+===== ==================================================================
+1     chain index, which is the index of its scan ports
+2     number of flops
+3     net on the first flop's ``SI``
+4     ``scan_out`` port
+5     parity, 1 when the chain inverts (an odd number of flops)
+6     sum of the Manhattan hops from ``scan_in`` to ``scan_out``, in um
+7...  the flops, from ``scan_in`` to ``scan_out``
+===== ==================================================================
+
+On the present placement the chains come out as below. At the top, the chains
+add 7.7 ps to the worst setup slack before repair (-0.2 to -7.9 ps), through
+the extra load of the hops on ``QN``.
+
+============= ====== ============== =========== ================
+Level         Chains Flops a chain  Hops (um)   Hops over 20 um
+============= ====== ============== =========== ================
+dar_link_ns   4      521            3,166       4
+dar_link_ew   4      521            2,989       0
+dar_top       8      1,669 to 1,670 20,131      6
+============= ====== ============== =========== ================
+
+``scripts/check_chains.tcl`` traces each chain of a stitched database
+(``4_chains.odb``, or ``CHAINED``) from its ``scan_in`` port through ``SI`` and
+``QN``, and through any buffer or inverter on the way, and prints ``PASS
+chains`` or one ``FAIL chains`` line for each fault: a chain that does not end
+at its own ``scan_out``, a scan flop in no chain or reached twice, an excluded
+flop or a flop with a set or reset in a chain, ``SE`` off ``scan_en``,
+unbalanced lengths, a chain count that does not fill the scan ports, a top
+port that does not reach one partition pin and come back from the matching
+``scan_out`` pin, and a chain report that differs from the netlist.
+``scripts/break_chains.tcl`` writes ``bad/4_chains.odb`` with the middle flops
+of two chains swapped, the third chain cut, and, at the top, two partition
+chains crossed at a block's pins, and the check must fail on it.
+
+``scripts/scan_shift.sh LEVEL NETLIST...`` runs the shift test of the
+specification on gate netlists: the level's own, and for the top also both
+partitions'. It takes the chain lengths and parities from the chain reports
+under ``BUILD`` (``build`` by default), simulates with Icarus (or Verilator with
+``SIMULATOR=verilator``), and prints one line per chain with its first
+mismatch. It fails when a chain fails, when a netlist, report or cell model is
+missing, and when the simulator does not finish within an hour. The kit's
+combinational cell models are used, in copies for each threshold flavour under
+``build/LEVEL/scan_shift``. The flops and clock gates come from
+``tb/scan_cells.v`` instead, whose outputs change in the nonblocking region,
+because the kit's UDP flops change at once and a flop behind a clock gate would
+then sample its neighbour's new value. ``scripts/break_chain.tcl`` writes a
+copy of a netlist with the first chain of a report cut (its middle ``SI`` left
+open) and two ``SI`` nets of the second chain swapped, and the test must fail
+on it. On the top's netlists Icarus builds in 8 s and runs in about 2 minutes,
+and Verilator needs 2.5 minutes with 4 threads, nearly all of it to compile, so
+Icarus is the default.
+
+Clock tree
+----------
+
+The tree is built on the stitched placement at SS with the clock wires
+estimated on M5, from LVT buffers (``BUFx4`` to ``BUFx12``, with a
+``BUFx16f`` root), in leaf clusters of at most 8 sinks within 15 um driven by
+``BUFx12`` (``clock_cluster_size``, ``clock_cluster_diameter``,
+``clock_leaf_buffer``). Larger clusters behind ``BUFx8`` gave a clock slew of
+up to 74 ps at TT, over the specification's 60 ps.
+
+Before ``clock_tree_synthesis`` the stage takes three kinds of pins off the
+clock net:
+
+- the SRAMs' clock pins, which would otherwise get a macro tree of their own,
+  clocked well ahead of the registers,
+- the input of the port buffer of a forwarded clock (``dbg_clk_out`` at the
+  top, ``clock_outputs``), which would otherwise leave at the root, a whole
+  insertion delay ahead of the registers,
+- at the top, the partitions' clock pins.
+
+After the tree is built, each SRAM clock pin and each forwarded clock's buffer
+joins the nearest leaf net (a tree net that drives registers and no buffer),
+so it is clocked with the registers around it. Each partition's clock pin
+joins the tree net whose driver's arrival plus the insertion delay that the
+partition's slow view publishes (``max_clock_tree_path``) comes nearest the
+mean arrival at the top's registers, the nearest such net when several are
+within 10 ps.
+
+The tool balances the branches behind the clock gates against the registers
+that no gate drives by inserting delay buffers, and it starts that balancing
+from the port of the clock's root net. The top's debug clock starts at the
+PLL's output pin, whose net has no port, and the balancing then stops in
+``dbBTerm::getBBox``. Without the balancing (``-no_insertion_delay``) the top's
+registers spread over 258 ps. ``flow/dar_top/clock_root.tcl``
+(``clock_root_script``) therefore replaces the clocks, for the tree alone, by
+one clock on ``ref_clk`` that reaches the tree through the bypass mux, with
+``test_mode`` free so that the gates pass it, and keeps the PLL's reference
+pin off the net until the tree is built. The SDC read afterwards restores the
+mode's clocks.
+
+``clock_tree_built`` is then set and the SDC is read again, so that the port
+budgets count from the registers' mean arrival after the tree. Repair runs
+with the slow (SS) and fast (FF) libraries loaded as two corners, for setup
+with no margin and for hold with 15 ps of margin (``setup_margin``,
+``hold_margin``), which covers the 4 to 6 ps that flat timing can lose
+against a level timed alone. ``reports/clock_tree.rpt`` gives the arrival of
+each clock at the registers' and at the macros' clock pins (least, mean and
+greatest, with propagated clocks at SS), and the final stage writes the same
+table from the extracted layout.
+
+The test inputs (``test_inputs``: ``test_mode`` and ``scan_en``) are held by
+case analysis in mode ``func``, which keeps ``buffer_ports`` and the repair
+off them. After global placement the stage lifts the case analysis, puts a
+``BUFx4`` beside each port and a tree of ``BUFx4`` under it by location, in
+groups of 24 loads (``fanout_buffer``, ``fanout_group``), repairs, and sets
+the case analysis again. The tool's own repair of the top's 13,364 loads of
+``scan_en`` stopped with ``RSZ-2008``.
+
+Routing
+-------
+
+Global routing runs with a resource reduction of 25% on every layer
+(``route_adjustments``) and up to 100 congestion iterations, and writes its
+congestion report to ``reports/5_grt_congestion.rpt``. The design is then
+repaired on the global routes' parasitics, for slew and capacitance and then
+for setup and hold at both corners, each round legalised and rerouted
+incrementally where cells moved. Detailed routing runs up to 64 iterations
+(``route_iterations``) and writes its violations to
+``reports/5_route_drc.rpt``. Where ``check_antennas`` reports a violation,
+jumpers are inserted and the touched nets are routed again, at most three
+times (``antenna_rounds``). The kit has no diode cell. The stage fails if any
+net is left unrouted.
+
+Final stage and GDS
+-------------------
+
+The final stage fills the rows with decap and filler cells of all three
+flavours, since each flavour needs fill of its own implant, joins their
+supplies, extracts the layout with the platform's OpenRCX rules (one set,
+used for every corner) into ``6_final.spef``, and reports setup and hold at SS
+and FF on it. It writes ``6_final.v`` without taps and fill, ``6_final.def``
+and ``6_final.odb``.
+
+``scripts/gds.sh`` writes a KLayout technology file whose LEF paths count from
+the build folder, where the DEF is, and streams the DEF with the platform's
+script, merging the cell layouts of all three flavours and, at the top, the
+partitions' ``6_final.gds``. The fakeregfile macros and the PLL have no
+layout, and the script names them as the only cells that may stay empty. It
+fails on any error of the merge.
+
+The views of a partition are written from ``6_final.odb`` with its extracted
+parasitics and propagated clocks, one corner in each session, because with
+several corners loaded the fast view would take the slow corner's
+clock-to-output delays. The SDC is read without ``set_driving_cell``, which
+``write_timing_model`` would otherwise count into every arc.
 
 Link partition
 --------------

@@ -21,19 +21,26 @@ puts "clock pins detached: [llength $detached]"
 set blocks_detached {}
 set insertion [dict create]
 if {[info exists partition_masters]} {
+    source flow/common/block_clocks.tcl
     set blocks_detached [detach_clock_pins $block $partition_masters]
     foreach master $partition_masters {
         dict set insertion $master [published_insertion $master]
     }
 }
 
-# a level with hardened blocks balances them itself, and the tool's balancing of macro
-# sinks stops in dbBTerm::getBBox on the top, whose clock starts at the pll's pin
-set extra_args [expr {[llength $blocks_detached] ? "-no_insertion_delay" : ""}]
+if {[info exists clock_root_script]} {
+    source $clock_root_script
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -balance_levels \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -sink_clustering_buffer $clock_leaf_buffer -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$extra_args
+    -sink_clustering_buffer $clock_leaf_buffer -root_buf $clock_root_buffer -buf_list $clock_buffers
 attach_clock_pins $block $detached
+if {[info exists reference_detached]} {
+    foreach entry $reference_detached {
+        lassign $entry iterm net
+        $iterm connect [$block findNet $net]
+    }
+}
 
 # budgets after the tree count from the registers' mean arrival
 set ::clock_tree_built 1
@@ -41,8 +48,6 @@ read_constraints $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 if {[llength $blocks_detached]} {
-    delay_register_tree $block [lindex $blocks_detached 0 1]
-    estimate_parasitics -placement
     attach_block_clock_pins $block $blocks_detached $insertion
     estimate_parasitics -placement
 }

@@ -63,7 +63,7 @@ set scan_first_chain 16
 
 # clock tree
 set clock_outputs {dbg_clk_out}
-set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_root_script flow/dar_top/clock_root.tcl
 
 # placement
 set signal_layers M2-M7
