@@ -1,4 +1,4 @@
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci
 ci:

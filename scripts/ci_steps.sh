@@ -45,6 +45,13 @@ step floorplan_targets make check-floorplan
 step floorplan_check_fails_on_bad_input make check-floorplan-bad
 step flow_check_fails_on_bad_input make ci-flow-bad
 
+step chains_dar_link_ns bash -c 'make THREADS=8 build/dar_link_ns/4_chains.odb &&
+  LEVEL=dar_link_ns SETTINGS=flow/dar_link/settings.tcl BUILD_DIR=build/dar_link_ns THREADS=8 \
+    openroad -exit -no_init -no_splash -threads 8 scripts/check_chains.tcl'
+step chain_check_fails_on_bad_input make THREADS=8 check-chains-bad
+step reset_simulation bash scripts/reset_sim.sh
+step reset_simulation_fails_on_bad_input bash scripts/reset_sim.sh --bad
+
 step synth_dar_link_ew make THREADS=8 dar_link_ew-synth
 step synth_dar_top make THREADS=8 build/dar_top/1_synth.v
 

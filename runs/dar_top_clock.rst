@@ -1,0 +1,61 @@
+Top: clock tree
+===============
+
+The top's tree was tried on a copy of the flow's top (run "top clock trial"),
+placed on the partitions' first routed views, before the top ran through
+``make``. The debug clock starts at the PLL's output pin, passes the bypass
+mux and reaches 13,363 registers, 364 clock gates (ICGx1), four SRAMs at the
+local port and the four partitions.
+
+The tool's own tree first stopped with a segmentation fault::
+
+    2# odb::dbBTerm::getBBox()
+    3# cts::LatencyBalancer::balanceLatencies(int)
+    5# cts::TritonCTS::balanceMacroRegisterLatencies()
+
+The latency balancer takes the root's position from the first port on the
+clock's root net, and the net of the PLL's output pin has none. Taking the
+partitions' clock pins and the port buffer of ``dbg_clk_out`` off the net,
+and deleting the forwarded clock, did not help. The runs that followed:
+
+========================================== ================= ========= ========= ==================
+Tree                                       Registers (ps)    Mean (ps) Spread    Delay buffers
+========================================== ================= ========= ========= ==================
+no latency balancing (-no_insertion_delay) 247 to 505        392       258 ps    0
+same, gates moved to earlier tree nets     300 to 746        420       445 ps    0
+same, branches without gates delayed       259 to 514        427       255 ps    1,100 (own)
+tool's balancing, tree built from ref_clk  405 to 536        463       131 ps    73
+========================================== ================= ========= ========= ==================
+
+Arrivals are at SS with the placement's parasitics, rising edge, at the top's
+own registers. Moving the gates piled up to a hundred of them on the few nets
+with the right arrival, which made those nets slow. Delaying the branches
+without gates matched the two means but left the gated branches as spread as
+before, because each gate sat at a different depth of the tool's macro tree.
+
+The flow keeps the last one. For the tree alone, ``flow/dar_top/clock_root.tcl``
+replaces the clocks with one on ``ref_clk``, which reaches the tree through the
+bypass mux once ``test_mode`` is free and the mux's disabled arc is restored,
+so the root net has a port. The PLL's reference pin stays off the net until
+the tree is built, so that no delay buffer is put in front of it. The SDC read
+after the tree restores the mode's clocks.
+
+The partitions' clock pins are then hung by hand on the tree net whose
+arrival plus the insertion delay that each partition's slow view publishes
+comes nearest the registers' mean::
+
+    clock pin u_link_e/clk on delaynet_39_tree_root: driver at 248.8 ps, published insertion 216.4 ps, registers' mean 460.5 ps
+    clock pin u_link_n/clk on delaynet_28_tree_root: driver at 258.5 ps, published insertion 199.1 ps, registers' mean 460.5 ps
+
+What is left
+------------
+
+Setup after the tree was -103 ps at SS on 1,194 endpoints, and the repair in
+the tree stage had brought it to -88 ps after 550 iterations when the trial
+was stopped. The worst paths end at the enables of the endpoint's clock
+gates (``u_endpoint/u_spare_gate.u_icg/ENA``, ``u_head_gate``) and at
+registers of the endpoint (``build_next``, ``pick``). A gate's clock pin is
+reached one branch depth (100 to 150 ps) before the registers it gates, so its
+enable loses that time against the same logic ending at a register, and the
+endpoint's enable logic had no margin even with ideal clocks (-0.2 ps after
+placement).
