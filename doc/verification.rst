@@ -284,7 +284,7 @@ sign-off supplies itself::
 Own checks
 ----------
 
-Four checks of the project cover what the bench and sign-off do not measure.
+Seven checks of the project cover what the bench and sign-off do not measure.
 Each runs from the repository root, fails when it cannot run, and has been seen
 to fail on a broken input.
 
@@ -301,6 +301,11 @@ Partition floorplan ``make check-floorplan``           ``2_floorplan.odb`` and t
                                                        (``4_gpl.odb`` unless set) of ``dar_link_ns``              every second cell on its SLVT twin among them
 Top floorplan       ``make check-top-floorplan``       the stage in ``STAGE_DB`` (``4_dpl.odb`` unless set) of    ``make check-top-floorplan-bad``: as above
                                                        ``dar_top``
+Scan chains         ``make check-chains``              ``4_chains.odb`` and the chain report of every level       ``make check-chains-bad``: two chains crossed, one cut
+Scan shift          ``make scan-shift``                ``6_final.v`` of every level, the chain reports, the       ``make scan-shift-bad``: one chain cut at its middle
+                                                       kit's combinational models and ``tb/scan_cells.v``         ``SI``, two ``SI`` nets of another swapped
+Flat timing         ``make flat-timing``               ``6_final.v`` and ``6_final.spef`` of every level, each    ``make flat-timing-bad``: a partition's SPEF missing,
+                                                       partition's by instance path, every mode and corner        the other variant's SPEF, a cut net
 =================== ================================== ========================================================== =========================================================
 
 The reset testbench ``reset_tb`` starts with every register unknown and every
@@ -372,3 +377,21 @@ bit at the outputs (1,024 in all) stays unknown, because the flit registers
 have no reset, which shows that unknown values do reach the ports. The times
 of the latency runs are those of the bench build. The routed netlists and
 databases (``6_final``) have not been run yet.
+
+Flat timing runs ``scripts/flat_timing.tcl`` in OpenSTA once for each level
+(``dar_top`` flat, ``dar_link_ns``, ``dar_link_ew``), mode and corner (SS, TT,
+FF). At the top it reads both partitions' netlists as modules, links
+``dar_top`` with no black box, reads the top's SPEF and each partition's with
+``read_spef -path``, sets ``clock_tree_built`` and reads the mode's SDC with
+every clock propagated. A session fails when an input is missing, a read or
+link step warns, a partition instance is not a module, a loaded net has no
+parasitics, ``check_setup`` reports an endpoint outside the accepted
+categories, or a register has no clock and no clock gate ahead of it.
+``build/flat/summary.txt`` gives setup and hold slack per level, mode and
+corner, the worst slack through a partition pin, and the clock arrival at the
+top's registers, at each partition's registers and at the SRAMs, with the
+insertion delay inside each partition beside its figure timed alone. In mode
+``shift`` the registers behind clock gates carry no clock in OpenSTA, since a
+gate whose test enable is held at 1 passes no rising edge, so they are
+counted as ``test_gated`` and each is checked to lie behind a gate.
+``--strict`` makes negative slack fail the run.

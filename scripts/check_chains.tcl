@@ -15,6 +15,27 @@ if {![file exists $build_dir/$chained_input]} {
 read_db $build_dir/$chained_input
 set block [ord::get_db_block]
 
+# nets that carry scan_en from its port, through the buffers of its tree
+proc scan_enable_nets {block} {
+    set bterm [$block findBTerm scan_en]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    set nets [list [$bterm getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && $out ni $nets} {
+                lappend nets $out
+            }
+        }
+    }
+    return $nets
+}
+set enable_nets [scan_enable_nets $block]
+
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -125,7 +146,7 @@ for {set index $scan_first_chain} {$index < $scan_first_chain + $scan_chains} {i
             }
         }
         set enable [[$inst findITerm SE] getNet]
-        if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+        if {$enable eq "NULL" || $enable ni $enable_nets} {
             fail "chain $index holds [$inst getName], whose SE is not on scan_en"
         }
     }

@@ -185,6 +185,26 @@ verdict reserve [expr {$share >= 0.32 && $share <= 0.40 && ![llength $partial] &
         [expr {[llength $crossing] ? ", straps in a band at [lrange $crossing 0 4]" : ""}]]
 
 # scan flops
+# nets that carry scan_en from its port, through the buffers of its tree
+proc scan_enable_nets {block} {
+    set bterm [$block findBTerm scan_en]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return {}
+    }
+    set nets [list [$bterm getNet]]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && $out ni $nets} {
+                lappend nets $out
+            }
+        }
+    }
+    return $nets
+}
+set enable_nets [scan_enable_nets $block]
 set plain {}
 set loose {}
 set scan 0
@@ -195,7 +215,7 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^SDF} $master]} {
         incr scan
         set enable [[$inst findITerm SE] getNet]
-        if {$enable eq "NULL" || [$enable getName] ne "scan_en"} {
+        if {$enable eq "NULL" || $enable ni $enable_nets} {
             lappend loose [$inst getName]
         }
     }
