@@ -516,7 +516,8 @@ length and this parity.
 
 The shift test holds ``test_mode`` and ``scan_en`` at 1, clocks ``ref_clk``
 (``clk`` at a partition) and shifts one pseudo-random sequence into every chain
-at once, for the length of the longest chain plus 32 shifts. Each ``scan_out``
+at once, for twice the length of the longest chain plus 32 shifts, so that every
+position of every chain is loaded and read out. Each ``scan_out``
 must equal its ``scan_in`` delayed and inverted as above, and must never be
 unknown once its chain is full.
 

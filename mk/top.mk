@@ -10,6 +10,7 @@ dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl flow/common/b
 dar_top.floorplan := flow/dar_top/outline.tcl flow/dar_top/blocks.tcl flow/dar_top/pins.tcl
 dar_top.pdn := flow/dar_top/pdn.tcl
 dar_top.views :=
+dar_top.repair := flow/dar_top/repair.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))
 dar_top.gds := build/dar_link_ns/6_final.gds build/dar_link_ew/6_final.gds
 

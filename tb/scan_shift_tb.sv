@@ -72,7 +72,7 @@ module scan_shift_tb;
       compared[chain] = 0;
       failed_at[chain] = 0;
     end
-    cycles = cycles + Margin;
+    cycles = 2 * cycles + Margin;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end

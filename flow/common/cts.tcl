@@ -56,7 +56,12 @@ report_clock_tree clock_tree_before_repair
 detailed_placement -max_displacement $place_displacement
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+# a level may bound the buffers of the repair (REPAIR names a file of its own for these stages)
+set hold_buffer_percent 30
+if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
+    source $::env(REPAIR)
+}
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 detailed_placement -max_displacement $place_displacement
 optimize_mirroring
 estimate_parasitics -placement

@@ -26,7 +26,12 @@ detailed_placement -max_displacement $place_displacement
 global_route -end_incremental -congestion_report_file $congestion
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+# a level may bound the buffers of the repair (REPAIR names a file of its own for these stages)
+set hold_buffer_percent 30
+if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
+    source $::env(REPAIR)
+}
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
 global_route -end_incremental -congestion_report_file $congestion
