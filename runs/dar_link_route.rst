@@ -70,3 +70,35 @@ against 44,000), ``structure``, ``design``, ``equiv``, ``crossings``,
 The hold margin of the repair was raised from 10 to 15 ps at the same time,
 since the extracted fast-corner hold (+5.6 ps) came in below the flat timing
 loss of 4 to 6 ps that a block can see at the top.
+
+After the fixes
+---------------
+
+The run "trees and chains, make" rebuilt both variants with the fixes above
+and the scan-enable tree, and sign-off ran in full on each (``signoff run
+--record``). Figures from sign-off's own extraction:
+
+====================================== ===================== =====================
+Figure                                 ``dar_link-ns``       ``dar_link-ew``
+====================================== ===================== =====================
+Verdict                                FAIL: ``clocks``      FAIL: ``clocks``, ``slack``
+Setup WNS, func, SS / TT / FF          +3.5 / +144 / +208 ps -1.1 / +147 / +217 ps
+Hold WNS, func, SS / TT / FF           +24.5 / +17.3 / +9.8  +31.1 / +21.8 / +10.3
+Setup WNS, shift, SS                   +216 ps               +175 ps
+Clock slew at TT (limit 60 ps)         65.5 ps, 24 pins over 62.6 ps, 3 pins over
+Clock latency, skew, port skew         180, 61, 32 ps        194, 61, 38 ps
+Static IR drop (VDD)                   0.54% (3.8 mV)        0.49% (3.4 mV)
+Power (workload, TT)                   42.7 mW               42.7 mW
+DRC (kit deck) / LVS                   0 / pass              0 / pass
+Utilization (sign-off)                 65.2%                 66.5%
+====================================== ===================== =====================
+
+Every other check passed, ``gatesim``, ``coverage``, ``mutants``, ``equiv``,
+``rtl``, ``routing`` and ``drc`` among them. The clock slew came out worse
+than with the first tree (60.2 ps on 2 pins), although the leaf clusters are
+smaller, because the worst pins sit behind the queue's clock gates, whose
+branches the tree builds on their own. The setup miss of ``dar_link-ew`` is
+one configuration input path (``cfg_link_usable[0]`` to
+``u_ingress/packet_dropped``) that the flow's own extraction placed at
++1.5 ps. Both stand in ``signoff/pending``. They were left for the next pass,
+since any change to a partition changes its views and the top built on them.
