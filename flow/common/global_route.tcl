@@ -28,10 +28,18 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 # a level may bound the buffers of the repair (REPAIR names a file of its own for these stages)
 set hold_buffer_percent 30
+set repair_args {}
 if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
     source $::env(REPAIR)
 }
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+if {[catch {repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+        -max_buffer_percent $hold_buffer_percent {*}$repair_args -verbose} message]} {
+    # the bound ends the repair with RSZ-0060, and what is left stays open
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "repair stopped at the bound of $hold_buffer_percent% buffers"
+}
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
 global_route -end_incremental -congestion_report_file $congestion

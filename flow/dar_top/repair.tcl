@@ -1,3 +1,6 @@
 # scan hops between flops of different clock gates miss hold by up to 110 ps at SS, on about 4,200
-# SI pins, and a full repair added one buffer for each picosecond of the total; the rest is left open
+# SI pins, and a full repair added one buffer for each picosecond of the total, so the repair
+# stops at a bound and the rest is left open. the last-gasp setup phase ran 1,800 iterations
+# at -73 ps on one gate enable without a gain.
 set hold_buffer_percent 8
+set repair_args {-skip_last_gasp}
