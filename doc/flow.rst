@@ -112,6 +112,9 @@ Variable             Meaning
 ``LEVEL.floorplan``  the level's floorplan scripts
 ``LEVEL.pdn``        the level's power grid script
 ``LEVEL.views``      corners of the views to write, empty for none
+``LEVEL.lefs``       LEF files beyond the kit's for the GDS stream (macros, child levels)
+``LEVEL.gds``        child levels' GDS files to merge into the stream
+``LEVEL.repair``     a Tcl file that bounds the repair of the clock tree and routing stages, or empty
 ==================== ===========================================================
 
 The settings file is plain Tcl. It may set the variables below, whose defaults
@@ -314,6 +317,14 @@ off them. After global placement the stage lifts the case analysis, puts a
 groups of 24 loads (``fanout_buffer``, ``fanout_group``), repairs, and sets
 the case analysis again. The tool's own repair of the top's 13,364 loads of
 ``scan_en`` stopped with ``RSZ-2008``.
+
+The top's ``flow/dar_top/repair.tcl`` bounds that repair to 8% buffers
+(``hold_buffer_percent``) and leaves out its last-gasp setup phase. Scan hops
+between flops of different clock gates miss hold by up to 110 ps at SS, on
+about 4,200 ``SI`` pins, and a repair without a bound added one buffer for
+each picosecond of total slack (11,000 buffers in 20 minutes, with the worst
+endpoint unchanged at -85 ps). The repair stops at the bound with
+``RSZ-0060``, and the stage goes on with what is left.
 
 Routing
 -------

@@ -2,11 +2,11 @@ Runs
 ====
 
 One row for each run that reached a stage worth keeping. Setup slack is at the
-SS corner in mode ``func``, with ideal clocks (no tree is built yet), scan flops
-swapped in, 5% derates and 30 ps of uncertainty. Hold is not repaired before
-the clock tree, so it is not given. Nothing is routed yet, so overflow and DRC
-counts are not available. Records of the runs that decided something are in
-the files beside this one.
+SS corner in mode ``func``, with 5% derates and 30 ps of uncertainty; up to
+detailed placement the clocks are ideal, and from the clock tree on they are
+propagated and hold is given at FF. Rows marked "sign-off" give sign-off's own
+figures on its extraction, the others the flow's. Records of the runs that
+decided something are in the files beside this one.
 
 ===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
 Run                              Level        Stage  Setup WNS  Setup TNS    Hold  Overflow  DRC  Cells          Utilization
@@ -19,6 +19,15 @@ smaller endpoint, make           dar_link_ns  dpl    +2.9 ps    0            -  
 smaller endpoint, make           dar_link_ew  dpl    +6.5 ps    0            -     -         -    10,186 placed  53.1% floorplan
 smaller endpoint, make           dar_top      gpl    -359.6 ps  -311,889 ps  -     -         -    66,750 placed  75.7%
 smaller endpoint, make           dar_top      dpl    -0.2 ps    -0.2 ps      -     -         -    66,799 placed  75.7%
+first route, make                dar_link_ns  final  +11.8 ps   0            +5.6  0         0    12,816         63.2%
+first route, make                dar_link_ew  final  +10.9 ps   0            +6.8  0         0    13,252         64.3%
+first route, sign-off            dar_link_ns  final  +44.8 ps   0            +8.8  0         fail 12,816         -
+trees and chains, make           dar_link_ns  final  +7.0 ps    0            +9.8  0         0    13,947         63.2%
+trees and chains, make           dar_link_ew  final  +1.5 ps    0            +10.3 0         0    14,470         64.3%
+trees and chains, sign-off       dar_link_ns  final  +3.5 ps    0            +9.8  0         0    13,947         65.2%
+trees and chains, sign-off       dar_link_ew  final  -1.1 ps    -1.1 ps      +10.3 0         0    14,470         66.5%
+top clock trial                  dar_top      cts    -103 ps    -9,265 ps    -     -         -    67,330         -
+TOPROWS
 ===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over

@@ -138,11 +138,14 @@ foreach bterm [$block getBTerms] {
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach box [$wire getGeometry] {
-            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > $top_level} {
-                lappend high [$net getName]
-            }
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            lappend high [$net getName]
+            break
         }
     }
 }
