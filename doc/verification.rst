@@ -369,14 +369,26 @@ Partition floorplan, ``4_gpl.odb``  pass    SLVT 0 of 10,159 cells, utilization 
 Partition floorplan, broken copy    caught  ``FAIL slvt`` at 50.0%, with the seven other faults            2 s
 Top floorplan, ``4_dpl.odb``        pass    SLVT 878 of 66,799 cells (1.3%), utilization 75.7%             65 s
 Top floorplan, broken copy          caught  ``FAIL slvt`` at 50.7%, with the five other faults             50 s
+Partition floorplan, ``6_final``    pass    SLVT 0.4% in both variants, utilization 65.2% and 66.5%,       2 min
+                                            signals up to M6, reserve bands clear
+Chains, ``4_chains.odb``            pass    4 chains of 521 flops in each partition                        1 s
+Chains, broken copy                 caught  ``FAIL chains`` on the crossed and cut chains                  1 s
+Scan shift, partitions' ``6_final`` pass    every chain, 554 bits each over 1,074 shifts                   6 s
+Scan shift, broken copy             caught  the cut chain unknown at ``scan_out``, the swapped one wrong   6 s
+Flat timing, partitions alone       pass    worst setup +3.4 ps (ns) and +0.3 ps (ew) at SS, worst hold    81 s
+                                            +9.1 ps at FF, no unannotated net
+Flat timing, broken inputs          caught  missing SPEF, the other variant's SPEF, a cut net (on a        -
+                                            development top written from placement)
 =================================== ======= ============================================================== ========
 
 No control output is unknown after reset, in the RTL or in the placed
 netlists, and no X-pessimism of the cell models shows at the ports. Every flit
 bit at the outputs (1,024 in all) stays unknown, because the flit registers
 have no reset, which shows that unknown values do reach the ports. The times
-of the latency runs are those of the bench build. The routed netlists and
-databases (``6_final``) have not been run yet.
+of the latency runs are those of the bench build. The partitions' routed
+netlists have been through the scan shift and flat timing. The top has no
+routed netlist yet, so the flat run across both levels, the top's shift test
+and the reset simulation of routed netlists have not been run.
 
 Flat timing runs ``scripts/flat_timing.tcl`` in OpenSTA once for each level
 (``dar_top`` flat, ``dar_link_ns``, ``dar_link_ew``), mode and corner (SS, TT,

@@ -27,13 +27,16 @@ trees and chains, make           dar_link_ew  final  +1.5 ps    0            +10
 trees and chains, sign-off       dar_link_ns  final  +3.5 ps    0            +9.8  0         0    13,947         65.2%
 trees and chains, sign-off       dar_link_ew  final  -1.1 ps    -1.1 ps      +10.3 0         0    14,470         66.5%
 top clock trial                  dar_top      cts    -103 ps    -9,265 ps    -     -         -    67,330         -
-TOPROWS
+top first pass                   dar_top      dpl    +1.9 ps    0            -     -         -    67,373         75.9%
+top first pass                   dar_top      cts    -73.0 ps   -208 ps      -79.5 -         -    77,100         79.2%
 ===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
 the core. Over the top's area outside the partitions, the last run fills 51.1%.
-The records are ``dar_link_placement.rst`` (first two rows) and
-``dar_top_placement.rst`` (the others), and ``dar_top_size.rst`` for the top's
-first synthesis. The first top rows ran on the RTL with
+The records are ``dar_link_placement.rst`` (first two rows),
+``dar_top_placement.rst`` (the top's placements), ``dar_top_size.rst`` for the
+top's first synthesis, ``dar_link_route.rst`` for the partitions' routed runs
+and sign-off, and ``dar_top_clock.rst`` for the top's clock tree and its first
+pass. The first top rows ran on the RTL with
 192 configuration response slots (73,500 cells at synthesis), the last on the
 smaller endpoint (60,160).

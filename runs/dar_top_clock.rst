@@ -59,3 +59,38 @@ reached one branch depth (100 to 150 ps) before the registers it gates, so its
 enable loses that time against the same logic ending at a register, and the
 endpoint's enable logic had no margin even with ideal clocks (-0.2 ps after
 placement).
+
+First pass through the flow
+---------------------------
+
+The run "top first pass" took the top through the stage scripts from the
+stitched placement on, with the partitions' routed views. The tree stage
+built the tree as above (68 delay buffers, registers from 387 to 526 ps at
+SS, mean 451 ps) and hung the partitions at 242 to 264 ps plus their
+published 195 to 215 ps. Its repair then met the top's bound of 8% buffers::
+
+    [ERROR RSZ-0060] Max buffer count reached.
+    repair stopped at the bound of 8% buffers
+
+============================ ============== ==============
+After the tree stage (flow)  SS             FF
+============================ ============== ==============
+Setup WNS / TNS              -73.0 / -208   +162.5 / 0
+Hold WNS / TNS               -85.4 / -38,024 -79.5 / -61,178
+============================ ============== ==============
+
+Hold misses 5,455 endpoints at FF before repair, 4,210 of them scan inputs
+(``SI``) and 762 reached from input ports. The worst scan hop runs from a skid
+entry clocked at 215 ps (FF) behind one clock gate to another entry clocked at
+308 ps behind another gate: the scan order follows placement and crosses
+between the 364 gated branches thousands of times, and the branches are
+clocked up to 140 ps apart. The fix is an order that finishes each gate's
+flops before it moves on, so that a chain crosses between branches a few
+hundred times, and a tree that lands the gated branches closer together.
+
+Global routing then ran its extra iterations to remove overflow three times
+over, disabling the tree's non-default rules on the skid buffers' clock nets
+of input 0 (``GRT-0273``), and had not converged when the session ended, so
+the top has no routed database, GDS or sign-off run yet. The top has 77,100
+cells at this point and fills 79.2% of its core with the partitions, 58% of
+the area outside them.

@@ -12,75 +12,112 @@ copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 
 <img src="doc/images/dar_top.png" width="360" alt="dar_top after placement: the four partitions in a pinwheel, the PLL in the northwest corner">
 
-The design is not signed off. It is placed at both levels. Clock trees,
-routing, GDS and a full sign-off run are still to come, so the table gives the
-figures measured so far and says where they come from.
+The design is not signed off. Both partitions have been taken through scan,
+clock tree, routing and GDS by the project's own flow, and sign-off has run in
+full on each: they fail only the clock slew at TT, which stands open. The top
+has its chains and clock tree, and its global routing had not converged when
+this was written, so it has no routed layout, GDS or sign-off run yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup at SS, mode func | no violation at 1.0 GHz | worst slack +2.9 ps (`dar_link_ns`), +6.5 ps (`dar_link_ew`), -0.2 ps (`dar_top`) after detailed placement, ideal clocks | placement run "smaller endpoint, make" in [runs/](runs/README.rst) |
-| Hold at SS and FF, mode shift | no violation | not measured: no clock tree yet | - |
-| Port budgets | links 550 ps, local port 400 ps | in the constraints; sign-off's early `sdc`, `constrained` and `exceptions` pass on every level | `make ci` |
-| Starting utilization | 52% per partition | 52.7% (`ns`), 53.1% (`ew`) | placement run |
-| Channels between partitions | at most 12 um | 11.28 to 11.35 um | `make check-top-floorplan` |
-| SLVT share | at most 35% of cells | 0.0% in the partitions, 1.3% at the top | placement run |
-| Static IR drop on VDD | 3% (top 2.0%, partition 1.0%) | estimates only: 0.68% in a partition, 1.69% at the top (OpenROAD's analysis, not sign-off's; sign-off `ir` needs the routed top) | first placements |
+| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +3.5 ps, `dar_link_ew` +0.3 ps (sign-off, extracted); `dar_top` -73.0 ps after the clock tree, not routed | sign-off runs "trees and chains"; top run "top first pass" ([runs/](runs/README.rst)) |
+| Hold at SS, TT and FF, both modes | no violation | partitions +9.8 ps (`ns`) and +9.1 ps (`ew`) at FF, worst of both modes; `dar_top` -79.5 ps at FF after the clock tree (scan hops between clock gates) | as above |
+| Setup at SS, shift | no violation at 100 MHz | partitions +216 ps and +175 ps; top not routed | sign-off |
+| Flat timing across both levels | no violation | each partition alone from its netlist and SPEF, every mode and corner: worst setup +3.4 ps (`ns`) and +0.3 ps (`ew`) at SS, worst hold +9.1 ps at FF; the top flat not run, since the top is not routed | `make flat-timing` (`--level`), `build/flat_partitions/summary.txt` |
+| Clock slew at TT | at most 60 ps | 65.5 ps (`ns`, 24 pins), 62.2 ps (`ew`, 3 pins): open | sign-off `clocks` |
+| Registers on port paths | within 5% of the period or 30 ps of the mean arrival | 32 ps (`ns`) and 39 ps (`ew`); passes | sign-off `clocks` |
+| Clock insertion and skew | own measurement | partitions 196 and 211 ps mean at SS, 64 to 68 ps spread; top registers 387 to 526 ps (mean 451) before routing | `reports/6_final_clock_tree.rpt`, `5_cts` |
+| Static IR drop on VDD | partition 1.0%, top 2.0% | 0.54% (`ns`), 0.49% (`ew`) from sign-off; top not routed (estimate from placement 1.69%) | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | estimate only: 0.04% | first top placement |
-| Link throughput | at least 1.0 flit per cycle | 1.000 | bench run `test=workload` |
-| Link-to-link latency | at most 13 cycles | 8 | bench run `test=latency` |
-| Halt latency | at most 13 cycles | 8 | bench run `test=latency` |
-| PLL keep-out and supply isolation | clear, isolated | pass | `make check-top-floorplan` |
-| Cells | about 22,000 per partition and 16,000 at the top (estimates) | 9,275 per partition, 60,160 at the top, at synthesis | sign-off `size` |
+| DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; top not streamed | sign-off `drc`, `lvs` |
+| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 65.2% (`ns`), 66.5% (`ew`) at the end; top 79.2% after the tree | `make check-floorplan` on `6_final.odb`, stage reports |
+| Channels between partitions | at most 12 um | 11.28 to 11.35 um | `make check-top-floorplan` |
+| SLVT share | at most 35% of cells | 0.4% in each partition, 2.9% at the top after the tree | stage reports, floorplan checks |
+| PLL keep-out and supply isolation | clear, isolated | pass on the placed top | `make check-top-floorplan` |
+| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,669 or 1,670 at the top; shift passes on both partitions' final netlists, 554 bits a chain; top's final netlist not yet built | `make check-chains`, `scripts/scan_shift.sh` |
+| Reset | no control output unknown after reset | none unknown on RTL and on the placed netlists of all levels | `scripts/reset_sim.sh` |
+| Link throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload` |
+| Link-to-link and halt latency | at most 13 cycles | 8 and 8 | bench `test=latency`, `scripts/latency_check.sh` |
+| Cells | estimates 22,000 and 16,000 | 9,275 per partition, 60,160 at the top at synthesis (over sign-off's 48,000: open) | sign-off `size` |
+| Power | none set | 42.7 mW per partition (workload, TT) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 17, partition 29 and 18 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | passes on `dar_top` and `dar_link` | sign-off `coverage` |
+| Coverage | 90% of lines and branches | passes on every level (also in CI) | sign-off `coverage` |
+
+Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
+10% derate). Sign-off times the top on the partitions' Liberty views; flat
+timing across both levels is the project's own check.
+
+## Outlines and RTL
+
+The RTL was last changed in commit 477df3a. It is not frozen yet: the top's
+timing after the clock tree misses setup by 73 ps on the enables of the
+endpoint's clock gates, which may call for an RTL change there, and the top
+has not been through sign-off. The outlines as built:
+
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `dar_link_ns` | 90.72 x 52.38 | 88.56 x 50.22 at (1.08, 1.08) |
+| `dar_link_ew` | 52.38 x 90.72 | 50.22 x 88.56 at (1.08, 1.08) |
+| `dar_top` | 203.04 x 203.04 | 203.04 x 203.04 at (0, 0), rows 1.08 um inside |
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | behaviour, routing, credits, broadcast, resets, pipeline, clocks |
+| [doc/specification.rst](doc/specification.rst) | behaviour, routing, credits, broadcast, resets, pipeline, clocks, scan |
 | [doc/interface.rst](doc/interface.rst) | ports, transfer rules, register map, outcomes where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | reference model and Murphi models |
-| [doc/verification.rst](doc/verification.rst) | testbench, runs and misses |
+| [doc/verification.rst](doc/verification.rst) | testbench, runs, misses and the project's own checks |
 | [doc/budgets.rst](doc/budgets.rst) | port budgets of the partition |
-| [doc/flow.rst](doc/flow.rst) | the flow's stages and how a level plugs in |
+| [doc/flow.rst](doc/flow.rst) | the flow's stages, clock tree, routing, GDS, and how a level plugs in |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD, Verilator, Python 3,
-KLayout (its Python module, for the layout pictures), the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, the `signoff` command,
-which is the project's sign-off, and Rumur for `make model`.
+The project needs Yosys (with `read_slang`), OpenROAD with OpenSTA (`sta`),
+Icarus Verilog, Verilator, Python 3, KLayout (with its Python module), the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7` (its
+KLayout technology and stream scripts are used where they lie), the
+`signoff` command, which is the project's sign-off, and Rumur for
+`make model`.
 
 ## Use
 
 | Command | Does |
 |---|---|
 | `make ci` | the test command: what CI runs (see below) |
-| `make` | every level through placement and its abstract views |
-| `make LEVEL-dpl` | one level (`dar_link_ns`, `dar_link_ew`, `dar_top`) through detailed placement |
+| `make` | every level to GDS, and the partitions' abstract and timing views |
+| `make LEVEL-STAGE` | one level (`dar_link_ns`, `dar_link_ew`, `dar_top`) through a stage: `synth`, `floorplan`, `pdn`, `scan`, `gpl`, `dpl`, `chains`, `cts`, `grt`, `route`, `final`, `gds`, `views` |
+| `make signoff` | every level from a clean build to GDS, `signoff run` on each, and the project's own checks with their broken inputs |
+| `make own-checks` | floorplan, SLVT and utilization on the final databases, chains, scan shift, flat timing, reset simulation and latency |
 | `make images` | the layout pictures in `doc/images/` |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `python3 model/dar_model.py check` | routing, delivery and CRC checks of the reference model |
 | `python3 scripts/designs.py` | rewrites the generated `designs/*.json` from `rtl/files.f`, `tb/files.f` and `tb/runs.txt` |
 
-`make ci` runs the reference model, `signoff run --only lock,design,bench,mutants`
-on `dar_link` (both variants) and `dar_top`, the partition flow through global
-placement with its floorplan and constraint checks (each also run on a broken
-input, which must fail), and `signoff run --early` on every level. It prints
-`N passed, N failed` on its last line.
+`make ci` runs the reference model, `signoff run --only
+lock,design,bench,mutants,coverage` on `dar_link` (both variants) and
+`dar_top`, the partition flow through scan stitching with its floorplan,
+chain and constraint checks, the four-state reset simulation, each check also
+on a broken input that must fail, the synthesis of `dar_link_ew` and
+`dar_top`, and `signoff run --early` on every level. It prints `N passed, N
+failed` on its last line, and takes about 12 minutes.
+
+Sign-off's checks are not run in CI beyond these: a partition takes about 25
+minutes to GDS with five threads and sign-off another 15.
 
 ## Open items
 
-The list of misses that sign-off tracks is `signoff/pending`. Beyond it:
+The misses that sign-off tracks are in `signoff/pending`, each with its figure
+and cause. Beyond them:
 
-- The top's 60,160 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate. The partitions, at 9,275 cells, are well under their estimate of 22,000.
-- No clock tree, routing, GDS, hold repair or full sign-off run yet. Setup figures use ideal clocks and rest on abstract views of the partitions and on the SRAMs' typical-only Liberty with a 10% derate, so they are estimates.
-- IR figures are OpenROAD estimates. Sign-off's `power` and `ir` need a routed top.
-- Scan chains are not stitched. Scan flops are swapped in, `scan_out` is tied low, and the shift simulation is still to be written.
+- The top is not routed. Its global routing overflows around the skid buffers, and the flow stage had not converged after three rounds of extra iterations. The top's tree stage leaves setup at -73 ps (clock-gate enables in the endpoint) and hold at -80 ps at FF on scan hops between gated branches; the records are in [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, the shift simulation and reset simulation of the top's routed netlist, and the top's layout picture after routing wait on it.
+- The top's 60,160 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate.
+- The partitions' clock slew at TT (up to 65.5 ps against 60) stands in `signoff/pending`. Any change to a partition changes the views on which the top is built, so it waits for the top's next pass.
+- The flow's stamps key each stage to the content of its inputs. Two changes in this pass to scripts that the partitions run (the repair's bound and its `catch`) gave `dar_link_ew` a different global route, which was rebuilt and signed off again; `dar_link_ns` came out identical.
+- Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
 - A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
