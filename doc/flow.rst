@@ -62,7 +62,7 @@ Targets
 ================================ ================================================================================================
 Target                           Builds
 ================================ ================================================================================================
-``make``                         every level through its views
+``make``                         every level to GDS, and the partitions' views
 ``make LEVEL-synth``             up to ``1_synth.odb`` (also ``-floorplan``, ``-pdn``, ``-scan``, ``-gpl``, ``-dpl``, ``-views``)
 ``make place``                   every level through detailed placement
 ``make views``                   the abstract and timing views of every level that has them
@@ -74,11 +74,19 @@ Target                           Builds
 ``make check-top-floorplan``     the floorplan check on the placed ``dar_top``
 ``make check-top-floorplan-bad`` the same check on a damaged copy of the top, which must fail
 ``make dar_top-bumps``           the top's bump map as sign-off power sources
+``make LEVEL-gds``               a level through its GDS (also ``-chains``, ``-cts``, ``-grt``, ``-route``, ``-final``)
+``make check-chains``            the chain check on every level's ``4_chains.odb`` (``-bad`` on a broken copy)
+``make scan-shift``              the shift simulation on every level's ``6_final.v`` (``-bad`` on a broken copy)
+``make flat-timing``             flat timing of every level, mode and corner, failing on negative slack (``-bad``)
+``make own-checks``              the project's own checks on the final databases and netlists (``-bad`` for the broken inputs)
+``make signoff``                 every level to GDS, ``signoff run`` on each, and ``own-checks`` and ``own-checks-bad``
 ================================ ================================================================================================
 
-From a clean build folder, ``make ci-flow`` takes about two minutes, and
-``make THREADS=8 dar_top-dpl`` about 15 minutes on partition views that
-are up to date.
+From a clean build folder, ``make ci-flow`` takes about two minutes. With
+five threads a partition takes about 25 minutes to GDS, half of it in detailed
+routing. With eight threads the top takes about 25 minutes to its chains and
+15 to its clock tree. The top waits for both partitions' views, which its
+floorplan and timing read, and not for their synthesis.
 
 OpenROAD runs with ``THREADS`` threads (4 unless given on the command line).
 Logs are in ``build/LEVEL/logs`` and reports in ``build/LEVEL/reports``. The
