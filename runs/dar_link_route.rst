@@ -97,7 +97,10 @@ Every other check passed, ``gatesim``, ``coverage``, ``mutants``, ``equiv``,
 ``rtl``, ``routing`` and ``drc`` among them. The clock slew came out worse
 than with the first tree (60.2 ps on 2 pins), although the leaf clusters are
 smaller, because the worst pins sit behind the queue's clock gates, whose
-branches the tree builds on their own. The setup miss of ``dar_link-ew`` is
+branches the tree builds on their own. The worst pin sees 67.4 ps at SS and
+65.5 ps at TT, so the slew comes from the wire: its leaf net, behind a
+``BUFx16f`` with 12 sinks, spans 35 by 10 um, past the 15 um cluster
+diameter, and is routed mostly on M2 and M3 rather than on the clock layers. The setup miss of ``dar_link-ew`` is
 one configuration input path (``cfg_link_usable[0]`` to
 ``u_ingress/packet_dropped``) that the flow's own extraction placed at
 +1.5 ps. Both stand in ``signoff/pending``. They were left for the next pass,

@@ -116,7 +116,7 @@ and cause. Beyond them:
 
 - The top is not routed. Its global routing overflows around the skid buffers, and the flow stage had not converged after three rounds of extra iterations. The top's tree stage leaves setup at -73 ps (clock-gate enables in the endpoint) and hold at -80 ps at FF on scan hops between gated branches; the records are in [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, the shift simulation and reset simulation of the top's routed netlist, and the top's layout picture after routing wait on it.
 - The top's 60,160 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate.
-- The partitions' clock slew at TT (up to 65.5 ps against 60) stands in `signoff/pending`. Any change to a partition changes the views on which the top is built, so it waits for the top's next pass.
+- The partitions' clock slew at TT (up to 65.5 ps against 60) stands in `signoff/pending`. It comes from gated leaf nets that span up to 35 um on M2 and M3. Any change to a partition changes the views on which the top is built, so it waits for the top's next pass.
 - The flow's stamps key each stage to the content of its inputs. Two changes in this pass to scripts that the partitions run (the repair's bound and its `catch`) gave `dar_link_ew` a different global route, which was rebuilt and signed off again; `dar_link_ns` came out identical.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
