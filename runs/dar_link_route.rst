@@ -105,3 +105,28 @@ one configuration input path (``cfg_link_usable[0]`` to
 ``u_ingress/packet_dropped``) that the flow's own extraction placed at
 +1.5 ps. Both stand in ``signoff/pending``. They were left for the next pass,
 since any change to a partition changes its views and the top built on them.
+
+A tried fix of the clock slew, not kept
+---------------------------------------
+
+The run "split leaves" split every clock leaf net whose sinks spread over
+more than 24 um (half perimeter) between its driver and a copy of it fed from
+the same net, and raised the repair's setup margin to 5 ps. It split 2 nets in
+``dar_link_ns`` and 5 in ``dar_link_ew``. Sign-off on the result:
+
+====================================== ===================== =====================
+Figure                                 ``dar_link-ns``       ``dar_link-ew``
+====================================== ===================== =====================
+Verdict                                OPEN: ``clocks``      FAIL: ``electrical``, OPEN: ``clocks``
+Setup WNS, func, SS                    +44.9 ps              +7.7 ps
+Hold WNS, FF                           +10.1 ps              +10.9 ps
+Clock slew at TT (limit 60 ps)         67.1 ps, 13 pins over 61.0 ps, 3 pins over
+Signal slew at SS (limit 320 ps)       passes                356 ps on 12 pins
+====================================== ===================== =====================
+
+The slew moved to other flops of the same gated branch
+(``g_entry[0].entry_flit[19]``), so the leaf span was not its whole cause, and
+``dar_link_ew`` gained a data net over the slew limit in the queue. The change
+was taken back and the layouts of the run before restored, so the figures
+above this section stand. The tried layouts are kept outside the build folder
+for the next pass.
