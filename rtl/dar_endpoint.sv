@@ -158,8 +158,6 @@ module dar_endpoint
   logic                head_load;
   logic                spare_load;
   logic                spare_valid;
-  logic                head_clk;
-  logic                spare_clk;
   build_t              spare;
   build_t              outgoing;
   logic [111:0]        header;
@@ -534,27 +532,20 @@ module dar_endpoint
     end
   end
 
-  dar_clock_gate u_spare_gate (
-    .clk       (clk),
-    .en        (spare_load),
-    .test_mode (test_mode),
-    .gclk      (spare_clk)
-  );
-
-  always_ff @(posedge spare_clk) begin
-    spare <= build;
+  // the spare and head registers load through an enable, not a clock gate. a gate placed
+  // in the clock tree is clocked about 220 ps ahead of the registers, which the enable path
+  // from the merge table and the allocator cannot give up.
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare <= build;
+    end
   end
 
-  dar_clock_gate u_head_gate (
-    .clk       (clk),
-    .en        (head_load),
-    .test_mode (test_mode),
-    .gclk      (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    ep_flit <= {header, crc};
-    ep_dest <= to_self ? DEST_LOCAL : route_dest;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      ep_flit <= {header, crc};
+      ep_dest <= to_self ? DEST_LOCAL : route_dest;
+    end
   end
 
 endmodule
