@@ -6,7 +6,7 @@ TOP_PLL := views/dar_pll.lef views/dar_pll_ss.lib views/dar_pll_tt.lib views/dar
 
 dar_top.settings := flow/dar_top/settings.tcl
 dar_top.synth := $(TOP_PLL)
-dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl constraints/dar_top_func.sdc $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
+dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl flow/dar_top/notches.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl constraints/dar_top_func.sdc $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
 dar_top.floorplan := flow/dar_top/outline.tcl flow/dar_top/blocks.tcl flow/dar_top/pins.tcl
 dar_top.pdn := flow/dar_top/pdn.tcl
 dar_top.views :=

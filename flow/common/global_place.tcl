@@ -20,6 +20,11 @@ buffer_ports
 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# a level may move cells after placement
+if {[info exists place_script]} {
+    source $place_script
+}
+
 # the test pins are held by case analysis in mode func, which keeps them unbuffered
 foreach name $test_inputs {
     unset_case_analysis [get_ports $name]

@@ -148,13 +148,43 @@ proc untangle {scan_in chain scan_out} {
     return [lrange $chain 1 end-1]
 }
 
-# bands along the port edge, one per chain, of equal flop count
-set placed {}
-foreach inst $flops {
-    lassign [edge_coordinates [centre $inst]] depth position
-    lappend placed [list $position $depth $inst]
+# chains start from the nearest flop and take the nearest one next
+proc walk {point groups} {
+    set chain {}
+    while {[llength $groups]} {
+        set best {}
+        set best_distance Inf
+        set index 0
+        foreach group $groups {
+            foreach flop $group {
+                set distance [expr {abs([lindex $flop 0] - [lindex $point 0]) + abs([lindex $flop 1] - [lindex $point 1])}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $index $flop]
+                }
+            }
+            incr index
+        }
+        lassign $best index flop
+        set left [lsearch -all -inline -not -exact [lindex $groups $index] $flop]
+        set groups [lreplace $groups $index $index]
+        while 1 {
+            lappend chain [lindex $flop 2]
+            set point [lrange $flop 0 1]
+            if {![llength $left]} break
+            set best_distance Inf
+            foreach candidate $left {
+                set distance [expr {abs([lindex $candidate 0] - [lindex $point 0]) + abs([lindex $candidate 1] - [lindex $point 1])}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set flop $candidate
+                }
+            }
+            set left [lsearch -all -inline -not -exact $left $flop]
+        }
+    }
+    return $chain
 }
-set placed [lsort -real -index 0 $placed]
 
 set order {}
 dict for {index ports} $chains {
@@ -164,43 +194,105 @@ dict for {index ports} $chains {
 }
 set order [lsort -real -index 1 $order]
 
-# a band is cut into runs where it holds no flop over 10 um of depth (a partition or a macro
-# row), so that the chain finishes one run before it crosses the gap, and crosses it only
-# once on the way out and once on the way back
-set gap [expr {10 * $dbu}]
-set total [llength $placed]
-set first 0
-set members [dict create]
-for {set band 0} {$band < $scan_chains} {incr band} {
-    set count [expr {$total / $scan_chains + ($band < $total % $scan_chains)}]
-    set flops_in_band [lrange $placed $first [expr {$first + $count - 1}]]
-    incr first $count
-    set index [lindex $order $band 0]
-
-    set runs {}
-    set run {}
-    foreach flop [lsort -real -index 1 $flops_in_band] {
-        if {[llength $run] && [lindex $flop 1] - [lindex $run end 1] > $gap} {
-            lappend runs $run
-            set run {}
+if {[info exists scan_order] && $scan_order eq "clock"} {
+    # a chain that passes between gated branches crosses their clock skew in its hold check,
+    # so the flops of one clock gate stay together, and the ungated ones in tiles of 20 um.
+    set tile [expr {20 * $dbu}]
+    set groups [dict create]
+    foreach inst $flops {
+        set key {}
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set key [[$iterm getInst] getName]
+            }
         }
-        lappend run $flop
-    }
-    lappend runs $run
-
-    # start on the side of the band nearer scan_in, and take each run from where the last one ended
-    set start [lindex [edge_coordinates [centre [dict get $chains $index in]]] 1]
-    set reverse [expr {abs($start - [lindex $flops_in_band end 0]) < abs($start - [lindex $flops_in_band 0 0])}]
-    set chain {}
-    foreach run $runs {
-        set run [lsort -real -index 0 $run]
-        if {$reverse} {
-            set run [lreverse $run]
+        lassign [centre $inst] x y
+        if {$key eq {}} {
+            set key [list [expr {$x / $tile}] [expr {$y / $tile}]]
         }
-        lappend chain {*}[serpentine $run]
-        set reverse [expr {!$reverse}]
+        dict lappend groups $key [list $x $y $inst [lindex [edge_coordinates [list $x $y]] 1]]
     }
-    dict set members $index [untangle [dict get $chains $index in] $chain [dict get $chains $index out]]
+
+    # groups along the port edge, each chain filled with whole groups where the count allows
+    set along {}
+    dict for {key group} $groups {
+        set sum 0.0
+        foreach flop $group {
+            set sum [expr {$sum + [lindex $flop 3]}]
+        }
+        lappend along [list [expr {$sum / [llength $group]}] [lsort -real -index 3 $group]]
+    }
+    set total [llength $flops]
+    set band 0
+    set quota [expr {$total / $scan_chains + ($band < $total % $scan_chains)}]
+    set filled 0
+    set current {}
+    set members [dict create]
+    foreach entry [lsort -real -index 0 $along] {
+        set rest [lindex $entry 1]
+        while {[llength $rest]} {
+            set room [expr {$quota - $filled}]
+            lappend current [lrange $rest 0 [expr {$room - 1}]]
+            incr filled [llength [lindex $current end]]
+            set rest [lrange $rest $room end]
+            if {$filled == $quota} {
+                set index [lindex $order $band 0]
+                set start [centre [dict get $chains $index in]]
+                dict set members $index [walk $start $current]
+                incr band
+                set quota [expr {$total / $scan_chains + ($band < $total % $scan_chains)}]
+                set filled 0
+                set current {}
+            }
+        }
+    }
+} else {
+    # bands along the port edge, one per chain, of equal flop count
+    set placed {}
+    foreach inst $flops {
+        lassign [edge_coordinates [centre $inst]] depth position
+        lappend placed [list $position $depth $inst]
+    }
+    set placed [lsort -real -index 0 $placed]
+
+    # a band is cut into runs where it holds no flop over 10 um of depth (a partition or a macro
+    # row), so that the chain finishes one run before it crosses the gap, and crosses it only
+    # once on the way out and once on the way back
+    set gap [expr {10 * $dbu}]
+    set total [llength $placed]
+    set first 0
+    set members [dict create]
+    for {set band 0} {$band < $scan_chains} {incr band} {
+        set count [expr {$total / $scan_chains + ($band < $total % $scan_chains)}]
+        set flops_in_band [lrange $placed $first [expr {$first + $count - 1}]]
+        incr first $count
+        set index [lindex $order $band 0]
+
+        set runs {}
+        set run {}
+        foreach flop [lsort -real -index 1 $flops_in_band] {
+            if {[llength $run] && [lindex $flop 1] - [lindex $run end 1] > $gap} {
+                lappend runs $run
+                set run {}
+            }
+            lappend run $flop
+        }
+        lappend runs $run
+
+        # start on the side of the band nearer scan_in, and take each run from where the last one ended
+        set start [lindex [edge_coordinates [centre [dict get $chains $index in]]] 1]
+        set reverse [expr {abs($start - [lindex $flops_in_band end 0]) < abs($start - [lindex $flops_in_band 0 0])}]
+        set chain {}
+        foreach run $runs {
+            set run [lsort -real -index 0 $run]
+            if {$reverse} {
+                set run [lreverse $run]
+            }
+            lappend chain {*}[serpentine $run]
+            set reverse [expr {!$reverse}]
+        }
+        dict set members $index [untangle [dict get $chains $index in] $chain [dict get $chains $index out]]
+    }
 }
 
 # every scan flop in exactly one chain, lengths within one flop

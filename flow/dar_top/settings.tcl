@@ -60,6 +60,7 @@ set scan_excluded {u_clock_reset/u_reset_sync/* u_clock_reset/u_lock_sync/*}
 # chains 0 to 15 run through the partitions, and the top's own flops take scan ports 16 to 23
 set scan_chains 8
 set scan_first_chain 16
+set scan_order clock
 
 # clock tree
 set clock_outputs {dbg_clk_out}
@@ -69,6 +70,7 @@ set clock_root_script flow/dar_top/clock_root.tcl
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.68
+set place_script flow/dar_top/notches.tcl
 # global placement can leave a loosely tied cell inside the pll keep-out, whose blockage is 40 um wide and
 # 34 um high, and detailed placement needs twice its usual reach in sites and rows to move it out
 set place_displacement {1000 200}
