@@ -199,7 +199,13 @@ nearest the scan pins. Each band is cut into runs where it holds no flop over
 serpentine of an even number of stripes, so that the chain leaves the edge and
 comes back to it. A 2-opt pass then tries every hop longer than 5 um against
 every other hop of the same chain and reverses the part between them when that
-shortens the two. The first ``SI`` takes the ``scan_in`` net, or the output of
+shortens the two. With ``scan_order`` set to ``clock`` (the top), the flops
+are grouped instead by the clock gate that drives their clock pin, and the flops
+without a gate in tiles of 20 um. The groups are dealt to the chains in order
+along the edge, a group is split only where a chain is full, and each chain
+walks its groups and the flops within each group nearest first, from its
+``scan_in`` pin. No 2-opt pass follows, since it would cut groups apart. The
+first ``SI`` takes the ``scan_in`` net, or the output of
 its input buffer, and the last ``QN`` replaces the tie cell on ``scan_out`` or
 on its output buffer, and the tie is removed. Every other ``SI`` moves from its
 own ``QN`` to the previous flop's. No cell is added, so the stage runs no
@@ -517,3 +523,32 @@ Global placement can leave a cell with few connections inside the PLL's
 placement blockage, which is 40 um wide and 34 um high. Detailed placement of
 the top therefore reaches 1000 sites and 200 rows (``place_displacement``),
 twice the tool's default, so that it can move such a cell out.
+
+The partitions close every notch off from the others on M1 to M6, apart from
+their M6 bands, so a net with cells in two notches crosses a partition on the
+few band tracks, or detours through the centre, which the global router does
+not find. In the first pass of the top, the local port's shared queue and egress
+logic was placed half in each southern notch, and 268 nets between those
+notches left 18,800 units of overflow under the south partition, with routing
+that never converged. Right after global placement, ``flow/dar_top/notches.tcl``
+(``place_script``) therefore moves every cell that ties a notch to another
+notch into the centre, at the point of the centre nearest its other pins,
+unless a port, a macro or a tie holds it. A net keeps the notch of its anchored
+cells, or else the notch with most of its cells. Nets with anchored cells in
+two notches are listed in the log and left as they are (three in the present
+run, among them ``scan_en`` and ``test_mode``, whose trees are built later).
+
+The top's cells take about 10,400 um2 at placement, and the centre between the
+partitions' inner edges is 98.2 um square (9,640 um2), which the pinwheel cannot
+enlarge while each channel stays under 12 um. At a target density of 0.68 about
+a third of the switch and endpoint logic spilled into the notches, where it
+reaches the centre only through the 11.3 um channels. That placement left the
+channels as the worst places of global routing (up to 2,900 units of overflow
+in a 10 um tile after the clock tree) and a setup miss of -156 ps after detailed
+placement on a path that crosses from the southeast notch through the northeast
+one to the southwest (request table, endpoint class, busy flags). The centre
+itself showed no overflow, so the top is placed at a density of 0.80. On a
+trial placement with 6 threads, that held 25,100 switch cells in the centre in
+place of 20,900, cut the wire length at global routing from 724,000 to
+650,000 um and its overflow after one round from 7,484 to 4,526, and left
+-53.7 ps after detailed placement in place of -156 ps.

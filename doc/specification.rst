@@ -508,6 +508,13 @@ with equal flop counts, and each chain runs from its ``scan_in`` pin out
 through its band and back to its ``scan_out`` pin. The order within a chain has
 no other meaning.
 
+At the top, the flops behind one clock gate stay together in one chain, because
+the gated branches of the top's tree arrive up to 140 ps apart and every hop
+between two of them is a hold check across that skew. The flops without a gate
+are grouped in tiles of 20 um. The groups are dealt to the chains in order
+along the edge of the scan pins, a group is split only where a chain is full,
+and each chain takes its groups and the flops within each group nearest first.
+
 Every flop of a chain inverts, and the stitching adds no inverter. A chain of
 ``n`` flops therefore shows at ``scan_out`` the bit presented at ``scan_in``
 ``n`` shifts earlier, inverted when ``n`` is odd (every partition chain and the

@@ -77,6 +77,7 @@ foreach net [$block getNets] {
         }
     }
     if {[dict size $pins] < 2} continue
+    if {[info exists notch_pairs] && [lsort [dict keys $pins]] ni $notch_pairs} continue
 
     # the net keeps the notch that holds its anchors, or else the one with most of its cells
     set homes [lsort -unique $homes]

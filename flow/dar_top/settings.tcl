@@ -69,7 +69,7 @@ set clock_root_script flow/dar_top/clock_root.tcl
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.68
+set place_density 0.80
 set place_script flow/dar_top/notches.tcl
 # global placement can leave a loosely tied cell inside the pll keep-out, whose blockage is 40 um wide and
 # 34 um high, and detailed placement needs twice its usual reach in sites and rows to move it out
