@@ -101,7 +101,7 @@ $$($(1)_dir)/4_chains.md5: $$($(1)_dir)/4_dpl.odb flow/common/scan_chains.tcl $(
 $$($(1)_dir)/4_chains.odb: $$($(1)_dir)/4_chains.md5
 	$$(call run_openroad,$(1),4_chains,flow/common/scan_chains.tcl)
 
-$$($(1)_dir)/5_cts.md5: $$($(1)_dir)/4_chains.odb flow/common/cts.tcl $(BACK_END_COMMON) $($(1).inputs) $($(1).repair) FORCE
+$$($(1)_dir)/5_cts.md5: $$($(1)_dir)/4_chains.odb flow/common/cts.tcl $(BACK_END_COMMON) $($(1).inputs) $($(1).repair) $($(1).cts) FORCE
 	$$(stamp)
 $$($(1)_dir)/5_cts.odb: $$($(1)_dir)/5_cts.md5
 	$$(call run_openroad,$(1),5_cts,flow/common/cts.tcl)

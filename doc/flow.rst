@@ -123,6 +123,7 @@ Variable             Meaning
 ``LEVEL.lefs``       LEF files beyond the kit's for the GDS stream (macros, child levels)
 ``LEVEL.gds``        child levels' GDS files to merge into the stream
 ``LEVEL.repair``     a Tcl file that bounds the repair of the clock tree and routing stages, or empty
+``LEVEL.cts``        files that only the clock tree stage reads
 ==================== ===========================================================
 
 The settings file is plain Tcl. It may set the variables below, whose defaults
@@ -297,10 +298,17 @@ clock net:
 After the tree is built, each SRAM clock pin and each forwarded clock's buffer
 joins the nearest leaf net (a tree net that drives registers and no buffer),
 so it is clocked with the registers around it. Each partition's clock pin
-joins the tree net whose driver's arrival plus the insertion delay that the
-partition's slow view publishes (``max_clock_tree_path``) comes nearest the
-mean arrival at the top's registers, the nearest such net when several are
-within 10 ps.
+joins the tree net from which the insertion delay that the partition's slow
+view publishes (``max_clock_tree_path``) brings its registers nearest the mean
+arrival from which the port budgets count (``mean_clock_arrival`` at SS, midway
+between the early and the late arrival). The four nets whose drivers come
+nearest are tried in turn, and the pin is measured on each, because the wire to
+the pin and the pin's load add tens of picoseconds. The first version compared
+the drivers' late arrivals before repair with a mean of the late arrivals, and
+left the partitions' registers 70 to 90 ps after the budgets' mean at SS, so
+that 512 inputs of the partitions, which the top's ``lnk_`` ports drive
+directly, missed hold by 30 to 44 ps at FF. On that layout the new choice put
+every partition within 10 ps of the mean (pins at 213 to 234 ps, mean 420 ps).
 
 The tool balances the branches behind the clock gates against the registers
 that no gate drives by inserting delay buffers, and it starts that balancing

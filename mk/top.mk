@@ -6,11 +6,13 @@ TOP_PLL := views/dar_pll.lef views/dar_pll_ss.lib views/dar_pll_tt.lib views/dar
 
 dar_top.settings := flow/dar_top/settings.tcl
 dar_top.synth := $(TOP_PLL)
-dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl flow/dar_top/notches.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl constraints/dar_top_func.sdc $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
+dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl flow/dar_top/notches.tcl constraints/dar_top_func.sdc $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
 dar_top.floorplan := flow/dar_top/outline.tcl flow/dar_top/blocks.tcl flow/dar_top/pins.tcl
 dar_top.pdn := flow/dar_top/pdn.tcl
 dar_top.views :=
 dar_top.repair := flow/dar_top/repair.tcl
+# scripts that only the clock tree stage reads
+dar_top.cts := flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))
 dar_top.gds := build/dar_link_ns/6_final.gds build/dar_link_ew/6_final.gds
 

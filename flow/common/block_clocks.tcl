@@ -1,31 +1,51 @@
 # the clock pin of each hardened block joins the tree net from which the block's own
-# insertion delay brings its registers closest to the mean arrival at the level's registers
+# insertion delay brings its registers closest to the mean arrival that the port budgets
+# count from (mean_clock_arrival, midway between early and late, at SS). the wire to the
+# pin and its load move the arrival by tens of picoseconds, so the nearest candidates are
+# tried in turn and the pin is measured on each.
 proc attach_block_clock_pins {block detached insertion} {
-    set mean ""
+    set clock [lindex [all_clocks] 0]
+    set mean [mean_clock_arrival [get_name $clock] SS]
+    set nets {}
     foreach entry $detached {
         lassign $entry iterm root_name
-        set root [$block findNet $root_name]
-        if {$mean eq ""} {
-            set nets [tree_nets $block $root]
-            set registers {}
-            foreach net $nets {
-                foreach sink [$net getITerms] {
-                    set inst [$sink getInst]
-                    if {[$sink isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-                        lappend registers {*}[tree_sinks $block [[$inst findITerm GCLK] getNet]]
-                    }
-                }
-            }
-            lappend registers {*}[tree_sinks $block $root]
-            set mean [mean_arrival $registers]
+        if {![llength $nets]} {
+            set nets [tree_nets $block [$block findNet $root_name]]
         }
         set master [[[$iterm getInst] getMaster] getName]
-        lassign [tree_net_near $nets $iterm [expr {$mean - [dict get $insertion $master]}]] net arrival
+        set target [expr {$mean - [dict get $insertion $master]}]
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set best {}
+        foreach candidate [tree_nets_near $nets $iterm $target 4] {
+            lassign $candidate net driver_arrival
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $net
+            estimate_parasitics -placement
+            set arrival [midway_arrival $pin]
+            set error [expr {abs($arrival - $target)}]
+            if {![llength $best] || $error < [lindex $best 0]} {
+                set best [list $error $net $arrival]
+            }
+        }
+        lassign $best error net arrival
+        $iterm disconnect
         $iterm connect $net
-        puts [format "clock pin %s/%s on %s: driver at %.1f ps, published insertion %.1f ps, registers' mean %.1f ps" \
+        estimate_parasitics -placement
+        puts [format "clock pin %s/%s on %s: pin at %.1f ps, published insertion %.1f ps, mean %.1f ps (SS)" \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival \
             [dict get $insertion $master] $mean]
     }
+}
+
+# the late arrival carries the SDC's 5% late derate, and the early one its 5% early derate
+proc midway_arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late > 1e9} {
+        return ""
+    }
+    return [expr {$late / 1.05}]
 }
 
 # max_clock_tree_path of a block's clock pin, from its slow view
@@ -40,50 +60,19 @@ proc published_insertion {master} {
     return $value
 }
 
-# clock pins of registers under a net, through buffers and inverters
-proc tree_sinks {block net} {
-    set sinks {}
-    foreach tree_net [tree_nets $block $net] {
-        foreach iterm [$tree_net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} continue
-            lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $sinks
-}
-
-proc mean_arrival {pins} {
-    set values {}
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne "" && $arrival < 1e9} {
-            lappend values $arrival
-        }
-    }
-    if {![llength $values]} {
-        return ""
-    }
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
-# tree net whose driver's arrival is nearest the target, and nearest the pin among equals
-proc tree_net_near {nets iterm target} {
+# tree nets whose drivers' arrival is nearest the target, nearest the pin among equals
+proc tree_nets_near {nets iterm target count} {
     lassign [$iterm getAvgXY] ok pin_x pin_y
-    set best ""
+    set ranked {}
     foreach net $nets {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        set arrival [midway_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
         if {$arrival eq "" || $arrival > 1e9} continue
         lassign [$driver getAvgXY] ok x y
-        set cost [list [expr {round(abs($arrival - $target) / 10.0)}] [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-        if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
-            ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
-            set best [list $net $arrival]
-            set best_cost $cost
-        }
+        lappend ranked [list [expr {round(abs($arrival - $target) / 10.0)}] [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net $arrival]
     }
-    return $best
+    set ranked [lsort -integer -index 1 $ranked]
+    set ranked [lsort -integer -index 0 $ranked]
+    return [lmap entry [lrange $ranked 0 [expr {$count - 1}]] {lrange $entry 2 3}]
 }
