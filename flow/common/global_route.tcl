@@ -15,23 +15,27 @@ foreach {layers adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# a level may bound the repair and the router's rounds (REPAIR names a file of its own for these stages)
+set hold_buffer_percent 30
+set repair_args {}
+set route_iterations 100
+set route_allow_congestion 0
+if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
+    source $::env(REPAIR)
+}
+
 set congestion $build_dir/reports/5_grt_congestion.rpt
-global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
+set route_flags [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
+global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -verbose {*}$route_flags
 
 # repair on the routes' parasitics, each round legalised and rerouted where cells moved
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
 
 estimate_parasitics -global_routing
-# a level may bound the buffers of the repair (REPAIR names a file of its own for these stages)
-set hold_buffer_percent 30
-set repair_args {}
-if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
-    source $::env(REPAIR)
-}
 if {[catch {repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
         -max_buffer_percent $hold_buffer_percent {*}$repair_args -verbose} message]} {
     # the bound ends the repair with RSZ-0060, and what is left stays open
@@ -42,7 +46,7 @@ if {[catch {repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 
 }
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
 
 estimate_parasitics -global_routing
 global_connect
