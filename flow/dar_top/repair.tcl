@@ -5,7 +5,7 @@
 set hold_buffer_percent 8
 set repair_args {-skip_last_gasp}
 
-# each round of the router's overflow removal takes about a minute at the top. after 30 rounds
+# each round of the router's overflow removal takes about a minute at the top. after 15 rounds
 # the routes are written with what overflow is left, and the report names it.
-set route_iterations 30
+set route_iterations 15
 set route_allow_congestion 1
