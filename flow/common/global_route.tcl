@@ -18,7 +18,7 @@ foreach {layers adjustment} $route_adjustments {
 # a level may bound the repair and the router's rounds (REPAIR names a file of its own for these stages)
 set hold_buffer_percent 30
 set repair_args {}
-set route_iterations 100
+set congestion_rounds 100
 set route_allow_congestion 0
 if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
     source $::env(REPAIR)
@@ -26,7 +26,7 @@ if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
 
 set congestion $build_dir/reports/5_grt_congestion.rpt
 set route_flags [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
-global_route -congestion_iterations $route_iterations -congestion_report_file $congestion -verbose {*}$route_flags
+global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose {*}$route_flags
 
 # repair on the routes' parasitics, each round legalised and rerouted where cells moved
 estimate_parasitics -global_routing

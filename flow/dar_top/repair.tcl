@@ -7,5 +7,5 @@ set repair_args {-skip_last_gasp}
 
 # each round of the router's overflow removal takes about a minute at the top. after 15 rounds
 # the routes are written with what overflow is left, and the report names it.
-set route_iterations 15
+set congestion_rounds 15
 set route_allow_congestion 1
