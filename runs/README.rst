@@ -29,6 +29,11 @@ trees and chains, sign-off       dar_link_ew  final  -1.1 ps    -1.1 ps      +10
 top clock trial                  dar_top      cts    -103 ps    -9,265 ps    -     -         -    67,330         -
 top first pass                   dar_top      dpl    +1.9 ps    0            -     -         -    67,373         75.9%
 top first pass                   dar_top      cts    -73.0 ps   -208 ps      -79.5 -         -    77,100         79.2%
+top congestion                   dar_top      grt    -          -            -     41,477    -    77,100         79.2%
+notches, density 0.68            dar_top      dpl    -156.3 ps  -4,768 ps    -     7,484     -    68,016         76.0%
+notches, density 0.68            dar_top      cts    -93.9 ps   -2,177 ps    -58.8 15,785    -    78,071         79.4%
+notches, density 0.68, south     dar_top      dpl    -242 ps    -            -     -         -    -              -
+notches, density 0.80            dar_top      dpl    -53.7 ps   -614 ps      -     4,526     -    -              75.8%
 ===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
@@ -36,7 +41,9 @@ the core. Over the top's area outside the partitions, the last run fills 51.1%.
 The records are ``dar_link_placement.rst`` (first two rows),
 ``dar_top_placement.rst`` (the top's placements), ``dar_top_size.rst`` for the
 top's first synthesis, ``dar_link_route.rst`` for the partitions' routed runs
-and sign-off, and ``dar_top_clock.rst`` for the top's clock tree and its first
-pass. The first top rows ran on the RTL with
+and sign-off, ``dar_top_clock.rst`` for the top's clock tree and its first
+pass, and ``dar_top_route.rst`` for the top's congestion, density and the
+partitions' clock pins. Overflow is the router's total after one round of
+overflow removal, on the stage's database. The first top rows ran on the RTL with
 192 configuration response slots (73,500 cells at synthesis), the last on the
 smaller endpoint (60,160).

@@ -1,0 +1,85 @@
+Top: congestion, placement and the partitions' clock pins
+=========================================================
+
+The first pass of the top (run "top first pass", ``dar_top_clock.rst``) never
+finished global routing. Its layout was read again in run "top congestion",
+with one round of the router's overflow removal, so that the congestion report
+shows where the demand lies::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              467071        238756           51.12%             7 /  0 / 7341
+    M4              525032        238776           45.48%             9 /  1 / 22682
+    M7              476903         32629            6.84%             0 / 11 / 6301
+    Total          3057163       1109460           36.29%            25 / 33 / 41477
+
+Summed over 10 um tiles, 18,800 of the 41,477 units of overflow lay under the
+south partition, all of it horizontal and most of it on edges with no capacity
+at all, and the centre had none. 414 nets had cells in two notches, 268 of them
+between the two southern notches. They belong to the local port's queue and
+egress, whose shared logic the placer had put half in each notch, with the
+trace queue's macros in the southwest and the control queue's in the
+southeast. Such a net can cross the partition only on its M6 bands, or go
+round through the centre, which lies outside the net's box and which the
+router does not find.
+
+Cells between notches
+---------------------
+
+``flow/dar_top/notches.tcl`` now moves every cell that ties two notches into
+the centre right after global placement (``doc/flow.rst``, "Placement"). On the
+old placement this left 16 nets between notches, and 474 cells moved. On the
+new placement 372 cells moved, 19 nets were left, and one round of the router
+after placement read 7,484 units of overflow, most of it at the four channels
+where the notches open into the centre.
+
+Density
+-------
+
+The same run missed setup by 156 ps after detailed placement on a path from
+the request table in the southeast notch through the endpoint's class logic in
+the northeast notch to the busy flags in the southwest notch. The cells by
+region showed why: the centre (98.2 um square) held 20,900 switch cells and
+11,600 endpoint cells, and the notches 13,000 more of both, which reach the
+centre only through the channels. Two placements were tried beside it, with 6
+threads and the tree stage left out:
+
+=========================== ============ ============ =============
+Run                         Placed WNS   Wire length  Overflow, one
+                            (dpl, SS)    (global      round after
+                                         route)       placement
+=========================== ============ ============ =============
+density 0.68, all pairs     -156 ps      724,000 um   7,484
+density 0.68, south pair    -242 ps      -            -
+density 0.80, all pairs     -53.7 ps     650,000 um   4,526
+=========================== ============ ============ =============
+
+Moving only the southern pair did not help the setup path, which lies in the
+spill of the endpoint, not in the local port. At 0.80 the centre held 25,100
+switch cells, and the flow now places the top at that density.
+
+Partitions' clock pins
+----------------------
+
+After the tree of the density 0.68 run, 512 inputs of the partitions that the
+top's ``lnk_`` ports drive missed hold at FF by 30 to 44 ps::
+
+    0.0  227.9 v input external delay            (reference register, FF)
+    0.0  228.7 v u_link_n/lnk_rx_flit[51] (dar_link_ns)
+   47.8  202.4 ^ u_link_n/clk (dar_link_ns)
+   60.2  272.6   library hold time
+                 -43.9   slack (VIOLATED)
+
+The budgets count from ``mean_clock_arrival``, which was 420.7 ps at SS and
+250.2 ps at FF there. The partitions' clock pins had been hung on tree nets by
+comparing the drivers' late arrivals before the repair with a mean of late
+arrivals (459.8 ps), and the wire to each pin added 30 to 60 ps, so the
+partitions' registers came 70 to 90 ps after the budgets' mean. The hang now
+uses ``mean_clock_arrival`` and measures the pin on the four nearest candidate
+nets. Tried on that layout, it put the pins at 213 to 234 ps (midway at SS),
+which with the published 195 to 215 ps lands each partition 8 to 10 ps after
+the mean.
+
+The scan order by clock gate cut the hold misses that are left after the
+bounded repair: at FF the total went from -61,178 ps (first pass) to
+-10,813 ps, and 74 ``SI`` pins were left, against 4,210 before repair in the
+first pass.
