@@ -23,6 +23,10 @@ set route_allow_congestion 0
 if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
     source $::env(REPAIR)
 }
+# and a file of its own for global routing alone (ROUTE)
+if {[info exists ::env(ROUTE)] && $::env(ROUTE) ne ""} {
+    source $::env(ROUTE)
+}
 
 set congestion $build_dir/reports/5_grt_congestion.rpt
 set route_flags [expr {$route_allow_congestion ? "-allow_congestion" : ""}]

@@ -1,0 +1,11 @@
+# the tree gives the root net of every gated branch double spacing, and each round of the
+# router's overflow removal gave up that rule on one more of them (GRT-0273) and started its
+# rounds again, over 364 gated branches. the rule is taken off every net before routing.
+set stripped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr stripped
+    }
+}
+puts "non-default rules taken off $stripped nets"
