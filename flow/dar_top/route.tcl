@@ -11,6 +11,7 @@ foreach net [[ord::get_db_block] getNets] {
 puts "non-default rules taken off $stripped nets"
 
 # with the channels still over capacity, the repair on the routes' parasitics held the worst
-# endpoint (the local queue's output register) at -260 ps for over 700 iterations, so it is
-# bounded here and the rest is left to the report
-lappend repair_args -max_iterations 300
+# endpoint (the local queue's output register) at -260 ps for over 1,700 iterations, with no
+# bound from -max_iterations, so the setup repair here takes the worst endpoint alone and the
+# rest is left to the report
+lappend repair_args -repair_tns 0
