@@ -15,3 +15,8 @@ puts "non-default rules taken off $stripped nets"
 # bound from -max_iterations, so the setup repair here takes the worst endpoint alone and the
 # rest is left to the report
 lappend repair_args -repair_tns 0
+
+# the hold repair on the routes' parasitics took 10 s an iteration over 4,048 endpoints, so it
+# stops at once here, and the hold misses left after the tree stage stay open for the routed
+# database
+set hold_buffer_percent 0.1

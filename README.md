@@ -15,28 +15,30 @@ copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 The design is not signed off. Both partitions have been taken through scan,
 clock tree, routing and GDS by the project's own flow, and sign-off has run in
 full on each: they fail only the clock slew at TT, which stands open. The top
-has its chains and clock tree, and its global routing had not converged when
-this was written, so it has no routed layout, GDS or sign-off run yet.
+has been through placement, scan stitching, its clock tree and global
+routing in the second pass (run "top second pass", [runs/](runs/README.rst)),
+which still leaves overflow at two of the channels where the notches open into
+the centre, so it has no routed layout, GDS or sign-off run yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +3.5 ps, `dar_link_ew` +0.3 ps (sign-off, extracted); `dar_top` -73.0 ps after the clock tree, not routed | sign-off runs "trees and chains"; top run "top first pass" ([runs/](runs/README.rst)) |
-| Hold at SS, TT and FF, both modes | no violation | partitions +9.8 ps (`ns`) and +9.1 ps (`ew`) at FF, worst of both modes; `dar_top` -79.5 ps at FF after the clock tree (scan hops between clock gates) | as above |
+| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +3.5 ps, `dar_link_ew` +0.3 ps (sign-off, extracted); `dar_top` -75.1 ps after the clock tree (request table to busy flags), not routed | sign-off runs "trees and chains"; top run "top second pass" ([runs/](runs/README.rst)) |
+| Hold at SS, TT and FF, both modes | no violation | partitions +9.8 ps (`ns`) and +9.1 ps (`ew`) at FF, worst of both modes; `dar_top` -49.3 ps at FF after the clock tree (TNS -4,711 ps, mostly port paths and SRAM write data) | as above |
 | Setup at SS, shift | no violation at 100 MHz | partitions +216 ps and +175 ps; top not routed | sign-off |
 | Flat timing across both levels | no violation | each partition alone from its netlist and SPEF, every mode and corner: worst setup +3.4 ps (`ns`) and +0.3 ps (`ew`) at SS, worst hold +9.1 ps at FF; the top flat not run, since the top is not routed | `make flat-timing` (`--level`), `build/flat_partitions/summary.txt` |
 | Clock slew at TT | at most 60 ps | 65.5 ps (`ns`, 24 pins), 62.2 ps (`ew`, 3 pins): open | sign-off `clocks` |
 | Registers on port paths | within 5% of the period or 30 ps of the mean arrival | 32 ps (`ns`) and 39 ps (`ew`); passes | sign-off `clocks` |
-| Clock insertion and skew | own measurement | partitions 196 and 211 ps mean at SS, 64 to 68 ps spread; top registers 387 to 526 ps (mean 451) before routing | `reports/6_final_clock_tree.rpt`, `5_cts` |
+| Clock insertion and skew | own measurement | partitions 196 and 211 ps mean at SS, 64 to 68 ps spread; top registers 382 to 530 ps (mean 447) before routing, partitions' registers 11 to 24 ps after the budgets' mean | `reports/6_final_clock_tree.rpt`, `reports/clock_tree.rpt`, `5_cts.log` |
 | Static IR drop on VDD | partition 1.0%, top 2.0% | 0.54% (`ns`), 0.49% (`ew`) from sign-off; top not routed (estimate from placement 1.69%) | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | estimate only: 0.04% | first top placement |
 | DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; top not streamed | sign-off `drc`, `lvs` |
-| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 65.2% (`ns`), 66.5% (`ew`) at the end; top 79.2% after the tree | `make check-floorplan` on `6_final.odb`, stage reports |
+| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 65.2% (`ns`), 66.5% (`ew`) at the end; top 79.1% after the tree | `make check-floorplan` on `6_final.odb`, stage reports |
 | Channels between partitions | at most 12 um | 11.28 to 11.35 um | `make check-top-floorplan` |
-| SLVT share | at most 35% of cells | 0.4% in each partition, 2.9% at the top after the tree | stage reports, floorplan checks |
+| SLVT share | at most 35% of cells | 0.4% in each partition, 2.2% at the top after the tree | stage reports, floorplan checks |
 | PLL keep-out and supply isolation | clear, isolated | pass on the placed top | `make check-top-floorplan` |
-| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,669 or 1,670 at the top; shift passes on both partitions' final netlists, 554 bits a chain; top's final netlist not yet built | `make check-chains`, `scripts/scan_shift.sh` |
+| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,669 or 1,670 at the top; shift passes on both partitions' final netlists, 554 bits a chain, and on the top's stitched netlist (`4_chains`) with the partitions' final ones, 24 chains; top's final netlist not yet built | `make check-chains`, `scripts/scan_shift.sh` |
 | Reset | no control output unknown after reset | none unknown on RTL and on the placed netlists of all levels | `scripts/reset_sim.sh` |
 | Link throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload` |
 | Link-to-link and halt latency | at most 13 cycles | 8 and 8 | bench `test=latency`, `scripts/latency_check.sh` |
@@ -51,10 +53,13 @@ timing across both levels is the project's own check.
 
 ## Outlines and RTL
 
-The RTL was last changed in commit 477df3a. It is not frozen yet: the top's
-timing after the clock tree misses setup by 73 ps on the enables of the
-endpoint's clock gates, which may call for an RTL change there, and the top
-has not been through sign-off. The outlines as built:
+The RTL is frozen at commit 0914718, whose change (the endpoint's spare and
+head registers load by an enable instead of through two clock gates) had its
+reason in the top's first timing after the clock tree. The function checks
+(bench, coverage, mutants) pass on it. Any later RTL change needs a reason
+from a report, a review or a failing test. The top's remaining setup miss on
+the path from the request table to the busy flags (see below) may be such a
+reason. The outlines as built:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -114,7 +119,8 @@ minutes to GDS with five threads and sign-off another 15.
 The misses that sign-off tracks are in `signoff/pending`, each with its figure
 and cause. Beyond them:
 
-- The top is not routed. Its global routing overflows around the skid buffers, and the flow stage had not converged after three rounds of extra iterations. The top's tree stage leaves setup at -73 ps (clock-gate enables in the endpoint) and hold at -80 ps at FF on scan hops between gated branches; the records are in [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, the shift simulation and reset simulation of the top's routed netlist, and the top's layout picture after routing wait on it.
+- The top is not routed. After 15 rounds of overflow removal its global routing leaves 5,321 units of overflow, about 3,000 of them at the channel into the southeast notch (local port, control queue) and 1,800 at the channel into the northeast notch (spill of the endpoint), and the stage goes on with them (`-allow_congestion`). On the routes' parasitics the local queue's output register misses setup by 260 ps. The channels are at most 12 um wide by the specification, and the centre cannot grow without widening them, so the traffic through them must come down: less of the endpoint in the northeast notch, and the control queue's read data kept on its own side of the channel. The records are in [runs/dar_top_route.rst](runs/dar_top_route.rst) and [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, the shift simulation and reset simulation of the top's routed netlist, and the top's layout picture after routing wait on it.
+- After the clock tree the top misses setup by 75 ps from the request table's registered offer to the endpoint's busy-flag pick (`to_valid` through the class arbiter), a path that crosses from the southeast notch to the centre. Delaying the 13 pick registers' clock (useful skew), or an RTL change with this report as its reason, are the candidates.
 - The top's 60,160 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate.
 - The partitions' clock slew at TT (up to 65.5 ps against 60) stands in `signoff/pending`. It comes from gated leaf nets that span up to 35 um on M2 and M3. Any change to a partition changes the views on which the top is built, so it waits for the top's next pass.
 - The flow's stamps key each stage to the content of its inputs. Two changes in this pass to scripts that the partitions run (the repair's bound and its `catch`) gave `dar_link_ew` a different global route, which was rebuilt and signed off again; `dar_link_ns` came out identical.
