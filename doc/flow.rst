@@ -363,6 +363,25 @@ jumpers are inserted and the touched nets are routed again, at most three
 times (``antenna_rounds``). The kit has no diode cell. The stage fails if any
 net is left unrouted.
 
+The level's repair file (``LEVEL.repair``) is read before the first global
+route and may set the number of overflow rounds (``congestion_rounds``) and let
+the stage go on with the overflow that is left (``route_allow_congestion``). A
+file that global routing alone reads (``LEVEL.route``) may change the
+repair's arguments. The top uses both, because each of its overflow rounds took
+about a minute and its channels stay over capacity:
+
+- 15 rounds, after which the routes are kept with their overflow, which the
+  stage report and the congestion report give,
+- the tree's non-default rules taken off every net first, since the router gave
+  up the rule of one gated branch's root net at a time (``GRT-0273``) and
+  started its rounds again each time, over 757 nets,
+- the setup repair on the routes' parasitics held to the worst endpoint
+  (``-repair_tns 0``), since it ran past 1,780 iterations at -260 ps and
+  ``-max_iterations`` did not bound it,
+- no hold repair there (a bound of 0.1%), since it took 10 s an iteration over
+  4,048 endpoints. The hold misses left by the tree stage stay open for the
+  routed database.
+
 Final stage and GDS
 -------------------
 
