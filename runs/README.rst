@@ -34,6 +34,8 @@ notches, density 0.68            dar_top      dpl    -156.3 ps  -4,768 ps    -  
 notches, density 0.68            dar_top      cts    -93.9 ps   -2,177 ps    -58.8 15,785    -    78,071         79.4%
 notches, density 0.68, south     dar_top      dpl    -242 ps    -            -     -         -    -              -
 notches, density 0.80            dar_top      dpl    -53.7 ps   -614 ps      -     4,526     -    -              75.8%
+top second pass                  dar_top      cts    -75.1 ps   -951.5 ps    -49.3 -         -    76,595         79.1%
+top second pass                  dar_top      grt    -260 ps    -            -     5,321     -    -              -
 ===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over

@@ -83,3 +83,41 @@ The scan order by clock gate cut the hold misses that are left after the
 bounded repair: at FF the total went from -61,178 ps (first pass) to
 -10,813 ps, and 74 ``SI`` pins were left, against 4,210 before repair in the
 first pass.
+
+Second pass
+-----------
+
+Run "top second pass" took the top through ``make`` with all of the above,
+from synthesis of the frozen RTL on, with 8 threads:
+
+============================ ============== ==============
+After the tree stage         SS             FF
+============================ ============== ==============
+Setup WNS / TNS              -75.1 / -951.5 +147.7 / 0
+Hold WNS / TNS               -59.0 / -943.8 -49.3 / -4,711
+============================ ============== ==============
+
+The registers' clock arrives from 382 to 530 ps at SS (mean 447 ps), and the
+partitions' registers 11 to 24 ps after the budgets' mean of 410 ps. The repair
+inserted 5,968 hold buffers and stopped at its bound of 8%. What is left at FF
+is 573 endpoints: 260 reached from ports, 108 SRAM write-data pins, 83 partition
+inputs (down to -8.9 ps), 75 other ``D`` pins and 46 ``SI`` pins. Setup misses
+on the path from the request table's registered offer to the endpoint's busy
+pick (-75.1 ps, 12 endpoints), and on ``cfg_enable`` to the west and east
+``lnk_ready`` outputs (-30 ps).
+
+Global routing kept 5,321 units of overflow after its 15 rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4              525032        222560           42.39%             5 /  1 / 1042
+    M7              476903         24813            5.20%             1 /  7 / 1705
+    Total          3056732       1103136           36.09%            16 / 20 / 5321
+
+About 3,000 of it lies at the channel into the southeast notch and 1,800 at
+the one into the northeast notch, 3,210 of it on edges over the partitions'
+corners, where the partitions leave no track. On the routes' parasitics the
+local queue's output register missed setup by 363 ps, and the repair held it
+at -260 ps. The first attempt at the stage gave up the tree's non-default rule
+one net at a time and began its rounds again each time, and its repairs ran
+for over half an hour without moving the worst endpoint, which led to the
+bounds in ``flow/dar_top/route.tcl``.
