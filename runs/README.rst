@@ -45,7 +45,8 @@ The records are ``dar_link_placement.rst`` (first two rows),
 top's first synthesis, ``dar_link_route.rst`` for the partitions' routed runs
 and sign-off, ``dar_top_clock.rst`` for the top's clock tree and its first
 pass, and ``dar_top_route.rst`` for the top's congestion, density and the
-partitions' clock pins. Overflow is the router's total after one round of
-overflow removal, on the stage's database. The first top rows ran on the RTL with
+partitions' clock pins. Overflow is the global router's total on the stage's
+database, after one round of overflow removal for the rows before global
+routing and after the stage's 15 rounds for the ``grt`` row. The first top rows ran on the RTL with
 192 configuration response slots (73,500 cells at synthesis), the last on the
 smaller endpoint (60,160).
