@@ -117,7 +117,9 @@ About 3,000 of it lies at the channel into the southeast notch and 1,800 at
 the one into the northeast notch, 3,210 of it on edges over the partitions'
 corners, where the partitions leave no track. On the routes' parasitics the
 local queue's output register missed setup by 363 ps, and the repair held it
-at -260 ps. The first attempt at the stage gave up the tree's non-default rule
+at -260 ps. After the stage (repair of the worst endpoint alone, no hold
+repair) the top stands at -264.3 ps setup (TNS -54,012 ps) at SS and -85.2 ps
+hold (TNS -17,803 ps) at FF on the global routes' parasitics. The first attempt at the stage gave up the tree's non-default rule
 one net at a time and began its rounds again each time, and its repairs ran
 for over half an hour without moving the worst endpoint, which led to the
 bounds in ``flow/dar_top/route.tcl``.
