@@ -42,7 +42,7 @@ the centre, so it has no routed layout, GDS or sign-off run yet.
 | Reset | no control output unknown after reset | none unknown on RTL and on the placed netlists of all levels | `scripts/reset_sim.sh` |
 | Link throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload` |
 | Link-to-link and halt latency | at most 13 cycles | 8 and 8 | bench `test=latency`, `scripts/latency_check.sh` |
-| Cells | estimates 22,000 and 16,000 | 9,275 per partition, 60,160 at the top at synthesis (over sign-off's 48,000: open) | sign-off `size` |
+| Cells | estimates 22,000 and 16,000 | 9,275 per partition, 60,563 at the top at synthesis (58,843 without buffers and ties, over sign-off's 48,000: open) | sign-off `size` |
 | Power | none set | 42.7 mW per partition (workload, TT) | sign-off `power` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 and 17, partition 29 and 18 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | passes on every level (also in CI) | sign-off `coverage` |
@@ -121,7 +121,7 @@ and cause. Beyond them:
 
 - The top is not routed. After 15 rounds of overflow removal its global routing leaves 5,321 units of overflow, about 3,000 of them at the channel into the southeast notch (local port, control queue) and 1,800 at the channel into the northeast notch (spill of the endpoint), and the stage goes on with them (`-allow_congestion`). On the routes' parasitics the local queue's output register misses setup by 260 ps. The channels are at most 12 um wide by the specification, and the centre cannot grow without widening them, so the traffic through them must come down: less of the endpoint in the northeast notch, and the control queue's read data kept on its own side of the channel. The records are in [runs/dar_top_route.rst](runs/dar_top_route.rst) and [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, the shift simulation and reset simulation of the top's routed netlist, and the top's layout picture after routing wait on it.
 - After the clock tree the top misses setup by 75 ps from the request table's registered offer to the endpoint's busy-flag pick (`to_valid` through the class arbiter), a path that crosses from the southeast notch to the centre. Delaying the 13 pick registers' clock (useful skew), or an RTL change with this report as its reason, are the candidates.
-- The top's 60,160 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate.
+- The top's 60,563 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate.
 - The partitions' clock slew at TT (up to 65.5 ps against 60) stands in `signoff/pending`. It comes from gated leaf nets that span up to 35 um on M2 and M3. Any change to a partition changes the views on which the top is built, so it waits for the top's next pass.
 - The flow's stamps key each stage to the content of its inputs. Two changes in this pass to scripts that the partitions run (the repair's bound and its `catch`) gave `dar_link_ew` a different global route, which was rebuilt and signed off again; `dar_link_ns` came out identical.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
