@@ -375,6 +375,9 @@ Chains, ``4_chains.odb``            pass    4 chains of 521 flops in each partit
 Chains, broken copy                 caught  ``FAIL chains`` on the crossed and cut chains                  1 s
 Scan shift, partitions' ``6_final`` pass    every chain, 554 bits each over 1,074 shifts                   6 s
 Scan shift, broken copy             caught  the cut chain unknown at ``scan_out``, the swapped one wrong   6 s
+Scan shift, top ``4_chains``        pass    24 chains (the top's 8 of 1,669 or 1,670 flops on its           11 min
+                                            stitched netlist, 16 through the partitions' final ones),
+                                            1,703 or 1,704 bits each over 3,372 shifts
 Flat timing, partitions alone       pass    worst setup +3.4 ps (ns) and +0.3 ps (ew) at SS, worst hold    81 s
                                             +9.1 ps at FF, no unannotated net
 Flat timing, broken inputs          caught  missing SPEF, the other variant's SPEF, a cut net (on a        -
@@ -387,8 +390,11 @@ bit at the outputs (1,024 in all) stays unknown, because the flit registers
 have no reset, which shows that unknown values do reach the ports. The times
 of the latency runs are those of the bench build. The partitions' routed
 netlists have been through the scan shift and flat timing. The top has no
-routed netlist yet, so the flat run across both levels, the top's shift test
-and the reset simulation of routed netlists have not been run.
+routed netlist yet, so the flat run across both levels, the shift test of the
+top's final netlist and the reset simulation of routed netlists have not been
+run. The top's shift test ran on the netlist of its stitched placement
+(written from ``4_chains.odb``), which carries the chains that the later
+stages keep.
 
 Flat timing runs ``scripts/flat_timing.tcl`` in OpenSTA once for each level
 (``dar_top`` flat, ``dar_link_ns``, ``dar_link_ew``), mode and corner (SS, TT,
