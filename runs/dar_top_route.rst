@@ -123,3 +123,9 @@ hold (TNS -17,803 ps) at FF on the global routes' parasitics. The first attempt 
 one net at a time and began its rounds again each time, and its repairs ran
 for over half an hour without moving the worst endpoint, which led to the
 bounds in ``flow/dar_top/route.tcl``.
+
+Detailed routing started from these routes with 8 threads and 25 GB of memory.
+Its first pass took 21 minutes and left 41,837 violations, the first
+optimization round 14 minutes and 12,249. The run was stopped there, at the
+end of the session, so no routed database was written. The overflow at the
+two channels has to come down before the next attempt.

@@ -18,7 +18,9 @@ full on each: they fail only the clock slew at TT, which stands open. The top
 has been through placement, scan stitching, its clock tree and global
 routing in the second pass (run "top second pass", [runs/](runs/README.rst)),
 which still leaves overflow at two of the channels where the notches open into
-the centre, so it has no routed layout, GDS or sign-off run yet.
+the centre. Its detailed routing went from 41,837 violations after the first
+pass to 12,249 after the second, and was stopped there, so the top has no
+routed layout, GDS or sign-off run yet.
 
 ## Targets and results
 
