@@ -8,36 +8,37 @@ propagated and hold is given at FF. Rows marked "sign-off" give sign-off's own
 figures on its extraction, the others the flow's. Records of the runs that
 decided something are in the files beside this one.
 
-===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
-Run                              Level        Stage  Setup WNS  Setup TNS    Hold  Overflow  DRC  Cells          Utilization
-===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
-first placement                  dar_link_ns  dpl    +24.8 ps   0            -     -         -    10,178 placed  52.1% floorplan
-first placement                  dar_link_ew  dpl    +15.6 ps   0            -     -         -    10,196 placed  52.5% floorplan
-first placement, scratch driver  dar_top      gpl    -273 ps    -183,386 ps  -     -         -    79,326 placed  80.5%
-first placement, scratch driver  dar_top      dpl    +2.8 ps    0            -     -         -    79,358 placed  80.5%
-smaller endpoint, make           dar_link_ns  dpl    +2.9 ps    0            -     -         -    10,159 placed  52.7% floorplan
-smaller endpoint, make           dar_link_ew  dpl    +6.5 ps    0            -     -         -    10,186 placed  53.1% floorplan
-smaller endpoint, make           dar_top      gpl    -359.6 ps  -311,889 ps  -     -         -    66,750 placed  75.7%
-smaller endpoint, make           dar_top      dpl    -0.2 ps    -0.2 ps      -     -         -    66,799 placed  75.7%
-first route, make                dar_link_ns  final  +11.8 ps   0            +5.6  0         0    12,816         63.2%
-first route, make                dar_link_ew  final  +10.9 ps   0            +6.8  0         0    13,252         64.3%
-first route, sign-off            dar_link_ns  final  +44.8 ps   0            +8.8  0         fail 12,816         -
-trees and chains, make           dar_link_ns  final  +7.0 ps    0            +9.8  0         0    13,947         63.2%
-trees and chains, make           dar_link_ew  final  +1.5 ps    0            +10.3 0         0    14,470         64.3%
-trees and chains, sign-off       dar_link_ns  final  +3.5 ps    0            +9.8  0         0    13,947         65.2%
-trees and chains, sign-off       dar_link_ew  final  -1.1 ps    -1.1 ps      +10.3 0         0    14,470         66.5%
-top clock trial                  dar_top      cts    -103 ps    -9,265 ps    -     -         -    67,330         -
-top first pass                   dar_top      dpl    +1.9 ps    0            -     -         -    67,373         75.9%
-top first pass                   dar_top      cts    -73.0 ps   -208 ps      -79.5 -         -    77,100         79.2%
-top congestion                   dar_top      grt    -          -            -     41,477    -    77,100         79.2%
-notches, density 0.68            dar_top      dpl    -156.3 ps  -4,768 ps    -     7,484     -    68,016         76.0%
-notches, density 0.68            dar_top      cts    -93.9 ps   -2,177 ps    -58.8 15,785    -    78,071         79.4%
-notches, density 0.68, south     dar_top      dpl    -242 ps    -            -     -         -    -              -
-notches, density 0.80            dar_top      dpl    -53.7 ps   -614 ps      -     4,526     -    -              75.8%
-top second pass                  dar_top      cts    -75.1 ps   -951.5 ps    -49.3 -         -    76,595         79.1%
-top second pass                  dar_top      grt    -264.3 ps  -54,012 ps   -85.2 5,321     -    76,840         79.2%
-top second pass, stopped         dar_top      route  -          -            -     -         12,249 -            -
-===============================  ===========  =====  =========  ===========  ====  ========  ===  =============  ===============
+===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
+Run                              Level        Stage  Setup WNS  Setup TNS    Hold    Overflow  DRC     Cells          Utilization
+===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
+first placement                  dar_link_ns  dpl    +24.8 ps   0            -       -         -       10,178 placed  52.1% floorplan
+first placement                  dar_link_ew  dpl    +15.6 ps   0            -       -         -       10,196 placed  52.5% floorplan
+first placement, scratch driver  dar_top      gpl    -273 ps    -183,386 ps  -       -         -       79,326 placed  80.5%
+first placement, scratch driver  dar_top      dpl    +2.8 ps    0            -       -         -       79,358 placed  80.5%
+smaller endpoint, make           dar_link_ns  dpl    +2.9 ps    0            -       -         -       10,159 placed  52.7% floorplan
+smaller endpoint, make           dar_link_ew  dpl    +6.5 ps    0            -       -         -       10,186 placed  53.1% floorplan
+smaller endpoint, make           dar_top      gpl    -359.6 ps  -311,889 ps  -       -         -       66,750 placed  75.7%
+smaller endpoint, make           dar_top      dpl    -0.2 ps    -0.2 ps      -       -         -       66,799 placed  75.7%
+first route, make                dar_link_ns  final  +11.8 ps   0            +5.6    0         0       12,816         63.2%
+first route, make                dar_link_ew  final  +10.9 ps   0            +6.8    0         0       13,252         64.3%
+first route, sign-off            dar_link_ns  final  +44.8 ps   0            +8.8    0         fail    12,816         -
+trees and chains, make           dar_link_ns  final  +7.0 ps    0            +9.8    0         0       13,947         63.2%
+trees and chains, make           dar_link_ew  final  +1.5 ps    0            +10.3   0         0       14,470         64.3%
+trees and chains, sign-off       dar_link_ns  final  +3.5 ps    0            +9.8    0         0       13,947         65.2%
+trees and chains, sign-off       dar_link_ew  final  -1.1 ps    -1.1 ps      +10.3   0         0       14,470         66.5%
+trees and chains, ew again       dar_link_ew  final  +0.3 ps    0            +9.1    0         0       -              66.5%
+top clock trial                  dar_top      cts    -103 ps    -9,265 ps    -       -         -       67,330         -
+top first pass                   dar_top      dpl    +1.9 ps    0            -       -         -       67,373         75.9%
+top first pass                   dar_top      cts    -73.0 ps   -208 ps      -79.5   -         -       77,100         79.2%
+top congestion                   dar_top      grt    -          -            -       41,477    -       77,100         79.2%
+notches, density 0.68            dar_top      dpl    -156.3 ps  -4,768 ps    -       7,484     -       68,016         76.0%
+notches, density 0.68            dar_top      cts    -93.9 ps   -2,177 ps    -58.8   15,785    -       78,071         79.4%
+notches, density 0.68, south     dar_top      dpl    -242 ps    -            -       -         -       -              -
+notches, density 0.80            dar_top      dpl    -53.7 ps   -614 ps      -       4,526     -       -              75.8%
+top second pass                  dar_top      cts    -75.1 ps   -951.5 ps    -49.3   -         -       76,595         79.1%
+top second pass                  dar_top      grt    -264.3 ps  -54,012 ps   -85.2   5,321     -       76,840         79.2%
+top second pass, stopped         dar_top      route  -          -            -       -         12,249  -              -
+===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
 the core. Over the top's area outside the partitions, the last run fills 51.1%.
