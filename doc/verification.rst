@@ -232,12 +232,13 @@ Level           All modules   Control logic   Needed
 =============== ============= =============== =================
 
 The survivors change nothing that the specification defines, or need more
-cycles than a run can spend.
+cycles than a run can spend. The top's figures are from the frozen RTL, whose
+survivors are the same as before the endpoint's last change.
 
 =========== ====================================================== ==============================================================
 Level       Mutant                                                 Reason it survives
 =========== ====================================================== ==============================================================
-top         ``dar_endpoint.sv:359``, ``offered`` bit 28            Sets bit 64 of every ERR_RSP. The specification defines only
+top         ``dar_endpoint.sv:357``, ``offered`` bit 28            Sets bit 64 of every ERR_RSP. The specification defines only
                                                                    bits [75:68] of that payload, so the bench does not judge
                                                                    bit 64.
 top         ``dar_pulse_merge.sv:27``, saturated ``backlog``       The trace credit backlog never holds more than
