@@ -361,6 +361,8 @@ Run                                 Result  Figures                             
 =================================== ======= ============================================================== ========
 Reset simulation, RTL               pass    3,318 samples, no control output unknown                       10 s
 Reset simulation, placed netlists   pass    ``4_dpl.odb`` of the three levels, no control output unknown   40 s
+Reset simulation, second pass       pass    the top's ``4_dpl.odb`` (frozen RTL) with the partitions'       30 s
+                                            ``6_final.odb``, 3,318 samples, no control output unknown
 Reset simulation, ``--bad``         caught  every ``ready`` of the top unknown from 227.6 ns, when the     14 s
                                             gate opens, and ``lnk_ready``, ``sts_ready`` and ``sts_lost``
                                             of the partition

@@ -41,7 +41,7 @@ routed layout, GDS or sign-off run yet.
 | SLVT share | at most 35% of cells | 0.4% in each partition, 2.2% at the top after the tree | stage reports, floorplan checks |
 | PLL keep-out and supply isolation | clear, isolated | pass on the placed top | `make check-top-floorplan` |
 | Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,669 or 1,670 at the top; shift passes on both partitions' final netlists, 554 bits a chain, and on the top's stitched netlist (`4_chains`) with the partitions' final ones, 24 chains; top's final netlist not yet built | `make check-chains`, `scripts/scan_shift.sh` |
-| Reset | no control output unknown after reset | none unknown on RTL and on the placed netlists of all levels | `scripts/reset_sim.sh` |
+| Reset | no control output unknown after reset | none unknown on the frozen RTL, and on the top's placed netlist of the second pass with both partitions' routed ones | `scripts/reset_sim.sh` |
 | Link throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload` |
 | Link-to-link and halt latency | at most 13 cycles | 8 and 8 | bench `test=latency`, `scripts/latency_check.sh` |
 | Cells | estimates 22,000 and 16,000 | 9,275 per partition, 60,563 at the top at synthesis (58,843 without buffers and ties, over sign-off's 48,000: open) | sign-off `size` |
