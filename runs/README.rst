@@ -37,7 +37,7 @@ notches, density 0.68, south     dar_top      dpl    -242 ps    -            -  
 notches, density 0.80            dar_top      dpl    -53.7 ps   -614 ps      -       4,526     -       -              75.8%
 top second pass                  dar_top      cts    -75.1 ps   -951.5 ps    -49.3   -         -       76,595         79.1%
 top second pass                  dar_top      grt    -264.3 ps  -54,012 ps   -85.2   5,321     -       76,840         79.2%
-top second pass, stopped         dar_top      route  -          -            -       -         12,249  -              -
+top second pass, stopped         dar_top      route  -          -            -       -         9,900   -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over

@@ -126,6 +126,7 @@ bounds in ``flow/dar_top/route.tcl``.
 
 Detailed routing started from these routes with 8 threads and 25 GB of memory.
 Its first pass took 21 minutes and left 41,837 violations, the first
-optimization round 14 minutes and 12,249. The run was stopped there, at the
-end of the session, so no routed database was written. The overflow at the
+optimization round 14 minutes and 12,249, the second 14 minutes and 9,900.
+The run was stopped there, at the end of the session, since it no longer
+converged at a useful rate, so no routed database was written. The overflow at the
 two channels has to come down before the next attempt.

@@ -19,8 +19,8 @@ has been through placement, scan stitching, its clock tree and global
 routing in the second pass (run "top second pass", [runs/](runs/README.rst)),
 which still leaves overflow at two of the channels where the notches open into
 the centre. Its detailed routing went from 41,837 violations after the first
-pass to 12,249 after the second, and was stopped there, so the top has no
-routed layout, GDS or sign-off run yet.
+pass to 12,249 and 9,900 after the next two, and was stopped there, so the top
+has no routed layout, GDS or sign-off run yet.
 
 ## Targets and results
 
