@@ -85,11 +85,10 @@ Target                           Builds
 From a clean build folder, ``make ci-flow`` takes about two minutes. With
 five threads a partition takes about 25 minutes to GDS, half of it in detailed
 routing. With eight threads the top takes about 25 minutes to its chains, 30
-to its clock tree and 45 through global routing, and its detailed routing
-needed 21 minutes for its first pass alone, which left 41,837 violations, and
-14 minutes for each optimization round after it. The
-top waits for both partitions' views, which its floorplan and timing read, and
-not for their synthesis.
+to its clock tree and 45 through global routing. Its detailed routing needed
+21 minutes for the first pass, which left 41,837 violations, and 14 minutes for
+each optimization round after it. The top waits for both partitions' views,
+which its floorplan and timing read, and not for their synthesis.
 
 OpenROAD runs with ``THREADS`` threads (4 unless given on the command line).
 Its results repeat exactly only at the same thread count: the partitions are
