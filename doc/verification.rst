@@ -371,6 +371,9 @@ Latency, ``--bad``                  caught  link 9 and halt 9 cycles            
 Partition floorplan, ``4_gpl.odb``  pass    SLVT 0 of 10,159 cells, utilization 57.4%                      1 s
 Partition floorplan, broken copy    caught  ``FAIL slvt`` at 50.0%, with the seven other faults            2 s
 Top floorplan, ``4_dpl.odb``        pass    SLVT 878 of 66,799 cells (1.3%), utilization 75.7%             65 s
+Top floorplan, ``4_dpl.odb``,       pass    SLVT 1,021 of 66,974 cells (1.5%), 51.2% of the area outside   65 s
+second pass                                 the blocks, channels 11.28 to 11.35 um, keep-out and VDDPLL
+                                            isolation clear
 Top floorplan, broken copy          caught  ``FAIL slvt`` at 50.7%, with the five other faults             50 s
 Partition floorplan, ``6_final``    pass    SLVT 0.4% in both variants, utilization 65.2% and 66.5%,       2 min
                                             signals up to M6, reserve bands clear
