@@ -52,7 +52,7 @@ endef
 # $(1) level, $(2) log name, $(3) script
 define run_openroad
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) REPAIR=$($(1).repair) ROUTE=$($(1).route) \
+	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) \
 	  $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -111,7 +111,7 @@ $$($(1)_dir)/5_grt.md5: $$($(1)_dir)/5_cts.odb flow/common/global_route.tcl $(BA
 $$($(1)_dir)/5_grt.odb: $$($(1)_dir)/5_grt.md5
 	$$(call run_openroad,$(1),5_grt,flow/common/global_route.tcl)
 
-$$($(1)_dir)/5_route.md5: $$($(1)_dir)/5_grt.odb flow/common/detail_route.tcl $(STAGE_COMMON) $($(1).inputs) FORCE
+$$($(1)_dir)/5_route.md5: $$($(1)_dir)/5_grt.odb flow/common/detail_route.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) FORCE
 	$$(stamp)
 $$($(1)_dir)/5_route.odb: $$($(1)_dir)/5_route.md5
 	$$(call run_openroad,$(1),5_route,flow/common/detail_route.tcl)

@@ -13,6 +13,8 @@ dar_top.views :=
 dar_top.repair := flow/dar_top/repair.tcl
 # global routing alone
 dar_top.route := flow/dar_top/route.tcl
+# detailed routing alone
+dar_top.droute := flow/dar_top/droute.tcl
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))

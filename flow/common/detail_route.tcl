@@ -4,6 +4,11 @@ set stage_input 5_grt.odb
 source flow/common/open.tcl
 source flow/common/report.tcl
 
+# a level may bound the routing rounds (DROUTE names a file of its own for this stage)
+if {[info exists ::env(DROUTE)] && $::env(DROUTE) ne ""} {
+    source $::env(DROUTE)
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set drc_report $build_dir/reports/5_route_drc.rpt
 detailed_route -output_drc $drc_report \
