@@ -52,7 +52,7 @@ endef
 # $(1) level, $(2) log name, $(3) script
 define run_openroad
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) \
+	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PLACE=$($(1).place) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) \
 	  $(OPENROAD) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -86,7 +86,7 @@ $$($(1)_dir)/3_scan.md5: $$($(1)_dir)/3_pdn.odb flow/common/scan.tcl $(STAGE_COM
 $$($(1)_dir)/3_scan.odb: $$($(1)_dir)/3_scan.md5
 	$$(call run_openroad,$(1),3_scan,flow/common/scan.tcl)
 
-$$($(1)_dir)/4_gpl.md5: $$($(1)_dir)/3_scan.odb flow/common/global_place.tcl $(STAGE_COMMON) $($(1).inputs) FORCE
+$$($(1)_dir)/4_gpl.md5: $$($(1)_dir)/3_scan.odb flow/common/global_place.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).place) FORCE
 	$$(stamp)
 $$($(1)_dir)/4_gpl.odb: $$($(1)_dir)/4_gpl.md5
 	$$(call run_openroad,$(1),4_gpl,flow/common/global_place.tcl)

@@ -128,6 +128,9 @@ Variable             Meaning
 ``LEVEL.gds``        child levels' GDS files to merge into the stream
 ``LEVEL.repair``     a Tcl file that bounds the repair of the clock tree and routing stages, or empty
 ``LEVEL.cts``        files that only the clock tree stage reads
+``LEVEL.place``      a Tcl file that global placement reads just before it places (``PLACE``), or empty
+``LEVEL.route``      a Tcl file that global routing alone reads (``ROUTE``), or empty
+``LEVEL.droute``     a Tcl file that detailed routing alone reads (``DROUTE``), or empty
 ==================== ===========================================================
 
 The settings file is plain Tcl. It may set the variables below, whose defaults
@@ -365,7 +368,8 @@ incrementally where cells moved. Detailed routing runs up to 64 iterations
 ``reports/5_route_drc.rpt``. Where ``check_antennas`` reports a violation,
 jumpers are inserted and the touched nets are routed again, at most three
 times (``antenna_rounds``). The kit has no diode cell. The stage fails if any
-net is left unrouted.
+net is left unrouted, and then writes its routes as ``5_route_unrouted.odb``
+for diagnosis, unless the level allows open nets (``route_allow_open``).
 
 The level's repair file (``LEVEL.repair``) is read before the first global
 route and may set the number of overflow rounds (``congestion_rounds``) and let
@@ -385,6 +389,14 @@ about a minute and its channels stay over capacity:
 - no hold repair there (a bound of 0.1%), since it took 10 s an iteration over
   4,048 endpoints. The hold misses left by the tree stage stay open for the
   routed database.
+
+The top's file for detailed routing (``LEVEL.droute``,
+``flow/dar_top/droute.tcl``) bounds it at twelve rounds, with no antenna
+repair, and keeps the routes with the nets that are left open
+(``route_allow_open``), which the log lists and sign-off fails on. On the
+second pass's routes, eight rounds went from 41,837 violations to 3,399 in
+80 minutes, all but a few hundred at the two channels, and later rounds gained
+2 to 10% each.
 
 Final stage and GDS
 -------------------
@@ -583,3 +595,15 @@ trial placement with 6 threads, that held 25,100 switch cells in the centre in
 place of 20,900, cut the wire length at global routing from 724,000 to
 650,000 um and its overflow after one round from 7,484 to 4,526, and left
 -53.7 ps after detailed placement in place of -156 ps.
+
+At 0.80 the channels into the southeast and northeast notches still overflowed
+after global routing (5,321 units) and detailed routing left 3,399 violations
+there after eight rounds. The top's ``LEVEL.place`` file
+(``flow/dar_top/place.tcl``) raises the density of global placement to 0.88;
+the settings' 0.80 stays in force for every other stage. On the same netlist
+that cut the overflow after one round of global routing from 4,526 to 2,910 and
+the nets between the centre and the northeast notch from 760 to 591, and the
+stage's overflow after its 15 rounds from 5,321 to 2,876. Detailed placement
+then met setup (+1.0 ps in place of -53.7 ps). Exclusive regions (fences) over
+the centre for the switch and part of the endpoint, and 0.95, were tried beside
+it and read worse (``runs/dar_top_route.rst``, "Third pass").

@@ -11,6 +11,8 @@ dar_top.floorplan := flow/dar_top/outline.tcl flow/dar_top/blocks.tcl flow/dar_t
 dar_top.pdn := flow/dar_top/pdn.tcl
 dar_top.views :=
 dar_top.repair := flow/dar_top/repair.tcl
+# global placement alone
+dar_top.place := flow/dar_top/place.tcl
 # global routing alone
 dar_top.route := flow/dar_top/route.tcl
 # detailed routing alone

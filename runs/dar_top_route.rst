@@ -130,3 +130,59 @@ optimization round 14 minutes and 12,249, the second 14 minutes and 9,900.
 The run was stopped there, at the end of the session, since it no longer
 converged at a useful rate, so no routed database was written. The overflow at the
 two channels has to come down before the next attempt.
+
+Third pass
+----------
+
+Detailed routing on the second pass's global routes (run "top second pass,
+route"), bounded at eight rounds (``flow/dar_top/droute.tcl``), went from
+41,837 violations after its first pass to 4,343 after the third round, and then
+gained 2 to 10% a round down to 3,399 after the eighth (5 minutes a round). Of
+these, 2,300 lay at the channel into the southeast notch and 400 at the one into
+the northeast notch; the rest of the top was clean. The stage then failed,
+since nets were left open, and wrote no database. A level may now keep its
+routes with open nets (``route_allow_open``), which the stage's log lists and
+sign-off fails on, and a level that does not keep them gets its routes written
+as ``5_route_unrouted.odb`` for diagnosis.
+
+Two ways to bring the channels' traffic down were tried on the frozen netlist's
+scan stage, with one round of global routing after global placement as the
+measure (3 threads each, beside the routing run). The nets between the centre
+and each notch are counted by where their cells stand:
+
+============================= ========== ====== ====== ====== ====== ==========
+Run                           Centre     C-NE   C-NW   C-SE   C-SW   Overflow,
+                              density                                one round
+============================= ========== ====== ====== ====== ====== ==========
+second pass, density 0.80     0.80       760    519    871    716    4,526
+fence: switch, merge table    0.89       2,820  2,787  1,404  2,403  -
+fence: switch, registers      0.83       1,200  1,922  1,253  1,406  -
+density 0.88                  0.88       591    417    871    741    2,910
+density 0.95                  0.95       443    382    833    718    3,014
+============================= ========== ====== ====== ====== ====== ==========
+
+The fences put the switch, and either the endpoint's merge table or its
+registers and core, into an exclusive region over the centre for global
+placement alone (``odb::dbRegion``, ``odb::dbGroup``). The placer raised its
+target density inside the region to 0.89 and 0.83, since the members needed
+that much of it, and still let members out: 432 cells of the allocator stood in
+the northwest notch. The units left outside the fence then sat at the channels'
+mouths and every one of their nets crossed, so both fences raised the crossings
+and were dropped. A higher density keeps more of the switch and the endpoint in
+the centre without a fence, and the top is now placed at 0.88 (the level's
+``LEVEL.place`` file, ``flow/dar_top/place.tcl``).
+
+A third change, a lower resource reduction (0.1 in place of 0.25 on M3 to M7)
+in and around the four gaps between the partitions, was tried in the global
+routing stage of the same run. The router's resource table then read ten times
+the tracks on M3 to M7, and its overflow after the stage's 15 rounds rose to
+6,060, with 1,044 units at the southwest channel that had had none, so the
+change was taken out again.
+
+The global router's resources show M6 and M7 closed over more of the die than
+the partitions' abstracts and the top's straps explain (M7 keeps 63% of its
+tracks before the reduction, where the straps take 7%). Moving the partitions'
+M6 obstructions from their abstract into the top's own blockages left the
+resources unchanged, so the cause is not found; single nets such as the
+partitions' ``scan_in`` and ``scan_en`` cross a partition in one column of
+gcells with no capacity, 106 units each.

@@ -18,7 +18,14 @@ foreach tie [list $tie_low $tie_high] {
 }
 buffer_ports
 
+# a level may fence groups of cells for global placement alone (PLACE names a file of its own,
+# which leaves in place_after what takes its fences off again)
+set place_after {}
+if {[info exists ::env(PLACE)] && $::env(PLACE) ne ""} {
+    source $::env(PLACE)
+}
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+eval $place_after
 
 # a level may move cells after placement
 if {[info exists place_script]} {

@@ -1,7 +1,12 @@
 # the top's global routes still carry overflow at the channels into the southeast and northeast
-# notches. there the router's first pass took 21 minutes and left 41,837 violations, and each
-# later round 14 minutes for a gain of 20 to 70%, so the routing stops after eight rounds and
-# what is left stands in the stage's violation report. antenna repair waits for a clean route,
-# since each of its rounds routes the whole top again.
-set route_iterations 8
+# notches. on the second pass's routes the router's first pass took 21 minutes and left 41,837
+# violations, its first two rounds 14 minutes each, and the next six 4 to 6 minutes each, for a
+# gain of 2 to 10% a round from 4,343 down to 3,399 (runs/dar_top_route.rst). the routing stops
+# after twelve rounds and what is left stands in the stage's violation report. antenna repair
+# waits for a clean route, since each of its rounds routes the whole top again.
+set route_iterations 12
 set antenna_rounds 0
+# after eight rounds nets were left open in the channels, and the stage then wrote no database.
+# the top's routed database is written with them, the stage's log lists them, and sign-off fails
+# on them.
+set route_allow_open 1
