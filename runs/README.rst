@@ -38,6 +38,14 @@ notches, density 0.80            dar_top      dpl    -53.7 ps   -614 ps      -  
 top second pass                  dar_top      cts    -75.1 ps   -951.5 ps    -49.3   -         -       76,595         79.1%
 top second pass                  dar_top      grt    -264.3 ps  -54,012 ps   -85.2   5,321     -       76,840         79.2%
 top second pass, stopped         dar_top      route  -          -            -       -         9,900   -              -
+top second pass, route           dar_top      route  -          -            -       -         3,399   -              -
+density 0.88                     dar_top      gpl    -          -            -       2,910     -       -              -
+density 0.95                     dar_top      gpl    -          -            -       3,014     -       -              -
+top third pass                   dar_top      dpl    +1.0 ps    0            -       -         -       66,417         75.6%
+top third pass                   dar_top      cts    -27.5 ps   -207.1 ps    -41.9   -         -       76,003         78.9%
+top third pass, gaps at 0.1      dar_top      grt    -174.1 ps  -33,947 ps   -24.8   6,060     -       76,293         79.1%
+top third pass                   dar_top      grt    -259.9 ps  -37,287 ps   -23.6   2,876     -       76,266         79.0%
+top third pass, stopped          dar_top      route  -          -            -       -         2,898   -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over

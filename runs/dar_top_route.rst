@@ -186,3 +186,38 @@ M6 obstructions from their abstract into the top's own blockages left the
 resources unchanged, so the cause is not found; single nets such as the
 partitions' ``scan_in`` and ``scan_en`` cross a partition in one column of
 gcells with no capacity, 106 units each.
+
+Run "top third pass" took the top through ``make`` from global placement on,
+with the placement at 0.88 and 8 threads:
+
+============================ ================== ==================
+Stage                        Setup WNS / TNS    Hold WNS / TNS
+                             at SS              at FF
+============================ ================== ==================
+Detailed placement           +1.0 / 0           -
+Stitched chains              -17.0 / -160.9     -
+Clock tree                   -27.5 / -207.1     -41.9 / -3,618
+Global routing               -259.9 / -37,287   -23.6 / -5,272
+============================ ================== ==================
+
+After the tree the worst path is the second pass's, from the request table's
+expiry flags to the busy flags' pick (12 endpoints). On the global routes the
+local queue's output register misses by 260 ps: its merge of the trace and the
+control queue reads data from both southern notches, 150 um apart, and the
+last wire of the path alone takes 263 ps. Global routing kept 2,876 units of
+overflow after its 15 rounds (5,321 in the second pass). Summed over the
+congestion report by region, the channels into the southeast and southwest
+notches kept 571 and 608 units and the centre 135, where the second pass had
+742 at the southeast, 467 at the northeast and 313 in the centre; the 3,624
+units over the partitions are mostly the single nets that cross them in
+columns of no capacity.
+
+Detailed routing (twelve rounds, 8 threads, 25 GB) left 39,150 violations
+after its first pass, then 12,538, 9,999, 4,208, 3,629, 3,410, 3,282, 3,155
+and 3,025 after the next eight rounds, much as on the second pass's routes.
+The first passes took 24, 24, 18 and 16 minutes, the later rounds 8 to 11, with
+about three of the eight threads busy, since the work lies at the channels.
+The run was stopped in its eleventh round (2,776 violations at 70% of it), at
+the end of the session, so no routed database was written. Raising the density
+helped global routing but not detailed routing: the channels still carry more
+than the router can place, and the traffic through them has to come down.

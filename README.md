@@ -14,33 +14,34 @@ copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 
 The design is not signed off. Both partitions have been taken through scan,
 clock tree, routing and GDS by the project's own flow, and sign-off has run in
-full on each: they fail only the clock slew at TT, which stands open. The top
-has been through placement, scan stitching, its clock tree and global
-routing in the second pass (run "top second pass", [runs/](runs/README.rst)),
-which still leaves overflow at two of the channels where the notches open into
-the centre. Its detailed routing went from 41,837 violations after the first
-pass to 12,249 and 9,900 after the next two, and was stopped there, so the top
-has no routed layout, GDS or sign-off run yet.
+full on each: they fail only the clock slew at TT, which stands open. The top's
+third pass (run "top third pass", [runs/](runs/README.rst)) placed it at a
+density of 0.88, which met setup after detailed placement and halved the
+overflow of global routing (2,876 units after 15 rounds, from 5,321), and took
+it into detailed routing, bounded at twelve rounds. That run had 2,898
+violations left after ten rounds, almost all at the channels where the notches
+open into the centre, and was stopped in its eleventh round at the end of the
+session, so the top has no routed database, GDS or sign-off run yet.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +3.5 ps, `dar_link_ew` +0.3 ps (sign-off, extracted); `dar_top` -75.1 ps after the clock tree (request table to busy flags), not routed | sign-off runs "trees and chains"; top run "top second pass" ([runs/](runs/README.rst)) |
-| Hold at SS, TT and FF, both modes | no violation | partitions +9.8 ps (`ns`) and +9.1 ps (`ew`) at FF, worst of both modes; `dar_top` -49.3 ps at FF after the clock tree (TNS -4,711 ps, mostly port paths and SRAM write data) | as above |
-| Setup at SS, shift | no violation at 100 MHz | partitions +216 ps and +175 ps; top not routed | sign-off |
-| Flat timing across both levels | no violation | each partition alone from its netlist and SPEF, every mode and corner: worst setup +3.4 ps (`ns`) and +0.3 ps (`ew`) at SS, worst hold +9.1 ps at FF; the top flat not run, since the top is not routed | `make flat-timing` (`--level`), `build/flat_partitions/summary.txt` |
+| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +3.5 ps, `dar_link_ew` +0.3 ps (sign-off, extracted); `dar_top` -27.5 ps after the clock tree (request table to busy flags), -259.9 ps on the global routes' parasitics (the local queue's output register, whose inputs come from both southern notches) | sign-off runs "trees and chains"; top run "top third pass" ([runs/](runs/README.rst)) |
+| Hold at SS, TT and FF, both modes | no violation | partitions +9.8 ps (`ns`) and +9.1 ps (`ew`) at FF, worst of both modes; `dar_top` -41.9 ps at FF after the clock tree (TNS -3,618 ps), -23.6 ps on the global routes (TNS -5,272 ps), where no hold repair runs | as above |
+| Setup at SS, shift | no violation at 100 MHz | partitions +216 ps and +175 ps; top not signed off | sign-off |
+| Flat timing across both levels | no violation | each partition alone from its netlist and SPEF, every mode and corner: worst setup +3.4 ps (`ns`) and +0.3 ps (`ew`) at SS, worst hold +9.1 ps at FF; the top flat not run yet | `make flat-timing` (`--level`), `build/flat_partitions/summary.txt` |
 | Clock slew at TT | at most 60 ps | 65.5 ps (`ns`, 24 pins), 62.2 ps (`ew`, 3 pins): open | sign-off `clocks` |
 | Registers on port paths | within 5% of the period or 30 ps of the mean arrival | 32 ps (`ns`) and 39 ps (`ew`); passes | sign-off `clocks` |
-| Clock insertion and skew | own measurement | partitions 196 and 211 ps mean at SS, 64 to 68 ps spread; top registers 382 to 530 ps (mean 447) before routing, partitions' registers 11 to 24 ps after the budgets' mean | `reports/6_final_clock_tree.rpt`, `reports/clock_tree.rpt`, `5_cts.log` |
-| Static IR drop on VDD | partition 1.0%, top 2.0% | 0.54% (`ns`), 0.49% (`ew`) from sign-off; top not routed (estimate from placement 1.69%) | sign-off `ir` |
+| Clock insertion and skew | own measurement | partitions 196 and 211 ps mean at SS, 64 to 68 ps spread; top registers 382 to 530 ps (mean 447) after the second pass's tree, partitions' registers 11 to 24 ps after the budgets' mean | `reports/6_final_clock_tree.rpt`, `reports/clock_tree.rpt`, `5_cts.log` |
+| Static IR drop on VDD | partition 1.0%, top 2.0% | 0.54% (`ns`), 0.49% (`ew`) from sign-off; top not signed off (estimate from placement 1.69%) | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | estimate only: 0.04% | first top placement |
-| DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; top not streamed | sign-off `drc`, `lvs` |
-| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 65.2% (`ns`), 66.5% (`ew`) at the end; top 79.1% after the tree | `make check-floorplan` on `6_final.odb`, stage reports |
+| DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; top not routed to the end | sign-off `drc`, `lvs` |
+| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 65.2% (`ns`), 66.5% (`ew`) at the end; top 79.0% after global routing | `make check-floorplan` on `6_final.odb`, stage reports |
 | Channels between partitions | at most 12 um | 11.28 to 11.35 um | `make check-top-floorplan` |
-| SLVT share | at most 35% of cells | 0.4% in each partition, 2.2% at the top after the tree | stage reports, floorplan checks |
+| SLVT share | at most 35% of cells | 0.4% in each partition, 3.2% at the top after global routing | stage reports, floorplan checks |
 | PLL keep-out and supply isolation | clear, isolated | pass on the placed top | `make check-top-floorplan` |
-| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,669 or 1,670 at the top; shift passes on both partitions' final netlists, 554 bits a chain, and on the top's stitched netlist (`4_chains`) with the partitions' final ones, 24 chains; top's final netlist not yet built | `make check-chains`, `scripts/scan_shift.sh` |
+| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,669 or 1,670 at the top; shift passes on both partitions' final netlists, 554 bits a chain, and on the top's stitched netlist (`4_chains`) with the partitions' final ones, 24 chains; shift of the top's final netlist not yet run | `make check-chains`, `scripts/scan_shift.sh` |
 | Reset | no control output unknown after reset | none unknown on the frozen RTL, and on the top's placed netlist of the second pass with both partitions' routed ones | `scripts/reset_sim.sh` |
 | Link throughput | at least 1.0 flit per cycle | 1.000 | bench `test=workload` |
 | Link-to-link and halt latency | at most 13 cycles | 8 and 8 | bench `test=latency`, `scripts/latency_check.sh` |
@@ -121,8 +122,9 @@ minutes to GDS with five threads and sign-off another 15.
 The misses that sign-off tracks are in `signoff/pending`, each with its figure
 and cause. Beyond them:
 
-- The top is not routed. After 15 rounds of overflow removal its global routing leaves 5,321 units of overflow, about 3,000 of them at the channel into the southeast notch (local port, control queue) and 1,800 at the channel into the northeast notch (spill of the endpoint), and the stage goes on with them (`-allow_congestion`). On the routes' parasitics the local queue's output register misses setup by 260 ps. The channels are at most 12 um wide by the specification, and the centre cannot grow without widening them, so the traffic through them must come down: less of the endpoint in the northeast notch, and the control queue's read data kept on its own side of the channel. The records are in [runs/dar_top_route.rst](runs/dar_top_route.rst) and [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, the shift simulation and reset simulation of the top's routed netlist, and the top's layout picture after routing wait on it.
-- After the clock tree the top misses setup by 75 ps from the request table's registered offer to the endpoint's busy-flag pick (`to_valid` through the class arbiter), a path that crosses from the southeast notch to the centre. Delaying the 13 pick registers' clock (useful skew), or an RTL change with this report as its reason, are the candidates.
+- The top is not signed off. Its detailed routing had 2,898 violations left after ten of its twelve rounds, when it was stopped at the end of the session without writing a database, almost all at the channels where the southeast, northeast and southwest notches open into the centre. The channels are at most 12 um wide by the specification, and the centre cannot grow without widening them, so the traffic through them must come down further, or the top's logic must shrink (below). The global router also reads M6 and M7 as closed over more of the partitions than their abstracts show, which leaves single nets such as the partitions' `scan_in` crossing a partition in a column with no capacity; the cause is not found. The records are in [runs/dar_top_route.rst](runs/dar_top_route.rst) and [runs/dar_top_clock.rst](runs/dar_top_clock.rst). Top sign-off, flat timing across both levels, and the shift and reset simulations of the top's routed netlist have not been run on it.
+- On the global routes' parasitics the top misses setup by 260 ps at the local queue's output register (`u_local/u_queues/out_flit`), whose merge of the trace and control queues reads data from both southern notches, about 150 um apart, in one cycle. A register stage on each queue's read data ahead of the merge is the candidate, an RTL change with this report as its reason. After the tree the worst path runs from the request table's expiry flags to the busy flags' pick, as in the second pass, now at -27.5 ps (12 endpoints) in place of -75 ps; useful skew on the pick registers or the same kind of RTL change would take it.
+- Hold at FF stays open on the top's routes (-23.6 ps, TNS -5,272 ps on the global routes), since the routing stage repairs no hold; an ECO on the routed database is the next step.
 - The top's 60,563 cells at synthesis are over sign-off's limit of 48,000 (1.5 times the planned 32,000), and nearly four times the requirements' estimate. The skid buffers, the crossbar and the endpoint's response storage dominate.
 - The partitions' clock slew at TT (up to 65.5 ps against 60) stands in `signoff/pending`. It comes from gated leaf nets that span up to 35 um on M2 and M3. Any change to a partition changes the views on which the top is built, so it waits for the top's next pass.
 - The flow's stamps key each stage to the content of its inputs. Two changes in this pass to scripts that the partitions run (the repair's bound and its `catch`) gave `dar_link_ew` a different global route, which was rebuilt and signed off again; `dar_link_ns` came out identical.
