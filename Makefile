@@ -36,7 +36,7 @@ dar_link_ns.views := SS TT FF
 dar_link_ns.lefs := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 dar_link_ns.gds :=
 dar_link_ns.threads := 5
-dar_link_ns.cts := flow/dar_link/clock_leaves.tcl
+dar_link_ns.cts := flow/dar_link/clock_leaves.tcl flow/common/clock_leaves.tcl
 
 dar_link_ew.settings := flow/dar_link/settings.tcl
 dar_link_ew.inputs := $(PARTITION_INPUTS)
@@ -46,7 +46,7 @@ dar_link_ew.views := SS TT FF
 dar_link_ew.lefs := $(dar_link_ns.lefs)
 dar_link_ew.gds :=
 dar_link_ew.threads := 5
-dar_link_ew.cts := flow/dar_link/clock_leaves.tcl
+dar_link_ew.cts := flow/dar_link/clock_leaves.tcl flow/common/clock_leaves.tcl
 
 include $(wildcard mk/*.mk)
 

@@ -21,7 +21,7 @@ dar_top.droute := flow/dar_top/droute.tcl
 # the last repair on the routed top
 dar_top.eco := flow/dar_top/eco.tcl
 # scripts that only the clock tree stage reads
-dar_top.cts := flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
+dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))
 dar_top.gds := build/dar_link_ns/6_final.gds build/dar_link_ew/6_final.gds
 

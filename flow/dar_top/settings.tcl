@@ -68,6 +68,11 @@ set scan_order clock
 # clock tree
 set clock_outputs {dbg_clk_out}
 set clock_root_script flow/dar_top/clock_root.tcl
+# the tool leaves gated leaves unsplit under 200 sinks, and the fourth pass's sram clock pins hung on a
+# leaf 30 um away (117.6 ps at TT) and on a net that feeds gates: the partitions' leaves step serves the
+# top too, from the clock mux's net (clock pin slew at TT on the fourth pass's tree, estimated on its
+# placement: 117.6 ps with 9 pins over 60, and 48.8 ps with none after the step)
+set clock_leaf_script flow/common/clock_leaves.tcl
 set clock_balance_script flow/dar_top/clock_balance.tcl
 set clock_balance_rounds 3
 set clock_balance_tolerance 10
