@@ -31,6 +31,14 @@ set dont_use_synth [lsearch -all -inline -not $dont_use_synth DFFASRHQN*]
 #   unstitched_scan  the partitions' scan_out pins have no arc until the chains are stitched
 set accepted_unconstrained {max_delay clock_output unstitched_scan}
 
+# hold margin of the repairs
+# of 8,182 endpoints under the common 15 ps margin at FF, 6,641 were scan hops within one gate's
+# registers at +2 to +15 ps and 971 failed outright, and the repair's bound of 8% went mostly on the
+# first (runs/dar_top_clock.rst, "Measured balance after the tree"). the partitions' timing views are
+# written one corner a session, so flat timing through their pins agrees with the top's own to a few
+# ps, and 5 ps covers that; sign-off's hold carries the SDC's 10 ps of uncertainty besides.
+set hold_margin 5
+
 # floorplan
 set row_margin 1.08
 set notch 48.6
