@@ -72,28 +72,6 @@ foreach inst [concat [instances_of dar_link_ns] [instances_of dar_link_ew]] {
     }
 }
 
-# the mouths of the two southern notches, the squares between the south partition's corners and its
-# neighbours', carry every net between the local queues and the centre. the fourth pass filled the
-# southwest mouth to 77% of its area, with 43 flops and 23 of the tree's BUFx16f, and its global routes
-# kept their last 4 units of overflow at that mouth's edges. both mouths hold no cell and no row.
-set mouths {}
-set south_box [corners [[partition_on s] getBBox]]
-foreach side_name {w e} {
-    set other [corners [[partition_on $side_name] getBBox]]
-    set mouth {}
-    foreach low {0 1} high {2 3} {
-        # across the gap between the two where there is one, or else along their overlap
-        set inner [expr {min([lindex $south_box $high], [lindex $other $high])}]
-        set outer_edge [expr {max([lindex $south_box $low], [lindex $other $low])}]
-        lappend mouth [expr {min($inner, $outer_edge)}] [expr {max($inner, $outer_edge)}]
-    }
-    lassign $mouth x0 x1 y0 y1
-    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-    lappend mouths [list $x0 $y0 $x1 $y1]
-    puts [format "mouth of the s%s notch: %.3f %.3f %.3f %.3f um" $side_name \
-        {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}]]
-}
-
 # pll in the northwest notch, pins facing south
 set pll [lindex [instances_of dar_pll] 0]
 set pll_master [$pll getMaster]
@@ -136,9 +114,6 @@ foreach inst [instances_of fakeregfile_64x64] {
 
 # rows
 cut_rows_around $keepout
-foreach mouth $mouths {
-    cut_rows_around $mouth
-}
 set halo [ord::microns_to_dbu [lindex $macro_row_halo 0]]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
