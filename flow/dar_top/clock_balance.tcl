@@ -258,3 +258,6 @@ puts "clock balance: $balance_removed delay buffers taken out, $balance_added bu
 read_constraints $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# the partitions' clock pins last, on the balanced tree
+settle_block_clock_pins $block $blocks_detached $insertion
