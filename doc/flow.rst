@@ -299,14 +299,18 @@ The tool clusters the sinks of a clock net only above 200 of them, so the
 net behind each of a partition's clock gates (about 130 registers) kept one
 driver beside its gate, and its leaf spanned up to 35 x 10 um on M2 and M3
 (the global router holds only nets that drive no register to the clock
-layers). After the tree, ``flow/dar_link/clock_leaves.tcl``
+layers). After the tree, ``flow/common/clock_leaves.tcl``
 (``clock_leaf_script``) therefore splits every leaf into groups of at most 8
 registers within 15 um, each driven by a copy of the leaf's driver at its
 centre from the same parent net, so that the tree keeps its depth and the long
 runs move to the trunk nets on M4 and M5. Each SRAM's clock pins get a group
 of their own on an ungated leaf. The partitions' clock slew at TT fell from
 65.5 ps (``ns``) and 62.2 ps (``ew``) to 17.1 and 15.8 ps (run "clock leaves",
-``runs/dar_link_route.rst``).
+``runs/dar_link_route.rst``). The top runs the same step from the net of its
+clock mux, which the step finds upwards from a clock gate's clock pin, since the
+top has no ``clk`` port. On the fourth pass's tree an SRAM hung on a leaf 30 um
+from its driver, and the estimated clock pin slew at TT fell from 117.6 ps (9
+pins over 60 ps) to 48.8 ps with the step (``runs/dar_top_clock.rst``).
 
 Before ``clock_tree_synthesis`` the stage takes three kinds of pins off the
 clock net:
@@ -356,12 +360,25 @@ its clock pin, one for each 18 ps it is short (``clock_balance_step``). The
 registers' spread on the fourth pass's global routes fell from 138 to 81 ps
 (run "balance trial", ``runs/dar_top_clock.rst``).
 
+The balance moves the partitions' clock pins with the nets they hang on, and
+the nets between a top port and a partition pin can take no hold buffer, so
+each partition's pin is settled last (``settle_block_clock_pins`` in
+``flow/common/block_clocks.tcl``). The nearest tree net in each 20 ps band from
+120 ps before the SS target to 40 ps after it is tried, and the pin stays on the
+one that gives the partition's abutted ports (its inputs from top ports and the
+ports it drives) the most hold slack over SS and FF, without worse setup on
+them. On the tree of run "mouth blockage" the south partition's inputs went
+from -92.6 ps to +1.7 ps at FF, with the pins 50 to 70 ps ahead of the SS target
+(``runs/dar_top_clock.rst``).
+
 ``clock_tree_built`` is then set and the SDC is read again, so that the port
 budgets count from the registers' mean arrival after the tree. Repair runs
 with the slow (SS) and fast (FF) libraries loaded as two corners, for setup
 with no margin and for hold with 15 ps of margin (``setup_margin``,
 ``hold_margin``), which covers the 4 to 6 ps that flat timing can lose
-against a level timed alone. ``reports/clock_tree.rpt`` gives the arrival of
+against a level timed alone. The top repairs hold with 5 ps of margin, since
+the common 15 ps spent its bound of 8% on scan hops at +2 to +15 ps while 971
+endpoints failed outright. ``reports/clock_tree.rpt`` gives the arrival of
 each clock at the registers' and at the macros' clock pins (least, mean and
 greatest, with propagated clocks at SS), and the final stage writes the same
 table from the extracted layout.
