@@ -71,6 +71,14 @@ balance, input gates alone       dar_top      grt    -185.0 ps  -27,853 ps   -23
 grid trial                       dar_top      ir     -          -            -       -         -       -              -
 register pairing                 dar_top      synth  -          -            -       -         -       60,921         -
 flat abutment                    dar_top      final  -308.9 ps  -52,558 ps   -30.5   -         -       -              -
+shared leaves step, sign-off     dar_link_ns  final  +9.7 ps    0            +10.0   -         0       -              66.1%
+shared leaves step, sign-off     dar_link_ew  final  +5.0 ps    0            +8.3    -         0       -              66.4%
+inverter folding                 dar_top      dpl    +3.1 ps    0            -       -         -       59,290         73.3%
+mouth blockage                   dar_top      cts    -27.4 ps   -217.9 ps    -88.5   -         -       78,733         79.8%
+mouth blockage                   dar_top      grt    -181.0 ps  -2,810 ps    -185.4  3,850     -       78,899         79.9%
+top fifth pass                   dar_top      dpl    -9.7 ps    -59.6 ps     -       -         -       65,959         75.5%
+top fifth pass                   dar_top      cts    -26.4 ps   -215.2 ps    +2.5    -         -       73,342         78.8%
+top fifth pass                   dar_top      grt    -9.3 ps    -62.0 ps     -0.4    0         -       73,452         78.8%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -105,4 +113,10 @@ sign-off's count, beside which its deck finds 218 outside the stock cells' own
 rules and LVS 88 shorts; its setup is at SS in func and its hold the worst of
 both modes and every corner. The first top rows ran on the RTL with
 192 configuration response slots (73,500 cells at synthesis), the last on the
-smaller endpoint (60,160).
+smaller endpoint (60,160). The ``shared leaves step, sign-off`` rows are the
+partitions routed again once their leaves step became the common one, with
+figures equal to run "clock leaves, sign-off"; ``inverter folding`` is the top
+flattened before the gate mapper (``dar_top_size.rst``, figures from the stage
+report written before detailed placement's check stopped on run "mouth
+blockage"'s blockages), and ``mouth blockage`` the southern notches' mouths
+kept empty, which was rejected (``dar_top_route.rst``).

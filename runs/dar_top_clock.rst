@@ -220,3 +220,37 @@ not been run on the fourth. Either way the two input-port gates stand 26 to
 30 ps) has not yet judged. The hold repair's bound of 8% goes mostly on the
 15 ps margin: of 8,182 endpoints under it at FF, 971 fail outright, and 6,641
 are scan hops within one gate's registers at +2 to +15 ps.
+
+Clock leaves and settled partition pins (fifth pass)
+----------------------------------------------------
+
+On the fourth pass's tree one local SRAM hung on a leaf 30 um from its driver
+and another on a net that also clocks gates, and the tool leaves gated leaves
+of fewer than 200 sinks unsplit. The partitions' clock leaves step, now
+``flow/common/clock_leaves.tcl``, runs at the top too, from the clock mux's
+net. Measured on the fourth pass's tree at TT with placement parasitics, the
+clock pin slew fell from 117.6 ps (9 pins over 60 ps) to 48.8 ps (none), and
+the registers' mean arrival at SS moved from 437.0 to 440.1 ps.
+
+On the tree of run "mouth blockage", the balance moved the south partition's
+clock pin from 470.9 to 534 ps at SS (midway), and its inputs from the ``lnk_s``
+ports then missed hold by 92.6 ps at FF, with the east and west partitions'
+inputs at -48.9 and -48.3 ps. Those nets hold only a port and a partition pin,
+so no hold buffer can go on them. Each pin is now settled once the tree is
+balanced, on the tree net near it that gives the partition's abutted ports the
+most hold slack over SS and FF without worse setup. On that tree the south
+partition went to +1.7 ps. In the fifth pass (from the stage's log):
+
+=========  ===================  ==================  ==================  =============
+Partition  Net                  Pin (SS, midway)    Target (SS)         Abutted hold
+=========  ===================  ==================  ==================  =============
+north      delaynet_72          236.7 ps            249.8 ps            +32.3 ps
+east       clknet_2_2_0         245.8 ps            255.9 ps            +29.5 ps
+south      clknet_2_1_0         249.9 ps            249.8 ps            +26.3 ps
+west       delaynet_54          239.9 ps            255.9 ps            +27.3 ps
+=========  ===================  ==================  ==================  =============
+
+The balance step found 13 gates more than 20 ps early and 12 late, and added
+63 buffers; 12 gates stay more than 20 ps late. After the tree stage's repair
+the top met hold at SS and FF (+6.8 and +2.5 ps with placement parasitics) with
+2,957 hold buffers, against the fourth pass's -41.9 ps at the bound of 5,893.

@@ -443,3 +443,65 @@ through a partition pin     -68.9 ps           -68.9 ps
 
 A top cell added to one such port's net makes it no abutment, and the run is
 refused for its missing parasitics (``--bad port-load``).
+
+Mouth blockage (rejected)
+-------------------------
+
+The fourth pass's last 4 units of overflow lay at the edges of the southwest
+notch's mouth, the square between the west and the south partition, which was
+filled to 77% of its area with 43 flops and 23 of the tree's ``BUFx16f``. Run
+"mouth blockage" kept both southern mouths free of cells and rows from the
+floorplan on, together with the top's clock leaves step, the balance step and
+a hold margin of 5 ps. The first try made the blockage at global placement,
+over taps and end caps that were already fixed, and detailed placement's check
+stopped on 47 of them out of rows.
+
+With the mouths empty, the placement put the cells around them into the notch
+below and the tree came out 200 ps deeper (ungated registers at 686 ps at SS
+before the balance, against 473 ps), and global routing ended with 3,850 units
+of overflow, 1,060 gcells of them in the southwest notch below its mouth and at
+the southeast mouth:
+
+=============================  ======================  ======================
+Figure                         fourth pass             mouth blockage
+=============================  ======================  ======================
+Setup SS after the tree        -32.3 ps (TNS -321)     -27.4 ps (TNS -218)
+Hold FF after the tree         -41.9 ps (TNS -4,402)   -88.5 ps (TNS -18,055)
+Overflow at the stage's end    4                       3,850
+Setup SS, global routes        -17.9 ps (TNS -386)     -181.0 ps (TNS -2,810)
+Hold FF, global routes         -31.6 ps (TNS -8,081)   -185.4 ps (TNS -173,018)
+=============================  ======================  ======================
+
+The blockage was taken out again.
+
+Fifth pass
+----------
+
+Run "top fifth pass" took the top from synthesis to global routing by
+``make`` (8 threads) with the clock leaves step, the balance step, the
+partitions' clock pins settled after the balance, and a hold margin of 5 ps.
+Placement is the fourth pass's, byte for byte in its reports (setup after
+detailed placement -9.7 ps, TNS -59.6). The global routes end clean, and their
+setup is within 1% of the period:
+
+=============================  ======================  ======================
+Figure                         fourth pass             fifth pass
+=============================  ======================  ======================
+Cells after the tree           75,585                  73,342
+Setup SS after the tree        -32.3 ps (TNS -321)     -26.4 ps (TNS -215)
+Hold SS / FF after the tree    -54.8 / -41.9 ps        +6.8 / +2.5 ps
+Hold buffers of the tree stage 5,893 (bound reached)   2,957
+Overflow at the stage's end    4                       0
+Setup SS, global routes        -17.9 ps (TNS -386)     -9.3 ps (TNS -62)
+Hold SS / FF, global routes    -25.2 / -31.6 ps        +9.7 / -0.4 ps
+Registers' spread, routes      138.2 ps                63.4 ps
+SRAM clock pins, routes        290 to 613 ps           279 to 589 ps
+Utilization                    79.0%                   78.8%
+SLVT share                     3.5%                    4.0%
+=============================  ======================  ======================
+
+The overflow figure is the router's final congestion report in the stage's
+log (``GRT-0096``, 0 on every layer). The router wrote no congestion report on
+this clean route and left run "mouth blockage"'s in place, so the congestion
+picture was not redrawn; its script now refuses a report older than the
+database. The SRAMs' clock pins still spread over 310 ps.
