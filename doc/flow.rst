@@ -527,12 +527,13 @@ utilization, counting cells and macros, and is rounded up to 1.08 um (4 rows,
 ============= ======================= =======================
 Variant       Die (um)                Core (um)
 ============= ======================= =======================
-dar_link_ns   91.80 x 52.38           89.64 x 50.22
-dar_link_ew   52.38 x 91.80           50.22 x 89.64
+dar_link_ns   90.72 x 52.38           88.56 x 50.22
+dar_link_ew   52.38 x 90.72           50.22 x 88.56
 ============= ======================= =======================
 
-The netlist has 2,313.6 um2 of cells and macros (1,283.6 and 1,030.0), so the
-core needs 4,449 um2, or 88.6 um of length at that depth. The outline follows
+The netlist has 2,312.3 um2 of cells and macros (1,282.3 and 1,030.0), so the
+core needs 4,447 um2, or 88.5 um of length at that depth, which rounds up to
+88.56 um. The outline follows
 the netlist, so it moves when the RTL changes the area.
 
 Macros

@@ -548,11 +548,11 @@ unknown once its chain is full.
 Floorplan
 ---------
 
-The top is a square of 204.12 um. The four partitions stand on its sides in a
+The top is a square of 203.04 um. The four partitions stand on its sides in a
 pinwheel, each with its link pins on the die edge and its crossbar pins on the
 inner edge facing the centre. North and south are ``dar_link_ns`` (R0 in the
 north, R180 in the south), east and west are ``dar_link_ew`` (R0 in the east,
-R180 in the west). The centre square of 99.36 um holds the switch and the
+R180 in the west). The centre square of 98.28 um holds the switch and the
 router endpoint. The corners keep free notches: the PLL with ``ref_clk``,
 ``rst_n`` and ``pll_div`` in the northwest, the trace funnel pins and the local
 trace queue in the southwest, the debug access network pins and the local
@@ -560,8 +560,8 @@ control queue in the southeast, and the test pins and die straps in the
 northeast. The top routes on M1 to M7, and M8 and M9 carry power.
 
 The side of the top is the notch, one partition length, one channel and one
-partition depth: 48.6 + 91.8 + 12 + 52.38 um, rounded down to the 1.08 um grid,
-which leaves channels of 11.30 to 11.35 um between each partition's inner end
+partition depth: 48.6 + 90.72 + 12 + 52.38 um, rounded down to the 1.08 um grid,
+which leaves channels of 11.28 to 11.35 um between each partition's inner end
 and its neighbour's side. The notch must be smaller than the partition depth,
 so that each inner end still faces its neighbour, and at least 40.4 um, to hold
 the PLL (30 x 24 um) and its 5 um keep-out.
@@ -596,7 +596,7 @@ partition ``sw_*`` ports, 400 ps outside  the top's skid and crossbar registers 
 partition ``cfg_*``, ``sts_*``, 500 ps    registered at both ends
 IR drop, top 2.0%, partition 1.0%         the drops add; the top's mesh carries the whole block's current, and its share also binds ``VDDPLL``
 partition core depth 50.22 um             33.6 um macro plus about 8 um of logic on each side
-channel 11.30 to 11.35 um                 the top's side on the 1.08 um grid, against the specification's 12 um
+channel 11.28 to 11.35 um                 the top's side on the 1.08 um grid, against the specification's 12 um
 ========================================  ====================================================================================================
 
 The budgets of every partition port are derived in ``doc/budgets.rst``.
