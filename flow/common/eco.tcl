@@ -92,6 +92,11 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# a new hold buffer abutting a flop left the flop's SE pin without an access point for the
+# router (DRT-1231 on the fifth pass's top), so new and resized cells keep a site from their neighbours
+if {[llength $changed]} {
+    set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
+}
 detailed_placement -max_displacement $place_displacement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
