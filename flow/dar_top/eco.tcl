@@ -2,8 +2,10 @@
 # same bound of rounds
 set eco_iterations $route_iterations
 
-# scan_en and test_mode are live in shift mode
-set eco_test_nets 1
+# scan_en and test_mode are live in shift mode, and their trees are repaired by the global
+# routing stage. repaired here again on the fifth pass's routes, the router then found no access
+# point on the SE pins of two flops on those trees (DRT-1231) and the stage stopped
+set eco_test_nets 0
 # the global routing stage's hold repair stops at once (route.tcl), so what the tree stage's repair
 # leaves is repaired here on the extracted routes, with a larger bound than the common 2%
 set eco_buffer_percent 4
