@@ -80,6 +80,8 @@ Target                           Builds
 ``make scan-shift``              the shift simulation on every level's ``6_final.v`` (``-bad`` on a broken copy)
 ``make flat-timing``             flat timing of every level, mode and corner, failing on negative slack (``-bad``)
 ``make own-checks``              the project's own checks on the final databases and netlists (``-bad`` for the broken inputs)
+``make handoff``                 the top's hand-off views in ``build/handoff`` (see Hand-off views)
+``make handoff-check``           the hand-off views read back on a one-instance die (``-bad`` on broken copies)
 ``make signoff``                 every level to GDS, ``signoff run`` on each, and ``own-checks`` and ``own-checks-bad``
 ================================ ================================================================================================
 
@@ -504,6 +506,79 @@ parasitics and propagated clocks, one corner in each session, because with
 several corners loaded the fast view would take the slow corner's
 clock-to-output delays. The SDC is read without ``set_driving_cell``, which
 ``write_timing_model`` would otherwise count into every arc.
+
+Hand-off views
+--------------
+
+The die takes the top as one block, together with its PLL. ``make handoff``
+writes the top's views from ``build/dar_top/6_final.odb`` into ``build/handoff``
+and copies the PLL's own views from ``views/`` beside them. Each OpenROAD session
+writes one view, with four threads (``THREADS``). ``HANDOFF_FROM`` names another
+folder with a routed top (``6_final.odb``, ``.v``, ``.spef`` and ``.gds``) to
+hand off in place of the level's own.
+
+=========================== ================================== =======================================================
+File                        Written by                         Contents
+=========================== ================================== =======================================================
+``dar_top.lef``             ``flow/dar_top/handoff_lef.tcl``   abstract, pins on their sides and layers
+``dar_top_MODE_CORNER.lib`` ``flow/dar_top/handoff_views.tcl`` timing model of ``func`` and ``shift`` at SS, TT and FF
+``dar_top_MODE.sdc``        ``flow/dar_top/handoff_sdc.tcl``   the mode's constraints with plain values
+``dar_top.v``               copy of ``6_final.v``              final netlist, without taps and fill
+``dar_top.spef``            copy of ``6_final.spef``           parasitics of the final layout
+``dar_top.gds``             copy of ``6_final.gds``            layout with the partitions merged
+``dar_pll.*``               copy of ``views/``                 the PLL's LEF, Liberty and model
+=========================== ================================== =======================================================
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers`` and
+then edited, as for the partitions. The signal pins stay where the floorplan
+put them (M4 on the east and west edges, M5 on the north and south edges).
+``VDD``, ``VSS`` and ``VDDPLL`` keep only their M9 shapes, the straps of the
+bump mesh and of the PLL supply. Every routing layer from M1 to M8 is closed
+over the whole die, because the top routes signals up to M7 and its mesh
+fills M8. M9 is obstructed only where the grid has shapes that are no pin
+(the ``VSS`` straps over the PLL), so the die reaches every supply pin.
+
+Each Liberty view is written in its own session, from the final database with
+its SPEF and propagated clocks, for the same reason as the partitions' views.
+It reads the mode's hand-off SDC without its ``set_driving_cell`` lines, which
+make removes into ``build/dar_top/handoff/model_MODE.sdc``.
+``write_timing_model`` relates checks and output delays only to clocks that
+enter at a port. In ``shift`` the clock enters at ``ref_clk``, so the shift
+views carry the setup, hold and clock-to-output arcs of the ports. In ``func``
+the debug clock starts at the PLL's output inside the block, so the func views
+hold the port capacitances, the arcs from ``rst_n`` through the reset gate and
+the checks against ``ref_clk``, and no timing of the link, local or scan ports.
+The die times those ports on the netlist, the SPEF and the func SDC.
+
+The SDCs are written by ``write_sdc`` after the mode's SDC has been read on the
+final database with propagated clocks. They source nothing, and the session
+stops if the written file would. The external delays keep their
+``-reference_pin``, the port register whose clock arrival they count from, so
+the SDCs bind to the netlist and not to the timing model.
+
+The SPEF is the final stage's single extraction. The platform's OpenRCX rules
+hold one set of values, so the same SPEF serves every corner and no corner has
+a SPEF of its own.
+
+``make handoff-check`` reads the views back as the die would, in one fresh
+session for each mode. It reads the technology LEF and ``dar_top.lef``, the
+mode's three Liberty views, and a one-instance netlist ``die`` with the ports
+of ``dar_top.v``, links it, and applies the commands of the mode's hand-off SDC
+that name only ports and port clocks. Commands on objects inside the block and
+on clocks that start there are counted and left out, and ``-reference_pin`` is
+dropped, so an external delay counts from the clock at the port. Slack on the
+model therefore differs from the block's own by the clock latency to the port
+registers. The report, ``build/dar_top/handoff/check/MODE.rpt``, gives the pins
+by side and layer, the closed layers, the Liberty ports at each corner, the
+constraints applied and the worst setup and hold paths at each corner. The
+check fails when a view cannot be read, a port of the netlist or a supply pin
+is missing from the abstract or a Liberty view, a supply pin has a shape off
+M9, a layer from M1 to M7 is open, an SDC command fails, or a section of the
+report is missing. In ``func`` only the setup sections are required, since the
+``set_max_delay`` bounds from ``rst_n`` and the straps are all that can be
+timed there. ``make handoff-check-bad`` runs the check in ``shift`` on three
+broken copies (a LEF without ``lnk_n_up``, a truncated TT view, an SDC without
+clocks), each of which must fail with its own message.
 
 Link partition
 --------------

@@ -79,6 +79,9 @@ mouth blockage                   dar_top      grt    -181.0 ps  -2,810 ps    -18
 top fifth pass                   dar_top      dpl    -9.7 ps    -59.6 ps     -       -         -       65,959         75.5%
 top fifth pass                   dar_top      cts    -26.4 ps   -215.2 ps    +2.5    -         -       73,342         78.8%
 top fifth pass                   dar_top      grt    -9.3 ps    -62.0 ps     -0.4    0         -       73,452         78.8%
+top fifth pass                   dar_top      final  -36.9 ps   -334.9 ps    -4.4    -         0       73,452         78.8%
+top fifth pass, sign-off         dar_top      final  -36.9 ps   -334.9 ps    -6.6    -         0       73,452         78.8%
+top fifth pass, flat             dar_top      final  -38.2 ps   -488.8 ps    -14.5   -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -119,4 +122,6 @@ figures equal to run "clock leaves, sign-off"; ``inverter folding`` is the top
 flattened before the gate mapper (``dar_top_size.rst``, figures from the stage
 report written before detailed placement's check stopped on run "mouth
 blockage"'s blockages), and ``mouth blockage`` the southern notches' mouths
-kept empty, which was rejected (``dar_top_route.rst``).
+kept empty, which was rejected (``dar_top_route.rst``). The ``top fifth pass,
+flat`` row is flat timing across both levels on that layout, its hold the worst
+of both modes and every corner.

@@ -505,3 +505,76 @@ log (``GRT-0096``, 0 on every layer). The router wrote no congestion report on
 this clean route and left run "mouth blockage"'s in place, so the congestion
 picture was not redrawn; its script now refuses a report older than the
 database. The SRAMs' clock pins still spread over 310 ps.
+
+The fifth pass's detailed routes
+--------------------------------
+
+Detailed routing on the clean global routes converged in five rounds at 8
+threads (41.6 minutes of routing, 48 minutes for the stage), with no antenna
+violation::
+
+    [INFO DRT-0199]   Number of violations = 27106.
+    [INFO DRT-0199]   Number of violations = 5509.
+    [INFO DRT-0199]   Number of violations = 4542.
+    [INFO DRT-0199]   Number of violations = 187.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The stage's connectivity check lists the 1,064 abutted port nets as not
+routed, since they have no wire, and the top's ``route_allow_open`` keeps the
+database.
+
+The last repair stage then stopped in its router, twice with the same two
+pins, the second time without the test trees' repair and with new cells kept
+one site from their neighbours::
+
+    [ERROR DRT-1231] Pin u_switch/g_input\[0\].g_vc\[0\].u_skid/g_entry\[3\].entry\[34\]$_DFF_P_/SE does not have access point
+    [ERROR DRT-1231] Pin u_switch/g_input\[1\].g_vc\[1\].u_skid/g_entry\[0\].entry\[73\]$_DFF_P_/SE does not have access point
+
+Before the router, its repair on the extracted routes had taken setup at SS
+from -36.9 to -1.7 ps, hold at FF from -4.4 to +5.0 ps with 319 hold buffers,
+and seven slew misses with five buffers (350 cells added or resized, 1,769
+nets to route again). In the routed database both flops are unchanged, with
+one stored access point on SE each. The cause is not found, so the top's
+flow leaves the stage out and finishes from its detailed routes.
+
+Sign-off on the fifth pass
+--------------------------
+
+Run "top fifth pass, sign-off" (``signoff run -j 12 --record``, 16 minutes)
+says FAIL only on the pending rows under which nothing fails any more
+(routing, IR, DRC, LVS and clocks, whose rows are taken out), and OPEN on
+slack, electrical and parasitics:
+
+=======================  ==============================  ==============================
+Check                    third pass                      fifth pass
+=======================  ==============================  ==============================
+Setup SS, func           -308.4 ps                       -36.9 ps (48 endpoints)
+Hold, worst mode         -30.9 ps                        -6.6 ps at FF in shift
+Clock slew TT            112.6 ps                        21.4 ps
+Port skew SS             47 ps                           32.2 ps (limit 50)
+Router violations        3,321                           0
+DRC outside stock rules  218                             0 (89 of 441 windows)
+LVS                      88 shorts                       pass
+IR VDD / VSS / VDDPLL    6.61% / 7.59% / 0.064%          1.68% / 1.87% / 0.16%
+Slew over the limit      372 pins                        13 pins at SS
+Unbuffered ports         1,065                           1,064 (abutted, tool row)
+Power (TT, workload)     236.2 mW                        236.9 mW
+=======================  ==============================  ==============================
+
+Every partition pin's net and the PLL keep-out pass the top floorplan check on
+the final layout (no shape below M7 within 5 um of the PLL, 1,064 of 1,064
+abutted ports). Flat timing (run "top fifth pass, flat", ``make flat-timing``)
+is complete in every mode and corner:
+
+=========  =====  ======  =========  =========  ======================
+Level      Mode   Corner  Setup WNS  Hold WNS   Through a partition pin
+=========  =====  ======  =========  =========  ======================
+dar_top    func   SS      -38.2 ps   -7.9 ps    -22.8 / +2.1 ps
+dar_top    func   FF      +174.8 ps  -9.5 ps    +174.8 / -3.7 ps
+dar_top    shift  SS      +112.6 ps  -14.5 ps   +112.6 / +32.3 ps
+dar_top    shift  FF      +482.3 ps  -11.6 ps   +482.4 / +5.2 ps
+=========  =====  ======  =========  =========  ======================
+
+The scan shift passes on the three levels' final netlists (24 chains), and so
+does the reset simulation.

@@ -10,48 +10,49 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, third pass (placement at a density of 0.88): the four partitions in a pinwheel, the PLL in the northwest corner, the local port in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, fifth pass, routed: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
 The design is not signed off, although both partitions are. Their sign-off
-runs (run "clock leaves, sign-off", [runs/](runs/README.rst)) say SIGNOFF PASS
-in both modes, on layouts whose clock leaves are split into groups of eight. The
-top's last sign-off run (run "top sign-off, third pass") is OPEN and was made
-on the third pass's layout, before the changes below. Its fourth pass (run
-"top fourth pass") went through global routing on the changed RTL, the
-partitions' final views and a new power grid, and ends with 4 units of
-overflow, setup at SS of -17.9 ps and hold at FF of -31.6 ps on the global
-routes. It has no detailed routes, final layout or sign-off run yet. Each
-miss of the top that sign-off tracks stands in `signoff/pending` with its
-figure and cause, and the figures below name their runs.
+runs (run "shared leaves step, sign-off", [runs/](runs/README.rst)) say
+SIGNOFF PASS in both modes. The top's fifth pass (run "top fifth pass") went
+through detailed routing by `make` with no router violation, and its sign-off
+run (run "top fifth pass, sign-off") passes routing, DRC, LVS, IR drop, clocks
+and the PLL keep-out. It misses setup by 36.9 ps at SS and hold by up to
+6.6 ps at FF, and 13 pins exceed the slew limit, because the last repair on
+the routes stops in its router (DRT-1231) and the top finishes from its
+detailed routes. Each miss of the top that sign-off tracks stands in
+`signoff/pending` with its figure and cause, and the figures below name their
+runs. No release `make signoff` from a clean checkout has been run on this
+layout.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +9.7 ps, `dar_link_ew` +5.0 ps (sign-off, extracted); `dar_top` -17.9 ps on the fourth pass's global routes (TNS -386 ps), from the local request table's tag to the endpoint's merge pick; the third pass's sign-off gave -308.4 ps at the old local queue merge | sign-off "clock leaves, sign-off"; flow "top fourth pass" ([runs/](runs/README.rst)) |
-| Hold at SS, TT and FF, both modes | no violation | partitions +10.0 ps (`ns`) and +8.3 ps (`ew`) at FF, worst of both modes; `dar_top` -31.6 ps at FF on the fourth pass's global routes (TNS -8,081 ps), with the route stage's hold repair bounded | sign-off run "clock leaves, sign-off"; flow run "top fourth pass" (`5_grt.rpt`) |
-| Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top`: the third pass missed the output budget by -473 ps from `rst_n` through the port enable, whose bound now counts two shift periods (not yet timed on a layout) | sign-off runs "clock leaves, sign-off" and "top sign-off, third pass" |
-| Flat timing across both levels | no violation | each partition alone passes every mode and corner (third pass); both levels flat, third pass at SS in func: complete now that the 1,064 abutted port nets are annotated, setup -308.9 ps, hold -30.5 ps, through a partition pin -68.9 ps setup; the fourth pass has no routed top to time | `scripts/flat_timing.sh`, runs "top third pass" and "flat abutment" |
-| Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`); `dar_top` 112.6 ps on the third pass (29 pins): open | sign-off `clocks`, runs "clock leaves, sign-off" and "top sign-off, third pass" |
-| Registers on port paths | within 5% of the period or 30 ps of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS; `dar_top` 47 ps at SS in func on the third pass | sign-off `clocks`, runs "clock leaves, sign-off" and "top sign-off, third pass" |
-| Clock insertion and skew | own measurement | partitions 182.5 and 190.3 ps mean at SS; top registers 412.7 to 531.1 ps after the fourth pass's tree (spread 118 ps), 459.9 to 598.1 ps on its global routes; SRAMs 290 to 613 ps | runs "clock leaves, sign-off" and "top fourth pass" (`reports/clock_tree.rpt`, `reports/5_grt_clock_tree.rpt`) |
-| Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.65% VDD, 1.80% VSS with the new grid on a trial database (estimate); 6.61% and 7.59% on the third pass | sign-off `ir`; run "grid trial" in [runs/dar_top_power.rst](runs/dar_top_power.rst) |
-| Static IR drop on VDDPLL | 2% | 0.16% with the new grid (trial), 0.064% on the third pass | sign-off `ir`, runs "grid trial" and "top sign-off, third pass" |
-| DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top`: 218 DRC violations and 88 shorts on the third pass; not yet routed in the fourth | sign-off `drc`, `lvs`, `routing`, runs "clock leaves, sign-off" and "top sign-off, third pass" |
-| Router violations and overflow | none | partitions 0; `dar_top` fourth pass: 4 units of global-route overflow (was 5,010), no detailed route yet | runs "clock leaves, sign-off" and "top fourth pass" (`reports/5_grt_congestion.rpt`, [doc/images/dar_top_congestion.png](doc/images/dar_top_congestion.png)) |
-| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 66.1% (`ns`), 66.4% (`ew`) at the end; top 79.0% of its core with the partitions on the fourth pass's global routes, 50.8% of the area outside them after placement | `make check-floorplan` and the top floorplan check, runs "clock leaves, sign-off" and "top fourth pass" |
-| Channels between partitions | at most 12 um | 11.28 to 11.35 um | `make check-top-floorplan`, run "top fourth pass" |
-| SLVT share | at most 35% of cells | 0.4% in each partition; top 1.3% after placement and 3.5% on the global routes | floorplan checks and stage reports, runs "clock leaves, sign-off" and "top fourth pass" |
-| PLL keep-out and supply isolation | clear, isolated | no cell in the keep-out, `VDDPLL` isolated, and the M7 straps under the PLL's signal pins now end below it; the third pass's routes put `ref_clk` and `div[1]` on M2 to M6 inside it, and the fourth pass is not routed yet | top floorplan check, runs "top fourth pass" and "top sign-off, third pass"; records in [runs/dar_top_route.rst](runs/dar_top_route.rst) |
-| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition; top 8 chains; shift passes on the three levels' final netlists of the third pass, 24 chains of 1,703 or 1,704 bits | `make check-chains`, `scripts/scan_shift.sh`, run "top sign-off, third pass" |
-| Reset | no control output unknown after reset | none unknown on the current RTL (3,318 samples), and on the third pass's routed netlists | `scripts/reset_sim.sh` in the CI run at 64954f8, and run "top sign-off, third pass" |
-| Link throughput | at least 1.0 flit per cycle | 1.000 on every link; local port 1.002 in and 1.000 out | bench `test=workload`, run "function checks, 25b9b92" |
-| Latency | at most 13 cycles | 8 link to link, 9 to the local port, halt 9 (local copy) | bench `test=latency`, run "function checks, 25b9b92"; `scripts/latency_check.sh` passed on the RTL before the endpoint's head register change and has not run on fe7b366 |
-| Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition, 60,921 at the top at synthesis | synthesis reports of run "top fourth pass"; sign-off `size`, run "clock leaves, sign-off" |
-| Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design`, run "clock leaves, sign-off"; outlines below |
-| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 236.2 mW at the top on the third pass (workload, TT) | sign-off `power`, runs "clock leaves, sign-off" and "top sign-off, third pass" |
-| Mutants | at least 85% caught, 70% in control | top 27 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | sign-off `mutants`, runs "function checks, 25b9b92" and "clock leaves, sign-off" |
-| Coverage | 90% of lines and branches | top 99.5% of lines and 99.1% of branches; passes on every level | sign-off `coverage`, runs "function checks, 25b9b92" and "clock leaves, sign-off" |
+| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +9.7 ps, `dar_link_ew` +5.0 ps; `dar_top` -36.9 ps on 48 endpoints (TNS -334.9 ps), from the endpoint's busy flags to its pick register, with no last repair on the routes | sign-off, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" ([runs/](runs/README.rst)) |
+| Hold at SS, TT and FF, both modes | no violation | partitions +10.0 ps (`ns`) and +8.3 ps (`ew`) at FF, worst of both modes; `dar_top` -1.8 ps in func and -6.6 ps in shift at FF (8 and 33 endpoints, the local port's `dan` receive registers), -0.6 ps in shift at SS | sign-off, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
+| Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +222.6 ps, the `rst_n` output budget included | sign-off, same runs |
+| Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -38.2 ps at SS in func, hold -9.5 ps at FF in func (122 endpoints) and -14.5 ps at SS in shift; through a partition pin -22.8 ps setup and -3.7 ps hold | `make flat-timing` (`build/flat/summary.txt`), run "top fifth pass, flat" |
+| Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.4 ps (`dar_top`) | sign-off `clocks`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
+| Registers on port paths | within 5% of the period or 30 ps of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS; `dar_top` 32.2 ps at SS in func, within the 50 ps that 5% of the period gives | sign-off `clocks`, same runs |
+| Clock insertion and skew | own measurement | partitions 182.5 and 190.3 ps mean at SS; top registers 499.5 to 562.7 ps at SS (spread 63 ps, was 138 ps on the fourth pass's global routes), its SRAMs 573 to 588 ps, the partitions' registers 432 to 522 ps | flat timing's clock table, run "top fifth pass, flat" |
+| Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
+| Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir`, run "top fifth pass, sign-off" |
+| DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top`: 0 DRC on the 89 of 441 windows the deck samples (67,014 markers in the stock blocks' 16 rules not judged), LVS pass | sign-off `drc`, `lvs`, same runs |
+| Router violations and overflow | none | partitions 0; `dar_top` 0 units of global-route overflow and 0 router violations | runs "top fifth pass" (stage log) and "top fifth pass, sign-off" |
+| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 66.1% (`ns`), 66.4% (`ew`) at the end; top 78.8% of its core with the partitions | `make check-floorplan` and sign-off `placement`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
+| Channels between partitions | at most 12 um | 11.28 to 11.35 um | top floorplan check on the final layout, run "top fifth pass" |
+| SLVT share | at most 35% of cells | 0.3% (`ns`) and 0.4% (`ew`); top 4.0% | floorplan checks on the final layouts, same runs |
+| PLL keep-out and supply isolation | clear, isolated | no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated | top floorplan check on the final layout, run "top fifth pass" |
+| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition; shift passes on the three levels' final netlists, 24 chains | `make check-chains`, `make scan-shift`, run "top fifth pass" |
+| Reset | no control output unknown after reset | none unknown on the current RTL, and on the final netlists of the three levels | `scripts/reset_sim.sh`, run "top fifth pass" |
+| Link throughput | at least 1.0 flit per cycle | 1.000 on every link; local port 1.002 in and 1.000 out | bench `test=workload`, run "function checks, 25b9b92"; sign-off `bench`, run "top fifth pass, sign-off" |
+| Latency | at most 13 cycles | 8 link to link, 9 to the local port, halt 9 | `scripts/latency_check.sh` on the RTL of fe7b366, and sign-off `bench`, run "top fifth pass, sign-off" |
+| Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 73,452 placed at the top, 94,945 over all levels | sign-off `size`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
+| Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design`, same runs; outlines below |
+| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 236.9 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power`, same runs |
+| Mutants | at least 85% caught, 70% in control | top 27 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | sign-off `mutants`, same runs |
+| Coverage | 90% of lines and branches | top 99.5% of lines and 99.1% of branches; passes on every level | sign-off `coverage`, same runs |
 
 Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
 10% derate). Sign-off times the top on the partitions' Liberty views; flat
@@ -105,7 +106,9 @@ KLayout technology and stream scripts are used where they lie), the
 |---|---|
 | `make ci` | the test command: what CI runs (see below) |
 | `make` | every level to GDS, and the partitions' abstract and timing views |
-| `make LEVEL-STAGE` | one level (`dar_link_ns`, `dar_link_ew`, `dar_top`) through a stage: `synth`, `floorplan`, `pdn`, `scan`, `gpl`, `dpl`, `chains`, `cts`, `grt`, `route`, `eco` (the top's last repair on its routes), `final`, `gds`, `views` |
+| `make LEVEL-STAGE` | one level (`dar_link_ns`, `dar_link_ew`, `dar_top`) through a stage: `synth`, `floorplan`, `pdn`, `scan`, `gpl`, `dpl`, `chains`, `cts`, `grt`, `route`, `eco` (the last repair on the routes, for a level that names one; the top's is out of its flow for now), `final`, `gds`, `views` |
+| `make handoff` | the top's hand-off views in `build/handoff/`: LEF abstract, Liberty for each mode and corner, a stand-alone SDC for each mode, netlist, SPEF, GDS and the PLL's views |
+| `make handoff-check` | reads the hand-off views back in a fresh session and times the block's ports against the hand-off SDC (`handoff-check-bad` on broken copies, which must fail) |
 | `make doc/images/dar_top_congestion.png` | the top's global-route overflow over its layout, to judge before detailed routing |
 | `make dar_top-bumps` | the top's bump feed points for sign-off (`signoff/dar_top_bumps.toml` is a copy) |
 | `make signoff` | every level from a clean build to GDS, `signoff run` on each, and the project's own checks with their broken inputs |
@@ -130,18 +133,18 @@ minutes to GDS with five threads and sign-off another 15.
 ## Open items
 
 The misses that sign-off tracks are in `signoff/pending`, each with its figure
-and cause. Most of the top's rows carry the third pass's figures, since the
-fourth pass has no routed layout yet. Beyond them:
+and cause, all from run "top fifth pass, sign-off". Two of its rows start with
+`tool:`, each with an own check standing in: the 1,064 top ports that lie on a
+partition pin count as unbuffered (the top floorplan check's `feedthrough`
+item stands in) and as without parasitics (flat timing, which annotates them
+as abutments, stands in). Beyond them:
 
-- The top's fourth pass stops at global routing with 4 units of overflow, in gcells of no capacity at the partitions' corners beside the southwest notch; detailed routing waits for zero. Its setup on the global routes is -17.9 ps at SS (from the local request table to the endpoint's merge pick), and its hold -31.6 ps at FF, where the route stage's hold repair is bounded at 0.1% of buffers. The last repair on the routed layout (`5_eco`) is the stage for what is left after detailed routing; on a partition it routed its changes clean (runs/eco.rst), but it has not yet run at the top.
-- Gated clock branches at the top are now balanced by a measured step after the tree (run "balance trial": the registers' spread on the global routes 81 ps, was 138 ps), which is in the flow but not yet in a full top pass. One of the top's SRAMs hangs on a net that also clocks gates, so the SRAMs are clocked at 294 to 618 ps against the registers' 503 to 584 ps on the balance trial's global routes; the partitions' clock leaves step corrects that in the partitions and is not yet adapted to the top's root. The top's clock slew of 112.6 ps at TT (third pass) comes from the same kind of unsplit gated leaf.
-- Scan chains at the top are ordered by clock gate, then by location; the hold misses on scan hops between gated branches (-30.9 ps on the third pass) wait for the balanced tree and the last repair.
-- The partitions' port budgets in doc/budgets.rst have not been revised against flat timing through the partition pins (-68.9 ps setup on the third pass).
-- The new power grid passes the `ir` check only on a trial database (VDD 1.65%, VSS 1.80%, VDDPLL 0.16%); the `dar_top:ir` row stays until a routed top confirms it. The worst cell sits at the end of a short row of rails beside the southwest trace SRAM.
-- Flat timing across both levels is complete on the third pass's routed top (the abutted port nets annotated), but the fourth pass has no routed top to time.
-- Sign-off's `parasitics` check counts the 1,064 abutted port nets as without parasitics, since its extraction writes no net without a wire; whether that is the check's model of an abutment or a design miss stays in its pending row until a routed top is checked again.
-- One mutant survives in the new local queue (`rtl/dar_local_queue.sv`, a read-ahead condition that only delays a flit under contention, where the specification sets no latency); the others are those listed in doc/verification.rst.
-- The top's 13,400 flops map to `DFFHQNx1` with an inverter on each output; folding that inversion into the logic that follows has not been judged.
+- The last repair on the routed top (`5_eco`) stops in its router on DRT-1231, no access point on the SE pins of two skid flops, also with the test trees' repair taken out and with new cells kept a site apart. It is left out of the top's flow (`mk/top.mk`), so the top's setup (-36.9 ps), hold (-1.8 ps in func, -6.6 ps in shift) and 13 slew misses stay as detailed routing left them. The stage repaired all three before its router stopped.
+- The top's SRAMs are clocked at 573 to 588 ps against the registers' mean of 531 ps at SS (flat timing), later than the registers by about 45 ps.
+- Flat timing of both levels misses hold by 9.5 ps at FF on 122 endpoints, where sign-off on the partitions' Liberty views finds 1.8 ps, and through the partition pins it misses setup by 22.8 ps and hold by 3.7 ps; the partitions' port budgets in doc/budgets.rst are not yet revised against it. The partitions' clock pins now settle where their abutted ports have the most hold slack, 10 to 16 ps ahead of the slow-corner target.
+- The global routing stage writes no congestion report when a route ends clean and leaves the previous run's in place; the congestion picture refuses such a report, so `doc/images/dar_top_congestion.png` still shows the fourth pass.
+- Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
+- One mutant survives in the local queue (`rtl/dar_local_queue.sv`, a read-ahead condition that only delays a flit under contention, where the specification sets no latency); the others are those listed in doc/verification.rst.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
 - A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
