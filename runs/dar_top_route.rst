@@ -524,9 +524,10 @@ The stage's connectivity check lists the 1,064 abutted port nets as not
 routed, since they have no wire, and the top's ``route_allow_open`` keeps the
 database.
 
-The last repair stage then stopped in its router, twice with the same two
-pins, the second time without the test trees' repair and with new cells kept
-one site from their neighbours::
+The last repair stage then stopped in its router, three times with the same
+two pins: as committed, then without the test trees' repair and with new cells
+kept one site from their neighbours, and last also without the repair's swaps
+to cells of another threshold voltage (``-skip_vt_swap``, not kept)::
 
     [ERROR DRT-1231] Pin u_switch/g_input\[0\].g_vc\[0\].u_skid/g_entry\[3\].entry\[34\]$_DFF_P_/SE does not have access point
     [ERROR DRT-1231] Pin u_switch/g_input\[1\].g_vc\[1\].u_skid/g_entry\[0\].entry\[73\]$_DFF_P_/SE does not have access point
