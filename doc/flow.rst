@@ -441,17 +441,16 @@ about a minute and its channels stay over capacity:
   routed database.
 
 The top's file for detailed routing (``LEVEL.droute``,
-``flow/dar_top/droute.tcl``) stops it after the first pass and six rounds
-(``route_iterations`` 6: the router counts its first pass as round 0), with
-no antenna repair, and keeps the routes with
-the nets that are left open (``route_allow_open``), which the log lists and
-sign-off fails on. On the second pass's routes, eight rounds went from 41,837
-violations to 3,399 in 80 minutes, all but a few hundred at the two channels.
-On the third pass's, the rounds after the fifth gained 4% each at 8 to 15
-minutes a round (3,410 after the fifth, 2,898 after the tenth), and the
-stage's run stopped at 3,282 after the sixth, in 2 hours 8 minutes.
+``flow/dar_top/droute.tcl``) bounds it at 16 rounds, with one round of antenna
+repair where the check finds a violation, and keeps the routes with the nets
+that are left open (``route_allow_open``), which the log lists and sign-off
+fails on. On the third pass's routes, whose global routes kept 5,010 units of
+overflow, the rounds after the fifth gained 4% each at 8 to 15 minutes a round,
+and a bound of six rounds left 3,282 violations after 2 hours 8 minutes. On
+the fifth pass's clean global routes the router reached 0 violations after five
+rounds, in 48 minutes at 8 threads (``runs/dar_top_route.rst``).
 
-The nets that the stage's log lists as not routed (1,064 on the third pass)
+The nets that the stage's log lists as not routed (1,064 on the third and fifth passes)
 are all nets from a top port to a partition's pin with no wire of their own:
 the port's shape lies on the partition's pin at the die edge.
 
@@ -470,8 +469,8 @@ routing stage's overflow from 5,010 to 821 and its setup at SS from -259.9 to
 Last repair on the routes
 -------------------------
 
-A level that names an ECO file (``LEVEL.eco``; the top's is
-``flow/dar_top/eco.tcl``) takes one more stage before the final one. It
+A level that names an ECO file (``LEVEL.eco``) takes one more stage before the
+final one. It
 extracts the routed layout in a session of its own (``flow/common/extract.tcl``),
 repairs slew, capacitance, setup and hold at SS and FF on that SPEF with the
 level's margins (``eco_hold_margin``, ``eco_setup_margin``) and a bound on
@@ -482,7 +481,11 @@ session leaves the wires in a form that the later detailed route reads as
 hundreds of thousands of violations. In a new session the router's first pass
 goes over every net again, so the stage costs about as much as a first pass
 and its rounds. The partitions take no such stage and finish from their
-routes (run "eco trial", ``runs/eco.rst``).
+routes (run "eco trial", ``runs/eco.rst``). The top's file is
+``flow/dar_top/eco.tcl``, but on the fifth pass's routes the stage's router
+stopped on DRT-1231, no access point on the SE pins of two flops, three times
+(``runs/dar_top_route.rst``), so ``mk/top.mk`` names no ECO file for the top
+and it finishes from its detailed routes.
 
 Final stage and GDS
 -------------------

@@ -440,19 +440,17 @@ Flat timing, third pass's routed    fail    0 unannotated drivers (1,064 abutted
 top, func SS ("flat abutment")              setup -308.9 ps, hold -30.5 ps
 Flat timing, ``--bad port-load``    caught  a top cell on ``lnk_e_rx_valid``: 2 loaded nets without        3 min
                                             parasitics
-Reset simulation, routed netlists   pass    the top's ``6_final.v`` (third pass) with both partitions',    59 s
-                                            3,318 samples, no control output unknown
-Top floorplan, ``6_final.odb``,     fail    ``FAIL keepout``: wires of ``ref_clk`` and of the PLL's        3 min
-third pass                                  ``div[1]`` on M2 to M6 inside the PLL's keep-out, under its
-                                            routing blockages; channels 11.28 to 11.35 um, VDDPLL
-                                            isolation, SLVT 3.2%, 57.8% of the area outside the blocks
-                                            and signals up to M7 pass
-Scan shift, top ``6_final``         pass    24 chains through the three levels' final netlists, 1,703 or   8.5 min
-                                            1,704 bits each over 3,372 shifts
-Flat timing, both levels, third     fail    not complete: 1,064 nets from a top port to a partition pin    9 min
-pass                                        carry no parasitics (no wire); on the rest, setup -308.9 ps
-                                            (func, SS), hold -30.5 ps (FF), worst path through a
-                                            partition pin -68.9 ps setup (SS) and -9.4 ps hold (FF)
+Reset simulation, routed netlists   pass    the top's ``6_final.v`` (fifth pass) with both partitions',    25 s
+                                            no control output unknown
+Top floorplan, ``6_final.odb``,     pass    no cell and no shape below M7 within 5 um of the PLL,          -
+fifth pass                                  channels 11.28 to 11.35 um, VDDPLL isolated, 1,064 abutted
+                                            ports, SLVT 4.0%, signals up to M7
+Scan shift, top ``6_final``         pass    24 chains through the three levels' final netlists (fifth      3.5 min
+                                            pass)
+Flat timing, both levels, fifth     fail    complete in every mode and corner, 0 unannotated drivers;      6.5 min
+pass ("top fifth pass, flat")               setup -38.2 ps (func, SS), hold -9.5 ps (func, FF) and
+                                            -14.5 ps (shift, SS), through a partition pin -22.8 ps setup
+                                            (SS) and -3.7 ps hold (FF)
 =================================== ======= ============================================================== ========
 
 No control output is unknown after reset, in the RTL or in the placed
