@@ -27,9 +27,10 @@ Minimum delays are 0 on every clocked port, so each of them keeps its hold
 check.
 
 Link ports. The specification gives the adapters 550 ps at the top's pins.
-The partition abuts the die edge, so between the top's pin and the partition's
-pin there is only the top's port buffer (about 35 ps at SS) and a
-few microns of wire. Rounding that to 50 ps gives 600 ps outside. The 400 ps
+The partition abuts the die edge, and each top port's shape lies on the
+partition's pin, so the partition's own port buffer is the block's and the top
+adds no buffer and no wire. The 50 ps between 550 and 600 ps was first meant
+for a top port buffer, and now stays with the partition as margin. The 400 ps
 inside holds the receive register behind an input buffer, or a transmit
 register's clock-to-output and an output buffer.
 
@@ -84,3 +85,34 @@ period outside covers that wire and the top's own buffering with a wide margin.
 Note that OpenSTA passes no clock edge through a clock gate whose test enable
 is held at 1, so in the flow's own timing of this mode the registers behind a
 clock gate are untimed. Sign-off times them.
+
+Budgets against the top
+-----------------------
+
+Flat timing of both levels on the fifth pass's final layout (run "top fifth
+pass, flat") shows where the two levels' budgets disagree. Every other port
+meets its budget at both levels.
+
+====================================  ==========  ======================================================
+Path through a partition pin          Worst       Cause
+====================================  ==========  ======================================================
+top ``cfg_enable`` register through   -22.8 ps    the partition bounds ``cfg_port_en`` as asynchronous
+``cfg_port_en`` to ``lnk_*_ready``    setup, SS   (one period with the 600 ps output delay inside), while
+                                                  the top times it from a clocked register against the
+                                                  die's 550 ps, so the register's clock-to-output and
+                                                  its wire to the partition have no share
+partition ``sw_tx`` registers to the  -3.7 ps     minimum delays of 0 at both levels, with the partition's
+top's skid registers                  hold, FF    clock pin placed ahead of its slow-corner target for
+                                                  the hold of its abutted ports, and the Liberty views'
+                                                  timing a few ps kinder than flat timing (sign-off on the
+                                                  views passes these paths)
+====================================  ==========  ======================================================
+
+The first needs a budget at both levels: the partition's gate from
+``cfg_port_en`` to the link outputs can take 350 ps, which leaves the top
+50 ps for ``cfg_enable``'s clock-to-output and wire, inside the die's 550 ps.
+The second needs a minimum delay on the partition's ``sw_tx`` outputs (or
+on the top's skid inputs) that covers the difference between the views and
+flat timing, about 10 ps. Neither is in the SDCs yet, since a change to the
+partition's SDC reruns both partitions and the top from synthesis.
+
