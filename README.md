@@ -87,7 +87,8 @@ netlist register by register (run "register pairing"). The outlines as built:
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/models.rst](doc/models.rst) | reference model and Murphi models |
 | [doc/verification.rst](doc/verification.rst) | testbench, runs, misses and the project's own checks |
-| [doc/budgets.rst](doc/budgets.rst) | port budgets of the partition |
+| [doc/budgets.rst](doc/budgets.rst) | port budgets of the partition, and where they disagree with the top |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the die: pins, bumps, keep-out, clocks, reset, scan, hand-off views and open misses |
 | [doc/flow.rst](doc/flow.rst) | the flow's stages, clock tree, routing, GDS, and how a level plugs in |
 | [runs/](runs/) | table of runs and a record of each run that decided something |
 
