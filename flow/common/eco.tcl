@@ -92,8 +92,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# a new hold buffer abutting a flop left the flop's SE pin without an access point for the
-# router (DRT-1231 on the fifth pass's top), so new and resized cells keep a site from their neighbours
+# new and resized cells keep a site from their neighbours, so that none closes a neighbour's pin
+# access. it was tried against DRT-1231 on the fifth pass's top, where the router still found no
+# access point on two flops' SE pins
 if {[llength $changed]} {
     set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 }
