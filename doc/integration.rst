@@ -345,8 +345,8 @@ Check                           State and cause
 Beyond these rows, the following stay open:
 
 - The last repair on the routed top stops in its router on DRT-1231, no
-  access point on the SE pins of two skid flops, also without the test trees'
-  repair and with new cells kept a site apart. It is left out of the top's
+  access point on the SE pins of two skid flops. A plain detailed route of the
+  unchanged routed top in a new session stops on the same pins. It is left out of the top's
   flow until the cause is found, so the setup, hold and slew misses above stay
   as detailed routing left them.
 - The top's SRAMs are clocked at 573 to 588 ps at SS, about 45 ps after the

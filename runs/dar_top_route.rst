@@ -536,8 +536,12 @@ Before the router, its repair on the extracted routes had taken setup at SS
 from -36.9 to -1.7 ps, hold at FF from -4.4 to +5.0 ps with 319 hold buffers,
 and seven slew misses with five buffers (350 cells added or resized, 1,769
 nets to route again). In the routed database both flops are unchanged, with
-one stored access point on SE each. The cause is not found, so the top's
-flow leaves the stage out and finishes from its detailed routes.
+one stored access point on SE each. A plain detailed route of the unchanged
+routed database in a new session (no repair, first pass only, outside
+``make``) stops on the same two pins, so the repair is not the cause: the
+router's pin access, computed again in a new session with the routes in place,
+finds none for these two pins. The top's flow leaves the stage out and
+finishes from its detailed routes.
 
 Sign-off on the fifth pass
 --------------------------

@@ -140,7 +140,7 @@ partition pin count as unbuffered (the top floorplan check's `feedthrough`
 item stands in) and as without parasitics (flat timing, which annotates them
 as abutments, stands in). Beyond them:
 
-- The last repair on the routed top (`5_eco`) stops in its router on DRT-1231, no access point on the SE pins of two skid flops, also with the test trees' repair taken out and with new cells kept a site apart. It is left out of the top's flow (`mk/top.mk`), so the top's setup (-36.9 ps), hold (-1.8 ps in func, -6.6 ps in shift) and 13 slew misses stay as detailed routing left them. The stage repaired all three before its router stopped.
+- The last repair on the routed top (`5_eco`) stops in its router on DRT-1231, no access point on the SE pins of two skid flops, also with the test trees' repair taken out and with new cells kept a site apart; a plain detailed route of the unchanged routed top in a new session stops on the same two pins, so the router's pin access on a routed database is the cause, not the repair. It is left out of the top's flow (`mk/top.mk`), so the top's setup (-36.9 ps), hold (-1.8 ps in func, -6.6 ps in shift) and 13 slew misses stay as detailed routing left them. The stage repaired all three before its router stopped.
 - The top's SRAMs are clocked at 573 to 588 ps against the registers' mean of 531 ps at SS (flat timing), later than the registers by about 45 ps.
 - Flat timing of both levels misses hold by 9.5 ps at FF on 122 endpoints, where sign-off on the partitions' Liberty views finds 1.8 ps, and through the partition pins it misses setup by 22.8 ps and hold by 3.7 ps; doc/budgets.rst gives the two budgets that disagree between the levels (the port enable to the link outputs, and hold on the crossbar outputs) and their revision, which is not yet in the SDCs. The partitions' clock pins now settle where their abutted ports have the most hold slack, 10 to 16 ps ahead of the slow-corner target.
 - The global routing stage writes no congestion report when a route ends clean and leaves the previous run's in place; the congestion picture refuses such a report, so `doc/images/dar_top_congestion.png` still shows the fourth pass.
