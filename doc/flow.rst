@@ -312,7 +312,8 @@ of their own on an ungated leaf. The partitions' clock slew at TT fell from
 clock mux, which the step finds upwards from a clock gate's clock pin, since the
 top has no ``clk`` port. On the fourth pass's tree an SRAM hung on a leaf 30 um
 from its driver, and the estimated clock pin slew at TT fell from 117.6 ps (9
-pins over 60 ps) to 48.8 ps with the step (``runs/dar_top_clock.rst``).
+pins over 60 ps) to 48.8 ps with the step (run "top leaves estimate",
+``runs/dar_top_clock.rst``).
 
 Before ``clock_tree_synthesis`` the stage takes three kinds of pins off the
 clock net:
@@ -370,7 +371,7 @@ each partition's pin is settled last (``settle_block_clock_pins`` in
 one that gives the partition's abutted ports (its inputs from top ports and the
 ports it drives) the most hold slack over SS and FF, without worse setup on
 them. On the tree of run "mouth blockage" the south partition's inputs went
-from -92.6 ps to +1.7 ps at FF, with the pins 50 to 70 ps ahead of the SS target
+from -92.6 ps to +1.7 ps at FF (run "settle trial"), with the pins 50 to 70 ps ahead of the SS target
 (``runs/dar_top_clock.rst``).
 
 ``clock_tree_built`` is then set and the SDC is read again, so that the port
@@ -380,7 +381,7 @@ with no margin and for hold with 15 ps of margin (``setup_margin``,
 ``hold_margin``), which covers the 4 to 6 ps that flat timing can lose
 against a level timed alone. The top repairs hold with 5 ps of margin, since
 the common 15 ps spent its bound of 8% on scan hops at +2 to +15 ps while 971
-endpoints failed outright. ``reports/clock_tree.rpt`` gives the arrival of
+endpoints failed outright (run "balance trial", ``runs/dar_top_clock.rst``). ``reports/clock_tree.rpt`` gives the arrival of
 each clock at the registers' and at the macros' clock pins (least, mean and
 greatest, with propagated clocks at SS), and the final stage writes the same
 table from the extracted layout.
@@ -448,7 +449,7 @@ fails on. On the third pass's routes, whose global routes kept 5,010 units of
 overflow, the rounds after the fifth gained 4% each at 8 to 15 minutes a round,
 and a bound of six rounds left 3,282 violations after 2 hours 8 minutes. On
 the fifth pass's clean global routes the router reached 0 violations after five
-rounds, in 48 minutes at 8 threads (``runs/dar_top_route.rst``).
+rounds, in 48 minutes at 8 threads (run "top fifth pass", ``runs/dar_top_route.rst``).
 
 The nets that the stage's log lists as not routed (1,064 on the third and fifth passes)
 are all nets from a top port to a partition's pin with no wire of their own:

@@ -358,7 +358,7 @@ Beyond these rows, the following stay open:
   budgets that disagree between the levels are derived in the port budgets
   document, and their revision is not yet in the constraints. The partitions'
   clock pins now settle where their abutted ports have the most hold slack,
-  10 to 16 ps ahead of the slow-corner target.
+  10 to 16 ps ahead of the slow-corner target (run "top fifth pass").
 - The global routing stage writes no congestion report on a route that ends
   clean and leaves the previous one in place. The congestion picture refuses
   that older report, so it still shows the fourth pass.

@@ -82,6 +82,14 @@ top fifth pass                   dar_top      grt    -9.3 ps    -62.0 ps     -0.
 top fifth pass                   dar_top      final  -36.9 ps   -334.9 ps    -4.4    -         0       73,452         78.8%
 top fifth pass, sign-off         dar_top      final  -36.9 ps   -334.9 ps    -6.6    -         0       73,452         78.8%
 top fifth pass, flat             dar_top      final  -38.2 ps   -488.8 ps    -14.5   -         -       -              -
+top leaves estimate              dar_top      cts    -          -            -       -         -       -              -
+settle trial                     dar_top      cts    -          -            +1.7    -         -       -              -
+mouth blockage, first try        dar_top      dpl    +1.5 ps    0            -       -         -       65,923         75.6%
+top fifth pass                   dar_top      route  -          -            -       -         0       73,452         78.8%
+eco, fifth pass, try 1           dar_top      eco    -1.7 ps    -            +5.0    -         stop    -              -
+eco, fifth pass, try 2           dar_top      eco    -1.7 ps    -            +5.0    -         stop    -              -
+eco, fifth pass, try 3           dar_top      eco    -3.3 ps    -            +5.0    -         stop    -              -
+plain reroute                    dar_top      route  -          -            -       -         stop    -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -124,4 +132,22 @@ report written before detailed placement's check stopped on run "mouth
 blockage"'s blockages), and ``mouth blockage`` the southern notches' mouths
 kept empty, which was rejected (``dar_top_route.rst``). The ``top fifth pass,
 flat`` row is flat timing across both levels on that layout, its hold the worst
-of both modes and every corner.
+of both modes and every corner. ``top leaves estimate`` applied the clock
+leaves step to the fourth pass's tree outside ``make`` (clock pin slew at TT
+117.6 to 48.8 ps), and ``settle trial`` the partitions' clock pin settling to
+run "mouth blockage"'s tree (the south partition's abutted hold -92.6 to
++1.7 ps at FF), both in ``dar_top_clock.rst``. ``mouth blockage, first try``
+made the blockage at global placement, and detailed placement's check stopped
+on 47 taps and end caps out of rows (its figures from the stage report before
+that check). The three ``eco, fifth pass`` rows are the last repair on the
+fifth pass's routes, as committed, without the test trees' repair and with
+padding, and without threshold-voltage swaps; each repaired to the setup and
+hold shown (extracted parasitics, SS and FF) and then stopped in its router
+on DRT-1231, writing no database. ``plain reroute`` routed the unchanged
+routed top again in a new session (first pass only, outside ``make``) and
+stopped on the same two pins (``dar_top_route.rst``). The DRC column's "stop"
+marks a router that stopped. Run "latency check, fe7b366" is
+``scripts/latency_check.sh`` on the RTL of fe7b366 (8 cycles link to link, 9
+to the local port, halt 9, 286 s), and run "hand-off views, fifth pass" is
+``make handoff handoff-check handoff-check-bad`` on the fifth pass's final
+layout (``dar_top_route.rst``); neither has a stage row.

@@ -228,7 +228,8 @@ On the fourth pass's tree one local SRAM hung on a leaf 30 um from its driver
 and another on a net that also clocks gates, and the tool leaves gated leaves
 of fewer than 200 sinks unsplit. The partitions' clock leaves step, now
 ``flow/common/clock_leaves.tcl``, runs at the top too, from the clock mux's
-net. Measured on the fourth pass's tree at TT with placement parasitics, the
+net. Run "top leaves estimate" applied the step to the fourth pass's tree
+outside ``make`` (4 threads) and measured at TT with placement parasitics: the
 clock pin slew fell from 117.6 ps (9 pins over 60 ps) to 48.8 ps (none), and
 the registers' mean arrival at SS moved from 437.0 to 440.1 ps.
 
@@ -238,8 +239,9 @@ ports then missed hold by 92.6 ps at FF, with the east and west partitions'
 inputs at -48.9 and -48.3 ps. Those nets hold only a port and a partition pin,
 so no hold buffer can go on them. Each pin is now settled once the tree is
 balanced, on the tree net near it that gives the partition's abutted ports the
-most hold slack over SS and FF without worse setup. On that tree the south
-partition went to +1.7 ps. In the fifth pass (from the stage's log):
+most hold slack over SS and FF without worse setup. Run "settle trial"
+applied it to that tree outside ``make`` (4 threads), and the south partition
+went to +1.7 ps, the east to 0.0 ps and the north to +23.8 ps. In the fifth pass (from the stage's log):
 
 =========  ===================  ==================  ==================  =============
 Partition  Net                  Pin (SS, midway)    Target (SS)         Abutted hold

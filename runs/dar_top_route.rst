@@ -484,21 +484,21 @@ Placement is the fourth pass's, byte for byte in its reports (setup after
 detailed placement -9.7 ps, TNS -59.6). The global routes end clean, and their
 setup is within 1% of the period:
 
-=============================  ======================  ======================
-Figure                         fourth pass             fifth pass
-=============================  ======================  ======================
-Cells after the tree           75,585                  73,342
-Setup SS after the tree        -32.3 ps (TNS -321)     -26.4 ps (TNS -215)
-Hold SS / FF after the tree    -54.8 / -41.9 ps        +6.8 / +2.5 ps
-Hold buffers of the tree stage 5,893 (bound reached)   2,957
-Overflow at the stage's end    4                       0
-Setup SS, global routes        -17.9 ps (TNS -386)     -9.3 ps (TNS -62)
-Hold SS / FF, global routes    -25.2 / -31.6 ps        +9.7 / -0.4 ps
-Registers' spread, routes      138.2 ps                63.4 ps
-SRAM clock pins, routes        290 to 613 ps           279 to 589 ps
-Utilization                    79.0%                   78.8%
-SLVT share                     3.5%                    4.0%
-=============================  ======================  ======================
+===============================  ======================  ======================
+Figure                           fourth pass             fifth pass
+===============================  ======================  ======================
+Cells after the tree             75,585                  73,342
+Setup SS after the tree          -32.3 ps (TNS -321)     -26.4 ps (TNS -215)
+Hold SS / FF after the tree      -54.8 / -41.9 ps        +6.8 / +2.5 ps
+Hold buffers of the tree stage   5,893 (bound reached)   2,957
+Overflow at the stage's end      4                       0
+Setup SS, global routes          -17.9 ps (TNS -386)     -9.3 ps (TNS -62)
+Hold SS / FF, global routes      -25.2 / -31.6 ps        +9.7 / -0.4 ps
+Registers' spread, routes        138.2 ps                63.4 ps
+SRAM clock pins, routes          290 to 613 ps           279 to 589 ps
+Utilization                      79.0%                   78.8%
+SLVT share                       3.5%                    4.0%
+===============================  ======================  ======================
 
 The overflow figure is the router's final congestion report in the stage's
 log (``GRT-0096``, 0 on every layer). The router wrote no congestion report on
@@ -583,3 +583,20 @@ dar_top    shift  FF      +482.3 ps  -11.6 ps   +482.4 / +5.2 ps
 
 The scan shift passes on the three levels' final netlists (24 chains), and so
 does the reset simulation.
+
+Hand-off views on the fifth pass
+--------------------------------
+
+Run "hand-off views, fifth pass" built the top's hand-off views from the fifth
+pass's final layout (``make THREADS=4 handoff handoff-check``, then
+``handoff-check-bad``). The read-back found every pin on its side and layer
+(east M4 397, south M5 659, north M5 321, west M4 274) and passed in both
+modes. Its port slack in func is against the clock at the port (988.2 ps
+setup at SS), since the func views carry no port timing, and its hold in
+shift (-485.5 ps at SS) leaves out the clock latency to the port registers,
+so neither is a timing figure of the block. Each of the three broken copies
+was caught::
+
+    caught pin: FAIL pins: lnk_n_up missing from the abstract (1 in all)
+    caught liberty: FAIL liberty: .../dar_top_shift_tt.lib: STA-0164
+    caught clocks: FAIL report: section hold ss missing from .../clocks/shift.rpt

@@ -47,7 +47,7 @@ layout.
 | Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition; shift passes on the three levels' final netlists, 24 chains | `make check-chains`, `make scan-shift`, run "top fifth pass" |
 | Reset | no control output unknown after reset | none unknown on the current RTL, and on the final netlists of the three levels | `scripts/reset_sim.sh`, run "top fifth pass" |
 | Link throughput | at least 1.0 flit per cycle | 1.000 on every link; local port 1.002 in and 1.000 out | bench `test=workload`, run "function checks, 25b9b92"; sign-off `bench`, run "top fifth pass, sign-off" |
-| Latency | at most 13 cycles | 8 link to link, 9 to the local port, halt 9 | `scripts/latency_check.sh` on the RTL of fe7b366, and sign-off `bench`, run "top fifth pass, sign-off" |
+| Latency | at most 13 cycles | 8 link to link, 9 to the local port, halt 9 | run "latency check, fe7b366" (`scripts/latency_check.sh`), and sign-off `bench`, run "top fifth pass, sign-off" |
 | Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 73,452 placed at the top, 94,945 over all levels | sign-off `size`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
 | Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design`, same runs; outlines below |
 | Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 236.9 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power`, same runs |
@@ -141,8 +141,8 @@ item stands in) and as without parasitics (flat timing, which annotates them
 as abutments, stands in). Beyond them:
 
 - The last repair on the routed top (`5_eco`) stops in its router on DRT-1231, no access point on the SE pins of two skid flops, also with the test trees' repair taken out and with new cells kept a site apart; a plain detailed route of the unchanged routed top in a new session stops on the same two pins, so the router's pin access on a routed database is the cause, not the repair. It is left out of the top's flow (`mk/top.mk`), so the top's setup (-36.9 ps), hold (-1.8 ps in func, -6.6 ps in shift) and 13 slew misses stay as detailed routing left them. The stage repaired all three before its router stopped.
-- The top's SRAMs are clocked at 573 to 588 ps against the registers' mean of 531 ps at SS (flat timing), later than the registers by about 45 ps.
-- Flat timing of both levels misses hold by 9.5 ps at FF on 122 endpoints, where sign-off on the partitions' Liberty views finds 1.8 ps, and through the partition pins it misses setup by 22.8 ps and hold by 3.7 ps; doc/budgets.rst gives the two budgets that disagree between the levels (the port enable to the link outputs, and hold on the crossbar outputs) and their revision, which is not yet in the SDCs. The partitions' clock pins now settle where their abutted ports have the most hold slack, 10 to 16 ps ahead of the slow-corner target.
+- The top's SRAMs are clocked at 573 to 588 ps against the registers' mean of 531 ps at SS (run "top fifth pass, flat"), later than the registers by about 45 ps.
+- Flat timing of both levels misses hold by 9.5 ps at FF on 122 endpoints, where sign-off on the partitions' Liberty views finds 1.8 ps, and through the partition pins it misses setup by 22.8 ps and hold by 3.7 ps; doc/budgets.rst gives the two budgets that disagree between the levels (the port enable to the link outputs, and hold on the crossbar outputs) and their revision, which is not yet in the SDCs. The partitions' clock pins now settle where their abutted ports have the most hold slack, 10 to 16 ps ahead of the slow-corner target (run "top fifth pass").
 - The global routing stage writes no congestion report when a route ends clean and leaves the previous run's in place; the congestion picture refuses such a report, so `doc/images/dar_top_congestion.png` still shows the fourth pass.
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - One mutant survives in the local queue (`rtl/dar_local_queue.sv`, a read-ahead condition that only delays a flit under contention, where the specification sets no latency); the others are those listed in doc/verification.rst.
