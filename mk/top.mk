@@ -18,10 +18,10 @@ dar_top.place := flow/dar_top/place.tcl
 dar_top.route := flow/dar_top/route.tcl
 # detailed routing alone
 dar_top.droute := flow/dar_top/droute.tcl
-# the last repair on the routed top (flow/dar_top/eco.tcl) is left out: on the fifth pass's routes
-# its router stopped on the SE pins of two flops with no access point (DRT-1231), with and without
-# the test trees' repair, and the top finishes from its detailed routes until the cause is found
-dar_top.eco :=
+# the last repair on the routed top. its router can stop on a pin without access point (DRT-1231)
+# on a net that the repair did not touch, as on the fifth pass's routes at two flops' SE pins; the
+# stage then takes that net's wires off too and routes again in a new session
+dar_top.eco := flow/dar_top/eco.tcl
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))

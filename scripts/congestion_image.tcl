@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
 }
 
 # each gcell of the global route's congestion report, shaded by its overflow (1, 2, 3 and more)
-# the router writes no report on a route that ends clean and leaves an earlier run's in place, so
-# a report older than the database is refused
+# the router writes no report on a route that ends clean; the global routing stage then leaves a
+# note in its place. a report older than the database is an earlier run's and is refused
 set report_file $build_dir/reports/5_grt_congestion.rpt
 if {[file mtime $report_file] < [file mtime $build_dir/5_grt.odb]} {
     error "$report_file is older than 5_grt.odb, so it is an earlier run's"

@@ -1,34 +1,4 @@
-source flow/common/settings.tcl
-set repair_corners {SS FF}
-set clock_tree_built 1
-set stage_input 5_route.odb
-source flow/common/open.tcl
-source flow/common/report.tcl
-
-source $rc_script
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use
-set_propagated_clock [all_clocks]
-foreach {layers adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-
-# the routing bounds of the level's detailed routing hold here too
-set route_allow_open 0
-if {[info exists ::env(DROUTE)] && $::env(DROUTE) ne ""} {
-    source $::env(DROUTE)
-}
-
-# a level may set the margins and bounds of its last repair (ECO names a file of its own)
-set eco_hold_margin $hold_margin
-set eco_setup_margin $setup_margin
-set eco_buffer_percent 2
-set eco_test_nets 0
-set eco_iterations $route_iterations
-if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
-    source $::env(ECO)
-}
+source flow/common/eco_setup.tcl
 
 # parasitics of the routed layout, the same rc set for every corner, extracted in a session of its own
 set spef $build_dir/5_eco_input.spef
@@ -72,7 +42,7 @@ if {$eco_test_nets} {
     }
 }
 if {[catch {repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-        -max_buffer_percent $eco_buffer_percent -skip_last_gasp -verbose} message]} {
+        -max_buffer_percent $eco_buffer_percent {*}[expr {$eco_last_gasp ? {} : {-skip_last_gasp}}] -verbose} message]} {
     if {![string match *RSZ-0060* $message]} {
         error $message
     }
@@ -132,6 +102,7 @@ foreach net [dict values $touched] {
     }
 }
 puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again, $removed wires removed"
+file delete $build_dir/reports/5_eco_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
 
 # in a new session the incremental global route routes every net again and writes new guides for
@@ -150,30 +121,56 @@ foreach net [$block getNets] {
 }
 puts "eco: guides restored on $restored untouched nets"
 
-# with nothing changed the routes stand as they are
-if {[dict size $touched]} {
-    set drc_report $build_dir/reports/5_eco_drc.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1
-    set violations [expr {[file exists $drc_report] ? [llength [regexp -all -inline -line {^violation type} [exec cat $drc_report]]] : 0}]
-    puts "routing violations: $violations"
-}
-if {![design_is_routed -verbose]} {
-    if {!$route_allow_open} {
-        write_db $build_dir/5_eco_unrouted.odb
-        error "nets are left unrouted after the eco"
+# the routes are made in sessions of their own, from the repaired database. a session's router can
+# stop on a pin with no access point (DRT-1231), on a net that the repair did not touch. that net
+# loses its wires too and the next session routes it again, up to eco_route_tries sessions
+set route_input 5_eco_placed.odb
+file delete $build_dir/5_eco.odb
+set reopened [dict create]
+for {set try 1} {1} {incr try} {
+    write_db $build_dir/$route_input
+    set log $build_dir/logs/5_eco_route_$try.log
+    set failed [catch {exec env ECO_ROUTE_INPUT=$route_input ECO_TOUCHED=[dict size $touched] openroad -exit -no_init \
+        -no_splash -threads $threads flow/common/eco_route.tcl > $log 2>@1}]
+    set text [exec cat $log]
+    foreach line [split $text \n] {
+        if {[regexp {^(routing violations|eco route|\[ERROR)} $line]} {
+            puts "eco route session $try: $line"
+        }
     }
-    puts "nets are left unrouted, and the level allows it"
+    if {!$failed} break
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $pins]} {
+        error "the eco's routing session $try failed (logs/5_eco_route_$try.log)"
+    }
+    if {$try >= $eco_route_tries} {
+        error "the eco's routing stopped on pins without an access point in $try sessions (logs/5_eco_route_$try.log)"
+    }
+    set new 0
+    foreach {match pin} $pins {
+        set cut [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+        if {$inst eq "NULL"} {
+            error "the eco's router named a pin of no instance: $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $reopened [$net getName]]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set reopened [$net getName] $pin
+        incr new
+        puts "eco: wires removed from [$net getName], which holds $pin"
+    }
+    if {!$new} {
+        error "the eco's routing stopped again on pins whose nets had lost their wires (logs/5_eco_route_$try.log)"
+    }
 }
-global_connect
-check_supplies
-
-write_db $build_dir/5_eco.odb
-
-# the report reads the parasitics of the new routes
-exec env EXTRACT_INPUT=5_eco.odb EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash -threads $threads \
-    flow/common/extract.tcl > $build_dir/logs/5_eco_extract.log 2>@1
-foreach name $repair_corners {
-    read_spef -corner $name $spef
-}
-stage_report 5_eco 1
 file delete $spef
+puts "eco: routed in $try session(s); [dict size $reopened] net(s) lost their wires for pins without an access point"
+file delete $build_dir/$route_input
+if {![file exists $build_dir/5_eco.odb]} {
+    error "the eco's routing session wrote no database"
+}

@@ -29,6 +29,9 @@ if {[info exists ::env(ROUTE)] && $::env(ROUTE) ne ""} {
 }
 
 set congestion $build_dir/reports/5_grt_congestion.rpt
+# the router writes no report on a route without overflow, so each route first removes the report
+# of the one before, and a clean last route leaves a report that says so
+file delete $congestion
 set route_flags [expr {$route_allow_congestion ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $congestion_rounds -congestion_report_file $congestion -verbose {*}$route_flags
 
@@ -37,6 +40,7 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
+file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
 
 estimate_parasitics -global_routing
@@ -50,7 +54,14 @@ if {[catch {repair_timing -setup -hold -setup_margin $setup_margin -hold_margin 
 }
 global_route -start_incremental
 detailed_placement -max_displacement $place_displacement
+file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
+
+if {![file exists $congestion]} {
+    set note [open $congestion w]
+    puts $note "# the last global route of this stage ended without overflow, and the router wrote no report"
+    close $note
+}
 
 estimate_parasitics -global_routing
 global_connect

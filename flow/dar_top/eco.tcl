@@ -3,9 +3,11 @@
 set eco_iterations $route_iterations
 
 # scan_en and test_mode are live in shift mode, and their trees are repaired by the global
-# routing stage. repaired here again on the fifth pass's routes, the router then found no access
-# point on the SE pins of two flops on those trees (DRT-1231) and the stage stopped
+# routing stage, so the last repair leaves them as they are
 set eco_test_nets 0
 # the global routing stage's hold repair stops at once (route.tcl), so what the tree stage's repair
 # leaves is repaired here on the extracted routes, with a larger bound than the common 2%
 set eco_buffer_percent 4
+# on the fifth pass's routes the repair stopped at -3.3 ps of setup on one endpoint
+# (u_endpoint/build_next[36]) without its last sizing pass, so the top runs that pass
+set eco_last_gasp 1
