@@ -9,6 +9,24 @@ foreach name $repair_corners {
 }
 stage_report 5_eco_before 1
 
+# a level may repair the paths from some input ports (eco_port_hold_ports) to a larger hold margin
+# (eco_port_hold_margin, ps, on top of the common one). each mode refers its port budgets to the
+# register whose clock arrives nearest the mean (at_mean_arrival), and the modes choose different
+# registers, so a port's path can hold less slack in a mode that this repair, which reads the
+# level's func constraints, does not see. the margin moves the ports' earliest arrival in this
+# session only, and no constraint file changes
+if {$eco_port_hold_margin > 0} {
+    set refs [array names ::clock_arrival::chosen]
+    if {[llength $refs] != 1} {
+        error "the port hold margin needs the one reference register of the constraints, found [llength $refs]"
+    }
+    set clock [lindex [split [lindex $refs 0] ,] 0]
+    set ports [get_ports -filter "direction == input" $eco_port_hold_ports]
+    set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $refs 0]) \
+        -min [expr {-$eco_port_hold_margin}] $ports
+    puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $clock at [lindex [split [lindex $refs 0] ,] 1]"
+}
+
 # every cell and every net's guides as they stand before the repair
 set block [ord::get_db_block]
 set before [dict create]

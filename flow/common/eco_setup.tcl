@@ -32,6 +32,9 @@ set eco_hold_margin $hold_margin
 set eco_setup_margin $setup_margin
 set eco_buffer_percent 2
 set eco_test_nets 0
+# more hold margin on the paths from these input ports (see flow/common/eco.tcl)
+set eco_port_hold_ports {}
+set eco_port_hold_margin 0
 # the repair's last sizing pass over every violating path
 set eco_last_gasp 0
 set eco_iterations $route_iterations
