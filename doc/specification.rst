@@ -108,17 +108,23 @@ others     free, carried unchanged
 =========  =======================================================================================================================================
 
 A response carries the tag and the seq field of its request unchanged, and is
-addressed to the request's ``src_die`` and ``src_port``. In the responses that the router
-makes itself, ``src_die`` is this die, ``src_port`` and ``flow`` are 0, and
-every payload bit that the table does not define is 0.
+addressed to the request's ``src_die`` and ``src_port``. The BCAST_RSP that a
+router merges or answers busy is the exception, as described under Broadcast
+unit. In the responses that the router makes itself, ``src_die`` is this die,
+``src_port`` and ``flow`` are 0, ``len`` is 1, and every payload bit that the
+table does not define is 0.
 
 Abort tail
 ~~~~~~~~~~
 
 An abort tail is a flit of kind tail with the abort bit set, bits [124:16] zero
-and a correct CRC. It ends a packet whose head has already been forwarded. It is
-forwarded like any tail, releases every wormhole lock on its way, and the
-endpoint that receives it discards the whole packet.
+and a correct CRC. It ends a packet whose head has already been forwarded. It
+releases every wormhole lock on its way, and the endpoint that receives it
+discards the whole packet. The ingress checks do not look at the abort bit, so
+a later router takes an abort tail that stands before flit ``len`` as an early
+tail: it writes an identical abort tail in its place, sets its own length and
+abort sticky bits and counts a drop. An abort tail in place of flit ``len``
+passes as a normal tail.
 
 Per-packet checks
 -----------------
@@ -140,37 +146,39 @@ of flits still owed), or discarding. It checks every flit it accepts:
 
 The outcome of each case:
 
-=============================================  =======================================================================================================
-Case                                           Outcome
-=============================================  =======================================================================================================
-Head or single fails any check (CRC included)  dropped whole: this flit and every flit up to the tail; state discarding
-Body or tail with a bad CRC, in a packet       replaced by an abort tail; rest of the packet discarded up to its tail
-Tail before flit ``len`` (early tail)          replaced by an abort tail
-Flit number ``len`` is a body (late tail)      replaced by an abort tail; the rest discarded up to a tail
-Head or single while in a packet               replaced by an abort tail for the open packet; state discarding
-Body or tail while idle                        dropped
-Any flit while discarding                      dropped, until a tail with a good CRC ends the state; a good head or single ends it and is taken as new
-=============================================  =======================================================================================================
+=============================================  ================================================================================================================  ====================  =====
+Case                                           Outcome                                                                                                           Sticky bits           Drop
+=============================================  ================================================================================================================  ====================  =====
+Head or single fails a check other than CRC    dropped whole: this flit and every flit up to the tail; state discarding                                          each failed check     1
+Any flit with a bad CRC while idle             taken as a failed head whatever its kind, so dropped; state discarding                                            CRC                   1
+Any flit with a bad CRC in a packet            replaced by an abort tail; rest of the packet discarded up to its tail                                            CRC, abort            1
+Tail before flit ``len`` (early tail)          replaced by an abort tail; state idle. An abort tail from an earlier router is such a tail                        length, abort         1
+Flit number ``len`` is a body (late tail)      replaced by an abort tail; the rest discarded up to a tail                                                        length, abort         1
+Head or single with a good CRC in a packet     replaced by an abort tail for the open packet; the new packet is lost with it; state discarding                   order, abort          1
+Body or tail with a good CRC while idle        dropped                                                                                                           order                 0
+Any flit while discarding                      dropped, until a tail with a good CRC ends the state; a good head or single ends it and is judged as a new head   CRC if the CRC fails  0
+=============================================  ================================================================================================================  ====================  =====
 
 A dropped flit returns its credit to the sender at once. A flit with a bad
 CRC raises only the CRC error, and the other checks are judged only on flits
 with a good CRC. A head that fails several checks sets the sticky bit of each.
 A route drop is flagged only when the other checks pass, and a busy request
 credit only when the route also passes. The drop count of an ingress counts
-one for each head or single dropped whole and one for each abort tail the
-ingress writes. Flits dropped while discarding, stray bodies and tails, and
-the abort tail written when ``up`` falls are not counted. Every case above
-sets the matching sticky status bit (see the interface description). The flit that a replaced
-flit becomes, an abort tail, takes the replaced flit's place in the queue and
-its credit.
+the cases marked 1 in the table, so one for each head dropped whole, one for
+each flit with a bad CRC taken while idle, and one for each abort tail the
+ingress writes. The abort tail written when
+``up`` falls is not counted and sets no sticky bit. The sticky bits are listed
+in the interface description. The flit that a replaced flit becomes, an abort
+tail, takes the replaced flit's place in the queue and its credit.
 
 Routing
 -------
 
 The route is computed at each ingress, from the head flit, for the whole
 packet. Let the router be at ``(x, y)`` and the destination die at
-``(dx, dy)``. A link is usable when its ``up`` input is high (the ``ready``
-handshake makes this true at both ends together). The route is:
+``(dx, dy)``. A link is usable when its ``up`` input was high at the last
+clock edge (the ``ready`` handshake makes this true at both ends together). The
+route is:
 
 1. ``dst_die`` 15: broadcast (see Broadcast unit).
 2. ``(dx, dy)`` equal to ``(x, y)``: the router endpoint if ``dst_port`` is 0
@@ -273,9 +281,10 @@ values. ``ready`` falls at the first clock edge that sees ``up`` low, and rises
 again only after ``up`` has been low for 8 edges in a row, so that the
 allocator has reloaded the output's credits and no flit or credit pulse of the
 old session is left in the pipeline. A transfer or credit pulse counts only at
-an edge where ``up`` is high, at both ends. A lost link counts bad-CRC flits
-only while ``up`` is high, and a good flit or a relink restarts the count. The adapter carries each end's ``ready`` to the other end and raises
-``up`` at both ends only while both are ready. A link is therefore up or down
+an edge where ``up`` is high, at both ends. The count of consecutive bad-CRC
+flits runs only while ``up`` is high, and a good flit or a relink restarts it.
+The adapter carries each end's ``ready`` to the other end and raises ``up`` at
+both ends only while both are ready. A link is therefore up or down
 at both ends together. The same handshake serves the debug access network
 (``dan_ready``, ``dan_up``) and the trace funnel (``trc_ready``, ``trc_up``).
 While its ``up`` is low a port accepts no transfer: ``rx_valid`` is ignored,
@@ -305,48 +314,51 @@ north or south link  the opposite Y link, local port
 Ports that are down, or absent at the mesh edge, are skipped. The forwarding is
 a multicast grant: the request leaves its skid buffer for every target output
 in one cycle, with priority over other traffic, and the broadcast unit opens a
-merge-table entry in the same cycle. The grant waits until every target output
-virtual channel is unlocked and has a credit.
+merge-table entry in the next cycle. The grant waits until the control virtual
+channel of every target output is unlocked and has a credit.
 
 The merge table has 16 entries. An entry holds the origin die, the origin's
-source port, the tag, the request type, the port the request came in on (the
-parent), the mask of target ports still owed a response, the die mask of dies
-that have answered, and a timer. When no entry is free, the request is not
-forwarded. It is answered busy (status 1, empty die mask) to its parent, and
-counted. The endpoint keeps a busy flag for each origin die and credit number
-(192 flags, with the request type and generation bit). The parent port follows
-from the origin die and this die by the tree rule, so it is not stored. A busy
-answer carries the credit bits of the tag (bits [100:97]) and the generation
-bit ``seq[0]``, and the other tag and ``seq`` bits are 0.
+source port, the tag, the seq field, the request type, the mask of target ports
+still owed a response, the die mask of dies that have answered, and a timer.
+The parent port follows from the origin die and this die by the tree rule, so
+it is not stored. When no entry is free, the request is not forwarded. It is
+answered busy (status 1, empty die mask) to its parent, and counted. The
+endpoint keeps a busy flag for each origin die and credit number (192 flags,
+with the request type and generation bit). A busy answer carries the credit
+bits of the tag (bits [100:97]) and the generation bit ``seq[0]``, and the
+other tag and ``seq`` bits are 0.
 
 Each die's debug access network answers a HALT or RESUME that reaches it with
 a BCAST_RSP to its own die, access port 0, with its own die's bit in the die
-mask. A router answers its parent with one merged BCAST_RSP when the entry owes
-no more responses, or when its timer expires (status 2). The merged response
-goes one hop out of the parent port, to the neighbour's access port 0, or to
-the origin's ``src_port`` through the local port at the origin die. Its die
-mask is the OR of every response's mask. A die cut off from the tree by a down
-link is absent from the mask.
+mask, the request's origin and type in the payload, and the request's tag and
+seq. A router answers its parent with one merged BCAST_RSP when the entry owes
+no more responses, or when its timer expires (status 2). The merged response is
+addressed to access port 0 of the parent die and routed like any packet, which
+takes it one hop out of the parent port while that link is up. At the origin
+die it goes to the origin's ``src_port`` through the local port. Its die mask
+is the OR of every response's mask. A response clears the owed bit of the port
+it arrives on. A die cut off from the tree by a down link is absent from the
+mask.
 
 Responses are matched on origin die, the credit bits of the tag, request type
-and the generation bit ``seq[0]``, so that a late answer to an earlier broadcast with the same
-tag is not merged into a later one. Responses for
+and the generation bit ``seq[0]``, so that a late answer to an earlier
+broadcast with the same tag is not merged into a later one. Responses for
 access port 0 of this die are taken straight from the heads of the five skid
 buffers, up to five in one cycle, and all are merged in that cycle. A response
 with no live entry is counted and dropped. Responses are always accepted.
 
-The timer of an entry starts at ``BCAST_TIME.base - hops * BCAST_TIME.step``,
-and at no less than 16 cycles, and counts in steps of 16 cycles, where ``hops`` is ``|x - ox| + |y - oy|`` for
-the origin at ``(ox, oy)``. A child therefore answers before its parent gives
-up, provided that ``step`` exceeds twice the latency of one hop plus 16
-cycles and ``base - 5 * step`` stays above 32. A timer of ``n`` steps expires
-16(n-1)+1 to 16n cycles after it starts, and an entry starts at
-``floor((base - hops * step) / 16)`` steps, and at least 2. The parent port of
-an entry follows from the origin die by the tree rule and is not stored. A
-merged response's die mask and status are fixed in the cycle the endpoint picks
-it, and include that cycle's responses. A response one cycle later is
-unmatched. A request that finds the table full at the
-start of a cycle is answered busy, even if an entry is freed in that cycle.
+The timer of an entry is set to ``BCAST_TIME.base - hops * BCAST_TIME.step``,
+and to no less than 16 cycles, and counts in steps of 16 cycles, where ``hops``
+is ``|x - ox| + |y - oy|`` for the origin at ``(ox, oy)``. A child therefore
+answers before its parent gives up, provided that ``step`` exceeds twice the
+latency of one hop plus 16 cycles and ``base - 5 * step`` stays above 32. An
+entry's timer is set to ``floor((base - hops * step) / 16)`` steps, and at
+least 2, and runs from the third cycle after the broadcast's grant. A timer of
+``n`` steps expires 16(n-1)+1 to 16n cycles after it starts to run. A merged
+response's die mask and status are fixed in the cycle the endpoint picks it,
+and include that cycle's responses. A response one cycle later is unmatched. A
+request that finds the table full at the start of a cycle is answered busy,
+even if an entry is freed in that cycle.
 
 Up to 16 broadcasts with distinct origin and tag can be outstanding at once,
 from one die or several.
@@ -362,17 +374,23 @@ it. The local port keeps a table of the 16 credits:
 - A request head from ``dan_rx`` whose credit is free marks it busy, with its
   ``src_port``, tag and ``seq``. The local port writes the credit's generation
   bit into ``seq[0]`` (bit 76), stores the request's ``seq`` as written, and
-  toggles the generation bit when the credit is freed. A request whose credit
-  is busy is dropped whole and counted.
+  toggles the generation bit as it marks the credit busy, so that the requests
+  on one credit carry 0, 1, 0 and so on from reset or from the table's last
+  clear. A request whose credit is busy, or was taken by the request one cycle
+  ahead of it, is dropped whole and counted in ``LATE_COUNT`` and
+  ``DROP_COUNT_L``.
 - A response head leaving on ``dan_tx`` with tag credit ``t`` frees ``t`` if
   ``t`` is busy and its ``seq[0]`` equals the stored ``seq[0]``. Any other
   response is a late response: it is dropped whole and counted.
-- A busy credit older than ``REQ_TIME`` cycles (counted in steps of 16
-  cycles) makes the router endpoint send
-  one ERR_RSP (status 3) to the request's ``src_port``. That response frees the
-  credit in the usual way, and a real response that still arrives later is
-  late. A real response that frees the credit first cancels the ERR_RSP that
-  is still waiting.
+- A credit that stays busy for ``REQ_TIME`` cycles makes the router endpoint
+  send one ERR_RSP (status 3) to the request's ``src_port``. The time counts
+  in steps of 16 cycles. With ``n`` equal to ``REQ_TIME[15:4]`` the credit
+  expires 16(n-1)+1 to 16n cycles after it was marked busy, and bits [3:0] are
+  ignored. That response frees the credit in the usual way, and a real
+  response that still arrives later is late. A real response that frees the
+  credit before the endpoint has taken the ERR_RSP cancels it. An ERR_RSP that
+  the endpoint has taken is sent, and is dropped as late if the credit is free
+  by then.
 - One generation bit tells a late response from the current one only while no
   request and its response together take longer than twice ``REQ_TIME``
   (16,384 cycles at the reset value). A response older than that can complete
@@ -387,27 +405,37 @@ configuration request (CFG_RD or CFG_WR) may use only credits 0 to 3. A router
 endpoint keeps a response slot for each source die and each of those credits
 (48 slots), and a busy flag for each source die and credit (192 flags), so it
 accepts every request at its skid head, and a retried request reuses its slot.
-A configuration request on credit 4 or above is dropped and counted as a bad
-endpoint request. With these rules a request never blocks a response on the
-control virtual channel.
+A configuration request on credit 4 or above is dropped by the endpoint it
+addresses, which sets its ``STICKY_LOCAL`` bad endpoint request bit (no
+counter). Its credit at the source stays busy until ``REQ_TIME`` runs out and
+is then answered with an ERR_RSP. With these rules a request never blocks a
+response on the control virtual channel.
 
 Router endpoint
 ---------------
 
-The endpoint takes one request per cycle from its allocator output. CFG_WR is
-applied when it is taken. CFG_RD and CFG_WR each fill the response slot of
-their source die and credit number. The endpoint sends one response per cycle
-through its allocator input, chosen in round robin among the response slots,
-merged responses, busy answers and timeout errors. A CFG_RSP reads its register
-when the response is sent, so a read can return a write that was taken after
-it. Requests of other types to access port 0 are dropped and counted.
+The endpoint takes one request per cycle from its allocator output. A request
+is served when it is a single CFG_RD or CFG_WR from a source die of 0 to 11 on
+credit 0 to 3. CFG_WR is applied at the end of the cycle in which it is taken.
+CFG_RD and CFG_WR each fill the response slot of their source die and credit
+number. The endpoint sends one response per cycle through its allocator input,
+chosen in round robin among the response slots, merged responses, busy answers
+and timeout errors. A CFG_RSP reads its register in the cycle after its slot
+is chosen for sending, so a read returns every write taken up to two cycles
+after it, and later writes too while its response waits. Every other packet
+that reaches access port 0 (apart from the BCAST_RSP that the broadcast unit
+takes) is dropped and sets the ``STICKY_LOCAL`` bad endpoint request bit. There
+is no counter for it, and a request dropped in this way is never answered, so
+its credit at the source times out. A response that no link can carry (for
+example to a parent beyond a down Y link) is dropped, and its requester times
+out.
 
 Configuration registers
 -----------------------
 
 The register map is in the interface description. Writes to a read-only
-register, and any access to an unknown address, return status 1 and change
-nothing.
+register, a write to ``LOCAL_CREDITS`` with either field 0, and any access to
+an unknown address return status 1 and change nothing.
 
 Resets
 ------
