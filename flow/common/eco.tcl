@@ -111,6 +111,16 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     dict set touched [$net getName] $net
 }
+# nets on the pins that a level names (eco_reroute_pins, by the cell's pin name) are routed again too
+foreach inst [$block getInsts] {
+    foreach name $eco_reroute_pins {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
 set removed 0
 foreach net [dict values $touched] {
     set wire [$net getWire]

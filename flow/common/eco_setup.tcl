@@ -40,6 +40,8 @@ set eco_last_gasp 0
 set eco_iterations $route_iterations
 # routing sessions of the repair, each after one that stopped on pins without an access point
 set eco_route_tries 4
+# nets on these pins of any cell lose their wires and are routed again with the repaired ones
+set eco_reroute_pins {}
 if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
     source $::env(ECO)
 }

@@ -20,3 +20,9 @@ set eco_setup_margin 5
 # another register, so those ports are repaired to 8 ps more margin
 set eco_port_hold_ports {dan_* trc_* scan_in*}
 set eco_port_hold_margin 8
+# on the fifth pass's routes the repair's router stopped on DRT-1231 at the SE pin of one or two
+# scan flops in each of three sessions, each time on a scan enable net that the repair had not
+# touched, and a plain detailed route of the unchanged routes stopped on the first two. the scan
+# enable nets (592, with 13,978 SE pins) are therefore routed again with the repaired ones
+set eco_reroute_pins {SE}
+set eco_route_tries 6
