@@ -124,7 +124,7 @@ $$($(1)_dir)/5_route.md5: $$($(1)_dir)/5_grt.odb flow/common/detail_route.tcl $(
 $$($(1)_dir)/5_route.odb: $$($(1)_dir)/5_route.md5
 	$$(call run_openroad,$(1),5_route,flow/common/detail_route.tcl)
 
-$$($(1)_dir)/5_eco.md5: $$($(1)_dir)/5_route.odb flow/common/eco.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) FORCE
+$$($(1)_dir)/5_eco.md5: $$($(1)_dir)/5_route.odb flow/common/eco.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) FORCE
 	$$(stamp)
 $$($(1)_dir)/5_eco.odb: $$($(1)_dir)/5_eco.md5
 	$$(call run_openroad,$(1),5_eco,flow/common/eco.tcl)

@@ -1,204 +1,90 @@
-source flow/common/eco_setup.tcl
+# the last repair on the routes, in rounds. each round repairs on the extracted routes of the one
+# before and routes what it changed, in sessions of their own, since extraction in a session
+# breaks a later detailed_route there (runs/eco.rst)
+source flow/common/settings.tcl
+source flow/common/eco_settings.tcl
 
-# parasitics of the routed layout, the same rc set for every corner, extracted in a session of its own
-set spef $build_dir/5_eco_input.spef
-exec env EXTRACT_INPUT=$stage_input EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash -threads $threads \
-    flow/common/extract.tcl > $build_dir/logs/5_eco_extract.log 2>@1
-foreach name $repair_corners {
-    read_spef -corner $name $spef
-}
-stage_report 5_eco_before 1
-
-# a level may repair the paths from some input ports (eco_port_hold_ports) to a larger hold margin
-# (eco_port_hold_margin, ps, on top of the common one). each mode refers its port budgets to the
-# register whose clock arrives nearest the mean (at_mean_arrival), and the modes choose different
-# registers, so a port's path can hold less slack in a mode that this repair, which reads the
-# level's func constraints, does not see. the margin moves the ports' earliest arrival in this
-# session only, and no constraint file changes
-if {$eco_port_hold_margin > 0} {
-    set refs [array names ::clock_arrival::chosen]
-    if {[llength $refs] != 1} {
-        error "the port hold margin needs the one reference register of the constraints, found [llength $refs]"
-    }
-    set clock [lindex [split [lindex $refs 0] ,] 0]
-    set ports [get_ports -filter "direction == input" $eco_port_hold_ports]
-    set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $refs 0]) \
-        -min [expr {-$eco_port_hold_margin}] $ports
-    puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $clock at [lindex [split [lindex $refs 0] ,] 1]"
+proc eco_session {script log settings} {
+    return [catch {exec env {*}$settings openroad -exit -no_init -no_splash -threads $::threads $script > $log 2>@1}]
 }
 
-# every cell and every net's guides as they stand before the repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict set before [$inst getName] [list [[$inst getMaster] getName] $x $y]
-}
-set guides [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set list {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-            [$guide isCongested] [$guide isConnectedToTerm]]
+# the lines of a session's log that the stage's own log repeats
+proc eco_echo {log patterns} {
+    foreach line [split [exec cat $log] \n] {
+        foreach pattern $patterns {
+            if {[regexp $pattern $line]} {
+                puts "  $line"
+                break
+            }
+        }
     }
-    dict set guides [$net getName] $list
 }
 
-# the repair adds and resizes cells, and the placer moves only those: every other cell is locked
-global_route -start_incremental
-repair_design
-# trees that case analysis holds in mode func but that are live in another mode
-if {$eco_test_nets} {
-    foreach name $test_inputs {
-        unset_case_analysis [get_ports $name]
+# worst setup and hold slack over the corners of a stage report
+proc eco_slack {report} {
+    set text [exec cat $report]
+    set setup [lmap {match value} [regexp -all -inline {setup_ps\s+wns (-?[0-9.]+)} $text] {set value}]
+    set hold [lmap {match value} [regexp -all -inline {hold_ps\s+wns (-?[0-9.]+)} $text] {set value}]
+    if {![llength $setup] || ![llength $hold]} {
+        error "$report gives no setup or hold slack"
     }
-    repair_design
-    foreach name $test_inputs {
-        set_case_analysis 0 [get_ports $name]
-    }
-}
-if {[catch {repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-        -max_buffer_percent $eco_buffer_percent {*}[expr {$eco_last_gasp ? {} : {-skip_last_gasp}}] -verbose} message]} {
-    if {![string match *RSZ-0060* $message]} {
-        error $message
-    }
-    puts "repair stopped at the bound of $eco_buffer_percent% buffers"
+    return [list [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold]]
 }
 
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend changed $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-# new and resized cells keep a site from their neighbours, so that none closes a neighbour's pin
-# access. it was tried against DRT-1231 on the fifth pass's top, where the router still found no
-# access point on two flops' SE pins
-if {[llength $changed]} {
-    set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
-}
-detailed_placement -max_displacement $place_displacement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# nets of new, resized or moved cells lose their wires and are routed again, and no other net
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master x y
-        lassign [$inst getLocation] now_x now_y
-        if {$master eq [[$inst getMaster] getName] && $x == $now_x && $y == $now_y} continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-# the repair takes the wires off the nets it changes, pin swaps included
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    dict set touched [$net getName] $net
-}
-# nets on the pins that a level names (eco_reroute_pins, by the cell's pin name) are routed again too
-foreach inst [$block getInsts] {
-    foreach name $eco_reroute_pins {
-        set iterm [$inst findITerm $name]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
-    }
-}
-set removed 0
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr removed
-    }
-}
-puts "eco: [llength $changed] cells added or resized, [dict size $touched] nets to route again, $removed wires removed"
-file delete $build_dir/reports/5_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_eco_congestion.rpt
-
-# in a new session the incremental global route routes every net again and writes new guides for
-# all of them, which no longer cover the old wires, so untouched nets get their own guides back
-set restored 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[dict exists $touched $name] || ![dict exists $guides $name]} continue
-    $net clearGuides
-    foreach guide [dict get $guides $name] {
-        lassign $guide layer via_layer x0 y0 x1 y1 congested connected
-        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-        $created setIsConnectedToTerm $connected
-    }
-    incr restored
-}
-puts "eco: guides restored on $restored untouched nets"
-
-# the routes are made in sessions of their own, from the repaired database. a session's router can
-# stop on a pin with no access point (DRT-1231), on a net that the repair did not touch. that net
-# loses its wires too and the next session routes it again, up to eco_route_tries sessions
-set route_input 5_eco_placed.odb
 file delete $build_dir/5_eco.odb
-set reopened [dict create]
-for {set try 1} {1} {incr try} {
-    write_db $build_dir/$route_input
-    set log $build_dir/logs/5_eco_route_$try.log
-    set failed [catch {exec env ECO_ROUTE_INPUT=$route_input ECO_TOUCHED=[dict size $touched] openroad -exit -no_init \
-        -no_splash -threads $threads flow/common/eco_route.tcl > $log 2>@1}]
-    set text [exec cat $log]
-    foreach line [split $text \n] {
-        if {[regexp {^(routing violations|eco route|\[ERROR)} $line]} {
-            puts "eco route session $try: $line"
+set input 5_route.odb
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set stage 5_eco_$round
+    set placed ${stage}_placed.odb
+    set routed ${stage}.odb
+
+    # repair
+    set log $build_dir/logs/${stage}_repair.log
+    puts "eco round $round: repair on $input"
+    if {[eco_session flow/common/eco_repair.tcl $log [list ECO_INPUT=$input ECO_PLACED=$placed ECO_STAGE=$stage]]} {
+        eco_echo $log {{^Error} {^\[ERROR}}
+        error "round $round's repair failed (logs/${stage}_repair.log)"
+    }
+    eco_echo $log {{^eco:} {^\s+(setup|hold)_ps} {RSZ-00(32|38|39|51|62)}}
+
+    # routing. a session whose router finds no access point on a pin (DRT-1231), also on a net that
+    # the repair did not touch, gives that pin's net to the next session to route without its wires
+    set reopen $build_dir/${stage}_reopen.txt
+    close [open $reopen w]
+    set pins {}
+    for {set try 1} {1} {incr try} {
+        set log $build_dir/logs/${stage}_route_$try.log
+        set failed [eco_session flow/common/eco_route.tcl $log \
+            [list ECO_INPUT=$placed ECO_OUTPUT=$routed ECO_STAGE=$stage ECO_REOPEN=$reopen]]
+        eco_echo $log {{^eco route} {^routing violations} {^\[ERROR} {^Error}}
+        if {!$failed} break
+        set new 0
+        foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [exec cat $log]] {
+            if {$pin ni $pins} {
+                lappend pins $pin
+                incr new
+            }
         }
-    }
-    if {!$failed} break
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-    if {![llength $pins]} {
-        error "the eco's routing session $try failed (logs/5_eco_route_$try.log)"
-    }
-    if {$try >= $eco_route_tries} {
-        error "the eco's routing stopped on pins without an access point in $try sessions (logs/5_eco_route_$try.log)"
-    }
-    set new 0
-    foreach {match pin} $pins {
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-        if {$inst eq "NULL"} {
-            error "the eco's router named a pin of no instance: $pin"
+        if {!$new} {
+            error "round $round's routing failed (logs/${stage}_route_$try.log)"
         }
-        set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [dict exists $reopened [$net getName]]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {$try >= $eco_route_tries} {
+            error "round $round's routing stopped on pins without an access point in $try sessions"
         }
-        dict set reopened [$net getName] $pin
-        incr new
-        puts "eco: wires removed from [$net getName], which holds $pin"
+        set file [open $reopen w]
+        puts $file [join $pins \n]
+        close $file
     }
-    if {!$new} {
-        error "the eco's routing stopped again on pins whose nets had lost their wires (logs/5_eco_route_$try.log)"
-    }
+    file delete $build_dir/$placed
+    lassign [eco_slack $build_dir/reports/$stage.rpt] setup hold
+    puts "eco round $round: routed in $try session(s), [llength $pins] pin(s) without access point,\
+        setup $setup ps, hold $hold ps"
+    set input $routed
+    if {$setup >= 0 && $hold >= 0} break
 }
-file delete $spef
-puts "eco: routed in $try session(s); [dict size $reopened] net(s) lost their wires for pins without an access point"
-file delete $build_dir/$route_input
-if {![file exists $build_dir/5_eco.odb]} {
-    error "the eco's routing session wrote no database"
+
+# the last round's database and report stand as the stage's
+file rename -force $build_dir/$input $build_dir/5_eco.odb
+foreach suffix {.rpt _paths.rpt _groups.rpt} {
+    file copy -force $build_dir/reports/[file rootname $input]$suffix $build_dir/reports/5_eco$suffix
 }

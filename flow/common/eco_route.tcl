@@ -1,20 +1,37 @@
-# a routing session of the last repair on the routes (flow/common/eco.tcl), which runs it from the
-# repaired database, with the touched nets' wires removed, and reads its log
+# one round's routing session of the last repair, on the repaired database. nets on the pins listed
+# in ECO_REOPEN, where an earlier session's router found no access point (DRT-1231), lose their
+# wires first
 source flow/common/eco_setup.tcl
-
+set stage $::env(ECO_STAGE)
 set block [ord::get_db_block]
-set touched $::env(ECO_TOUCHED)
-set reopened 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        incr reopened
+
+set reopen [open $::env(ECO_REOPEN)]
+foreach pin [split [string trim [read $reopen]] \n] {
+    if {$pin eq ""} continue
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "eco route: wires removed from [$net getName], which holds $pin"
     }
 }
-puts "eco route: $reopened nets without wires, of which the repair touched $touched"
+close $reopen
+
+set open_nets 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr open_nets
+    }
+}
+puts "eco route: $open_nets nets without wires"
 
 # with nothing changed the routes stand as they are
-if {$reopened} {
-    set drc_report $build_dir/reports/5_eco_drc.rpt
+if {$open_nets} {
+    set drc_report $build_dir/reports/${stage}_drc.rpt
     file delete $drc_report
     detailed_route -output_drc $drc_report -droute_end_iter $eco_iterations -verbose 1
     set violations [expr {[file exists $drc_report] ? [llength [regexp -all -inline -line {^violation type} [exec cat $drc_report]]] : 0}]
@@ -22,7 +39,6 @@ if {$reopened} {
 }
 if {![design_is_routed -verbose]} {
     if {!$route_allow_open} {
-        write_db $build_dir/5_eco_unrouted.odb
         error "nets are left unrouted after the eco"
     }
     puts "nets are left unrouted, and the level allows it"
@@ -30,14 +46,14 @@ if {![design_is_routed -verbose]} {
 global_connect
 check_supplies
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$::env(ECO_OUTPUT)
 
 # the report reads the parasitics of the new routes, extracted in a session of its own
-set spef $build_dir/5_eco.spef
-exec env EXTRACT_INPUT=5_eco.odb EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash -threads $threads \
-    flow/common/extract.tcl > $build_dir/logs/5_eco_extract_routed.log 2>@1
+set spef $build_dir/${stage}.spef
+exec env EXTRACT_INPUT=$::env(ECO_OUTPUT) EXTRACT_SPEF=$spef openroad -exit -no_init -no_splash -threads $threads \
+    flow/common/extract.tcl > $build_dir/logs/${stage}_extract_routed.log 2>@1
 foreach name $repair_corners {
     read_spef -corner $name $spef
 }
-stage_report 5_eco 1
+stage_report $stage 1
 file delete $spef

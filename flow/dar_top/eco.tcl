@@ -11,9 +11,11 @@ set eco_buffer_percent 4
 # on the fifth pass's routes the repair stopped at -3.3 ps of setup on one endpoint
 # (u_endpoint/build_next[36]) without its last sizing pass, so the top runs that pass
 set eco_last_gasp 1
-# that pass brought setup to +1.6 ps on the extracted routes before the new nets were routed, so
-# the repair keeps a margin for the routes it changes
+# that pass brought setup to +1.6 ps on the extracted routes, and -15.3 ps once the changed nets
+# were routed, so the repair keeps a margin for the routes it changes, and a second round repairs
+# on the new routes
 set eco_setup_margin 5
+set eco_rounds 3
 # in shift mode the paths from the debug access network, trace funnel and scan inputs to their
 # receive registers held less hold slack than in func on the fifth pass's routes (sign-off at FF:
 # dan_rx_flit[73] -6.6 ps in shift, -1.1 ps in func), since each mode refers its port budgets to
