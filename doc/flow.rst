@@ -471,22 +471,37 @@ Last repair on the routes
 -------------------------
 
 A level that names an ECO file (``LEVEL.eco``) takes one more stage before the
-final one. It
-extracts the routed layout in a session of its own (``flow/common/extract.tcl``),
-repairs slew, capacitance, setup and hold at SS and FF on that SPEF with the
-level's margins (``eco_hold_margin``, ``eco_setup_margin``) and a bound on
-buffers (``eco_buffer_percent``), legalises only the added and resized cells
-with every other cell locked, removes the wires of the nets that changed, gives
-every other net its own global routes back, and routes. Extraction in the same
-session leaves the wires in a form that the later detailed route reads as
-hundreds of thousands of violations. In a new session the router's first pass
-goes over every net again, so the stage costs about as much as a first pass
-and its rounds. The partitions take no such stage and finish from their
-routes (run "eco trial", ``runs/eco.rst``). The top's file is
-``flow/dar_top/eco.tcl``, but on the fifth pass's routes the stage's router
-stopped on DRT-1231, no access point on the SE pins of two flops, three times
-(``runs/dar_top_route.rst``), so ``mk/top.mk`` names no ECO file for the top
-and it finishes from its detailed routes.
+final one. The stage runs in rounds, and each round in sessions of its own
+(``flow/common/eco.tcl`` drives them), because extraction in a session leaves
+the wires in a form that a later detailed route there reads as hundreds of
+thousands of violations (run "eco trial", ``runs/eco.rst``).
+
+A round's repair session (``flow/common/eco_repair.tcl``) extracts its input
+in a session of its own (``flow/common/extract.tcl``), repairs slew,
+capacitance, setup and hold at SS and FF on that SPEF with the level's margins
+(``eco_setup_margin``, ``eco_hold_margin``, and ``eco_port_hold_margin`` on
+the paths from the ports in ``eco_port_hold_ports``) and a bound on buffers
+(``eco_buffer_percent``), and legalises only the added and resized cells with
+every other cell locked. A cell swapped only to another threshold flavour
+keeps its place and its wires, since the flavours share footprint and pins.
+The nets that changed lose their wires, as do the nets on the pins named in
+``eco_reroute_pins``, every other net gets its own global routes back, and the
+session writes the placed database.
+
+The routing session (``flow/common/eco_route.tcl``) routes what has no wire,
+extracts the result and reports it. Its router can stop on DRT-1231, no access
+point on a pin, also on a net that the repair did not touch. The next session
+then takes that net's wires off too and routes again, up to
+``eco_route_tries`` sessions. A round that leaves setup or hold negative at
+either corner is followed by another on its own routes, up to ``eco_rounds``.
+
+The partitions take no such stage and finish from their routes. At the top
+(``flow/dar_top/eco.tcl``) the repair keeps 5 ps of setup margin, repairs the
+paths from the ``dan``, ``trc`` and scan inputs to 8 ps more hold margin, since
+in shift mode their budgets refer to another register than in func, and routes
+the 592 scan enable nets again in every round, because the router stopped on
+their SE pins in three sessions out of four on the fifth pass's routes. Up to
+three rounds are run (``runs/eco.rst``).
 
 Final stage and GDS
 -------------------

@@ -107,7 +107,7 @@ KLayout technology and stream scripts are used where they lie), the
 |---|---|
 | `make ci` | the test command: what CI runs (see below) |
 | `make` | every level to GDS, and the partitions' abstract and timing views |
-| `make LEVEL-STAGE` | one level (`dar_link_ns`, `dar_link_ew`, `dar_top`) through a stage: `synth`, `floorplan`, `pdn`, `scan`, `gpl`, `dpl`, `chains`, `cts`, `grt`, `route`, `eco` (the last repair on the routes, for a level that names one; the top's is out of its flow for now), `final`, `gds`, `views` |
+| `make LEVEL-STAGE` | one level (`dar_link_ns`, `dar_link_ew`, `dar_top`) through a stage: `synth`, `floorplan`, `pdn`, `scan`, `gpl`, `dpl`, `chains`, `cts`, `grt`, `route`, `eco` (the last repair on the routes, in rounds, for a level that names one, as the top does), `final`, `gds`, `views` |
 | `make handoff` | the top's hand-off views in `build/handoff/`: LEF abstract, Liberty for each mode and corner, a stand-alone SDC for each mode, netlist, SPEF, GDS and the PLL's views |
 | `make handoff-check` | reads the hand-off views back in a fresh session and times the block's ports against the hand-off SDC (`handoff-check-bad` on broken copies, which must fail) |
 | `make doc/images/dar_top_congestion.png` | the top's global-route overflow over its layout, to judge before detailed routing |
@@ -140,12 +140,11 @@ partition pin count as unbuffered (the top floorplan check's `feedthrough`
 item stands in) and as without parasitics (flat timing, which annotates them
 as abutments, stands in). Beyond them:
 
-- The last repair on the routed top (`5_eco`) stops in its router on DRT-1231, no access point on the SE pins of two skid flops, also with the test trees' repair taken out and with new cells kept a site apart; a plain detailed route of the unchanged routed top in a new session stops on the same two pins, so the router's pin access on a routed database is the cause, not the repair. It is left out of the top's flow (`mk/top.mk`), so the top's setup (-36.9 ps), hold (-1.8 ps in func, -6.6 ps in shift) and 13 slew misses stay as detailed routing left them. The stage repaired all three before its router stopped.
 - The top's SRAMs are clocked at 573 to 588 ps against the registers' mean of 531 ps at SS (run "top fifth pass, flat"), later than the registers by about 45 ps.
 - Flat timing of both levels misses hold by 9.5 ps at FF on 122 endpoints, where sign-off on the partitions' Liberty views finds 1.8 ps, and through the partition pins it misses setup by 22.8 ps and hold by 3.7 ps; doc/budgets.rst gives the two budgets that disagree between the levels (the port enable to the link outputs, and hold on the crossbar outputs) and their revision, which is not yet in the SDCs. The partitions' clock pins now settle where their abutted ports have the most hold slack, 10 to 16 ps ahead of the slow-corner target (run "top fifth pass").
-- The global routing stage writes no congestion report when a route ends clean and leaves the previous run's in place; the congestion picture refuses such a report, so `doc/images/dar_top_congestion.png` still shows the fourth pass.
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
-- One mutant survives in the local queue (`rtl/dar_local_queue.sv`, a read-ahead condition that only delays a flit under contention, where the specification sets no latency); the others are those listed in doc/verification.rst.
+- Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
+- Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
 - A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
