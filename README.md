@@ -14,16 +14,16 @@ copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 
 The design is not signed off, although both partitions are. Their sign-off
 runs (run "shared leaves step, sign-off", [runs/](runs/README.rst)) say
-SIGNOFF PASS in both modes. The top's fifth pass (run "top fifth pass") went
-through detailed routing by `make` with no router violation, and its sign-off
-run (run "top fifth pass, sign-off") passes routing, DRC, LVS, IR drop, clocks
-and the PLL keep-out. It misses setup by 36.9 ps at SS and hold by up to
-6.6 ps at FF, and 13 pins exceed the slew limit, because the last repair on
-the routes stops in its router (DRT-1231) and the top finishes from its
-detailed routes. Each miss of the top that sign-off tracks stands in
-`signoff/pending` with its figure and cause, and the figures below name their
-runs. No release `make signoff` from a clean checkout has been run on this
-layout.
+SIGNOFF PASS in both modes. The top's last sign-off run is that of its fifth
+pass (run "top fifth pass, sign-off"), which finished from its detailed routes
+and misses setup by 36.9 ps at SS, hold by up to 6.6 ps at FF and slew on 13
+pins. The last repair on the routes is now in the top's flow, in rounds
+(runs/eco.rst). A release build from a clean clone (commit de15a84, resumed
+once after its detailed route was killed for lack of memory) took the top
+through two rounds of it with 0 router violations, ending at setup +4.8 ps and
+hold +5.0 ps on the flow's extraction, but had not reached `signoff run` when
+the session ended. No release `make signoff` has finished, so every figure
+below is from the runs it names, not from a release run.
 
 ## Targets and results
 
