@@ -22,10 +22,14 @@ foreach inst [$block getInsts] {
 
 # each gcell of the global route's congestion report, shaded by its overflow (1, 2, 3 and more)
 # the router writes no report on a route that ends clean; the global routing stage then leaves a
-# note in its place. a report older than the database is an earlier run's and is refused
+# note in its place, before the stage writes its database. a report older than the stage's input
+# database (5_cts.odb) is an earlier run's and is refused
 set report_file $build_dir/reports/5_grt_congestion.rpt
-if {[file mtime $report_file] < [file mtime $build_dir/5_grt.odb]} {
-    error "$report_file is older than 5_grt.odb, so it is an earlier run's"
+if {![file exists $report_file]} {
+    error "$report_file is missing"
+}
+if {[file mtime $report_file] < [file mtime $build_dir/5_cts.odb]} {
+    error "$report_file is older than 5_cts.odb, so it is an earlier run's"
 }
 set report [open $report_file]
 set cells 0
