@@ -312,56 +312,48 @@ Metal                    no wire of the die over the block, on any layer
 Open misses
 -----------
 
-Sign-off tracks four misses of the top as pending, each with its figure from
-run "top fifth pass, sign-off". Routing, DRC, LVS, IR drop and clocks have
-left that list. Two rows are marked as the tool's, where the check cannot
-judge a port that abuts a partition pin and one of the project's own checks
-stands in. No release run (``make signoff`` from a clean checkout) has been
-made on this layout.
+Release 1.0 (commit 43a7b04, run "release 1.0") signs off both partitions.
+Sign-off of the top meets setup and hold in both modes at every corner,
+routing, DRC, LVS, IR drop and clocks, and tracks three misses of the top as
+pending, each with its figure from that run. Two rows are marked as the
+tool's, where the check cannot judge a port that abuts a partition pin and one
+of the project's own checks stands in.
 
 ==============================  ===============================================================================================
 Check                           State and cause
 ==============================  ===============================================================================================
-``slack``                       Setup at SS in func misses by 36.9 ps on 48 endpoints (TNS -334.9 ps), from the endpoint's
-                                busy flags to its pick register. Hold misses at FF by 1.8 ps in func on 8 endpoints (the
-                                local port's ``dan`` receive register into its ingress), and in shift by 6.6 ps on 33
-                                endpoints (``dan_rx_flit`` ports to their receive registers), with -1.7 ps at TT and -0.6 ps
-                                at SS. The last repair on the extracted routes reached setup -1.7 ps and hold +5.0 ps, but
-                                its router stops on DRT-1231, so the top finishes from its detailed routes.
-``electrical``                  Slew over the 0.32 ns limit on 13 pins at SS, 3 at TT and 2 at FF, worst 0.49 ns in the
-                                trace ingress and 0.45 ns in the crossbar. The last repair buffered them before its router
-                                stopped. Capacitance passes.
+``electrical``                  Slew over the 0.32 ns limit on 2 pins at SS in both modes, ``u_switch/u_xbar/_13297_/B`` at
+                                0.358 ns and ``u_switch/u_xbar/_19463_/Y`` at 0.321 ns, none at TT or FF. The last repair's
+                                slew repair runs on wire-load estimates and counted both as repaired with no change.
+                                Capacitance passes.
 ``electrical:port_buffers``     Tool row. Sign-off counts the 1,064 link ports as unbuffered, because each is wired straight
                                 to a partition pin whose port buffer lies inside the partition, and the check passes in both
                                 partitions' own runs. The top floorplan check's feedthrough item stands in and finds 1,064
-                                of 1,064 such ports on the final layout (run "top fifth pass"). ``ref_clk`` has its own
-                                buffer and is not counted.
-``parasitics``                  Tool row. The same 1,064 nets (of 74,740 loaded nets) have no wire, because each port's shape
+                                of 1,064 such ports on the release layout. ``ref_clk`` has its own buffer and is not counted.
+``parasitics``                  Tool row. The same 1,064 nets (of 75,164 loaded nets) have no wire, because each port's shape
                                 lies on its partition pin, so extraction writes nothing for them. Flat timing stands in. It
                                 annotates them as abutments and is complete in every mode and corner with 0 unannotated
-                                drivers (run "top fifth pass, flat"). No wire is added only for the check.
+                                drivers (run "release 1.0"). No wire is added only for the check.
 ==============================  ===============================================================================================
 
 Beyond these rows, the following stay open:
 
-- The last repair on the routed top stops in its router on DRT-1231, no
-  access point on the SE pins of two skid flops. A plain detailed route of the
-  unchanged routed top in a new session stops on the same pins. It is left out of the top's
-  flow until the cause is found, so the setup, hold and slew misses above stay
-  as detailed routing left them.
-- The top's SRAMs are clocked at 573 to 588 ps at SS, about 45 ps after the
-  registers' mean of 531 ps (run "top fifth pass, flat").
-- Flat timing of both levels misses hold by 9.5 ps at FF in func on 122
-  endpoints and by 14.5 ps at SS in shift, where sign-off on the partitions'
-  Liberty views finds 1.8 ps and 0.6 ps. Through the partition pins it misses
-  setup by 22.8 ps and hold by 3.7 ps (run "top fifth pass, flat"). The
-  budgets that disagree between the levels are derived in the port budgets
-  document, and their revision is not yet in the constraints. The partitions'
-  clock pins now settle where their abutted ports have the most hold slack,
-  10 to 16 ps ahead of the slow-corner target (run "top fifth pass").
-- The global routing stage writes no congestion report on a route that ends
-  clean and leaves the previous one in place. The congestion picture refuses
-  that older report, so it still shows the fourth pass.
+- The last repair's router stops on DRT-1231, no access point, on SI pins of
+  registers that the repair did not touch, when it meets routes laid in an
+  earlier session. The stage then takes that pin's net off and routes again in
+  a new session, which in release 1.0 took five sessions of about 30 minutes
+  in its first round (run "release 1.0"). The cause in the router is not
+  found.
+- The top's SRAMs are clocked at 574 to 589 ps at SS, about 50 ps after the
+  registers' mean of 531.5 ps (run "release 1.0", flat timing).
+- Flat timing of both levels is complete in every mode and corner and misses
+  setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable
+  through the west partition to ``lnk_w_ready`` and from ``scan_in`` to scan
+  inputs in the partitions, and hold by less than 0.1 ps at FF in func on one
+  endpoint, where sign-off on the partitions' Liberty views meets both (run
+  "release 1.0"). The port enable budget that disagrees between the levels is
+  derived in the port budgets document, and its revision is not yet in the
+  constraints.
 - Flattening the top before the gate mapper removes 10% of its cells (run
   "inverter folding"), and it is not yet in the flow.
 - Sign-off times the top on the partitions' Liberty views, and the partitions'

@@ -90,6 +90,18 @@ eco, fifth pass, try 1           dar_top      eco    -1.7 ps    -            +5.
 eco, fifth pass, try 2           dar_top      eco    -1.7 ps    -            +5.0    -         stop    -              -
 eco, fifth pass, try 3           dar_top      eco    -3.3 ps    -            +5.0    -         stop    -              -
 plain reroute                    dar_top      route  -          -            -       -         stop    -              -
+last repair, reroute on stop     dar_top      eco    -15.3 ps   -28.4 ps     +3.3    -         0       -              -
+last repair in rounds            dar_top      eco    -5.3 ps    -9.6 ps      +4.4    -         0       -              -
+release 1.0                      dar_link_ns  final  +14.8 ps   0            +10.0   0         0       14,256         66.1%
+release 1.0                      dar_link_ew  final  +8.3 ps    0            +8.3    0         0       14,236         66.4%
+release 1.0, sign-off            dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
+release 1.0, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
+release 1.0                      dar_top      grt    -9.3 ps    -62.0 ps     -0.4    0         -       73,452         78.8%
+release 1.0                      dar_top      route  -36.2 ps   -284.5 ps    -4.8    -         0       73,452         78.8%
+release 1.0, round 1             dar_top      eco    -3.4 ps    -4.1 ps      +4.2    -         0       -              -
+release 1.0                      dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+release 1.0, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+release 1.0, flat                dar_top      final  -19.8 ps   -128.0 ps    -0.0    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -105,7 +117,8 @@ top's first synthesis, ``dar_link_route.rst`` for the partitions' routed runs
 and sign-off, ``dar_top_clock.rst`` for the top's clock tree and its first
 pass, ``dar_top_route.rst`` for the top's congestion, density, the
 partitions' clock pins and M7 over the partitions, ``dar_top_rtl.rst`` for the
-register pairing, and ``eco.rst`` for the last repair on a routed layout. The
+register pairing, ``eco.rst`` for the last repair on a routed layout, and
+``release.rst`` for release 1.0 (``make signoff`` from a clean clone). The
 ``eco, same-session extraction`` row is the failed first try of that stage
 (its router's first pass, stopped), ``clock leaves, trial 1`` the first partition
 leaf split (ungated leaves alone, with one SRAM moved onto a gated leaf, not

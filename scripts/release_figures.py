@@ -18,7 +18,6 @@ MODES = ["func", "shift"]
 CORNERS = ["SS", "TT", "FF"]
 OTHER = [
     ("clock slew at TT (ps)", "clock_slew_ps", 1.0, "{:.1f}"),
-    ("port skew (ps)", "port_skew_ns", 1000.0, "{:.1f}"),
     ("IR drop (%)", "ir_drop_pct", 1.0, "{:.2f}"),
     ("DRC violations", "drc_violations", 1.0, "{:.0f}"),
     ("router violations", "router_violations", 1.0, "{:.0f}"),

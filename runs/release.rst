@@ -1,0 +1,123 @@
+Release 1.0
+===========
+
+Run "release 1.0" is ``make -j2 signoff`` from a clean clone of commit 43a7b04
+with an empty build folder, on a machine with 15 cores and 47 GB, started at
+15:39 UTC with nothing else running on it but the CI run of the same commit in
+its first 13 minutes (18 passed, 0 failed). The partitions ran at five
+threads, the top at eight.
+
+An earlier release build, of commit de15a84, was stopped before sign-off when
+its session ended; its top detailed route had once been killed for lack of
+memory, with a second top router running beside it, and was resumed. Its
+figures up to the last repair are the same as this run's, stage for stage.
+
+Stages
+------
+
+=====================  ===============  ===============  ==========================================
+Stage                  Finished (UTC)   Setup WNS SS     Notes
+=====================  ===============  ===============  ==========================================
+partitions, GDS        16:00 and 16:01  +14.8 / +8.3 ps  0 router violations, views at SS, TT, FF
+top synthesis          15:40            -                ran beside the partitions
+top placement          16:24            -9.7 ps          utilization 75.5%
+top clock tree         16:55            -26.4 ps         hold +2.5 ps at FF
+top global route       17:04            -9.3 ps          0 overflow, hold -0.4 ps at FF
+top detailed route     18:08            -36.2 ps         0 violations after 5 rounds, 55 minutes
+top last repair        21:44            +4.8 ps          two rounds, hold +5.0 ps at FF, 0 violations
+top final, GDS         21:49            +4.8 ps          73,876 cells, utilization 78.9%, SLVT 4.0%
+=====================  ===============  ===============  ==========================================
+
+Setup is the flow's own figure on its extraction at SS in func (for the
+partitions at the final stage, for the top at each stage), hold at FF. The
+top's stages up to global routing repeat the fifth pass's figures exactly
+(``runs/README.rst``), as they should at a fixed thread count.
+
+The last repair
+---------------
+
+Round 1 read setup -36.2 ps (TNS -284.5 ps) at SS and hold -4.8 ps at FF on
+the extracted routes. It repaired the 286 ``dan``, ``trc`` and scan inputs to
+8 ps more hold margin against ``dbg_clk`` at a skid register's clock pin,
+buffered 7 nets for slew (5 buffers), sized 33 cells (7 up, 26 to another
+threshold flavour) and added 408 hold buffers: 420 cells changed, 22 of them
+in flavour only, and 2,485 nets to route again, with the 592 scan enable nets
+(2,555 nets without wires in all). Its routing sessions, about 30 minutes
+each:
+
+=======  ====================================================================  ==================
+Session  Stopped on                                                            Time (UTC)
+=======  ====================================================================  ==================
+1        DRT-1231, ``u_endpoint/u_merge/g_entry[1].owed[0]`` SI                18:11 to 18:40
+2        DRT-1231, ``u_endpoint/u_merge/g_entry[0].owed[3]`` SI                18:40 to 19:11
+3        DRT-1231, ``u_endpoint/u_merge/g_entry[0].owed[2]`` SI                19:11 to 19:43
+4        DRT-1231, ``u_endpoint/u_slots/g_die[1].g_credit[2].slot_data[24]`` SI  19:43 to 20:16
+5        0 violations after 32.8 minutes of routing                            20:16 to 21:00
+=======  ====================================================================  ==================
+
+The pins are the same, in the same order, as in the earlier release build,
+whose round 1 needed five sessions (the fourth stopped on
+``u_endpoint/u_slots/g_die[1].g_credit[2].slot_data[24]`` SI) and ended at
+setup -3.4 ps and hold +4.2 ps, and whose round 2 (13 cells changed, 11 hold
+buffers, one session with 0 violations) ended at setup +4.8 ps and hold
++5.0 ps.
+
+Round 1's routes read setup -3.4 ps (TNS -4.1 ps) at SS and hold +4.2 ps at
+FF. Round 2 sized 5 cells (3 to another flavour) and added 11 hold buffers (13
+cells added or resized by the stage's own count), routed 1,684 nets again with the scan enable nets (1,696 without
+wires) in one session of 35 minutes with 0 violations, and ended at setup
++4.8 ps (TNS 0) at SS and hold +5.0 ps at FF, hold +16.7 ps at SS. These are
+the same figures as the earlier release build's, to the tenth of a
+picosecond.
+
+Sign-off
+--------
+
+Once the top's GDS was written (21:49), ``make`` was stopped at the start of
+its first sign-off run, and the rest was run by the same commands side by side
+to fit the session. The partitions' runs had been made beside the top's build
+(``signoff run -j 3 ... --out``, 16:24 to 16:38) on the same partition layouts.
+``runs/release_signoff.txt`` gives every level's slack by mode and corner and
+its other figures (``scripts/release_figures.py``).
+
+=============  ==============  ==========================================================================
+Level          Verdict         Misses
+=============  ==============  ==========================================================================
+dar_link_ns    SIGNOFF PASS    none; setup +9.7 ps (SS, func), hold +10.0 ps (FF)
+dar_link_ew    SIGNOFF PASS    none; setup +5.0 ps (SS, func), hold +8.3 ps (FF)
+dar_top        SIGNOFF FAIL    slew on 2 pins at SS (open); the two tool rows (open); ``slack``: the
+                               pending row under which nothing fails any more; ``levels``: no run of the
+                               partitions in their own folders; ``record``: power without the partitions
+=============  ==============  ==========================================================================
+
+The top's run (``signoff run -j 10 signoff/dar_top.toml``, 27 minutes) met
+setup and hold at every corner in both modes: setup +4.8 ps at SS in func
+(from ``u_local/u_req_table/to_tag[0]`` to the endpoint's pick), hold +5.0 ps
+at FF in both modes, +16.7 ps at SS. Routing (0 violations), DRC (0 outside
+the stock rules on the 89 of 441 windows the deck samples, 66,938 markers in
+those rules), LVS (0 shorts, 0 of 75,394 nets
+open), IR (1.37% VDD, 1.68% VSS, 0.16% VDDPLL), clocks (slew 21.9 ps at TT,
+port registers within 32.5 ps of the mean), bench, coverage (99.5% of lines,
+99.1% of branches), mutants (27 of 30, 18 of 20) and the ``rtl`` check
+passed. Three of its failures are not of the design: the pending row
+``dar_top:slack`` had nothing left under it, the ``levels`` check found no
+partition run in ``build/signoff/dar_link-*``, since those runs had been
+given folders of their own, and without them the top's power counted no
+partition (65.2 mW against the 236.9 mW recorded). The row is removed, and
+the partitions' runs are made again in their own folders.
+
+Own checks
+----------
+
+``make own-checks`` (22:08) passed the floorplan checks of the three levels
+(top: channels 11.28 to 11.35 um, 1,064 of 1,064 abutted ports, keep-out
+clear, ``VDDPLL`` isolated, SLVT 4.0%), the chains and the scan shift (24
+chains, Icarus, 386 s), and stopped at flat timing, which is complete but
+fails (``runs/release_flat.txt``): setup -19.8 ps at SS in func on 12
+endpoints, from ``u_clock_reset/cfg_enable`` through the west partition to
+``lnk_w_ready`` and from ``scan_in`` to the partitions' scan inputs, and hold
+-0.0 ps at FF in func on one endpoint (``u_link_e``'s queue output to a
+crossbar skid register). Its three later steps were run by their own
+commands: the reset simulation of the RTL and of the three final netlists
+(3,318 samples, none unknown) and the latency check (8 and 9 cycles).
+``make own-checks-bad`` caught every broken input: the floorplan checks of the partition and of the top (with the feedthrough fault), the chains, the scan shift, flat timing (missing SPEF, wrong SPEF, cut net, a load on a port net), the bench's reset gate without ``rst_n``, the reset simulation and the latency check (``own-checks-bad`` exit 0, 22:24).

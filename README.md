@@ -10,87 +10,124 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, fifth pass, routed: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.0, at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
-The design is not signed off, although both partitions are. Their sign-off
-runs (run "shared leaves step, sign-off", [runs/](runs/README.rst)) say
-SIGNOFF PASS in both modes. The top's last sign-off run is that of its fifth
-pass (run "top fifth pass, sign-off"), which finished from its detailed routes
-and misses setup by 36.9 ps at SS, hold by up to 6.6 ps at FF and slew on 13
-pins. The last repair on the routes is now in the top's flow, in rounds
-(runs/eco.rst). A release build from a clean clone (commit de15a84, resumed
-once after its detailed route was killed for lack of memory) took the top
-through two rounds of it with 0 router violations, ending at setup +4.8 ps and
-hold +5.0 ps on the flow's extraction, but had not reached `signoff run` when
-the session ended. No release `make signoff` has finished, so every figure
-below is from the runs it names, not from a release run.
+Release 1.0 (commit 43a7b04, run "release 1.0", `make signoff` from a clean
+clone, finished step by step by its own commands) signs off both partitions: `dar_link_ns` and `dar_link_ew` say SIGNOFF
+PASS in both modes. **`dar_top` is not signed off.** Its sign-off meets setup
+and hold in both modes at every corner, routing, DRC, LVS, IR drop and clocks,
+and misses on slew at two crossbar pins at SS (0.358 ns and 0.321 ns against
+0.32 ns), with two items that the `signoff` command cannot judge on ports that
+abut a partition pin (tool rows, each with an own check standing in). Flat
+timing across both levels, the project's own check, is complete in every mode and corner but misses setup by 19.8 ps at SS in
+func on a path through a partition pin, and hold by less than 0.1 ps at FF.
+The release section and the open items give the details.
 
 ## Targets and results
 
+Every figure below is from release 1.0 (see below): `make signoff` from a
+clean clone of commit 43a7b04 with an empty build folder. "Sign-off" is the
+`signoff` command's run on the level named; "own checks" are the project's
+checks that `make signoff` runs beside it (`make own-checks`).
+
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
-| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +9.7 ps, `dar_link_ew` +5.0 ps; `dar_top` -36.9 ps on 48 endpoints (TNS -334.9 ps), from the endpoint's busy flags to its pick register, with no last repair on the routes | sign-off, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" ([runs/](runs/README.rst)) |
-| Hold at SS, TT and FF, both modes | no violation | partitions +10.0 ps (`ns`) and +8.3 ps (`ew`) at FF, worst of both modes; `dar_top` -1.8 ps in func and -6.6 ps in shift at FF (8 and 33 endpoints, the local port's `dan` receive registers), -0.6 ps in shift at SS | sign-off, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
-| Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +222.6 ps, the `rst_n` output budget included | sign-off, same runs |
-| Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -38.2 ps at SS in func, hold -9.5 ps at FF in func (122 endpoints) and -14.5 ps at SS in shift; through a partition pin -22.8 ps setup and -3.7 ps hold | `make flat-timing` (`build/flat/summary.txt`), run "top fifth pass, flat" |
-| Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.4 ps (`dar_top`) | sign-off `clocks`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
-| Registers on port paths | within 5% of the period or 30 ps of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS; `dar_top` 32.2 ps at SS in func, within the 50 ps that 5% of the period gives | sign-off `clocks`, same runs |
-| Clock insertion and skew | own measurement | partitions 182.5 and 190.3 ps mean at SS; top registers 499.5 to 562.7 ps at SS (spread 63 ps, was 138 ps on the fourth pass's global routes), its SRAMs 573 to 588 ps, the partitions' registers 432 to 522 ps | flat timing's clock table, run "top fifth pass, flat" |
-| Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
-| Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir`, run "top fifth pass, sign-off" |
-| DRC and LVS | kit deck clean, LVS clean | partitions: 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top`: 0 DRC on the 89 of 441 windows the deck samples (67,014 markers in the stock blocks' 16 rules not judged), LVS pass | sign-off `drc`, `lvs`, same runs |
-| Router violations and overflow | none | partitions 0; `dar_top` 0 units of global-route overflow and 0 router violations | runs "top fifth pass" (stage log) and "top fifth pass, sign-off" |
-| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 66.1% (`ns`), 66.4% (`ew`) at the end; top 78.8% of its core with the partitions | `make check-floorplan` and sign-off `placement`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
-| Channels between partitions | at most 12 um | 11.28 to 11.35 um | top floorplan check on the final layout, run "top fifth pass" |
-| SLVT share | at most 35% of cells | 0.3% (`ns`) and 0.4% (`ew`); top 4.0% | floorplan checks on the final layouts, same runs |
-| PLL keep-out and supply isolation | clear, isolated | no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated | top floorplan check on the final layout, run "top fifth pass" |
-| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition; shift passes on the three levels' final netlists, 24 chains | `make check-chains`, `make scan-shift`, run "top fifth pass" |
-| Reset | no control output unknown after reset | none unknown on the current RTL, and on the final netlists of the three levels | `scripts/reset_sim.sh`, run "top fifth pass" |
-| Link throughput | at least 1.0 flit per cycle | 1.000 on every link; local port 1.002 in and 1.000 out | bench `test=workload`, run "function checks, 25b9b92"; sign-off `bench`, run "top fifth pass, sign-off" |
-| Latency | at most 13 cycles | 8 link to link, 9 to the local port, halt 9 | run "latency check, fe7b366" (`scripts/latency_check.sh`), and sign-off `bench`, run "top fifth pass, sign-off" |
-| Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 73,452 placed at the top, 94,945 over all levels | sign-off `size`, runs "shared leaves step, sign-off" and "top fifth pass, sign-off" |
-| Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design`, same runs; outlines below |
-| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 236.9 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power`, same runs |
-| Mutants | at least 85% caught, 70% in control | top 27 of 30 and 18 of 20, partition 29 of 30 and 18 of 20 | sign-off `mutants`, same runs |
-| Coverage | 90% of lines and branches | top 99.5% of lines and 99.1% of branches; passes on every level | sign-off `coverage`, same runs |
+| Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +9.7 ps, `dar_link_ew` +5.0 ps; `dar_top` +4.8 ps (TNS 0), from the local request table's tag to the endpoint's pick | sign-off of each level |
+| Hold at SS, TT and FF, both modes | no violation | `dar_link_ns` +10.0 ps, `dar_link_ew` +8.3 ps (at FF, the same in both modes); `dar_top` +5.0 ps at FF in both modes, +16.7 ps at SS | sign-off of each level |
+| Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +250.8 ps | sign-off of each level |
+| Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -19.8 ps at SS in func (12 endpoints, through a partition pin), hold -0.0 ps at FF in func (1 endpoint); shift passes (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
+| Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.9 ps (`dar_top`) | sign-off `clocks` |
+| Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.5 ps at SS in func | sign-off `clocks` |
+| Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.37% VDD and 1.68% VSS | sign-off `ir` |
+| Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir` on `dar_top` |
+| DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (66,938 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
+| Router violations and overflow | none | partitions 0; `dar_top` 0 units of global-route overflow, 0 router violations | the flow's stage logs, sign-off `routing` |
+| Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 66.1% (`ns`) and 66.4% (`ew`) at the end; `dar_top` 78.9% of its core with the partitions | own checks (floorplan), sign-off `placement` |
+| Channels between partitions | at most 12 um | 11.28 to 11.35 um | own checks, top floorplan check on `6_final.odb` |
+| SLVT share | at most 35% of cells | 0.3% (`ns`) and 0.4% (`ew`); `dar_top` 4.0% (2,940 of 73,876 cells) | own checks, floorplan checks on `6_final.odb` |
+| PLL keep-out and supply isolation | clear, isolated | no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated | own checks, top floorplan check |
+| Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,701 or 1,702 at the top; shift passes through all 24 chains on the three levels' final netlists | own checks, `make check-chains scan-shift` |
+| Reset | no control output unknown after reset | none unknown, on the RTL and on the three levels' final netlists | own checks, `scripts/reset_sim.sh` |
+| Link throughput | at least 1.0 flit per cycle | 1.000 flit per cycle on every link, at every level | sign-off `bench` (`test=workload`) |
+| Latency | at most 13 cycles | 8 link to link, halt 9, at every level; the latency check on the RTL: 8 and 9 cycles | sign-off `bench`, own checks (`scripts/latency_check.sh`) |
+| Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 73,876 placed at the top | sign-off `size` |
+| Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design` |
+| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 65.2 mW at the top without the partitions, since the top's run found no partition run in the partitions' own folders (workload, TT) | sign-off `power` |
+| Mutants | at least 85% caught, 70% in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | partition 100% of lines and 99.3% of branches; top 99.5% of lines and 99.1% of branches | sign-off `coverage` |
 
 Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
 10% derate). Sign-off times the top on the partitions' Liberty views; flat
 timing across both levels is the project's own check.
 
-## Outlines and RTL
+## Release 1.0
 
-The RTL was frozen at commit 0914718, and changed once since, at commit
-fe7b366, each change with its reason from a sign-off report: each local queue
-registers its read data in its own notch and feeds its own skid buffer, and
-the crossbar's local output is registered at the centre (setup -308.4 ps at
-the old merge register), the endpoint's output arbiter no longer serves the
-endpoint itself (its grant was constant 0 on 129 crossbar inputs, with a slew
-of 2.06 ns), and the endpoint's head register keeps the response record, with
-the constant fields driven at its output (four constant flops that paired with
-no RTL register). The bench, coverage and mutants pass on it (run "function
-checks, 25b9b92"), and sign-off's `rtl` check proves the top's synthesized
-netlist register by register (run "register pairing"). The outlines as built:
+Release 1.0 is commit 43a7b04. Run "release 1.0" built it with `make -j2
+signoff` from a clean clone with an empty build folder, from 15:39 to 21:49
+UTC on 2026-12-22 (partitions at five threads, the top at eight): every level
+to GDS, with the top's last repair in two rounds (setup +4.8 ps and hold
++5.0 ps on the flow's extraction, 0 router violations; `runs/release.rst`).
+Once the top's GDS was written, `make` was stopped at the start of its first
+sign-off run, and the rest of `make signoff` was run by its own commands side
+by side to fit the session: the top's `signoff run` (at 10 cores rather than
+14), `make own-checks` and `make own-checks-bad`. The partitions' `signoff
+run`s had already been run on the same partition layouts beside the top's
+build (at 3 cores each). `make own-checks` stops at its first failing step, so
+after flat timing failed, its last three steps (the reset simulations of the
+RTL and of the final netlists, and the latency check) were run by their own
+commands. `signoff run --release`, whose bars let no item stay open, was not
+run, since `make signoff` does not call it and items stay open.
 
-| Level | Die (um) | Core (um) |
-|---|---|---|
-| `dar_link_ns` | 90.72 x 52.38 | 88.56 x 50.22 at (1.08, 1.08) |
-| `dar_link_ew` | 52.38 x 90.72 | 50.22 x 88.56 at (1.08, 1.08) |
-| `dar_top` | 203.04 x 203.04 | 203.04 x 203.04 at (0, 0), rows 1.08 um inside |
+| Level | Sign-off verdict | func | shift |
+|---|---|---|---|
+| `dar_link_ns` | SIGNOFF PASS | setup +9.7 ps (SS), hold +10.0 ps (FF) | setup +213.8 ps (SS), hold +10.0 ps (FF) |
+| `dar_link_ew` | SIGNOFF PASS | setup +5.0 ps (SS), hold +8.3 ps (FF) | setup +195.9 ps (SS), hold +8.3 ps (FF) |
+| `dar_top` | SIGNOFF FAIL (see below) | setup +4.8 ps (SS), hold +5.0 ps (FF); slew over on 2 pins at SS | setup +250.8 ps (SS), hold +5.0 ps (FF); the same 2 pins |
 
-## Documents
+`runs/release_signoff.txt` gives each level's slack at every mode and corner
+and its other figures, written by `scripts/release_figures.py` from the three
+runs' reports; `runs/release_flat.txt` is the summary of flat timing.
 
-| Document | Contents |
+Own checks of the release, on the final databases and netlists:
+
+| Check | Result |
 |---|---|
-| [doc/specification.rst](doc/specification.rst) | behaviour, routing, credits, broadcast, resets, pipeline, clocks, scan |
-| [doc/interface.rst](doc/interface.rst) | ports, transfer rules, register map, outcomes where requests meet |
-| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
-| [doc/models.rst](doc/models.rst) | reference model and Murphi models |
-| [doc/verification.rst](doc/verification.rst) | testbench, runs, misses and the project's own checks |
-| [doc/budgets.rst](doc/budgets.rst) | port budgets of the partition, and where they disagree with the top |
-| [doc/integration.rst](doc/integration.rst) | integration notes for the die: pins, bumps, keep-out, clocks, reset, scan, hand-off views and open misses |
-| [doc/flow.rst](doc/flow.rst) | the flow's stages, clock tree, routing, GDS, and how a level plugs in |
-| [runs/](runs/) | table of runs and a record of each run that decided something |
+| Floorplan, both partitions | pass: utilization 52.0% at floorplan, 66.1% and 66.4% at the end, SLVT 0.3% and 0.4%, macros, pin edges, signals up to M6, M6 reserve bands, scan |
+| Floorplan, top | pass: channels 11.28 to 11.35 um, notches, 1,064 of 1,064 abutted ports, no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated, SLVT 4.0%, 57.5% of the area outside the blocks, signals up to M7 |
+| Chains | pass: 4 chains of 521 flops in each partition, 8 of 1,701 or 1,702 at the top |
+| Scan shift | pass: 24 chains through the three levels' final netlists |
+| Flat timing across both levels | **fail**: complete, 0 unannotated drivers; setup -19.8 ps at SS in func (12 endpoints), hold -0.0 ps at FF in func (1 endpoint); shift passes |
+| Reset simulation, RTL and final netlists | pass: no control output unknown after reset, on the RTL and on the three levels' final netlists |
+| Latency | pass: 8 cycles link to link and halt 9 on the RTL, limit 13 |
+| Each check on a broken input | caught, each: floorplan of a partition and of the top, chains, scan shift, flat timing (four faults), the bench's reset gate, reset simulation and latency |
+
+Signed off: `dar_link_ns` and `dar_link_ew`. Open: `dar_top` (slew on two
+pins at SS, and the two tool rows), flat timing across both levels, and the
+items below.
+
+
+## Open items
+
+The misses that sign-off tracks are in `signoff/pending`, each with its figure
+and cause from run "release 1.0". The top's slew miss (2 pins at SS) is the
+one row of the design. Two rows start with `tool:`, each with an own check
+standing in: the 1,064 top ports that lie on a partition pin count as
+unbuffered (the top floorplan check's `feedthrough` item stands in, 1,064 of
+1,064 on the release layout) and as without parasitics (flat timing, which
+annotates them as abutments, stands in, with 0 unannotated drivers). Both
+were tried again on the release layout and the command reads them as before.
+Beyond them:
+
+- Flat timing of both levels misses setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions (-16.2 ps), and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.0", `runs/release_flat.txt`). doc/budgets.rst gives the port enable budget that disagrees between the levels and its revision, which is not yet in the SDCs.
+- The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change.
+- The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
+- The top's SRAMs are clocked at 574 to 589 ps against the registers' mean of 531.5 ps at SS (run "release 1.0", flat timing), later than the registers by about 50 ps.
+- Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
+- Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
+- Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
+- Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
+- With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
+- A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
 
 ## Tools
 
@@ -131,20 +168,37 @@ failed` on its last line, and takes about 12 minutes.
 Sign-off's checks are not run in CI beyond these: a partition takes about 25
 minutes to GDS with five threads and sign-off another 15.
 
-## Open items
+## Outlines and RTL
 
-The misses that sign-off tracks are in `signoff/pending`, each with its figure
-and cause, all from run "top fifth pass, sign-off". Two of its rows start with
-`tool:`, each with an own check standing in: the 1,064 top ports that lie on a
-partition pin count as unbuffered (the top floorplan check's `feedthrough`
-item stands in) and as without parasitics (flat timing, which annotates them
-as abutments, stands in). Beyond them:
+The RTL was frozen at commit 0914718, and changed once since, at commit
+fe7b366, each change with its reason from a sign-off report: each local queue
+registers its read data in its own notch and feeds its own skid buffer, and
+the crossbar's local output is registered at the centre (setup -308.4 ps at
+the old merge register), the endpoint's output arbiter no longer serves the
+endpoint itself (its grant was constant 0 on 129 crossbar inputs, with a slew
+of 2.06 ns), and the endpoint's head register keeps the response record, with
+the constant fields driven at its output (four constant flops that paired with
+no RTL register). The bench, coverage and mutants pass on it (run "function
+checks, 25b9b92"), and sign-off's `rtl` check proves the top's synthesized
+netlist register by register (run "register pairing"). The outlines as built:
 
-- The top's SRAMs are clocked at 573 to 588 ps against the registers' mean of 531 ps at SS (run "top fifth pass, flat"), later than the registers by about 45 ps.
-- Flat timing of both levels misses hold by 9.5 ps at FF on 122 endpoints, where sign-off on the partitions' Liberty views finds 1.8 ps, and through the partition pins it misses setup by 22.8 ps and hold by 3.7 ps; doc/budgets.rst gives the two budgets that disagree between the levels (the port enable to the link outputs, and hold on the crossbar outputs) and their revision, which is not yet in the SDCs. The partitions' clock pins now settle where their abutted ports have the most hold slack, 10 to 16 ps ahead of the slow-corner target (run "top fifth pass").
-- Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
-- Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
-- Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
-- Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
-- With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
-- A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
+| Level | Die (um) | Core (um) |
+|---|---|---|
+| `dar_link_ns` | 90.72 x 52.38 | 88.56 x 50.22 at (1.08, 1.08) |
+| `dar_link_ew` | 52.38 x 90.72 | 50.22 x 88.56 at (1.08, 1.08) |
+| `dar_top` | 203.04 x 203.04 | 203.04 x 203.04 at (0, 0), rows 1.08 um inside |
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | behaviour, routing, credits, broadcast, resets, pipeline, clocks, scan |
+| [doc/interface.rst](doc/interface.rst) | ports, transfer rules, register map, outcomes where requests meet |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/models.rst](doc/models.rst) | reference model and Murphi models |
+| [doc/verification.rst](doc/verification.rst) | testbench, runs, misses and the project's own checks |
+| [doc/budgets.rst](doc/budgets.rst) | port budgets of the partition, and where they disagree with the top |
+| [doc/integration.rst](doc/integration.rst) | integration notes for the die: pins, bumps, keep-out, clocks, reset, scan, hand-off views and open misses |
+| [doc/flow.rst](doc/flow.rst) | the flow's stages, clock tree, routing, GDS, and how a level plugs in |
+| [runs/](runs/) | table of runs and a record of each run that decided something |
+
