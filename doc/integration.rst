@@ -103,12 +103,13 @@ strap. ``VDDPLL`` straps run on M9 in the gaps of the mesh over the PLL, beside
 
 The static IR limit of the specification is 3% on ``VDD`` and 2% on
 ``VDDPLL``. The top's part is 2.0% on both and each partition's 1.0%, because
-the drops add. Sign-off reads 1.68% on ``VDD``, 1.87% on ``VSS`` and 0.16% on
-``VDDPLL`` on the fifth pass's routed top (run "top fifth pass, sign-off"),
+the drops add. Sign-off reads 1.37% on ``VDD``, 1.68% on ``VSS`` and 0.16% on
+``VDDPLL`` on the release layout (run "release 1.0"),
 and each partition's own sign-off 0.54% and 0.53% (``dar_link_ns``) and 0.49%
 and 0.48% (``dar_link_ew``) on ``VDD`` and ``VSS``.
-The same run gives the block 236.9 mW at TT under the workload, with the
-partitions counted at their own runs' figures.
+The fifth pass's sign-off gave the block 236.9 mW at TT under the workload,
+with the partitions counted at their own runs' figures (run "top fifth pass,
+sign-off").
 
 Metal layers and the PLL keep-out
 ---------------------------------
@@ -116,10 +117,10 @@ Metal layers and the PLL keep-out
 The block routes signals up to M7, the specification's top routing layer, and
 carries its supply mesh on M8 and M9 over its whole area. The die routes no
 wire across it on any layer and reaches it only at its edge pins and its
-bumps. On the fifth pass's layout the detailed routes end with no router
+bumps. On the release layout the detailed routes end with no router
 violation, the kit's deck finds no violation outside the 16 rules that stock
-blocks break in the 89 of 441 windows it samples, and LVS passes (run "top
-fifth pass, sign-off").
+blocks break in the 89 of 441 windows it samples, and LVS passes (run
+"release 1.0").
 
 =====  ============================================================================================
 Layer  Use in the block
@@ -203,11 +204,11 @@ output within two cycles at the far side of the die. Paths from the straps are
 bounded to 1,000 ps in both modes, since the straps change only in reset.
 Neither has a hold check.
 
-On the fifth pass, sign-off puts every register on a port path within 32.2 ps
-of the mean arrival at SS in func, inside the 50 ps that 5% of the period
-gives, and the clock slew at TT at 21.4 ps against the specification's 60 ps
-(run "top fifth pass, sign-off"). Flat timing across both levels places the
-top's registers at 499.5 to 562.7 ps at SS (run "top fifth pass, flat"). The
+On the release layout, sign-off puts every register on a port path within
+32.5 ps of the mean arrival at SS in func, inside the 50 ps that 5% of the
+period gives, and the clock slew at TT at 21.9 ps against the specification's
+60 ps (run "release 1.0"). Flat timing across both levels places the top's
+registers at 501.0 to 563.7 ps at SS (run "release 1.0"). The
 arrival of the edge at the ``dbg_clk_out`` pin itself against that mean is not
 reported by either check.
 
@@ -249,7 +250,7 @@ With ``test_mode`` at 1 the bypass mux clocks the block from ``ref_clk``, the
 lock is not waited for, and ``rst_n`` alone resets the block.
 
 The four-state reset simulation finds no control output unknown after reset on
-the final netlists of the three levels (run "top fifth pass").
+the final netlists of the three levels (run "release 1.0").
 
 Scan
 ----
@@ -268,10 +269,10 @@ Ports     Level               Flops a chain           Inverts
 4 to 7    east partition      521                     yes
 8 to 11   south partition     521                     yes
 12 to 15  west partition      521                     yes
-16 to 23  top                 1,669 or 1,670          on the chain of 1,669
+16 to 23  top                 1,701 or 1,702          on the two chains of 1,701
 ========  ==================  ======================  ========
 
-The top's 13,359 scan flops are dealt to eight chains whose lengths differ by
+The top's 13,614 scan flops are dealt to eight chains whose lengths differ by
 at most one flop, and the chain report of each level gives each chain's length
 and parity. The counts follow the netlist, and the figures above are those of
 the specification's scan section. A chain of ``n`` flops shows at ``scan_out`` the bit presented
@@ -285,7 +286,7 @@ runs on the same clock with ``scan_en`` at 0. In operation both inputs must be
 held at 0, as the func constraints assume. ``dbg_clk_out`` carries the shift
 clock in this mode. The shift test clocks one pseudo-random sequence through
 every chain for twice the longest chain plus 32 shifts. It passes on all 24
-chains through the three levels' final netlists (run "top fifth pass").
+chains through the three levels' final netlists (run "release 1.0").
 
 Requirements on the die
 -----------------------

@@ -542,7 +542,7 @@ a chain never crosses a partition boundary other than at its two ends.
 Level         Chains  Ports     Scan flops  Flops a chain
 ============  ======  ========  ==========  ==============
 ``dar_link``  4       0 to 3    2,084       521
-``dar_top``   8       16 to 23  13,359      1,669 or 1,670
+``dar_top``   8       16 to 23  13,614      1,701 or 1,702
 ============  ======  ========  ==========  ==============
 
 The chains of a level hold every one of its scan flops exactly once, and their
@@ -563,7 +563,7 @@ and each chain takes its groups and the flops within each group nearest first.
 Every flop of a chain inverts, and the stitching adds no inverter. A chain of
 ``n`` flops therefore shows at ``scan_out`` the bit presented at ``scan_in``
 ``n`` shifts earlier, inverted when ``n`` is odd (every partition chain and the
-top's chain of 1,669 flops). The chain report of each level gives each chain's
+top's two chains of 1,701 flops). The chain report of each level gives each chain's
 length and this parity.
 
 The shift test holds ``test_mode`` and ``scan_en`` at 1, clocks ``ref_clk``
