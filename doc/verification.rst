@@ -451,6 +451,18 @@ Flat timing, both levels, fifth     fail    complete in every mode and corner, 0
 pass ("top fifth pass, flat")               setup -38.2 ps (func, SS), hold -9.5 ps (func, FF) and
                                             -14.5 ps (shift, SS), through a partition pin -22.8 ps setup
                                             (SS) and -3.7 ps hold (FF)
+Top floorplan, ``6_final.odb``,     pass    no cell and no shape below M7 within 5 um of the PLL,          -
+release 1.0                                 channels 11.28 to 11.35 um, VDDPLL isolated, 1,064 abutted
+                                            ports, SLVT 4.0%, signals up to M7
+Chains and scan shift, release 1.0  pass    8 top chains of 1,701 or 1,702 flops; 24 chains shift through  6.5 min
+                                            the three levels' final netlists
+Flat timing, both levels, release   fail    complete in every mode and corner, 0 unannotated drivers;      -
+1.0 ("release 1.0, flat")                   setup -19.8 ps (func, SS, 12 endpoints), hold -0.0 ps (func,
+                                            FF, 1 endpoint); shift passes
+Reset simulation, release 1.0       pass    RTL and the three levels' final netlists, 3,318 samples, no    58 s
+                                            control output unknown
+Latency, release 1.0                pass    link 8 and halt 9 cycles, limit 13                             223 s
+Broken inputs, release 1.0          caught  every fault of ``make own-checks-bad``                         -
 =================================== ======= ============================================================== ========
 
 No control output is unknown after reset, in the RTL or in the placed

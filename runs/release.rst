@@ -121,3 +121,25 @@ crossbar skid register). Its three later steps were run by their own
 commands: the reset simulation of the RTL and of the three final netlists
 (3,318 samples, none unknown) and the latency check (8 and 9 cycles).
 ``make own-checks-bad`` caught every broken input: the floorplan checks of the partition and of the top (with the feedthrough fault), the chains, the scan shift, flat timing (missing SPEF, wrong SPEF, cut net, a load on a port net), the bench's reset gate without ``rst_n``, the reset simulation and the latency check (``own-checks-bad`` exit 0, 22:24).
+
+Hand-off views
+--------------
+
+``make THREADS=2 HANDOFF_FROM=... handoff handoff-check`` built the top's
+hand-off views from the release layout (``HANDOFF_FROM`` naming a folder of
+links to the release build's ``6_final`` files, so that ``make`` could not
+rebuild a stage beside the running sign-off) and read them back in a fresh
+session: every pin on its side and layer (east M4 397, south M5 659, north M5
+321, west M4 274), ``PASS handoff func`` and ``PASS handoff shift``, as on the
+fifth pass. As there, the read-back's port slack is against the clock at the
+port (setup 987.9 ps at SS in func) and its shift hold (-430.5 ps at SS)
+leaves out the clock latency to the port registers, so neither is a timing
+figure of the block. The views, by target: ``dar_top.lef``; Liberty
+``dar_top_func_ss.lib``, ``_tt``, ``_ff`` and ``dar_top_shift_ss.lib``,
+``_tt``, ``_ff``; ``dar_top_func.sdc`` and ``dar_top_shift.sdc``;
+``dar_top.v``, ``dar_top.spef``, ``dar_top.gds``; and the PLL's
+``dar_pll.lef``, ``dar_pll.v``, ``dar_pll_ss.lib``, ``_tt``, ``_ff``, all in
+``build/handoff``.
+
+``make handoff-check-bad`` then caught each of the three broken copies (a pin
+taken out of the abstract, a cut Liberty view, an SDC without its clocks).

@@ -122,6 +122,7 @@ Beyond them:
 - The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change.
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
 - The top's SRAMs are clocked at 574 to 589 ps against the registers' mean of 531.5 ps at SS (run "release 1.0", flat timing), later than the registers by about 50 ps.
+- `make own-checks` stops at its first failing step, so with flat timing failing it leaves out the reset simulations and the latency check, which release 1.0 ran by their own commands.
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
 - Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
@@ -153,6 +154,7 @@ KLayout technology and stream scripts are used where they lie), the
 | `make own-checks` | floorplan, SLVT and utilization on the final databases, chains, scan shift, flat timing, reset simulation and latency |
 | `make own-checks-bad` | each own check, and the bench's reset-gate assertion (`bench-reset-gate-bad`), on a broken input that must fail |
 | `make images` | the layout pictures in `doc/images/` |
+| `python3 scripts/release_figures.py` | each level's sign-off verdict, misses, slack by mode and corner and other figures, from `build/signoff/*/report.json` (`runs/release_signoff.txt` is its output on release 1.0) |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `python3 model/dar_model.py check` | routing, delivery and CRC checks of the reference model |
 | `python3 scripts/designs.py` | rewrites the generated `designs/*.json` from `rtl/files.f`, `tb/files.f` and `tb/runs.txt` |
