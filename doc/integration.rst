@@ -103,13 +103,12 @@ strap. ``VDDPLL`` straps run on M9 in the gaps of the mesh over the PLL, beside
 
 The static IR limit of the specification is 3% on ``VDD`` and 2% on
 ``VDDPLL``. The top's part is 2.0% on both and each partition's 1.0%, because
-the drops add. Sign-off reads 1.37% on ``VDD``, 1.68% on ``VSS`` and 0.16% on
+the drops add. Sign-off reads 1.68% on ``VDD``, 1.87% on ``VSS`` and 0.16% on
 ``VDDPLL`` on the release layout (run "release 1.0"),
 and each partition's own sign-off 0.54% and 0.53% (``dar_link_ns``) and 0.49%
 and 0.48% (``dar_link_ew``) on ``VDD`` and ``VSS``.
-The fifth pass's sign-off gave the block 236.9 mW at TT under the workload,
-with the partitions counted at their own runs' figures (run "top fifth pass,
-sign-off").
+The same run gives the block 237.0 mW at TT under the workload, with the
+partitions counted at their own runs' figures.
 
 Metal layers and the PLL keep-out
 ---------------------------------
@@ -314,7 +313,7 @@ Open misses
 -----------
 
 Release 1.0 (commit 43a7b04, run "release 1.0") signs off both partitions.
-Sign-off of the top meets setup and hold in both modes at every corner,
+Sign-off of the top says SIGNOFF OPEN. It meets setup and hold in both modes at every corner,
 routing, DRC, LVS, IR drop and clocks, and tracks three misses of the top as
 pending, each with its figure from that run. Two rows are marked as the
 tool's, where the check cannot judge a port that abuts a partition pin and one

@@ -75,36 +75,44 @@ Sign-off
 
 Once the top's GDS was written (21:49), ``make`` was stopped at the start of
 its first sign-off run, and the rest was run by the same commands side by side
-to fit the session. The partitions' runs had been made beside the top's build
-(``signoff run -j 3 ... --out``, 16:24 to 16:38) on the same partition layouts.
-``runs/release_signoff.txt`` gives every level's slack by mode and corner and
-its other figures (``scripts/release_figures.py``).
+to fit the session. ``runs/release_signoff.txt`` gives every level's slack by
+mode and corner and its other figures (``scripts/release_figures.py``, from
+the deciding runs below).
 
 =============  ==============  ==========================================================================
 Level          Verdict         Misses
 =============  ==============  ==========================================================================
 dar_link_ns    SIGNOFF PASS    none; setup +9.7 ps (SS, func), hold +10.0 ps (FF)
 dar_link_ew    SIGNOFF PASS    none; setup +5.0 ps (SS, func), hold +8.3 ps (FF)
-dar_top        SIGNOFF FAIL    slew on 2 pins at SS (open); the two tool rows (open); ``slack``: the
-                               pending row under which nothing fails any more; ``levels``: no run of the
-                               partitions in their own folders; ``record``: power without the partitions
+dar_top        SIGNOFF OPEN    slew on 2 pins at SS in both modes; the two tool rows
 =============  ==============  ==========================================================================
 
-The top's run (``signoff run -j 10 signoff/dar_top.toml``, 27 minutes) met
-setup and hold at every corner in both modes: setup +4.8 ps at SS in func
-(from ``u_local/u_req_table/to_tag[0]`` to the endpoint's pick), hold +5.0 ps
-at FF in both modes, +16.7 ps at SS. Routing (0 violations), DRC (0 outside
-the stock rules on the 89 of 441 windows the deck samples, 66,938 markers in
-those rules), LVS (0 shorts, 0 of 75,394 nets
-open), IR (1.37% VDD, 1.68% VSS, 0.16% VDDPLL), clocks (slew 21.9 ps at TT,
-port registers within 32.5 ps of the mean), bench, coverage (99.5% of lines,
-99.1% of branches), mutants (27 of 30, 18 of 20) and the ``rtl`` check
-passed. Three of its failures are not of the design: the pending row
-``dar_top:slack`` had nothing left under it, the ``levels`` check found no
-partition run in ``build/signoff/dar_link-*``, since those runs had been
-given folders of their own, and without them the top's power counted no
-partition (65.2 mW against the 236.9 mW recorded). The row is removed, and
-the partitions' runs are made again in their own folders.
+The partitions' deciding runs (``signoff run -j 7``, in their own folders,
+22:21 to 22:28) repeat the figures of the runs made beside the top's build
+(``-j 3``, own ``--out``, 16:24 to 16:38). The top's first run
+(``signoff run -j 10``, 21:50 to 22:20) said SIGNOFF FAIL on three items that
+are not of the design: the pending row ``dar_top:slack`` had nothing left
+under it (the row is removed), the ``levels`` check found no partition run in
+``build/signoff/dar_link-*``, since those runs had folders of their own, and
+without them the top's power counted no partition (65.2 mW against the
+236.9 mW recorded), which the ``record`` check refused. The deciding top run
+(``signoff run -j 12``, 22:29 to 23:00, with the pending file of commit
+fd93cfb) says SIGNOFF OPEN, 28 checks passed, open ``parasitics`` and
+``electrical``.
+
+It meets setup and hold at every corner in both modes: setup +4.8 ps at SS in
+func (from ``u_local/u_req_table/to_tag[0]`` to the endpoint's pick), hold
++5.0 ps at FF in both modes, +16.7 ps at SS. Routing (0 violations), DRC (0
+outside the stock rules on the 89 of 441 windows the deck samples, 66,938
+markers in those rules), LVS (0 shorts, 0 of 75,394 nets open), IR (1.68%
+VDD, 1.87% VSS, 0.16% VDDPLL), clocks (slew 21.9 ps at TT, port registers
+within 32.5 ps of the mean), levels, bench, coverage (99.5% of lines, 99.1%
+of branches), mutants (27 of 30, 18 of 20), power (237.0 mW) and the ``rtl``
+check passed. Slew exceeds 0.32 ns on 2 pins at SS in both modes
+(``u_switch/u_xbar/_13297_/B`` 0.358 ns, ``_19463_/Y`` 0.321 ns). The last
+repair's second round had found 2 slew violations and counted them repaired
+with no cell sized or added; its slew repair runs on wire-load estimates
+(EST-0027), not on the extracted routes.
 
 Own checks
 ----------

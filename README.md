@@ -14,9 +14,9 @@ copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 
 Release 1.0 (commit 43a7b04, run "release 1.0", `make signoff` from a clean
 clone, finished step by step by its own commands) signs off both partitions: `dar_link_ns` and `dar_link_ew` say SIGNOFF
-PASS in both modes. **`dar_top` is not signed off.** Its sign-off meets setup
-and hold in both modes at every corner, routing, DRC, LVS, IR drop and clocks,
-and misses on slew at two crossbar pins at SS (0.358 ns and 0.321 ns against
+PASS in both modes. **`dar_top` is not signed off.** Its sign-off says SIGNOFF OPEN:
+it meets setup and hold in both modes at every corner, routing, DRC, LVS, IR
+drop, clocks and the levels check, and misses on slew at two crossbar pins at SS (0.358 ns and 0.321 ns against
 0.32 ns), with two items that the `signoff` command cannot judge on ports that
 abut a partition pin (tool rows, each with an own check standing in). Flat
 timing across both levels, the project's own check, is complete in every mode and corner but misses setup by 19.8 ps at SS in
@@ -38,7 +38,7 @@ checks that `make signoff` runs beside it (`make own-checks`).
 | Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -19.8 ps at SS in func (12 endpoints, through a partition pin), hold -0.0 ps at FF in func (1 endpoint); shift passes (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
 | Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.9 ps (`dar_top`) | sign-off `clocks` |
 | Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.5 ps at SS in func | sign-off `clocks` |
-| Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.37% VDD and 1.68% VSS | sign-off `ir` |
+| Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir` on `dar_top` |
 | DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (66,938 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
 | Router violations and overflow | none | partitions 0; `dar_top` 0 units of global-route overflow, 0 router violations | the flow's stage logs, sign-off `routing` |
@@ -52,7 +52,7 @@ checks that `make signoff` runs beside it (`make own-checks`).
 | Latency | at most 13 cycles | 8 link to link, halt 9, at every level; the latency check on the RTL: 8 and 9 cycles | sign-off `bench`, own checks (`scripts/latency_check.sh`) |
 | Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 73,876 placed at the top | sign-off `size` |
 | Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design` |
-| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 65.2 mW at the top without the partitions, since the top's run found no partition run in the partitions' own folders (workload, TT) | sign-off `power` |
+| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 237.0 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power` |
 | Mutants | at least 85% caught, 70% in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 100% of lines and 99.3% of branches; top 99.5% of lines and 99.1% of branches | sign-off `coverage` |
 
@@ -69,20 +69,24 @@ to GDS, with the top's last repair in two rounds (setup +4.8 ps and hold
 +5.0 ps on the flow's extraction, 0 router violations; `runs/release.rst`).
 Once the top's GDS was written, `make` was stopped at the start of its first
 sign-off run, and the rest of `make signoff` was run by its own commands side
-by side to fit the session: the top's `signoff run` (at 10 cores rather than
-14), `make own-checks` and `make own-checks-bad`. The partitions' `signoff
-run`s had already been run on the same partition layouts beside the top's
-build (at 3 cores each). `make own-checks` stops at its first failing step, so
-after flat timing failed, its last three steps (the reset simulations of the
-RTL and of the final netlists, and the latency check) were run by their own
-commands. `signoff run --release`, whose bars let no item stay open, was not
-run, since `make signoff` does not call it and items stay open.
+by side to fit the session: the three levels' `signoff run` (at 7, 7 and 12
+cores rather than 14), `make own-checks` and `make own-checks-bad`.
+`make own-checks` stops at its first failing step, so after flat timing
+failed, its last three steps (the reset simulations of the RTL and of the
+final netlists, and the latency check) were run by their own commands. A
+first top run, made before the partitions had run in their own folders, said
+SIGNOFF FAIL on three items that were not of the design (the pending row
+`dar_top:slack` with nothing left under it, which is removed; `levels`, which
+found no partition run; and `record`, whose power then counted no partition);
+its other figures equal the deciding run's. `signoff run --release`, whose
+bars let no item stay open, was not run, since `make signoff` does not call it
+and items stay open.
 
 | Level | Sign-off verdict | func | shift |
 |---|---|---|---|
 | `dar_link_ns` | SIGNOFF PASS | setup +9.7 ps (SS), hold +10.0 ps (FF) | setup +213.8 ps (SS), hold +10.0 ps (FF) |
 | `dar_link_ew` | SIGNOFF PASS | setup +5.0 ps (SS), hold +8.3 ps (FF) | setup +195.9 ps (SS), hold +8.3 ps (FF) |
-| `dar_top` | SIGNOFF FAIL (see below) | setup +4.8 ps (SS), hold +5.0 ps (FF); slew over on 2 pins at SS | setup +250.8 ps (SS), hold +5.0 ps (FF); the same 2 pins |
+| `dar_top` | SIGNOFF OPEN (not signed off) | setup +4.8 ps (SS), hold +5.0 ps (FF); slew over on 2 pins at SS | setup +250.8 ps (SS), hold +5.0 ps (FF); the same 2 pins |
 
 `runs/release_signoff.txt` gives each level's slack at every mode and corner
 and its other figures, written by `scripts/release_figures.py` from the three
