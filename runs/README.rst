@@ -102,6 +102,9 @@ release 1.0, round 1             dar_top      eco    -3.4 ps    -4.1 ps      +4.
 release 1.0                      dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
 release 1.0, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
 release 1.0, flat                dar_top      final  -19.8 ps   -128.0 ps    -0.0    -         -       -              -
+release 1.0, early sign-off      dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
+release 1.0, early sign-off      dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
+release 1.0, first top sign-off  dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -118,7 +121,13 @@ and sign-off, ``dar_top_clock.rst`` for the top's clock tree and its first
 pass, ``dar_top_route.rst`` for the top's congestion, density, the
 partitions' clock pins and M7 over the partitions, ``dar_top_rtl.rst`` for the
 register pairing, ``eco.rst`` for the last repair on a routed layout, and
-``release.rst`` for release 1.0 (``make signoff`` from a clean clone). The
+``release.rst`` for release 1.0 (``make signoff`` from a clean clone), whose
+``early sign-off`` rows are the partitions' runs beside the top's build (own
+folders, so the top's ``levels`` check could not find them), and whose ``first
+top sign-off`` said SIGNOFF FAIL on the stale ``dar_top:slack`` row, ``levels``
+and ``record``; the deciding rows are ``release 1.0, sign-off`` (partitions
+PASS, top OPEN). Run "release 1.0, hand-off" (``make handoff handoff-check
+handoff-check-bad`` on the release layout) has no stage row. The
 ``eco, same-session extraction`` row is the failed first try of that stage
 (its router's first pass, stopped), ``clock leaves, trial 1`` the first partition
 leaf split (ungated leaves alone, with one SRAM moved onto a gated leaf, not
