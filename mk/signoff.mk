@@ -24,13 +24,35 @@ signoff-runs: dar_link_ns dar_link_ew dar_top
 	done; \
 	exit $$status
 
+# every step runs, also after one that fails; the target lists each step's result and fails
+# afterwards if any step failed
+OWN_CHECK_STEPS := floorplan-dar_link_ns floorplan-dar_link_ew floorplan-dar_top chains scan-shift flat-timing \
+	reset-rtl reset-netlists latency
+
 own-checks: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.odb)
+	@status=0; failed=; \
+	for step in $(OWN_CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory own-check-$$step; then echo "own check $$step: pass"; \
+	  else echo "own check $$step: FAIL"; status=1; failed="$$failed $$step"; fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "own checks failing:$$failed"; fi; \
+	exit $$status
+
+.PHONY: $(addprefix own-check-,$(OWN_CHECK_STEPS))
+own-check-floorplan-dar_link_ns:
 	$(call FINAL_CHECK_FLOORPLAN,dar_link_ns)
+own-check-floorplan-dar_link_ew:
 	$(call FINAL_CHECK_FLOORPLAN,dar_link_ew)
+own-check-floorplan-dar_top:
 	STAGE_DB=6_final.odb BUILD_DIR=$(BUILD)/dar_top $(TOP_RUN) scripts/check_top_floorplan.tcl
-	$(MAKE) --no-print-directory check-chains scan-shift flat-timing
+own-check-chains: check-chains
+own-check-scan-shift: scan-shift
+own-check-flat-timing: flat-timing
+own-check-reset-rtl:
 	bash scripts/reset_sim.sh
+own-check-reset-netlists: $(call FINAL_NETLISTS,dar_top dar_link_ns dar_link_ew)
 	bash scripts/reset_sim.sh $(call FINAL_NETLISTS,dar_top dar_link_ns dar_link_ew)
+own-check-latency:
 	bash scripts/latency_check.sh
 
 own-checks-bad:
