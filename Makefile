@@ -60,7 +60,7 @@ endef
 # $(1) level, $(2) log name, $(3) script
 define run_openroad
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1)) PLACE=$($(1).place) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) ECO=$($(1).eco) \
+	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1)) PLACE=$($(1).place) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) ECO=$($(1).eco) DRIVE=$($(1).drive) FIX=$($(1).fix) \
 	  $(call LEVEL_OPENROAD,$(1)) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -129,7 +129,17 @@ $$($(1)_dir)/5_eco.md5: $$($(1)_dir)/5_route.odb flow/common/eco.tcl flow/common
 $$($(1)_dir)/5_eco.odb: $$($(1)_dir)/5_eco.md5
 	$$(call run_openroad,$(1),5_eco,flow/common/eco.tcl)
 
-$$($(1)_dir)/6_final.md5: $$($(1)_dir)/$(if $($(1).eco),5_eco.odb,5_route.odb) flow/common/final.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
+$$($(1)_dir)/5_drive.md5: $$($(1)_dir)/5_eco.odb flow/common/drive.tcl flow/common/drive_repair.tcl flow/common/drive_settings.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) $($(1).drive) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_drive.odb: $$($(1)_dir)/5_drive.md5
+	$$(call run_openroad,$(1),5_drive,flow/common/drive.tcl)
+
+$$($(1)_dir)/5_fix.md5: $$($(1)_dir)/5_drive.odb flow/common/fix.tcl flow/common/fix_reopen.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_repair.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_fix.odb: $$($(1)_dir)/5_fix.md5
+	$$(call run_openroad,$(1),5_fix,flow/common/fix.tcl)
+
+$$($(1)_dir)/6_final.md5: $$($(1)_dir)/$(if $($(1).fix),5_fix.odb,$(if $($(1).drive),5_drive.odb,$(if $($(1).eco),5_eco.odb,5_route.odb))) flow/common/final.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
 	$$(stamp)
 $$($(1)_dir)/6_final.odb: $$($(1)_dir)/6_final.md5
 	$$(call run_openroad,$(1),6_final,flow/common/final.tcl)
@@ -153,12 +163,16 @@ $$($(1)_dir)/views/$(1).lef: $$($(1)_dir)/views.md5
 doc/images/$(1).png: $$($(1)_dir)/6_final.odb flow/common/image.tcl scripts/layout_image.py
 	$$(call run_openroad,$(1),image,flow/common/image.tcl)
 
+# the routed layout's metal from M2 to M7, from the GDS
+doc/images/$(1)_routed.png: $$($(1)_dir)/6_final.gds scripts/routed_image.py
+	$(PYTHON_EXE) scripts/routed_image.py $$< $(1) $$@
+
 # the global route's overflow over the layout, to judge before detailed routing
 doc/images/$(1)_congestion.png: $$($(1)_dir)/5_grt.odb scripts/congestion_image.tcl scripts/layout_image.py
 	$$(call run_openroad,$(1),congestion_image,scripts/congestion_image.tcl)
 	@grep '^congestion picture' $$($(1)_dir)/logs/congestion_image.log
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-drive $(1)-fix $(1)-final $(1)-gds $(1)-views
 $(1)-synth: $$($(1)_dir)/1_synth.odb
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
 $(1)-pdn: $$($(1)_dir)/3_pdn.odb
@@ -170,6 +184,8 @@ $(1)-cts: $$($(1)_dir)/5_cts.odb
 $(1)-grt: $$($(1)_dir)/5_grt.odb
 $(1)-route: $$($(1)_dir)/5_route.odb
 $(1)-eco: $$($(1)_dir)/5_eco.odb
+$(1)-drive: $$($(1)_dir)/5_drive.odb
+$(1)-fix: $$($(1)_dir)/5_fix.odb
 $(1)-final: $$($(1)_dir)/6_final.odb
 $(1)-gds: $$($(1)_dir)/6_final.gds
 $(1)-views: $$(if $($(1).views),$$($(1)_dir)/views/$(1).lef)
@@ -185,7 +201,7 @@ all: $(LEVELS)
 synth: $(addsuffix -synth,$(LEVELS))
 place: $(addsuffix -dpl,$(LEVELS))
 views: $(addsuffix -views,$(LEVELS))
-images: $(foreach level,$(LEVELS),doc/images/$(level).png)
+images: $(foreach level,$(LEVELS),doc/images/$(level).png doc/images/$(level)_routed.png)
 
 # partition checks in CI
 ci-flow:

@@ -116,3 +116,26 @@ on the top's skid inputs) that covers the difference between the views and
 flat timing, about 10 ps. Neither is in the SDCs yet, since a change to the
 partition's SDC reruns both partitions and the top from synthesis.
 
+Transitions at the partition pins. The partitions are closed with a
+``BUFx4_ASAP7_75t_R`` driving each input at the pin, so their own timing and
+their Liberty views are exact only for sharp transitions there. On the
+release 1.0 layout the top left 374 of the partitions' 713 driven input pins
+over 80 ps at SS, up to 358 ps (``u_link_w/scan_in[2]``, behind a ``BUFx2``
+input buffer about 100 um away) and 328 ps (``sw_tx_flit`` pins driven by the
+crossbar's ``INVx1`` output inverters), and flat timing failed on such paths
+where the views passed them: from ``cfg_enable`` into ``u_link_w`` (pin at
+108 ps), -19.8 ps flat against +11.3 ps on the views, and from ``scan_in[14]``
+(pin at 358 ps), -16.2 ps flat against +48.4 ps. The top therefore keeps every
+partition input that it drives within 80 ps at SS, the bulk of the pins as
+routed (297 of 713 were under 80 ps), by sizing the driver or, where no size
+reaches it, a buffer midway (the top's drive repair, doc/flow.rst).
+
+Hold into the top from the partitions' outputs. The views' clock-to-output
+is a few ps kinder than flat timing: on the release 1.0 layout the worst such
+path held +5.0 ps at FF on the views and -0.04 ps flat (``u_link_e``'s
+``out_flit[18]`` into a crossbar skid register). Read with the partitions'
+arcs derated by 0.92 early in place of the SDC's 0.95, the views gave +0.1 ps
+on that layout, so the top's drive repair repairs hold with that derate. This
+stands in for the minimum delay named above, which would need the
+partitions' SDC changed.
+

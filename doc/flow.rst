@@ -25,6 +25,8 @@ clock tree  ``flow/common/cts.tcl``            ``5_cts.odb``         clock trees
 route       ``flow/common/global_route.tcl``   ``5_grt.odb``         global routing, repair on its parasitics, incremental rerouting
             ``flow/common/detail_route.tcl``   ``5_route.odb``       detailed routing, antenna check and repair
 last repair ``flow/common/eco.tcl``            ``5_eco.odb``         repair on the extracted routes, only changed nets routed again (levels with ``LEVEL.eco``)
+drive       ``flow/common/drive.tcl``          ``5_drive.odb``       drivers sized on the extracted routes, hold repaired, only changed nets routed again (levels with ``LEVEL.drive``)
+fix         ``flow/common/fix.tcl``            ``5_fix.odb``         one more round of the last repair on the drive repair's routes (levels with ``LEVEL.fix``)
 final       ``flow/common/final.tcl``          ``6_final.odb``       fill, extraction (``6_final.spef``), netlist (``6_final.v``), DEF, timing and clock reports
 GDS         ``scripts/gds.sh``                 ``6_final.gds``       KLayout stream of the DEF with the cell layouts and, at the top, the partitions' GDS
 views       ``flow/common/abstract.tcl``       ``views/LEVEL.lef``   abstract LEF, and a Liberty view for each corner (``views/LEVEL_ss.lib``, ``_tt``, ``_ff``)
@@ -244,16 +246,18 @@ Field Content
 7...  the flops, from ``scan_in`` to ``scan_out``
 ===== ==================================================================
 
-On the present placement the chains come out as below. At the top, the chains
-add 7.7 ps to the worst setup slack before repair (-0.2 to -7.9 ps), through
-the extra load of the hops on ``QN``.
+In run "release 1.0" the chains came out as below (the stage's log line; the
+hops over 20 um are from an earlier count of the partitions' chains, whose
+total hops are unchanged, and were not counted at the top on that run). On an
+earlier pass the top's chains added 7.7 ps to the worst setup slack before
+repair (-0.2 to -7.9 ps), through the extra load of the hops on ``QN``.
 
 ============= ====== ============== =========== ================
 Level         Chains Flops a chain  Hops (um)   Hops over 20 um
 ============= ====== ============== =========== ================
 dar_link_ns   4      521            3,166       4
 dar_link_ew   4      521            2,989       0
-dar_top       8      1,669 to 1,670 20,131      6
+dar_top       8      1,701 to 1,702 35,675      not counted
 ============= ====== ============== =========== ================
 
 ``scripts/check_chains.tcl`` traces each chain of a stitched database
@@ -502,6 +506,62 @@ in shift mode their budgets refer to another register than in func, and routes
 the 592 scan enable nets again in every round, because the router stopped on
 their SE pins in three sessions out of four on the fifth pass's routes. Up to
 three rounds are run (``runs/eco.rst``).
+
+Drive repair on the routes
+--------------------------
+
+A level that names a drive file (``LEVEL.drive``) takes one more stage after
+the last repair (``flow/common/drive.tcl``), in sessions of their own like a
+round of that repair. The last repair's slew repair works on wire-load
+estimates (``repair_design`` warns EST-0027, no estimated parasitics) and
+counted release 1.0's two slew misses at the top as repaired with nothing
+changed, so this stage measures each pin on the extracted routes instead.
+
+Its repair session (``flow/common/drive_repair.tcl``) extracts the last
+repair's routes and reads them at SS and FF. Its targets are every pin over
+Liberty's slew or capacitance limit, which it brings to ``drive_limit_slew``
+(300 ps, below the 320 ps limit), and every input pin of a hardened block
+(``drive_block_masters``) slower than ``drive_block_input_slew``. Each
+target's driver takes the smallest larger cell of its family and threshold
+flavour that meets its bounds, while the worst setup and hold slack over both
+corners stay at or above the margins (or where they were, if below). A driver
+that no size brings within its bounds takes the smallest size that brings its
+pins under the limit's bound, if they were over it, and else keeps its size;
+the stage's log lists each such driver. A trial that put a buffer midway on
+those nets instead (on the straight line to the targets, outside the macros)
+left the new nets without extracted parasitics in the session, and after
+routing the buffers drove longer wires than before: setup fell to -49.9 ps at
+SS (``scan_in[11]`` into ``u_link_s``) where it had been +4.8 ps (run "drive
+trial, buffers"), so buffers are not put in. A level may also have the hold
+repaired to its margin with the blocks' delay arcs derated further early
+(``drive_block_early_derate``, in place of the SDC's derate), where flat
+timing found the blocks' Liberty views kinder than the blocks' own netlists.
+The changed cells are legalised with every other cell locked, their nets lose
+their wires, and the routing sessions are the last repair's
+(``flow/common/eco_route.tcl``, DRT-1231 handled the same way, up to
+``drive_route_tries`` sessions).
+
+The top (``flow/dar_top/drive.tcl``) brings its partitions' input pins to 80
+ps at SS and repairs hold with the partitions' arcs derated by 0.92 early in
+place of the SDC's 0.95. The reasons, with the figures of release 1.0, are in
+doc/budgets.rst (Budgets against the top). The partitions take no such stage.
+
+The stage's session code for legalising, removing wires and restoring the
+untouched nets' global routes repeats that of ``flow/common/eco_repair.tcl``,
+which was left unchanged so that the last repair's stage, whose inputs it is,
+did not run again; sharing one file is an open item (README).
+
+A level that sets ``LEVEL.fix`` then takes one more round of the last repair
+on the drive repair's routes (``flow/common/fix.tcl``, stage ``5_fix``), with
+the last repair's own session scripts and settings, since the nets that the
+drive repair routed again move their neighbours' timing too. Before the round,
+``flow/common/fix_reopen.tcl`` reads the nets on which the drive repair's
+router left violations (``reports/5_drive_drc.rpt``), and the round's routing
+session routes them again without their wires. The top sets it: its drive
+repair's routes left setup at -2.6 ps at SS on one endpoint
+(``u_endpoint/build_next[35]``, +5.3 ps before) and two router markers on
+``cfg_enable`` at the M6 reserve band's edge beside ``u_link_w``.
+
 
 Final stage and GDS
 -------------------

@@ -1,8 +1,17 @@
 source flow/common/settings.tcl
 set repair_corners {SS FF}
 set clock_tree_built 1
-# a level with a last repair on its routes (ECO) finishes from that stage
-set stage_input [expr {[info exists ::env(ECO)] && $::env(ECO) ne "" ? "5_eco.odb" : "5_route.odb"}]
+# a level with a last repair on its routes (ECO), a drive repair after it (DRIVE) and a round of
+# the last repair after that (FIX) finishes from the last of them
+if {[info exists ::env(FIX)] && $::env(FIX) ne ""} {
+    set stage_input 5_fix.odb
+} elseif {[info exists ::env(DRIVE)] && $::env(DRIVE) ne ""} {
+    set stage_input 5_drive.odb
+} elseif {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
+    set stage_input 5_eco.odb
+} else {
+    set stage_input 5_route.odb
+}
 source flow/common/open.tcl
 source flow/common/report.tcl
 source flow/common/clock_pins.tcl
