@@ -125,17 +125,24 @@ input buffer about 100 um away) and 328 ps (``sw_tx_flit`` pins driven by the
 crossbar's ``INVx1`` output inverters), and flat timing failed on such paths
 where the views passed them: from ``cfg_enable`` into ``u_link_w`` (pin at
 108 ps), -19.8 ps flat against +11.3 ps on the views, and from ``scan_in[14]``
-(pin at 358 ps), -16.2 ps flat against +48.4 ps. The top therefore keeps every
-partition input that it drives within 80 ps at SS, the bulk of the pins as
-routed (297 of 713 were under 80 ps), by sizing the driver or, where no size
-reaches it, a buffer midway (the top's drive repair, doc/flow.rst).
+(pin at 358 ps), -16.2 ps flat against +48.4 ps. A budget for the top is
+therefore a transition at each partition input that it drives, such as the
+80 ps at SS that the bulk of the pins met as routed (297 of 713). A trial on
+the routed top sized 339 drivers to it (doc/flow.rst, Drive repair on the
+routes); 28 drivers with the longest wires, the scan and configuration input
+buffers among them, reach it with no size, and the sized inverters loaded
+their registers' outputs over the slew limit, so the trial is not in the flow
+and this budget is not yet met. Meeting it needs the top's scan and
+configuration ports nearer the partitions' pins, or repeaters placed with
+their wires estimated.
 
 Hold into the top from the partitions' outputs. The views' clock-to-output
 is a few ps kinder than flat timing: on the release 1.0 layout the worst such
 path held +5.0 ps at FF on the views and -0.04 ps flat (``u_link_e``'s
 ``out_flit[18]`` into a crossbar skid register). Read with the partitions'
 arcs derated by 0.92 early in place of the SDC's 0.95, the views gave +0.1 ps
-on that layout, so the top's drive repair repairs hold with that derate. This
-stands in for the minimum delay named above, which would need the
-partitions' SDC changed.
+on that layout. The trial above repaired hold with that derate (265 buffers);
+since the trial is not in the flow, neither is this repair, and the minimum
+delay named above, which would need the partitions' SDC changed, stays the
+fix to make.
 

@@ -25,8 +25,8 @@ clock tree  ``flow/common/cts.tcl``            ``5_cts.odb``         clock trees
 route       ``flow/common/global_route.tcl``   ``5_grt.odb``         global routing, repair on its parasitics, incremental rerouting
             ``flow/common/detail_route.tcl``   ``5_route.odb``       detailed routing, antenna check and repair
 last repair ``flow/common/eco.tcl``            ``5_eco.odb``         repair on the extracted routes, only changed nets routed again (levels with ``LEVEL.eco``)
-drive       ``flow/common/drive.tcl``          ``5_drive.odb``       drivers sized on the extracted routes, hold repaired, only changed nets routed again (levels with ``LEVEL.drive``)
-fix         ``flow/common/fix.tcl``            ``5_fix.odb``         one more round of the last repair on the drive repair's routes (levels with ``LEVEL.fix``)
+drive       ``flow/common/drive.tcl``          ``5_drive.odb``       trial, not in any level's flow: drivers sized on the extracted routes, hold repaired (``LEVEL.drive``)
+fix         ``flow/common/fix.tcl``            ``5_fix.odb``         trial, not in any level's flow: a round of the last repair after the drive repair (``LEVEL.fix``)
 final       ``flow/common/final.tcl``          ``6_final.odb``       fill, extraction (``6_final.spef``), netlist (``6_final.v``), DEF, timing and clock reports
 GDS         ``scripts/gds.sh``                 ``6_final.gds``       KLayout stream of the DEF with the cell layouts and, at the top, the partitions' GDS
 views       ``flow/common/abstract.tcl``       ``views/LEVEL.lef``   abstract LEF, and a Liberty view for each corner (``views/LEVEL_ss.lib``, ``_tt``, ``_ff``)
@@ -507,15 +507,20 @@ the 592 scan enable nets again in every round, because the router stopped on
 their SE pins in three sessions out of four on the fifth pass's routes. Up to
 three rounds are run (``runs/eco.rst``).
 
-Drive repair on the routes
---------------------------
+Drive repair on the routes (trial)
+----------------------------------
 
-A level that names a drive file (``LEVEL.drive``) takes one more stage after
-the last repair (``flow/common/drive.tcl``), in sessions of their own like a
-round of that repair. The last repair's slew repair works on wire-load
-estimates (``repair_design`` warns EST-0027, no estimated parasitics) and
-counted release 1.0's two slew misses at the top as repaired with nothing
-changed, so this stage measures each pin on the extracted routes instead.
+Two stages after the last repair were tried at the top on release 1.0's routes
+and are not in any level's flow: no level names them, and the trial is made
+with ``make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1
+build/dar_top/6_final.gds``. Their results are below and in
+``runs/drive.rst``. A level that names a drive file (``LEVEL.drive``) takes
+one more stage after the last repair (``flow/common/drive.tcl``), in sessions
+of their own like a round of that repair. The last repair's slew repair works
+on wire-load estimates (``repair_design`` warns EST-0027, no estimated
+parasitics) and counted release 1.0's two slew misses at the top as repaired
+with nothing changed, so this stage measures each pin on the extracted routes
+instead.
 
 Its repair session (``flow/common/drive_repair.tcl``) extracts the last
 repair's routes and reads them at SS and FF. Its targets are every pin over
@@ -541,10 +546,11 @@ their wires, and the routing sessions are the last repair's
 (``flow/common/eco_route.tcl``, DRT-1231 handled the same way, up to
 ``drive_route_tries`` sessions).
 
-The top (``flow/dar_top/drive.tcl``) brings its partitions' input pins to 80
-ps at SS and repairs hold with the partitions' arcs derated by 0.92 early in
-place of the SDC's 0.95. The reasons, with the figures of release 1.0, are in
-doc/budgets.rst (Budgets against the top). The partitions take no such stage.
+The top's drive file (``flow/dar_top/drive.tcl``) brings its partitions' input
+pins to 80 ps at SS and repairs hold with the partitions' arcs derated by 0.92
+early in place of the SDC's 0.95. The reasons, with the figures of release
+1.0, are in doc/budgets.rst (Budgets against the top). The partitions take no
+such stage.
 
 The stage's session code for legalising, removing wires and restoring the
 untouched nets' global routes repeats that of ``flow/common/eco_repair.tcl``,
@@ -557,11 +563,18 @@ the last repair's own session scripts and settings, since the nets that the
 drive repair routed again move their neighbours' timing too. Before the round,
 ``flow/common/fix_reopen.tcl`` reads the nets on which the drive repair's
 router left violations (``reports/5_drive_drc.rpt``), and the round's routing
-session routes them again without their wires. The top sets it: its drive
-repair's routes left setup at -2.6 ps at SS on one endpoint
+session routes them again without their wires. In the trial the drive repair's
+routes left setup at -2.6 ps at SS on one endpoint
 (``u_endpoint/build_next[35]``, +5.3 ps before) and two router markers on
-``cfg_enable`` at the M6 reserve band's edge beside ``u_link_w``.
-
+``cfg_enable`` at the edge of the routing blockage over ``u_link_w``'s M6 (its
+closed span beside a reserve band). The round brought setup to +5.6 ps and
+hold to +5.0 ps, but the router put the same two markers at the same place on
+new global routes with M6 closed around them, and the final layout had 12 pins
+over the slew limit at SS (up to 0.395 ns, most of them crossbar output
+registers' ``QN`` and the sized inverters' inputs), where release 1.0 had 2.
+The drive repair checks the limits only before its routing, and the larger
+inverters load the registers' outputs. The trial therefore stays out of the
+flow, and release 1.0's layout stands.
 
 Final stage and GDS
 -------------------

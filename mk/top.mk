@@ -22,11 +22,12 @@ dar_top.droute := flow/dar_top/droute.tcl
 # on a net that the repair did not touch, as on the fifth pass's routes at two flops' SE pins; the
 # stage then takes that net's wires off too and routes again in a new session
 dar_top.eco := flow/dar_top/eco.tcl
-# drivers sized up on the last repair's routes, where the routed wires leave a pin over the slew
-# limit or a partition input slower than the partitions' budget assumed
-dar_top.drive := flow/dar_top/drive.tcl
-# one more round of the last repair on the drive repair's routes
-dar_top.fix := 1
+# the drive repair and the round after it (flow/common/drive.tcl, fix.tcl) are not in the top's
+# flow: on release 1.0's routes they left 12 pins over the slew limit at SS and 2 router markers
+# (runs/drive.rst). The trial is made with
+#   make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds
+dar_top.drive ?=
+dar_top.fix ?=
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))

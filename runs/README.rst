@@ -105,6 +105,12 @@ release 1.0, flat                dar_top      final  -19.8 ps   -128.0 ps    -0.
 release 1.0, early sign-off      dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
 release 1.0, early sign-off      dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
 release 1.0, first top sign-off  dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+drive trial, buffers             dar_top      drive  -49.9 ps   -101.5 ps    +4.4    -         2       74,169         79.0%
+drive repair                     dar_top      drive  -2.6 ps    -2.6 ps      +3.9    -         2       74,141         79.0%
+fix, first round                 dar_top      fix    +5.6 ps    0            +5.0    -         2       -              -
+fix, new global routes           dar_top      fix    +5.6 ps    0            +5.0    -         2       -              -
+drive trial, final               dar_top      final  +5.6 ps    0            +5.0    -         2       74,159         79.0%
+drive trial, flat                dar_top      final  -17.4 ps   -45.9 ps     +2.1    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -173,3 +179,10 @@ marks a router that stopped. Run "latency check, fe7b366" is
 to the local port, halt 9, 286 s), and run "hand-off views, fifth pass" is
 ``make handoff handoff-check handoff-check-bad`` on the fifth pass's final
 layout (``dar_top_route.rst``); neither has a stage row.
+
+The ``drive`` and ``fix`` rows are the drive repair trial on release 1.0's
+routes (``drive.rst``), which is not in the flow; their DRC column counts the
+router's markers, and run "fix, first round, routing" (``signoff run --only
+routing`` on the first round's final layout, in its own folder) found the same
+two. "drive, first try" was stopped before routing and has no row.
+

@@ -1,31 +1,69 @@
-# the nets on which a routing session's router left violations, one pin of each, written for the
-# next routing session to route without their wires (ECO_REOPEN of flow/common/eco_route.tcl)
-source flow/common/settings.tcl
-read_db $build_dir/$::env(FIX_INPUT)
+# the nets on which the drive repair's router left violations lose their wires on the repaired
+# database, and get new global routes with the layers of the violations closed in a window
+# around each marker (fix_window, um), so that the router does not return to the same spot; every
+# other net keeps its global routes
+source flow/common/eco_setup.tcl
+set fix_window 1.0
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report $::env(FIX_DRC)
-set names {}
-if {[file exists $report]} {
-    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $report]] {
-        if {$name ni $names} {
-            lappend names $name
-        }
-    }
+if {![file exists $report]} {
+    error "no routing violation report $report"
 }
-set pins {}
+set names {}
+set windows {}
+set text [exec cat $report]
+foreach {match name x0 y0 x1 y1 layer} [regexp -all -inline \
+        {net:(\S+)\s*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    if {$name ni $names} {
+        lappend names $name
+    }
+    lappend windows [list $layer [expr {$x0 - $fix_window}] [expr {$y0 - $fix_window}] [expr {$x1 + $fix_window}] [expr {$y1 + $fix_window}]]
+}
+set markers [llength [regexp -all -inline -line {^violation type} $text]]
+if {$markers != [llength $windows]} {
+    error "$report holds $markers violations, and [llength $windows] of them were read with a net and a place"
+}
+puts "fix: [llength $names] nets with routing violations in [file tail $report]: [join $names {, }]"
+
+set guides [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend list [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $list
+}
+foreach window [lsort -unique $windows] {
+    lassign $window layer x0 y0 x1 y1
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+    puts [format "fix: %s closed to global routing over %.3f %.3f %.3f %.3f" $layer $x0 $y0 $x1 $y1]
+}
+global_route -start_incremental
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "$report names net $name, which the database does not have"
     }
-    set iterms [$net getITerms]
-    if {![llength $iterms]} {
-        error "net $name has no instance pin to reopen it by"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex $iterms 0]
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
-set file [open $::env(FIX_REOPEN) w]
-puts -nonewline $file [join $pins \n]
-close $file
-puts "fix: [llength $names] nets with routing violations in [file tail $report]: [join $names {, }]"
+global_route -end_incremental
+set restored 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {$name in $names || ![dict exists $guides $name]} continue
+    $net clearGuides
+    foreach guide [dict get $guides $name] {
+        lassign $guide layer via_layer x0 y0 x1 y1 congested connected
+        set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        $created setIsConnectedToTerm $connected
+    }
+    incr restored
+}
+puts "fix: [llength $names] nets without their wires and with new global routes, guides restored on $restored other nets"
+write_db $build_dir/$::env(ECO_PLACED)

@@ -21,7 +21,12 @@ drop, clocks and the levels check, and misses on slew at two crossbar pins at SS
 abut a partition pin (tool rows, each with an own check standing in). Flat
 timing across both levels, the project's own check, is complete in every mode and corner but misses setup by 19.8 ps at SS in
 func on a path through a partition pin, and hold by less than 0.1 ps at FF.
-The release section and the open items give the details.
+The release section and the open items give the details. A trial after the
+release, which sized drivers on the top's extracted routes to cure the slew
+miss and flat timing's cause, left the top worse (12 pins over the slew limit
+and 2 router markers) and is not in the flow (`runs/drive.rst`).
+
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.0, routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
@@ -71,9 +76,10 @@ Once the top's GDS was written, `make` was stopped at the start of its first
 sign-off run, and the rest of `make signoff` was run by its own commands side
 by side to fit the session: the three levels' `signoff run` (at 7, 7 and 12
 cores rather than 14), `make own-checks` and `make own-checks-bad`.
-`make own-checks` stops at its first failing step, so after flat timing
+`make own-checks` then stopped at its first failing step, so after flat timing
 failed, its last three steps (the reset simulations of the RTL and of the
-final netlists, and the latency check) were run by their own commands. A
+final netlists, and the latency check) were run by their own commands; it
+now runs every step and lists the failing ones at the end (commit 223c962). A
 first top run, made before the partitions had run in their own folders, said
 SIGNOFF FAIL on three items that were not of the design (the pending row
 `dar_top:slack` with nothing left under it, which is removed; `levels`, which
@@ -123,10 +129,11 @@ were tried again on the release layout and the command reads them as before.
 Beyond them:
 
 - Flat timing of both levels misses setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions (-16.2 ps), and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.0", `runs/release_flat.txt`). doc/budgets.rst gives the port enable budget that disagrees between the levels and its revision, which is not yet in the SDCs.
-- The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change.
+- The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change. A drive repair on the extracted routes was tried after the release (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers, the two missing pins' drivers among them, and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs, since the stage checks the limits only before its routing) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone and not cleared by new global routes around them). It is not in the flow, and its scripts stay for the next attempt; its session code repeats part of the last repair's, which is to be shared.
+- On the trial's final layout flat timing read setup -17.4 ps at SS (8 endpoints; release 1.0: -19.8 ps, 12) and hold +2.1 ps at FF (release 1.0: -0.04 ps), the hold repaired with the partitions' arcs derated 0.92 early (`runs/drive_flat.txt`).
+- Transitions at the partition pins are the cause found for flat timing's setup misses: 374 of the 713 partition inputs that the top drives were over 80 ps at SS on the release layout, up to 358 ps, where the partitions were closed with a `BUFx4` at each pin (doc/budgets.rst). The top has no transition budget at those pins yet; 28 of them, behind the scan and configuration input buffers and other long wires, reach none with any size of their driver.
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
 - The top's SRAMs are clocked at 574 to 589 ps against the registers' mean of 531.5 ps at SS (run "release 1.0", flat timing), later than the registers by about 50 ps.
-- `make own-checks` stops at its first failing step, so with flat timing failing it leaves out the reset simulations and the latency check, which release 1.0 ran by their own commands.
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
 - Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
@@ -155,9 +162,10 @@ KLayout technology and stream scripts are used where they lie), the
 | `make doc/images/dar_top_congestion.png` | the top's global-route overflow over its layout, to judge before detailed routing |
 | `make dar_top-bumps` | the top's bump feed points for sign-off (`signoff/dar_top_bumps.toml` is a copy) |
 | `make signoff` | every level from a clean build to GDS, `signoff run` on each, and the project's own checks with their broken inputs |
-| `make own-checks` | floorplan, SLVT and utilization on the final databases, chains, scan shift, flat timing, reset simulation and latency |
+| `make own-checks` | floorplan, SLVT and utilization on the final databases, chains, scan shift, flat timing, reset simulation and latency; every step runs, and the failing ones are listed at the end |
 | `make own-checks-bad` | each own check, and the bench's reset-gate assertion (`bench-reset-gate-bad`), on a broken input that must fail |
-| `make images` | the layout pictures in `doc/images/` |
+| `make images` | the layout pictures in `doc/images/`: each level at detailed placement, and routed (metal M2 to M7 from its GDS, `scripts/routed_image.py`) |
+| `make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds` | the top with the drive repair trial and the round after it (not the flow's top; `runs/drive.rst`) |
 | `python3 scripts/release_figures.py` | each level's sign-off verdict, misses, slack by mode and corner and other figures, from `build/signoff/*/report.json` (`runs/release_signoff.txt` is its output on release 1.0) |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `python3 model/dar_model.py check` | routing, delivery and CRC checks of the reference model |
