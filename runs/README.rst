@@ -105,6 +105,7 @@ release 1.0, flat                dar_top      final  -19.8 ps   -128.0 ps    -0.
 release 1.0, early sign-off      dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
 release 1.0, early sign-off      dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
 release 1.0, first top sign-off  dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+tool rows again, sign-off        dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
 drive trial, buffers             dar_top      drive  -49.9 ps   -101.5 ps    +4.4    -         2       74,169         79.0%
 drive repair                     dar_top      drive  -2.6 ps    -2.6 ps      +3.9    -         2       74,141         79.0%
 fix, first round                 dar_top      fix    +5.6 ps    0            +5.0    -         2       -              -
@@ -185,4 +186,9 @@ routes (``drive.rst``), which is not in the flow; their DRC column counts the
 router's markers, and run "fix, first round, routing" (``signoff run --only
 routing`` on the first round's final layout, in its own folder) found the same
 two. "drive, first try" was stopped before routing and has no row.
+Run "tool rows again" is ``signoff run signoff/dar_top.toml`` on release 1.0's
+top rebuilt by ``make`` from 5_eco (netlist and DEF identical to the
+release's), to try the two ``tool:`` rows again: SIGNOFF OPEN, the same two
+slew pins and the same 1,064 ports read as unbuffered and without
+parasitics; every other check as in release 1.0.
 

@@ -125,7 +125,7 @@ standing in: the 1,064 top ports that lie on a partition pin count as
 unbuffered (the top floorplan check's `feedthrough` item stands in, 1,064 of
 1,064 on the release layout) and as without parasitics (flat timing, which
 annotates them as abutments, stands in, with 0 unannotated drivers). Both
-were tried again on the release layout and the command reads them as before.
+were tried again on the release layout, in release 1.0 and once more after it (run "tool rows again", `runs/README.rst`), and the command reads them as before.
 Beyond them:
 
 - Flat timing of both levels misses setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions (-16.2 ps), and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.0", `runs/release_flat.txt`). doc/budgets.rst gives the port enable budget that disagrees between the levels and its revision, which is not yet in the SDCs.
