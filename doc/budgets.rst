@@ -118,31 +118,31 @@ partition's SDC reruns both partitions and the top from synthesis.
 
 Transitions at the partition pins. The partitions are closed with a
 ``BUFx4_ASAP7_75t_R`` driving each input at the pin, so their own timing and
-their Liberty views are exact only for sharp transitions there. On the
-release 1.0 layout the top left 374 of the partitions' 713 driven input pins
-over 80 ps at SS, up to 358 ps (``u_link_w/scan_in[2]``, behind a ``BUFx2``
-input buffer about 100 um away) and 328 ps (``sw_tx_flit`` pins driven by the
-crossbar's ``INVx1`` output inverters), and flat timing failed on such paths
-where the views passed them: from ``cfg_enable`` into ``u_link_w`` (pin at
-108 ps), -19.8 ps flat against +11.3 ps on the views, and from ``scan_in[14]``
+their Liberty views are exact only for sharp transitions there. On the release
+1.0 layout (run "release 1.0, readings", runs/drive.rst) the top left 374 of
+the partitions' 713 driven input pins over 80 ps at SS, up to 358 ps
+(``u_link_w/scan_in[2]``, behind a ``BUFx2`` input buffer about 100 um away)
+and 328 ps (``sw_tx_flit`` pins driven by the crossbar's ``INVx1`` output
+inverters), and flat timing failed on such paths where the views passed them
+(flat: run "release 1.0"): from ``cfg_enable`` into ``u_link_w`` (pin at 108
+ps), -19.8 ps flat against +11.3 ps on the views, and from ``scan_in[14]``
 (pin at 358 ps), -16.2 ps flat against +48.4 ps. A budget for the top is
-therefore a transition at each partition input that it drives, such as the
-80 ps at SS that the bulk of the pins met as routed (297 of 713). A trial on
-the routed top sized 339 drivers to it (doc/flow.rst, Drive repair on the
-routes); 28 drivers with the longest wires, the scan and configuration input
-buffers among them, reach it with no size, and the sized inverters loaded
-their registers' outputs over the slew limit, so the trial is not in the flow
-and this budget is not yet met. Meeting it needs the top's scan and
-configuration ports nearer the partitions' pins, or repeaters placed with
-their wires estimated.
+therefore a transition at each partition input that it drives, such as the 80
+ps at SS that the bulk of the pins met as routed (297 of 713). A trial on the
+routed top (run "drive repair") sized 339 drivers to it (doc/flow.rst, Drive
+repair on the routes); 28 drivers with the longest wires, the scan and
+configuration input buffers among them, reach it with no size, and the sized
+inverters loaded their registers' outputs over the slew limit, so the trial is
+not in the flow and this budget is not yet met. Meeting it needs the top's
+scan and configuration ports nearer the partitions' pins, or repeaters placed
+with their wires estimated.
 
-Hold into the top from the partitions' outputs. The views' clock-to-output
-is a few ps kinder than flat timing: on the release 1.0 layout the worst such
-path held +5.0 ps at FF on the views and -0.04 ps flat (``u_link_e``'s
-``out_flit[18]`` into a crossbar skid register). Read with the partitions'
-arcs derated by 0.92 early in place of the SDC's 0.95, the views gave +0.1 ps
-on that layout. The trial above repaired hold with that derate (265 buffers);
-since the trial is not in the flow, neither is this repair, and the minimum
-delay named above, which would need the partitions' SDC changed, stays the
-fix to make.
-
+Hold into the top from the partitions' outputs. The views' clock-to-output is
+a few ps kinder than flat timing: on the release 1.0 layout (runs "release
+1.0" and "release 1.0, readings") the worst such path held +5.0 ps at FF on
+the views and -0.04 ps flat (``u_link_e``'s ``out_flit[18]`` into a crossbar
+skid register). Read with the partitions' arcs derated by 0.92 early in place
+of the SDC's 0.95, the views gave +0.1 ps on that layout. The trial above
+repaired hold with that derate (265 buffers, run "drive repair"); since the
+trial is not in the flow, neither is this repair, and the minimum delay named
+above, which would need the partitions' SDC changed, stays the fix to make.

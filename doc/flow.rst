@@ -518,9 +518,9 @@ build/dar_top/6_final.gds``. Their results are below and in
 one more stage after the last repair (``flow/common/drive.tcl``), in sessions
 of their own like a round of that repair. The last repair's slew repair works
 on wire-load estimates (``repair_design`` warns EST-0027, no estimated
-parasitics) and counted release 1.0's two slew misses at the top as repaired
-with nothing changed, so this stage measures each pin on the extracted routes
-instead.
+parasitics) and counted release 1.0's two slew misses at the top (run "release
+1.0") as repaired with nothing changed, so this stage measures each pin on the
+extracted routes instead.
 
 Its repair session (``flow/common/drive_repair.tcl``) extracts the last
 repair's routes and reads them at SS and FF. Its targets are every pin over
@@ -564,17 +564,18 @@ drive repair routed again move their neighbours' timing too. Before the round,
 ``flow/common/fix_reopen.tcl`` reads the nets on which the drive repair's
 router left violations (``reports/5_drive_drc.rpt``), and the round's routing
 session routes them again without their wires. In the trial the drive repair's
-routes left setup at -2.6 ps at SS on one endpoint
+routes (run "drive repair") left setup at -2.6 ps at SS on one endpoint
 (``u_endpoint/build_next[35]``, +5.3 ps before) and two router markers on
 ``cfg_enable`` at the edge of the routing blockage over ``u_link_w``'s M6 (its
 closed span beside a reserve band). The round brought setup to +5.6 ps and
-hold to +5.0 ps, but the router put the same two markers at the same place on
-new global routes with M6 closed around them, and the final layout had 12 pins
-over the slew limit at SS (up to 0.395 ns, most of them crossbar output
-registers' ``QN`` and the sized inverters' inputs), where release 1.0 had 2.
-The drive repair checks the limits only before its routing, and the larger
-inverters load the registers' outputs. The trial therefore stays out of the
-flow, and release 1.0's layout stands.
+hold to +5.0 ps (run "fix, new global routes"), but the router put the same
+two markers at the same place on new global routes with M6 closed around them,
+and the final layout (run "drive trial, final") had 12 pins over the slew
+limit at SS (up to 0.395 ns, most of them crossbar output registers' ``QN``
+and the sized inverters' inputs), where run "release 1.0" had 2. The drive
+repair checks the limits only before its routing, and the larger inverters
+load the registers' outputs. The trial therefore stays out of the flow, and
+release 1.0's layout stands.
 
 Final stage and GDS
 -------------------

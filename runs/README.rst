@@ -105,11 +105,15 @@ release 1.0, flat                dar_top      final  -19.8 ps   -128.0 ps    -0.
 release 1.0, early sign-off      dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
 release 1.0, early sign-off      dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
 release 1.0, first top sign-off  dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+release 1.0, readings            dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+drive, first try                 dar_top      drive  -1,196 ps  -592,196 ps  +5.0    -         -       73,876         78.9%
+drive, hold uncertainty          dar_top      drive  +4.8 ps    0            +5.0    -         -       -              -
 tool rows again, sign-off        dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
 drive trial, buffers             dar_top      drive  -49.9 ps   -101.5 ps    +4.4    -         2       74,169         79.0%
 drive repair                     dar_top      drive  -2.6 ps    -2.6 ps      +3.9    -         2       74,141         79.0%
 fix, first round                 dar_top      fix    +5.6 ps    0            +5.0    -         2       -              -
 fix, new global routes           dar_top      fix    +5.6 ps    0            +5.0    -         2       -              -
+fix, first round, routing        dar_top      final  -          -            -       -         2       -              -
 drive trial, final               dar_top      final  +5.6 ps    0            +5.0    -         2       74,159         79.0%
 drive trial, flat                dar_top      final  -17.4 ps   -45.9 ps     +2.1    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
@@ -185,7 +189,12 @@ The ``drive`` and ``fix`` rows are the drive repair trial on release 1.0's
 routes (``drive.rst``), which is not in the flow; their DRC column counts the
 router's markers, and run "fix, first round, routing" (``signoff run --only
 routing`` on the first round's final layout, in its own folder) found the same
-two. "drive, first try" was stopped before routing and has no row.
+two. "drive, first try" (sizes judged only through the drivers' own pins;
+its figures are the session's after sizing) and "drive, hold uncertainty"
+(the hold repair tried with a pin uncertainty, which OpenSTA did not apply)
+were stopped before or in their routing and wrote no database. "release 1.0,
+readings" are OpenSTA sessions on the release layout that found the causes
+in ``drive.rst``; their figures are the release's.
 Run "tool rows again" is ``signoff run signoff/dar_top.toml`` on release 1.0's
 top rebuilt by ``make`` from 5_eco (netlist and DEF identical to the
 release's), to try the two ``tool:`` rows again: SIGNOFF OPEN, the same two

@@ -11,7 +11,10 @@ its extraction, at SS (setup) and FF (hold) in func, unless marked sign-off.
 Release 1.0's causes
 --------------------
 
-On the release layout (``6_final.odb`` with its SPEF, func, SS):
+Run "release 1.0, readings" is a set of OpenSTA sessions on the release
+layout (``6_final.odb`` with its SPEF and the partitions' views, func; SS for
+slew and setup, FF for hold), made to find the causes below; it changes
+nothing:
 
 - The two pins over the 0.32 ns slew limit are
   ``u_switch/u_xbar/_13297_/B`` (0.358 ns; net driven by
@@ -32,32 +35,39 @@ On the release layout (``6_final.odb`` with its SPEF, func, SS):
 Runs
 ----
 
-======================  =======  =========  =========  ======  ==========================================
-Run                     Stage    Setup SS   TNS        Hold FF Notes
-======================  =======  =========  =========  ======  ==========================================
-drive, first try        5_drive  -1,196 ps  -592,196   +5.0    sizes judged by slack through the driver's
-                                                               own pins only, and a driver short of its
-                                                               bound took its family's largest size
-                                                               (``BUFx24``, ``INVx13``); stopped before
-                                                               routing
-drive trial, buffers    5_drive  -49.9 ps   -101.5 ps  +4.4    sizes within floors on the worst setup and
-                                                               hold; 334 sized, 28 buffered midway; 265
-                                                               hold buffers; routed in one session, 2
-                                                               router markers on ``cfg_enable``
-drive repair            5_drive  -2.6 ps    -2.6 ps    +3.9    339 sized, 28 listed short of the bound, no
-                                                               buffer; 265 hold buffers; 2 router markers
-                                                               on ``cfg_enable``
-fix, first round        5_fix    +5.6 ps    0          +5.0    one round of the last repair; the net with
-                                                               markers routed again on its old global
-                                                               routes: the same 2 markers
-fix, new global routes  5_fix    +5.6 ps    0          +5.0    the same round, the net with markers on new
-                                                               global routes with M6 closed 1 um around
-                                                               each marker: the same 2 markers, 32 nm
-                                                               from the first place
-drive trial, final      final    +5.6 ps    0          +5.0    74,159 cells, utilization 79.0%; 12 pins over
-                                                               the slew limit at SS (OpenSTA on its SPEF);
-                                                               flat -17.4 ps setup, +2.1 ps hold
-======================  =======  =========  =========  ======  ==========================================
+========================  =======  =========  =========  =======  ==========================================
+Run                       Stage    Setup SS   TNS        Hold FF  Notes
+========================  =======  =========  =========  =======  ==========================================
+drive, first try          5_drive  -1,196 ps  -592,196   +5.0     sizes judged by slack through the driver's
+                                                                  own pins only, and a driver short of its
+                                                                  bound took its family's largest size
+                                                                  (``BUFx24``, ``INVx13``); stopped before
+                                                                  routing
+drive, hold uncertainty   5_drive  -          -          +5.0     the sizing of the trial below, with 15 ps of
+                                                                  hold uncertainty set on the clock pins of
+                                                                  the 2,853 registers behind the partitions'
+                                                                  outputs in place of the derate: OpenSTA
+                                                                  left hold at +5.0 ps (no violation found),
+                                                                  so the pin uncertainty had no effect;
+                                                                  stopped in its routing
+drive trial, buffers      5_drive  -49.9 ps   -101.5 ps  +4.4     sizes within floors on the worst setup and
+                                                                  hold; 334 sized, 28 buffered midway; 265
+                                                                  hold buffers; routed in one session, 2
+                                                                  router markers on ``cfg_enable``
+drive repair              5_drive  -2.6 ps    -2.6 ps    +3.9     339 sized, 28 listed short of the bound, no
+                                                                  buffer; 265 hold buffers; 2 router markers
+                                                                  on ``cfg_enable``
+fix, first round          5_fix    +5.6 ps    0          +5.0     one round of the last repair; the net with
+                                                                  markers routed again on its old global
+                                                                  routes: the same 2 markers
+fix, new global routes    5_fix    +5.6 ps    0          +5.0     the same round, the net with markers on new
+                                                                  global routes with M6 closed 1 um around
+                                                                  each marker: the same 2 markers, 32 nm
+                                                                  from the first place
+drive trial, final        final    +5.6 ps    0          +5.0     74,159 cells, utilization 79.0%; 12 pins over
+                                                                  the slew limit at SS (OpenSTA on its SPEF);
+                                                                  flat -17.4 ps setup, +2.1 ps hold
+========================  =======  =========  =========  =======  ==========================================
 
 Drive, first try. Each size was accepted while the setup and hold slack
 through the driver's own pins stayed above the margins. That misses paths

@@ -24,7 +24,7 @@ func on a path through a partition pin, and hold by less than 0.1 ps at FF.
 The release section and the open items give the details. A trial after the
 release, which sized drivers on the top's extracted routes to cure the slew
 miss and flat timing's cause, left the top worse (12 pins over the slew limit
-and 2 router markers) and is not in the flow (`runs/drive.rst`).
+and 2 router markers, run "drive trial, final") and is not in the flow (`runs/drive.rst`).
 
 <img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.0, routed: metal M2 to M7 from the GDS">
 
@@ -129,9 +129,9 @@ were tried again on the release layout, in release 1.0 and once more after it (r
 Beyond them:
 
 - Flat timing of both levels misses setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions (-16.2 ps), and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.0", `runs/release_flat.txt`). doc/budgets.rst gives the port enable budget that disagrees between the levels and its revision, which is not yet in the SDCs.
-- The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change. A drive repair on the extracted routes was tried after the release (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers, the two missing pins' drivers among them, and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs, since the stage checks the limits only before its routing) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone and not cleared by new global routes around them). It is not in the flow, and its scripts stay for the next attempt; its session code repeats part of the last repair's, which is to be shared.
-- On the trial's final layout flat timing read setup -17.4 ps at SS (8 endpoints; release 1.0: -19.8 ps, 12) and hold +2.1 ps at FF (release 1.0: -0.04 ps), the hold repaired with the partitions' arcs derated 0.92 early (`runs/drive_flat.txt`).
-- Transitions at the partition pins are the cause found for flat timing's setup misses: 374 of the 713 partition inputs that the top drives were over 80 ps at SS on the release layout, up to 358 ps, where the partitions were closed with a `BUFx4` at each pin (doc/budgets.rst). The top has no transition budget at those pins yet; 28 of them, behind the scan and configuration input buffers and other long wires, reach none with any size of their driver.
+- The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change. A drive repair on the extracted routes was tried after the release (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers, the two missing pins' drivers among them, and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs, since the stage checks the limits only before its routing) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them). It is not in the flow, and its scripts stay for the next attempt; its session code repeats part of the last repair's, which is to be shared.
+- On the trial's final layout flat timing (run "drive trial, flat") read setup -17.4 ps at SS (8 endpoints; release 1.0: -19.8 ps, 12) and hold +2.1 ps at FF (release 1.0: -0.04 ps), the hold repaired with the partitions' arcs derated 0.92 early (`runs/drive_flat.txt`).
+- Transitions at the partition pins are the cause found for flat timing's setup misses: 374 of the 713 partition inputs that the top drives were over 80 ps at SS on the release layout (run "release 1.0, readings"), up to 358 ps, where the partitions were closed with a `BUFx4` at each pin (doc/budgets.rst). The top has no transition budget at those pins yet; 28 of them, behind the scan and configuration input buffers and other long wires, reach none with any size of their driver.
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
 - The top's SRAMs are clocked at 574 to 589 ps against the registers' mean of 531.5 ps at SS (run "release 1.0", flat timing), later than the registers by about 50 ps.
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
