@@ -129,7 +129,7 @@ $$($(1)_dir)/5_eco.md5: $$($(1)_dir)/5_route.odb flow/common/eco.tcl flow/common
 $$($(1)_dir)/5_eco.odb: $$($(1)_dir)/5_eco.md5
 	$$(call run_openroad,$(1),5_eco,flow/common/eco.tcl)
 
-$$($(1)_dir)/5_drive.md5: $$($(1)_dir)/5_eco.odb flow/common/drive.tcl flow/common/drive_repair.tcl flow/common/drive_settings.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) $($(1).drive) FORCE
+$$($(1)_dir)/5_drive.md5: $$($(1)_dir)/5_eco.odb flow/common/drive.tcl flow/common/drive_repair.tcl flow/common/drive_check.tcl flow/common/drive_settings.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) $($(1).drive) FORCE
 	$$(stamp)
 $$($(1)_dir)/5_drive.odb: $$($(1)_dir)/5_drive.md5
 	$$(call run_openroad,$(1),5_drive,flow/common/drive.tcl)

@@ -22,11 +22,13 @@ dar_top.droute := flow/dar_top/droute.tcl
 # on a net that the repair did not touch, as on the fifth pass's routes at two flops' SE pins; the
 # stage then takes that net's wires off too and routes again in a new session
 dar_top.eco := flow/dar_top/eco.tcl
-# the drive repair and the round after it (flow/common/drive.tcl, fix.tcl) are not in the top's
-# flow: on release 1.0's routes they left 12 pins over the slew limit at SS and 2 router markers
-# (runs/drive.rst). The trial is made with
+# the slew repair on the routes (flow/common/drive.tcl with flow/dar_top/slew.tcl): the drivers of
+# pins over a limit on the last repair's extracted routes are sized, and the limits are checked
+# again on the new routes. The drive trial, which also sized the drivers of partition inputs,
+# and the round after it (fix.tcl) left 12 pins over the slew limit at SS and 2 router markers
+# on release 1.0's routes (runs/drive.rst), and are not in the flow; the trial is made with
 #   make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds
-dar_top.drive ?=
+dar_top.drive ?= flow/dar_top/slew.tcl
 dar_top.fix ?=
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl

@@ -62,3 +62,12 @@ for {set try 1} {1} {incr try} {
 }
 file delete $build_dir/$placed
 puts "drive repair: routed in $try session(s), [llength $pins] pin(s) without access point"
+
+# the limits are checked again on the new routes, since a larger driver loads its own driver
+set log $build_dir/logs/${stage}_check.log
+set failed [drive_session flow/common/drive_check.tcl $log [list ECO_INPUT=$stage.odb ECO_STAGE=$stage]]
+drive_echo $log {{^drive check:} {^\[ERROR} {^Error}}
+if {$failed} {
+    file rename -force $build_dir/$stage.odb $build_dir/${stage}_unchecked.odb
+    error "the drive repair's routes fail its check (logs/${stage}_check.log); the database is kept as ${stage}_unchecked.odb"
+}
