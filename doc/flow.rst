@@ -507,20 +507,35 @@ the 592 scan enable nets again in every round, because the router stopped on
 their SE pins in three sessions out of four on the fifth pass's routes. Up to
 three rounds are run (``runs/eco.rst``).
 
-Drive repair on the routes (trial)
-----------------------------------
+Drive repair on the routes
+--------------------------
 
-Two stages after the last repair were tried at the top on release 1.0's routes
-and are not in any level's flow: no level names them, and the trial is made
-with ``make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1
-build/dar_top/6_final.gds``. Their results are below and in
-``runs/drive.rst``. A level that names a drive file (``LEVEL.drive``) takes
-one more stage after the last repair (``flow/common/drive.tcl``), in sessions
-of their own like a round of that repair. The last repair's slew repair works
-on wire-load estimates (``repair_design`` warns EST-0027, no estimated
+A level that names a drive file (``LEVEL.drive``) takes one more stage after
+the last repair (``flow/common/drive.tcl``, stage ``5_drive``), in sessions of
+their own like a round of that repair. The last repair's slew repair works on
+wire-load estimates (``repair_design`` warns EST-0027, no estimated
 parasitics) and counted release 1.0's two slew misses at the top (run "release
 1.0") as repaired with nothing changed, so this stage measures each pin on the
-extracted routes instead.
+extracted routes instead, and checks the limits again on its own routes
+(``flow/common/drive_check.tcl``: the routed database extracted in a session
+of its own and read at SS and FF; the stage fails if a pin is over a slew or
+capacitance limit). The check failed on release 1.0's routes (2 pins, the two
+above) and passed on the top's routes after the stage (run "slew repair").
+
+The top names ``flow/dar_top/slew.tcl``: only the drivers of pins over a
+limit are sized. On release 1.0's routes that sized
+``u_switch/u_xbar/place10442`` from ``BUFx2`` to ``BUFx3`` and
+``u_switch/u_xbar/_19463_`` from ``INVx1`` to ``INVx2``, and routed their four
+nets again in one session with 0 router violations; setup +4.8 ps at SS and
+hold +5.0 ps at FF on the flow's extraction, as before (run "slew repair").
+The partitions take no such stage.
+
+A wider drive repair was tried first and is not in the flow: the trial's
+drive file (``flow/dar_top/drive.tcl``) also brought the partitions' input pins
+to 80 ps at SS and repaired hold with the partitions' arcs derated 0.92 early,
+and one more round of the last repair followed (below). It is made with
+``make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1
+build/dar_top/6_final.gds``; its results are below and in ``runs/drive.rst``.
 
 Its repair session (``flow/common/drive_repair.tcl``) extracts the last
 repair's routes and reads them at SS and FF. Its targets are every pin over
@@ -546,11 +561,10 @@ their wires, and the routing sessions are the last repair's
 (``flow/common/eco_route.tcl``, DRT-1231 handled the same way, up to
 ``drive_route_tries`` sessions).
 
-The top's drive file (``flow/dar_top/drive.tcl``) brings its partitions' input
-pins to 80 ps at SS and repairs hold with the partitions' arcs derated by 0.92
-early in place of the SDC's 0.95. The reasons, with the figures of release
-1.0, are in doc/budgets.rst (Budgets against the top). The partitions take no
-such stage.
+The trial's drive file (``flow/dar_top/drive.tcl``) brings the partitions'
+input pins to 80 ps at SS and repairs hold with the partitions' arcs derated by
+0.92 early in place of the SDC's 0.95. The reasons, with the figures of release
+1.0, are in doc/budgets.rst (Budgets against the top).
 
 The stage's session code for legalising, removing wires and restoring the
 untouched nets' global routes repeats that of ``flow/common/eco_repair.tcl``,
@@ -574,8 +588,9 @@ and the final layout (run "drive trial, final") had 12 pins over the slew
 limit at SS (up to 0.395 ns, most of them crossbar output registers' ``QN``
 and the sized inverters' inputs), where run "release 1.0" had 2. The drive
 repair checks the limits only before its routing, and the larger inverters
-load the registers' outputs. The trial therefore stays out of the flow, and
-release 1.0's layout stands.
+load the registers' outputs. The trial therefore stays out of the flow; the
+stage now checks the limits after its routing, and the top's flow names only
+its slew repair.
 
 Final stage and GDS
 -------------------

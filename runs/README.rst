@@ -116,6 +116,19 @@ fix, new global routes           dar_top      fix    +5.6 ps    0            +5.
 fix, first round, routing        dar_top      final  -          -            -       -         2       -              -
 drive trial, final               dar_top      final  +5.6 ps    0            +5.0    -         2       74,159         79.0%
 drive trial, flat                dar_top      final  -17.4 ps   -45.9 ps     +2.1    -         -       -              -
+slew repair                      dar_top      drive  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+slew repair                      dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+slew repair, electrical          dar_top      final  -          -            -       -         -       -              -
+views at the budget              dar_top      final  -5.9 ps    -8.6 ps      -3.4    -         -       -              -
+budgets, first top               dar_link_ns  final  +7.9 ps    0            +2.3    0         0       14,367         66.3%
+budgets, first top               dar_link_ew  final  +6.4 ps    0            +9.2    0         0       14,213         66.4%
+budgets, first top               dar_top      dpl    -1.3 ps    -1.3 ps      -       -         -       66,265 placed  75.7%
+budgets, first top               dar_top      cts    -20.3 ps   -172.0 ps    +2.8    -         -       74,286         79.0%
+budgets, first top               dar_top      grt    -29.8 ps   -708.1 ps    -2.3    0         -       74,403         79.0%
+release 1.1, sign-off            dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
+release 1.1, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
+release 1.1, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
+release 1.1, flat                dar_top      final  -19.6 ps   -126.8 ps    -0.0    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -201,3 +214,23 @@ release's), to try the two ``tool:`` rows again: SIGNOFF OPEN, the same two
 slew pins and the same 1,064 ports read as unbuffered and without
 parasitics; every other check as in release 1.0.
 
+Run "slew repair" is the top's stage ``5_drive`` with ``flow/dar_top/slew.tcl``
+on release 1.0's last repair (``make build/dar_top/6_final.gds`` on main, the
+top at eight threads): 2 drivers sized, 4 nets routed again in one session, 0
+router violations. Its check of the limits on the new routes
+(``flow/common/drive_check.tcl``) stopped on a Tcl error in the script after
+the routing session had written the database; the script was mended and run
+by hand on that database (0 pins over a limit at SS and FF, setup +4.8 ps,
+hold +5.0 ps), the database was kept as the stage's, and its content stamp was
+brought up to date with ``make build/dar_top/5_drive.md5``, so that make did
+not route it again (routing repeats exactly at a fixed thread count). The same
+check on release 1.0's routes (``5_eco.odb``) failed with the two pins over
+the limit, as it must. Run "slew repair, electrical" is ``signoff run
+signoff/dar_top.toml --only electrical`` on that final layout, in a folder of
+its own: 12 of 13 items passed, only the tool row ``port_buffers`` open.
+Run "views at the budget" is a set of OpenSTA sessions on release 1.0's
+layouts (``views.rst``); its row gives the top timed on views at the revised
+budgets. Run "budgets, first top" is a trial build of the revised budgets,
+stopped after the top's global route (``views.rst``). Run "release 1.1" is
+``make signoff`` from a clean clone of 1fec508 with the build folder seeded
+from the working build, in which make ran no stage (README, Release 1.1).

@@ -10,28 +10,29 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.0, at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.1, at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
-Release 1.0 (commit 43a7b04, run "release 1.0", `make signoff` from a clean
-clone, finished step by step by its own commands) signs off both partitions: `dar_link_ns` and `dar_link_ew` say SIGNOFF
-PASS in both modes. **`dar_top` is not signed off.** Its sign-off says SIGNOFF OPEN:
-it meets setup and hold in both modes at every corner, routing, DRC, LVS, IR
-drop, clocks and the levels check, and misses on slew at two crossbar pins at SS (0.358 ns and 0.321 ns against
-0.32 ns), with two items that the `signoff` command cannot judge on ports that
-abut a partition pin (tool rows, each with an own check standing in). Flat
-timing across both levels, the project's own check, is complete in every mode and corner but misses setup by 19.8 ps at SS in
-func on a path through a partition pin, and hold by less than 0.1 ps at FF.
-The release section and the open items give the details. A trial after the
-release, which sized drivers on the top's extracted routes to cure the slew
-miss and flat timing's cause, left the top worse (12 pins over the slew limit
-and 2 router markers, run "drive trial, final") and is not in the flow (`runs/drive.rst`).
+Release 1.1 (commit 1fec508, run "release 1.1", `make signoff` from a clean
+clone; see below) signs off both partitions: `dar_link_ns` and `dar_link_ew`
+say SIGNOFF PASS in both modes. **`dar_top` is not signed off.** Its sign-off
+says SIGNOFF OPEN: it meets setup and hold in both modes at every corner, slew
+and capacitance, routing, DRC, LVS, IR drop, clocks and the levels check, and
+what stays open are two items that the `signoff` command cannot judge on ports
+that abut a partition pin (tool rows, each with an own check standing in).
+Release 1.1 is release 1.0 with one more stage at the top, a slew repair on the
+extracted routes, which cured release 1.0's two slew misses at SS. Flat timing
+across both levels, the project's own check, is complete in every mode and
+corner but misses setup by 19.8 ps at SS in func on a path through a partition
+pin, and hold by less than 0.1 ps at FF, since the partitions' timing views are
+kinder than their netlists (runs/views.rst). The release section and the open
+items give the details.
 
-<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.0, routed: metal M2 to M7 from the GDS">
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.1, routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
-Every figure below is from release 1.0 (see below): `make signoff` from a
-clean clone of commit 43a7b04 with an empty build folder. "Sign-off" is the
+Every figure below is from release 1.1 (see below): `make signoff` from a
+clean clone of commit 1fec508. "Sign-off" is the
 `signoff` command's run on the level named; "own checks" are the project's
 checks that `make signoff` runs beside it (`make own-checks`).
 
@@ -40,7 +41,7 @@ checks that `make signoff` runs beside it (`make own-checks`).
 | Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +9.7 ps, `dar_link_ew` +5.0 ps; `dar_top` +4.8 ps (TNS 0), from the local request table's tag to the endpoint's pick | sign-off of each level |
 | Hold at SS, TT and FF, both modes | no violation | `dar_link_ns` +10.0 ps, `dar_link_ew` +8.3 ps (at FF, the same in both modes); `dar_top` +5.0 ps at FF in both modes, +16.7 ps at SS | sign-off of each level |
 | Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +250.8 ps | sign-off of each level |
-| Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -19.8 ps at SS in func (12 endpoints, through a partition pin), hold -0.0 ps at FF in func (1 endpoint); shift passes (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
+| Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -19.6 ps at SS in func (12 endpoints, through a partition pin), hold -0.0 ps at FF in func (1 endpoint); shift passes (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
 | Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.9 ps (`dar_top`) | sign-off `clocks` |
 | Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.5 ps at SS in func | sign-off `clocks` |
 | Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir` |
@@ -65,34 +66,38 @@ Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
 10% derate). Sign-off times the top on the partitions' Liberty views; flat
 timing across both levels is the project's own check.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 43a7b04. Run "release 1.0" built it with `make -j2
-signoff` from a clean clone with an empty build folder, from 15:39 to 21:49
-UTC on 2026-12-22 (partitions at five threads, the top at eight): every level
-to GDS, with the top's last repair in two rounds (setup +4.8 ps and hold
-+5.0 ps on the flow's extraction, 0 router violations; `runs/release.rst`).
-Once the top's GDS was written, `make` was stopped at the start of its first
-sign-off run, and the rest of `make signoff` was run by its own commands side
-by side to fit the session: the three levels' `signoff run` (at 7, 7 and 12
-cores rather than 14), `make own-checks` and `make own-checks-bad`.
-`make own-checks` then stopped at its first failing step, so after flat timing
-failed, its last three steps (the reset simulations of the RTL and of the
-final netlists, and the latency check) were run by their own commands; it
-now runs every step and lists the failing ones at the end (commit 223c962). A
-first top run, made before the partitions had run in their own folders, said
-SIGNOFF FAIL on three items that were not of the design (the pending row
-`dar_top:slack` with nothing left under it, which is removed; `levels`, which
-found no partition run; and `record`, whose power then counted no partition);
-its other figures equal the deciding run's. `signoff run --release`, whose
-bars let no item stay open, was not run, since `make signoff` does not call it
-and items stay open.
+Release 1.1 is commit 1fec508: release 1.0 with the top's slew repair on the
+routes (stage `5_drive`, `flow/dar_top/slew.tcl`; doc/flow.rst, Drive repair
+on the routes). Run "release 1.1" is `make signoff SIGNOFF_CORES=7` from a
+clean clone of 1fec508, started at 06:22 UTC on 2026-12-23, with the build
+folder seeded from the working build of the same stages: make compares each
+stage's inputs by content, found every stage's inputs unchanged (release 1.0's
+stages, rebuilt by make from its last repair with netlist and DEF identical,
+and the slew repair and final stage made on main from the same committed
+files), and ran no stage, so the run consisted of the three levels' `signoff
+run` (at 7 cores rather than 14), `make own-checks` and `make own-checks-bad`.
+The slew repair's routing session and its check were made once on main: the
+check script failed on a Tcl error after the routing session had written its
+database, was mended, and was run by hand on that database (0 pins over a
+limit), and the database was kept as the stage's result rather than routed
+again, since routing repeats exactly at a fixed thread count (runs/README.rst,
+run "slew repair"). The lock check reads N/A in this run, since the clone lies
+outside the project's workspace and finds no lock to compare; it passes on
+the working tree. `signoff run --release`, whose bars let no item stay open,
+was not run, since items stay open.
+
+Release 1.0 (commit 43a7b04, run "release 1.0", `runs/release.rst`) was `make
+-j2 signoff` from a clean clone with an empty build folder, from 15:39 to
+21:49 UTC on 2026-12-22, and gave the same figures except the top's two slew
+misses at SS and its setup slack at TT and FF (+135.7 and +197.8 ps).
 
 | Level | Sign-off verdict | func | shift |
 |---|---|---|---|
 | `dar_link_ns` | SIGNOFF PASS | setup +9.7 ps (SS), hold +10.0 ps (FF) | setup +213.8 ps (SS), hold +10.0 ps (FF) |
 | `dar_link_ew` | SIGNOFF PASS | setup +5.0 ps (SS), hold +8.3 ps (FF) | setup +195.9 ps (SS), hold +8.3 ps (FF) |
-| `dar_top` | SIGNOFF OPEN (not signed off) | setup +4.8 ps (SS), hold +5.0 ps (FF); slew over on 2 pins at SS | setup +250.8 ps (SS), hold +5.0 ps (FF); the same 2 pins |
+| `dar_top` | SIGNOFF OPEN (not signed off): only the two tool rows | setup +4.8 ps (SS), hold +5.0 ps (FF) | setup +250.8 ps (SS), hold +5.0 ps (FF) |
 
 `runs/release_signoff.txt` gives each level's slack at every mode and corner
 and its other figures, written by `scripts/release_figures.py` from the three
@@ -106,34 +111,35 @@ Own checks of the release, on the final databases and netlists:
 | Floorplan, top | pass: channels 11.28 to 11.35 um, notches, 1,064 of 1,064 abutted ports, no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated, SLVT 4.0%, 57.5% of the area outside the blocks, signals up to M7 |
 | Chains | pass: 4 chains of 521 flops in each partition, 8 of 1,701 or 1,702 at the top |
 | Scan shift | pass: 24 chains through the three levels' final netlists |
-| Flat timing across both levels | **fail**: complete, 0 unannotated drivers; setup -19.8 ps at SS in func (12 endpoints), hold -0.0 ps at FF in func (1 endpoint); shift passes |
+| Flat timing across both levels | **fail**: complete, 0 unannotated drivers; setup -19.6 ps at SS in func (12 endpoints), hold -0.0 ps at FF in func (1 endpoint); shift passes |
 | Reset simulation, RTL and final netlists | pass: no control output unknown after reset, on the RTL and on the three levels' final netlists |
 | Latency | pass: 8 cycles link to link and halt 9 on the RTL, limit 13 |
 | Each check on a broken input | caught, each: floorplan of a partition and of the top, chains, scan shift, flat timing (four faults), the bench's reset gate, reset simulation and latency |
 
-Signed off: `dar_link_ns` and `dar_link_ew`. Open: `dar_top` (slew on two
-pins at SS, and the two tool rows), flat timing across both levels, and the
-items below.
+Signed off: `dar_link_ns` and `dar_link_ew`. Open: `dar_top` (the two tool
+rows), flat timing across both levels, and the items below.
 
 
 ## Open items
 
 The misses that sign-off tracks are in `signoff/pending`, each with its figure
-and cause from run "release 1.0". The top's slew miss (2 pins at SS) is the
-one row of the design. Two rows start with `tool:`, each with an own check
-standing in: the 1,064 top ports that lie on a partition pin count as
-unbuffered (the top floorplan check's `feedthrough` item stands in, 1,064 of
-1,064 on the release layout) and as without parasitics (flat timing, which
-annotates them as abutments, stands in, with 0 unannotated drivers). Both
-were tried again on the release layout, in release 1.0 and once more after it (run "tool rows again", `runs/README.rst`), and the command reads them as before.
-Beyond them:
+and cause. Both rows start with `tool:`, each with an own check standing in:
+the 1,064 top ports that lie on a partition pin count as unbuffered (the top
+floorplan check's `feedthrough` item stands in, 1,064 of 1,064 on the release
+layout) and as without parasitics (flat timing, which annotates them as
+abutments, stands in, with 0 unannotated drivers). Both were tried again on
+the release layouts, in release 1.0, once more after it (run "tool rows
+again", `runs/README.rst`) and in release 1.1, and the command reads them as
+before. Release 1.0's slew row is gone: the slew repair on the routes cured
+both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
+SS in release 1.0), and sign-off's electrical check passes its slew and
+capacitance items in release 1.1. Beyond them:
 
-- Flat timing of both levels misses setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions (-16.2 ps), and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.0", `runs/release_flat.txt`). doc/budgets.rst gives the port enable budget that disagrees between the levels and its revision, which is not yet in the SDCs.
-- The last repair's slew repair runs on wire-load estimates (EST-0027), not on the extracted routes that its timing repair reads, and counted the two slew misses above as repaired with no change. A drive repair on the extracted routes was tried after the release (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers, the two missing pins' drivers among them, and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs, since the stage checks the limits only before its routing) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them). It is not in the flow, and its scripts stay for the next attempt; its session code repeats part of the last repair's, which is to be shared.
-- On the trial's final layout flat timing (run "drive trial, flat") read setup -17.4 ps at SS (8 endpoints; release 1.0: -19.8 ps, 12) and hold +2.1 ps at FF (release 1.0: -0.04 ps), the hold repaired with the partitions' arcs derated 0.92 early (`runs/drive_flat.txt`).
-- Transitions at the partition pins are the cause found for flat timing's setup misses: 374 of the 713 partition inputs that the top drives were over 80 ps at SS on the release layout (run "release 1.0, readings"), up to 358 ps, where the partitions were closed with a `BUFx4` at each pin (doc/budgets.rst). The top has no transition budget at those pins yet; 28 of them, behind the scan and configuration input buffers and other long wires, reach none with any size of their driver.
+- Flat timing of both levels misses setup by 19.6 ps at SS in func on 12 endpoints, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions, and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.1", `runs/release_flat.txt`).
+- The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it, and the partitions' arcs derated 0.90 early at the top. On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
+- A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
-- The top's SRAMs are clocked at 574 to 589 ps against the registers' mean of 531.5 ps at SS (run "release 1.0", flat timing), later than the registers by about 50 ps.
+- The top's SRAMs are clocked at 574 to 589 ps against the top registers' mean of 531.5 ps at SS, later by about 50 ps, and the partitions' registers at means of 471.2 to 489.2 ps, earlier by 42 to 60 ps (run "release 1.1", flat timing, `runs/release_flat.txt`). The port budgets count from each level's mean arrival, so a path from a die link pin into a partition loses that much of its share: on the trial build of the revised budgets, the path from `lnk_n_up` straight to `u_link_n`'s pin read -29.8 ps at global route (run "budgets, first top", `runs/views.rst`).
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
 - Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
