@@ -83,7 +83,9 @@ check script failed on a Tcl error after the routing session had written its
 database, was mended, and was run by hand on that database (0 pins over a
 limit), and the database was kept as the stage's result rather than routed
 again, since routing repeats exactly at a fixed thread count (runs/README.rst,
-run "slew repair"). The lock check reads N/A in this run, since the clone lies
+run "slew repair"). `make signoff` ended at 08:00 UTC with an error, since
+flat timing, one of its own checks, fails; every other own check passed, and
+each own check was caught on its broken input. The lock check reads N/A in this run, since the clone lies
 outside the project's workspace and finds no lock to compare; it passes on
 the working tree. `signoff run --release`, whose bars let no item stay open,
 was not run, since items stay open.
