@@ -46,7 +46,7 @@ checks that `make signoff` runs beside it (`make own-checks`).
 | Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.5 ps at SS in func | sign-off `clocks` |
 | Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir` on `dar_top` |
-| DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (66,938 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
+| DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (66,936 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
 | Router violations and overflow | none | partitions 0; `dar_top` 0 units of global-route overflow, 0 router violations | the flow's stage logs, sign-off `routing` |
 | Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 66.1% (`ns`) and 66.4% (`ew`) at the end; `dar_top` 78.9% of its core with the partitions | own checks (floorplan), sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.28 to 11.35 um | own checks, top floorplan check on `6_final.odb` |
