@@ -102,3 +102,15 @@ after the top's global route:
 The budgets were therefore revised again before the top's detailed route: the
 link inputs keep the specification's ``BUFx4`` in the partition's closure and
 their views take its 20 ps transition; the other inputs keep 80 ps.
+
+The trial build's partitions also showed that sign-off's ``sdc`` check asks for
+a driving cell at every input (``driver/func`` and ``driver/shift`` failed on
+165 inputs of ``dar_link_ns``, whose constraints set transitions there in place
+of the ``BUFx4``), so the revision keeps the ``BUFx4`` for sign-off and gives
+the transitions to the flow's closure and to the views only. Flat timing of
+release 1.1 (``release_flat.txt``) found the partitions' registers 42 to 60 ps
+before the top's mean at SS; the top had aimed each partition's clock pin with
+the view's ``max_clock_tree_path`` (211.5 ps rising in ``dar_link_ns``'s SS
+view, its latest register), where the registers' mean insertion is 161.5 ps
+(midway between early and late, measured in the view's session), so the
+revision has each view publish that mean.
