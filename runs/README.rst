@@ -129,6 +129,12 @@ release 1.1, sign-off            dar_link_ns  final  +9.7 ps    0            +10
 release 1.1, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
 release 1.1, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       73,876         78.9%
 release 1.1, flat                dar_top      final  -19.6 ps   -126.8 ps    -0.0    -         -       -              -
+budgets, partitions              dar_link_ns  final  +28.6 ps   0            +5.3    0         0       14,085         65.8%
+budgets, partitions              dar_link_ew  final  +2.6 ps    0            +11.0   0         0       13,981         65.9%
+budgets, partitions, sign-off    dar_link_ns  final  -          -            -       -         -       14,085         -
+budgets, partitions, sign-off    dar_link_ew  final  -          -            -       -         -       13,981         -
+budgets, second top              dar_top      cts    -29.5 ps   -335.9 ps    +2.9    -         -       73,748         78.9%
+budgets, second top              dar_top      grt    -95.6 ps   -3,529.5 ps  -46.5   0         -       73,925         79.0%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -234,3 +240,15 @@ budgets. Run "budgets, first top" is a trial build of the revised budgets,
 stopped after the top's global route (``views.rst``). Run "release 1.1" is
 ``make signoff`` from a clean clone of 1fec508 with the build folder seeded
 from the working build, in which make ran no stage (README, Release 1.1).
+Runs "budgets, partitions" and "budgets, second top" are the trial build of
+the revised budgets after its second revision (sign-off's BUFx4 kept, the
+flow's closure and the views at the top's transitions, the partitions' clocks
+aimed at their registers' mean), on a build folder of its own. Run "budgets,
+partitions, sign-off" is ``signoff run`` on both of its partitions: ``ew``
+SIGNOFF PASS (29 passed); ``ns`` SIGNOFF FAIL on ``record`` alone (setup
+0.0348 ns against the recorded 0.0097 ns). A first sign-off of the revision's
+partitions, with transitions in place of the ``BUFx4`` in the sign-off
+constraints, failed ``sdc`` on the missing driving cells, and ``drc`` and
+``lvs`` for want of a GDS (not built then). The second top was stopped at the
+start of its detailed route, since global route read -95.6 ps setup and -46.5
+ps hold on the top's own paths (``views.rst``).

@@ -114,3 +114,24 @@ the view's ``max_clock_tree_path`` (211.5 ps rising in ``dar_link_ns``'s SS
 view, its latest register), where the registers' mean insertion is 161.5 ps
 (midway between early and late, measured in the view's session), so the
 revision has each view publish that mean.
+
+Budgets, second top
+-------------------
+
+Run "budgets, second top" is the trial build after both revisions, its
+partitions from run "budgets, partitions" (``dar_link_ns`` +28.6 ps setup at
+SS and +5.3 ps hold at FF, ``dar_link_ew`` +2.6 ps and +11.0 ps; mean register
+clock insertion 159.9 and 163.7 ps at SS). After the tree the top read -29.5 ps
+setup at SS and +2.9 ps hold at FF. Its partitions' clock pins were aimed at
+279.5 to 291.0 ps (the top's mean of 431.7 ps less the published insertion),
+then settled for their abutted ports onto earlier nets, 219.8 to 248.9 ps. At
+global route: 0 overflow, setup -95.6 ps (TNS -3,529.5 ps) and hold -46.5 ps at
+FF (TNS -11,584.2 ps, 2,188 endpoints), where release 1.0 read -9.3 ps and
+-0.4 ps; the run was stopped at the start of its detailed route. Both worst
+paths are the top's own: setup from ``u_local/u_req_table/to_tag[1]`` to
+``u_endpoint/u_busy/u_pick/choice[4]`` (a ``BUFx6f`` on 35.2 fF into an
+``INVx8`` at 92.7 ps), and hold from the endpoint's port registers into
+``u_local/u_egress/check_flit``, whose gated branch arrives 74 ps after the
+launching one at FF (an OpenSTA session on its ``5_grt.odb`` with global-route
+parasitics). The tree's balance of gated branches and the settling of the
+partitions' clock pins are to be judged at the tree stage before a next route.
