@@ -347,13 +347,14 @@ Beyond these rows, the following stay open:
 - The top's SRAMs are clocked at 574 to 589 ps at SS, about 50 ps after the
   registers' mean of 531.5 ps (run "release 1.0", flat timing).
 - Flat timing of both levels is complete in every mode and corner and misses
-  setup by 19.8 ps at SS in func on 12 endpoints, from the top's port enable
+  setup by 19.6 ps at SS in func on 12 endpoints (run "release 1.1"; 19.8 ps
+  in run "release 1.0"), from the top's port enable
   through the west partition to ``lnk_w_ready`` and from ``scan_in`` to scan
   inputs in the partitions, and hold by less than 0.1 ps at FF in func on one
   endpoint, where sign-off on the partitions' Liberty views meets both (run
-  "release 1.0"). The port enable budget that disagrees between the levels is
-  derived in the port budgets document, and its revision is not yet in the
-  constraints.
+  "release 1.0"). The cause is in the partitions' timing views (runs/views.rst,
+  run "views at the budget"), and the revision of the budgets that follows is
+  not yet in the constraints.
 - Flattening the top before the gate mapper removes 10% of its cells (run
   "inverter folding"), and it is not yet in the flow.
 - Sign-off times the top on the partitions' Liberty views, and the partitions'

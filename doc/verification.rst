@@ -459,6 +459,9 @@ Chains and scan shift, release 1.0  pass    8 top chains of 1,701 or 1,702 flops
 Flat timing, both levels, release   fail    complete in every mode and corner, 0 unannotated drivers;      -
 1.0 ("release 1.0, flat")                   setup -19.8 ps (func, SS, 12 endpoints), hold -0.0 ps (func,
                                             FF, 1 endpoint); shift passes
+Flat timing, both levels, release   fail    complete in every mode and corner, 0 unannotated drivers;      -
+1.1 ("release 1.1, flat")                   setup -19.6 ps (func, SS, 12 endpoints), hold -0.0 ps (func,
+                                            FF, 1 endpoint); shift passes
 Reset simulation, release 1.0       pass    RTL and the three levels' final netlists, 3,318 samples, no    58 s
                                             control output unknown
 Latency, release 1.0                pass    link 8 and halt 9 cycles, limit 13                             223 s

@@ -22,7 +22,7 @@ that abut a partition pin (tool rows, each with an own check standing in).
 Release 1.1 is release 1.0 with one more stage at the top, a slew repair on the
 extracted routes, which cured release 1.0's two slew misses at SS. Flat timing
 across both levels, the project's own check, is complete in every mode and
-corner but misses setup by 19.8 ps at SS in func on a path through a partition
+corner but misses setup by 19.6 ps at SS in func on a path through a partition
 pin, and hold by less than 0.1 ps at FF, since the partitions' timing views are
 kinder than their netlists (runs/views.rst). The release section and the open
 items give the details.
