@@ -60,7 +60,7 @@ endef
 # $(1) level, $(2) log name, $(3) script
 define run_openroad
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1)) PLACE=$($(1).place) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) ECO=$($(1).eco) DRIVE=$($(1).drive) FIX=$($(1).fix) \
+	LEVEL=$(1) SETTINGS=$($(1).settings) BUILD_DIR=$(BUILD)/$(1) THREADS=$(call level_threads,$(1)) PLACE=$($(1).place) REPAIR=$($(1).repair) ROUTE=$($(1).route) DROUTE=$($(1).droute) ECO=$($(1).eco) DRIVE=$($(1).drive) FIX=$($(1).fix) FLAT=$($(1).flat) FLAT2=$($(1).flat2) \
 	  $(call LEVEL_OPENROAD,$(1)) $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
@@ -139,7 +139,20 @@ $$($(1)_dir)/5_fix.md5: $$($(1)_dir)/5_drive.odb flow/common/fix.tcl flow/common
 $$($(1)_dir)/5_fix.odb: $$($(1)_dir)/5_fix.md5
 	$$(call run_openroad,$(1),5_fix,flow/common/fix.tcl)
 
-$$($(1)_dir)/6_final.md5: $$($(1)_dir)/$(if $($(1).fix),5_fix.odb,$(if $($(1).drive),5_drive.odb,$(if $($(1).eco),5_eco.odb,5_route.odb))) flow/common/final.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
+# the top's flat repair (flow/dar_top/flat.tcl) on the slew repair's routes, with the change list
+# that scripts/flat_eco.sh wrote from the flat timing of both levels
+$$($(1)_dir)/5_flat.md5: $$($(1)_dir)/5_drive.odb flow/dar_top/flat.tcl flow/dar_top/flat_apply.tcl flow/common/drive_check.tcl flow/common/drive_settings.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) $($(1).drive) $($(1).flat) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_flat.odb: $$($(1)_dir)/5_flat.md5
+	$$(call run_openroad,$(1),5_flat,flow/dar_top/flat.tcl)
+
+# its second round, on the first round's routes, with a list written from the flat timing after it
+$$($(1)_dir)/5_flat2.md5: $$($(1)_dir)/5_flat.odb flow/dar_top/flat2.tcl flow/dar_top/flat.tcl flow/dar_top/flat_apply.tcl flow/common/drive_check.tcl flow/common/drive_settings.tcl flow/common/eco_settings.tcl flow/common/eco_setup.tcl flow/common/eco_route.tcl flow/common/extract.tcl $(STAGE_COMMON) $($(1).inputs) $($(1).droute) $($(1).eco) $($(1).drive) $($(1).flat2) FORCE
+	$$(stamp)
+$$($(1)_dir)/5_flat2.odb: $$($(1)_dir)/5_flat2.md5
+	$$(call run_openroad,$(1),5_flat2,flow/dar_top/flat2.tcl)
+
+$$($(1)_dir)/6_final.md5: $$($(1)_dir)/$(if $($(1).flat2),5_flat2.odb,$(if $($(1).flat),5_flat.odb,$(if $($(1).fix),5_fix.odb,$(if $($(1).drive),5_drive.odb,$(if $($(1).eco),5_eco.odb,5_route.odb))))) flow/common/final.tcl $(BACK_END_COMMON) $($(1).inputs) FORCE
 	$$(stamp)
 $$($(1)_dir)/6_final.odb: $$($(1)_dir)/6_final.md5
 	$$(call run_openroad,$(1),6_final,flow/common/final.tcl)
@@ -172,7 +185,7 @@ doc/images/$(1)_congestion.png: $$($(1)_dir)/5_grt.odb scripts/congestion_image.
 	$$(call run_openroad,$(1),congestion_image,scripts/congestion_image.tcl)
 	@grep '^congestion picture' $$($(1)_dir)/logs/congestion_image.log
 
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-drive $(1)-fix $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gpl $(1)-dpl $(1)-chains $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-drive $(1)-fix $(1)-flat $(1)-flat2 $(1)-final $(1)-gds $(1)-views
 $(1)-synth: $$($(1)_dir)/1_synth.odb
 $(1)-floorplan: $$($(1)_dir)/2_floorplan.odb
 $(1)-pdn: $$($(1)_dir)/3_pdn.odb
@@ -185,6 +198,8 @@ $(1)-grt: $$($(1)_dir)/5_grt.odb
 $(1)-route: $$($(1)_dir)/5_route.odb
 $(1)-eco: $$($(1)_dir)/5_eco.odb
 $(1)-drive: $$($(1)_dir)/5_drive.odb
+$(1)-flat: $$($(1)_dir)/5_flat.odb
+$(1)-flat2: $$($(1)_dir)/5_flat2.odb
 $(1)-fix: $$($(1)_dir)/5_fix.odb
 $(1)-final: $$($(1)_dir)/6_final.odb
 $(1)-gds: $$($(1)_dir)/6_final.gds

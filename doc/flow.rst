@@ -27,6 +27,7 @@ route       ``flow/common/global_route.tcl``   ``5_grt.odb``         global rout
 last repair ``flow/common/eco.tcl``            ``5_eco.odb``         repair on the extracted routes, only changed nets routed again (levels with ``LEVEL.eco``)
 drive       ``flow/common/drive.tcl``          ``5_drive.odb``       trial, not in any level's flow: drivers sized on the extracted routes, hold repaired (``LEVEL.drive``)
 fix         ``flow/common/fix.tcl``            ``5_fix.odb``         trial, not in any level's flow: a round of the last repair after the drive repair (``LEVEL.fix``)
+flat        ``flow/dar_top/flat.tcl``          ``5_flat.odb``        the top only: a change list chosen on flat timing, applied on the slew repair's routes (``LEVEL.flat``)
 final       ``flow/common/final.tcl``          ``6_final.odb``       fill, extraction (``6_final.spef``), netlist (``6_final.v``), DEF, timing and clock reports
 GDS         ``scripts/gds.sh``                 ``6_final.gds``       KLayout stream of the DEF with the cell layouts and, at the top, the partitions' GDS
 views       ``flow/common/abstract.tcl``       ``views/LEVEL.lef``   abstract LEF, and a Liberty view for each corner (``views/LEVEL_ss.lib``, ``_tt``, ``_ff``)
@@ -591,6 +592,65 @@ repair checks the limits only before its routing, and the larger inverters
 load the registers' outputs. The trial therefore stays out of the flow; the
 stage now checks the limits after its routing, and the top's flow names only
 its slew repair.
+
+Flat repair on the routes
+-------------------------
+
+The top's timing in the flow and in sign-off reads the partitions' Liberty
+views, and flat timing of both levels (the project's own check, ``make
+flat-timing``) reads the partitions' netlists and parasitics. On release 1.1
+the two disagreed: sign-off passed with +4.8 ps setup at SS, while flat timing
+missed setup by 19.6 ps at SS (12 endpoints) and hold by less than 0.1 ps at
+FF (1 endpoint). Its paths show three causes (``runs/flat_eco.rst``):
+
+- The port budgets are set against the register nearest the mean clock
+  arrival (``at_mean_arrival``). At the top that mean counts the top's
+  registers only, flat it counts the partitions' registers too, which the top
+  clocks earlier (``runs/views.rst``): the reference moves from about
+  531.5 ps to 514.6 ps at SS, and paths from the top's ``cfg_enable`` register
+  through a partition to the die's ``lnk_*_ready`` and ``lnk_*_rx_credit``
+  outputs lose that difference (-19.6 ps at ``lnk_w_ready``).
+- The top's input buffers on ``scan_in[8..14]`` drive long wires into the
+  partitions' scan inputs at up to 231 ps of transition, where the partitions
+  were closed with a ``BUFx4`` at each input; the partitions' hold buffers
+  behind those pins are then up to 185 ps slow, which no view shows
+  (-16.2 ps at a scan input of ``u_link_w``).
+- The views' clock-to-output arcs are a few picoseconds kinder at FF than the
+  partitions' early paths, so paths from the partitions' output registers into
+  the top's skid buffers miss hold by up to 0.04 ps flat.
+
+The lasting cure is the revision of the budgets (``doc/budgets.rst``), which
+changes every stage of both levels and is not in this release. The flat
+repair is the change that a flat sign-off timer would give as an ECO: it is
+chosen on flat timing and applied on the routed top, and only the top's own
+cells change. ``scripts/flat_eco.sh`` runs three OpenSTA sessions on the three
+levels' routed netlists and extracted parasitics (``scripts/flat_eco.tcl``,
+func mode, one corner per session as in the flat check): at SS, each path
+under a 15 ps setup target has its top cells sized up within their family and
+threshold flavour (the launching register included, the clock tree left out),
+one at a time, to the size that gives the path the most slack while the worst
+setup slack does not fall; at FF, each top net whose loads in the top end a
+path under a 4 ps hold target gets one ``BUFx2_ASAP7_75t_R`` ahead of those
+loads, placed at their centroid, in two rounds (loads left on a net whose
+other loads moved behind a buffer see a lighter net); at SS again, what is
+left under the targets is listed. A first list that also took smaller sizes
+lost 12.2 ps on one path once its nets were routed again (run "flat repair,
+first list"). The list is written to ``flow/dar_top/flat_eco.txt`` (generated,
+committed with its generator; it names the slack that each session
+estimated, on new nets without parasitics).
+
+Stage ``5_flat`` (``flow/dar_top/flat.tcl``, ``dar_top.flat`` in
+``mk/top.mk``) applies the list on the slew repair's routes
+(``flow/dar_top/flat_apply.tcl``): a line whose cell no longer has the size it
+names, or whose loads are not on the named net, stops the stage, since the list
+was chosen on other routes (seen failing on a list with one stale size,
+``runs/flat_eco.rst``). The changed cells are legalised with every other cell
+locked, the nets on their pins lose their wires, the routing sessions are the
+slew repair's, and the slew and capacitance limits are checked again on the
+new routes. The list is chosen on release 1.1's routed levels and is not
+chosen again by the build: ``make`` applies the committed list, and
+``scripts/flat_eco.sh`` writes a new one from the levels in ``BUILD`` when
+they change.
 
 Final stage and GDS
 -------------------

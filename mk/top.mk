@@ -30,6 +30,10 @@ dar_top.eco := flow/dar_top/eco.tcl
 #   make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds
 dar_top.drive ?= flow/dar_top/slew.tcl
 dar_top.fix ?=
+# the flat repair on the slew repair's routes (flow/dar_top/flat.tcl): the change list that
+# scripts/flat_eco.sh wrote from the flat timing of both levels on release 1.1 sizes the top's
+# cells on paths that missed setup flat and buffers the top's loads of paths that missed hold flat
+dar_top.flat ?= flow/dar_top/flat_eco.txt
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))
