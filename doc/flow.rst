@@ -633,9 +633,15 @@ setup slack does not fall; at FF, each top net whose loads in the top end a
 path under a 4 ps hold target gets one ``BUFx2_ASAP7_75t_R`` ahead of those
 loads, placed at their centroid, in two rounds (loads left on a net whose
 other loads moved behind a buffer see a lighter net); at SS again, what is
-left under the targets is listed. A first list that also took smaller sizes
-lost 12.2 ps on one path once its nets were routed again (run "flat repair,
-first list"). The list is written to ``flow/dar_top/flat_eco.txt`` (generated,
+left under the targets is listed. The flow's list sizes only paths that
+cross a partition or reach a port, and the top's own paths only where they
+miss (``FLAT_ECO_SCOPE=crossing``), since every size routes the cell's nets
+again and the new routes can cost more than the size gave: a first list that
+also took smaller sizes lost 12.2 ps on one path (run "flat repair, first
+list"), and a list that sized every path under the target brought the top's
+own ``u_endpoint/u_busy/u_pick`` paths from +10.4 ps to -16.4 ps at SS, where
+one sized driver's net was routed again with an 88.1 ps branch (run "flat
+repair, all paths", ``runs/flat_eco.rst``). The list is written to ``flow/dar_top/flat_eco.txt`` (generated,
 committed with its generator; it names the slack that each session
 estimated, on new nets without parasitics).
 

@@ -462,6 +462,11 @@ Flat timing, both levels, release   fail    complete in every mode and corner, 0
 Flat timing, both levels, release   fail    complete in every mode and corner, 0 unannotated drivers;      -
 1.1 ("release 1.1, flat")                   setup -19.6 ps (func, SS, 12 endpoints), hold -0.0 ps (func,
                                             FF, 1 endpoint); shift passes
+Flat timing, both levels, flat      pass    complete in every mode and corner, 0 unannotated drivers;      15 min
+repair ("flat repair, flat")                setup +4.8 ps (func, SS), hold +2.2 ps (func, FF); main's
+                                            working build, not a release run
+Flat repair's list, stale size      caught  stage ``5_flat`` stops on a list line that names another       -
+                                            present cell than the layout's (``runs/flat_eco.rst``)
 Reset simulation, release 1.0       pass    RTL and the three levels' final netlists, 3,318 samples, no    58 s
                                             control output unknown
 Latency, release 1.0                pass    link 8 and halt 9 cycles, limit 13                             223 s

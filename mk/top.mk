@@ -34,6 +34,9 @@ dar_top.fix ?=
 # scripts/flat_eco.sh wrote from the flat timing of both levels on release 1.1 sizes the top's
 # cells on paths that missed setup flat and buffers the top's loads of paths that missed hold flat
 dar_top.flat ?= flow/dar_top/flat_eco.txt
+# a second round (flow/dar_top/flat2.tcl, stage 5_flat2) can follow on the first round's routes,
+# with a list written from the flat timing after it; the top names none (runs/flat_eco.rst)
+dar_top.flat2 ?=
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))

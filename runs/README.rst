@@ -135,6 +135,10 @@ budgets, partitions, sign-off    dar_link_ns  final  -          -            -  
 budgets, partitions, sign-off    dar_link_ew  final  -          -            -       -         -       13,981         -
 budgets, second top              dar_top      cts    -29.5 ps   -335.9 ps    +2.9    -         -       73,748         78.9%
 budgets, second top              dar_top      grt    -95.6 ps   -3,529.5 ps  -46.5   0         -       73,925         79.0%
+flat repair, all paths           dar_top      final  -16.4 ps   -118.7 ps    +4.8    -         0       -              78.9%
+flat repair, all paths, flat     dar_top      final  -16.4 ps   -118.7 ps    +2.0    -         -       -              -
+flat repair                      dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
+flat repair, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -252,3 +256,8 @@ constraints, failed ``sdc`` on the missing driving cells, and ``drc`` and
 ``lvs`` for want of a GDS (not built then). The second top was stopped at the
 start of its detailed route, since global route read -95.6 ps setup and -46.5
 ps hold on the top's own paths (``views.rst``).
+The "flat repair" runs are the top's flat repair on release 1.1's routes
+(stage ``5_flat``), on main's working build; the "all paths" run sized every
+path under the target and is not in the flow; the "flat" rows are
+``scripts/flat_timing.sh`` on each result (``flat_eco.rst``). The DRC column
+of those rows is the router's count.

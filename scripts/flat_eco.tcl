@@ -21,6 +21,7 @@ set setup_target $::env(FLAT_ECO_SETUP_PS)
 set hold_target $::env(FLAT_ECO_HOLD_PS)
 set hold_cell $::env(FLAT_ECO_HOLD_CELL)
 set build $::env(FLAT_ECO_BUILD)
+set crossing_only [expr {[info exists ::env(FLAT_ECO_SCOPE)] && $::env(FLAT_ECO_SCOPE) eq "crossing"}]
 set all_sizes [expr {[info exists ::env(FLAT_ECO_SIZES)] && $::env(FLAT_ECO_SIZES) eq "all"}]
 set partitions [dict create u_link_n dar_link_ns u_link_s dar_link_ns u_link_e dar_link_ew u_link_w dar_link_ew]
 
@@ -201,6 +202,16 @@ if {$step eq "setup"} {
             if {[get_full_name [lindex $all 0]] ne [get_full_name [[$end path] pin]]} {
                 set all [lreverse $all]
             }
+            # with FLAT_ECO_SCOPE=crossing, a path that stays in the top is sized only if it misses
+            # (the views time it as flat timing does), since every size routes nets again
+            set crossing 0
+            foreach pin $all {
+                if {[get_property $pin is_port] || ![own [get_full_name $pin]]} {
+                    set crossing 1
+                    break
+                }
+            }
+            if {$::crossing_only && !$crossing && [sta::time_sta_ui [$end slack]] >= 0} continue
             set pins {}
             foreach pin [lrange $all 1 end] {
                 lappend pins $pin

@@ -1,9 +1,14 @@
 source flow/common/settings.tcl
 set repair_corners {SS FF}
 set clock_tree_built 1
-# a level with a last repair on its routes (ECO), a drive repair after it (DRIVE) and a round of
-# the last repair after that (FIX) finishes from the last of them
-if {[info exists ::env(FIX)] && $::env(FIX) ne ""} {
+# a level with a last repair on its routes (ECO), a drive repair after it (DRIVE), a round of
+# the last repair after that (FIX) and the top's flat repair in one or two rounds (FLAT, FLAT2)
+# finishes from the last of them
+if {[info exists ::env(FLAT2)] && $::env(FLAT2) ne ""} {
+    set stage_input 5_flat2.odb
+} elseif {[info exists ::env(FLAT)] && $::env(FLAT) ne ""} {
+    set stage_input 5_flat.odb
+} elseif {[info exists ::env(FIX)] && $::env(FIX) ne ""} {
     set stage_input 5_fix.odb
 } elseif {[info exists ::env(DRIVE)] && $::env(DRIVE) ne ""} {
     set stage_input 5_drive.odb
