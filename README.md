@@ -25,7 +25,10 @@ across both levels, the project's own check, is complete in every mode and
 corner but misses setup by 19.6 ps at SS in func on a path through a partition
 pin, and hold by less than 0.1 ps at FF, since the partitions' timing views are
 kinder than their netlists (runs/views.rst). The release section and the open
-items give the details.
+items give the details. After release 1.1, main adds a flat repair at the top, with which flat
+timing passes on main's working build and the top's sign-off still reads
+OPEN on the same two tool rows; it has had no release run (section "After
+release 1.1").
 
 <img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.1, routed: metal M2 to M7 from the GDS">
 
