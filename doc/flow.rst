@@ -601,7 +601,8 @@ views, and flat timing of both levels (the project's own check, ``make
 flat-timing``) reads the partitions' netlists and parasitics. On release 1.1
 the two disagreed: sign-off passed with +4.8 ps setup at SS, while flat timing
 missed setup by 19.6 ps at SS (12 endpoints) and hold by less than 0.1 ps at
-FF (1 endpoint). Its paths show three causes (``runs/flat_eco.rst``):
+FF (1 endpoint), in run "release 1.1". Its paths, read from that run's flat
+reports, show three causes (``runs/flat_eco.rst``):
 
 - The port budgets are set against the register nearest the mean clock
   arrival (``at_mean_arrival``). At the top that mean counts the top's

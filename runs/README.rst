@@ -135,10 +135,16 @@ budgets, partitions, sign-off    dar_link_ns  final  -          -            -  
 budgets, partitions, sign-off    dar_link_ew  final  -          -            -       -         -       13,981         -
 budgets, second top              dar_top      cts    -29.5 ps   -335.9 ps    +2.9    -         -       73,748         78.9%
 budgets, second top              dar_top      grt    -95.6 ps   -3,529.5 ps  -46.5   0         -       73,925         79.0%
+flat eco list, first             dar_top      list   +11.9 ps   -            -0.4    -         -       -              -
+flat repair, first list          dar_top      route  -7.0 ps    -7.0 ps      +4.5    -         0       73,977         78.9%
+flat eco list, all paths         dar_top      list   +11.9 ps   -            +1.2    -         -       -              -
 flat repair, all paths           dar_top      final  -16.4 ps   -118.7 ps    +4.8    -         0       -              78.9%
 flat repair, all paths, flat     dar_top      final  -16.4 ps   -118.7 ps    +2.0    -         -       -              -
 flat repair                      dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
 flat repair, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
+flat eco list, second round      dar_top      list   -2.3 ps    -            +2.0    -         -       -              -
+flat eco list                    dar_top      list   +4.3 ps    -            +1.2    -         -       -              -
+flat repair, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -260,4 +266,8 @@ The "flat repair" runs are the top's flat repair on release 1.1's routes
 (stage ``5_flat``), on main's working build; the "all paths" run sized every
 path under the target and is not in the flow; the "flat" rows are
 ``scripts/flat_timing.sh`` on each result (``flat_eco.rst``). The DRC column
-of those rows is the router's count.
+of those rows is the router's count, and ``0`` on the sign-off row is its DRC
+check passing. The "flat eco list" rows are the generator's estimates
+(``scripts/flat_eco.sh``, new nets without parasitics), setup at SS and hold
+at FF after the list; the "first list" row is its stage's routes, whose
+database was lost before the final stage (``flat_eco.rst``).
