@@ -659,6 +659,11 @@ chosen again by the build: ``make`` applies the committed list, and
 ``scripts/flat_eco.sh`` writes a new one from the levels in ``BUILD`` when
 they change.
 
+On the stage's result, flat timing of both levels passes in every mode and
+corner (setup +4.8 ps at SS, +7.5 ps through a partition pin, hold +2.2 ps at
+FF), and sign-off of the top reads the same slack on the views as before the
+stage (+4.8 ps setup at SS, +5.0 ps hold at FF), in run "release 1.2".
+
 Final stage and GDS
 -------------------
 

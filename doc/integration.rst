@@ -312,28 +312,25 @@ Metal                    no wire of the die over the block, on any layer
 Open misses
 -----------
 
-Release 1.0 (commit 43a7b04, run "release 1.0") signs off both partitions.
+Release 1.2 (commit 398472a, run "release 1.2") signs off both partitions.
 Sign-off of the top says SIGNOFF OPEN. It meets setup and hold in both modes at every corner,
-routing, DRC, LVS, IR drop and clocks, and tracks three misses of the top as
-pending, each with its figure from that run. Two rows are marked as the
-tool's, where the check cannot judge a port that abuts a partition pin and one
-of the project's own checks stands in.
+slew and capacitance, routing, DRC, LVS, IR drop and clocks, and tracks two
+items of the top as pending, each with its figure from that run. Both rows are
+marked as the tool's, where the check cannot judge a port that abuts a
+partition pin and one of the project's own checks stands in. Flat timing of
+both levels, the project's own check, passes in every mode and corner.
 
 ==============================  ===============================================================================================
 Check                           State and cause
 ==============================  ===============================================================================================
-``electrical``                  Slew over the 0.32 ns limit on 2 pins at SS in both modes, ``u_switch/u_xbar/_13297_/B`` at
-                                0.358 ns and ``u_switch/u_xbar/_19463_/Y`` at 0.321 ns, none at TT or FF. The last repair's
-                                slew repair runs on wire-load estimates and counted both as repaired with no change.
-                                Capacitance passes.
 ``electrical:port_buffers``     Tool row. Sign-off counts the 1,064 link ports as unbuffered, because each is wired straight
                                 to a partition pin whose port buffer lies inside the partition, and the check passes in both
                                 partitions' own runs. The top floorplan check's feedthrough item stands in and finds 1,064
                                 of 1,064 such ports on the release layout. ``ref_clk`` has its own buffer and is not counted.
-``parasitics``                  Tool row. The same 1,064 nets (of 75,164 loaded nets) have no wire, because each port's shape
+``parasitics``                  Tool row. The same 1,064 nets (of 75,327 loaded nets in release 1.2) have no wire, because each port's shape
                                 lies on its partition pin, so extraction writes nothing for them. Flat timing stands in. It
                                 annotates them as abutments and is complete in every mode and corner with 0 unannotated
-                                drivers (run "release 1.0"). No wire is added only for the check.
+                                drivers (runs "release 1.0" and "release 1.2"). No wire is added only for the check.
 ==============================  ===============================================================================================
 
 Beyond these rows, the following stay open:
@@ -346,15 +343,15 @@ Beyond these rows, the following stay open:
   found.
 - The top's SRAMs are clocked at 574 to 589 ps at SS, about 50 ps after the
   registers' mean of 531.5 ps (run "release 1.0", flat timing).
-- Flat timing of both levels is complete in every mode and corner and misses
-  setup by 19.6 ps at SS in func on 12 endpoints (run "release 1.1"; 19.8 ps
-  in run "release 1.0"), from the top's port enable
-  through the west partition to ``lnk_w_ready`` and from ``scan_in`` to scan
-  inputs in the partitions, and hold by less than 0.1 ps at FF in func on one
-  endpoint, where sign-off on the partitions' Liberty views meets both (run
-  "release 1.0"). The cause is in the partitions' timing views (runs/views.rst,
-  run "views at the budget"), and the revision of the budgets that follows is
-  not yet in the constraints.
+- Flat timing of both levels passes in release 1.2, complete in every mode
+  and corner with 0 unannotated drivers: setup +4.8 ps at SS in func (+7.5 ps
+  on paths through a partition pin) and hold +2.2 ps at FF (run "release
+  1.2"). It passes because of the top's flat repair, a change list chosen on
+  flat timing of release 1.1's routes, where it missed setup by 19.6 ps and
+  hold by less than 0.1 ps. The cause is in the partitions' timing views
+  (runs/views.rst, run "views at the budget"), and the revision of the budgets
+  that follows is not yet in the constraints: sign-off's timing of the top on
+  the views and flat timing may again disagree on another layout.
 - Flattening the top before the gate mapper removes 10% of its cells (run
   "inverter folding"), and it is not yet in the flow.
 - Sign-off times the top on the partitions' Liberty views, and the partitions'

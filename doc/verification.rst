@@ -465,6 +465,13 @@ Flat timing, both levels, release   fail    complete in every mode and corner, 0
 Flat timing, both levels, flat      pass    complete in every mode and corner, 0 unannotated drivers;      15 min
 repair ("flat repair, flat")                setup +4.8 ps (func, SS), hold +2.2 ps (func, FF); main's
                                             working build, not a release run
+Flat timing, both levels, release   pass    complete in every mode and corner, 0 unannotated drivers;      -
+1.2 ("release 1.2")                         setup +4.8 ps (func, SS; +7.5 ps through a partition pin),
+                                            hold +2.2 ps (func, FF); shift setup +123.7 ps, hold +5.0 ps
+Own checks, release 1.2             pass    floorplans, chains, scan shift through 24 chains, flat         -
+                                            timing, reset simulation of the RTL and the final netlists,
+                                            latency 8 and 9 cycles
+Broken inputs, release 1.2          caught  every fault of ``make own-checks-bad``                         -
 Flat repair's list, stale size      caught  stage ``5_flat`` stops on a list line that names another       -
                                             present cell than the layout's (``runs/flat_eco.rst``)
 Reset simulation, release 1.0       pass    RTL and the three levels' final netlists, 3,318 samples, no    58 s

@@ -145,6 +145,10 @@ flat repair, flat                dar_top      final  +4.8 ps    0            +2.
 flat eco list, second round      dar_top      list   -2.3 ps    -            +2.0    -         -       -              -
 flat eco list                    dar_top      list   +4.3 ps    -            +1.2    -         -       -              -
 flat repair, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         -
+release 1.2, sign-off            dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
+release 1.2, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
+release 1.2, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
+release 1.2, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -270,4 +274,11 @@ of those rows is the router's count, and ``0`` on the sign-off row is its DRC
 check passing. The "flat eco list" rows are the generator's estimates
 (``scripts/flat_eco.sh``, new nets without parasitics), setup at SS and hold
 at FF after the list; the "first list" row is its stage's routes, whose
-database was lost before the final stage (``flat_eco.rst``).
+database was lost before the final stage (``flat_eco.rst``). Run "release
+1.2" is ``make signoff SIGNOFF_CORES=14`` from a clean clone of 398472a, with
+an empty HOME, 17:46 to 19:05 UTC on 2026-12-23, with the build folder seeded
+from main's working build, in which make ran no stage (README, Release 1.2):
+the partitions SIGNOFF PASS, the top SIGNOFF OPEN on the two tool rows
+(28 passed; lock N/A in the clone), every own check passed and each was caught
+on its broken input; its "flat" row is flat timing in that run
+(``release_flat.txt``), equal to run "flat repair, flat" in every slack.

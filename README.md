@@ -10,58 +10,54 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.1, at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.2 (placement as in release 1.1), at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
-Release 1.1 (commit 1fec508, run "release 1.1", `make signoff` from a clean
+Release 1.2 (commit 398472a, run "release 1.2", `make signoff` from a clean
 clone; see below) signs off both partitions: `dar_link_ns` and `dar_link_ew`
 say SIGNOFF PASS in both modes. **`dar_top` is not signed off.** Its sign-off
 says SIGNOFF OPEN: it meets setup and hold in both modes at every corner, slew
 and capacitance, routing, DRC, LVS, IR drop, clocks and the levels check, and
 what stays open are two items that the `signoff` command cannot judge on ports
 that abut a partition pin (tool rows, each with an own check standing in).
-Release 1.1 is release 1.0 with one more stage at the top, a slew repair on the
-extracted routes, which cured release 1.0's two slew misses at SS. Flat timing
-across both levels, the project's own check, is complete in every mode and
-corner but misses setup by 19.6 ps at SS in func on a path through a partition
-pin, and hold by less than 0.1 ps at FF, since the partitions' timing views are
-kinder than their netlists (runs/views.rst). The release section and the open
-items give the details. After release 1.1, main adds a flat repair at the top, with which flat
-timing passes on main's working build and the top's sign-off still reads
-OPEN on the same two tool rows; it has had no release run (section "After
-release 1.1").
+Flat timing across both levels, the project's own check, passes in every mode
+and corner, complete, with 0 unannotated drivers. Release 1.2 is release 1.1
+with one more stage at the top, a flat repair on the routes, which cured
+release 1.1's flat-timing misses (setup -19.6 ps at SS and hold -0.0 ps at FF
+on paths through partition pins). The release section and the open items give
+the details.
 
-<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.1, routed: metal M2 to M7 from the GDS">
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.2, routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
-Every figure below is from release 1.1 (see below): `make signoff` from a
-clean clone of commit 1fec508. "Sign-off" is the
+Every figure below is from release 1.2 (see below): `make signoff` from a
+clean clone of commit 398472a. "Sign-off" is the
 `signoff` command's run on the level named; "own checks" are the project's
 checks that `make signoff` runs beside it (`make own-checks`).
 
 | Target | Specification | Measured | Where from |
 |---|---|---|---|
 | Setup at SS, func | no violation at 1.0 GHz | `dar_link_ns` +9.7 ps, `dar_link_ew` +5.0 ps; `dar_top` +4.8 ps (TNS 0), from the local request table's tag to the endpoint's pick | sign-off of each level |
-| Hold at SS, TT and FF, both modes | no violation | `dar_link_ns` +10.0 ps, `dar_link_ew` +8.3 ps (at FF, the same in both modes); `dar_top` +5.0 ps at FF in both modes, +16.7 ps at SS | sign-off of each level |
-| Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +250.8 ps | sign-off of each level |
-| Flat timing across both levels | no violation | complete in every mode and corner, 0 unannotated drivers; partitions alone pass; both levels flat: setup -19.6 ps at SS in func (12 endpoints, through a partition pin), hold -0.0 ps at FF in func (1 endpoint); shift passes (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
+| Hold at SS, TT and FF, both modes | no violation | `dar_link_ns` +10.0 ps, `dar_link_ew` +8.3 ps (at FF, the same in both modes); `dar_top` +5.0 ps at FF in both modes, +18.8 ps at SS | sign-off of each level |
+| Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +276.1 ps | sign-off of each level |
+| Flat timing across both levels | no violation | pass: complete in every mode and corner, 0 unannotated drivers; both levels flat: func setup +4.8 ps at SS (+7.5 ps through a partition pin), +107.3 ps at TT, +167.2 ps at FF, hold +10.1, +8.9 and +2.2 ps; shift setup +123.7 ps at SS, hold +5.0 ps at FF; partitions alone as in their sign-off (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
 | Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.9 ps (`dar_top`) | sign-off `clocks` |
-| Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.5 ps at SS in func | sign-off `clocks` |
+| Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.0 ps at SS in func | sign-off `clocks` |
 | Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir` on `dar_top` |
-| DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (66,936 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
+| DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (67,010 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
 | Router violations and overflow | none | partitions 0; `dar_top` 0 units of global-route overflow, 0 router violations | the flow's stage logs, sign-off `routing` |
 | Starting and final utilization | 52% per partition at floorplan | 52.0% at floorplan; 66.1% (`ns`) and 66.4% (`ew`) at the end; `dar_top` 78.9% of its core with the partitions | own checks (floorplan), sign-off `placement` |
 | Channels between partitions | at most 12 um | 11.28 to 11.35 um | own checks, top floorplan check on `6_final.odb` |
-| SLVT share | at most 35% of cells | 0.3% (`ns`) and 0.4% (`ew`); `dar_top` 4.0% (2,940 of 73,876 cells) | own checks, floorplan checks on `6_final.odb` |
+| SLVT share | at most 35% of cells | 0.3% (`ns`) and 0.4% (`ew`); `dar_top` 4.0% (2,940 of 74,039 cells) | own checks, floorplan checks on `6_final.odb` |
 | PLL keep-out and supply isolation | clear, isolated | no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated | own checks, top floorplan check |
 | Scan | every flop in a chain, shift through every chain | 4 chains of 521 per partition, 8 of 1,701 or 1,702 at the top; shift passes through all 24 chains on the three levels' final netlists | own checks, `make check-chains scan-shift` |
 | Reset | no control output unknown after reset | none unknown, on the RTL and on the three levels' final netlists | own checks, `scripts/reset_sim.sh` |
 | Link throughput | at least 1.0 flit per cycle | 1.000 flit per cycle on every link, at every level | sign-off `bench` (`test=workload`) |
 | Latency | at most 13 cycles | 8 link to link, halt 9, at every level; the latency check on the RTL: 8 and 9 cycles | sign-off `bench`, own checks (`scripts/latency_check.sh`) |
-| Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 73,876 placed at the top | sign-off `size` |
+| Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 74,039 placed at the top | sign-off `size` |
 | Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design` |
-| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 237.0 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power` |
+| Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 237.1 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power` |
 | Mutants | at least 85% caught, 70% in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 100% of lines and 99.3% of branches; top 99.5% of lines and 99.1% of branches | sign-off `coverage` |
 
@@ -69,40 +65,51 @@ Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
 10% derate). Sign-off times the top on the partitions' Liberty views; flat
 timing across both levels is the project's own check.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 1fec508: release 1.0 with the top's slew repair on the
-routes (stage `5_drive`, `flow/dar_top/slew.tcl`; doc/flow.rst, Drive repair
-on the routes). Run "release 1.1" is `make signoff SIGNOFF_CORES=7` from a
-clean clone of 1fec508, started at 06:22 UTC on 2026-12-23, with the build
-folder seeded from the working build of the same stages: make compares each
-stage's inputs by content, found every stage's inputs unchanged (release 1.0's
-stages, rebuilt by make from its last repair with netlist and DEF identical,
-and the slew repair and final stage made on main from the same committed
-files), and ran no stage, so the run consisted of the three levels' `signoff
-run` (at 7 cores rather than 14), `make own-checks` and `make own-checks-bad`.
-The slew repair's routing session and its check were made once on main: the
-check script failed on a Tcl error after the routing session had written its
-database, was mended, and was run by hand on that database (0 pins over a
-limit), and the database was kept as the stage's result rather than routed
-again, since routing repeats exactly at a fixed thread count (runs/README.rst,
-run "slew repair"). `make signoff` ended at 08:00 UTC with an error, since
-flat timing, one of its own checks, fails; every other own check passed, and
-each own check was caught on its broken input. The lock check reads N/A in this run, since the clone lies
-outside the project's workspace and finds no lock to compare; it passes on
-the working tree. `signoff run --release`, whose bars let no item stay open,
-was not run, since items stay open.
+Release 1.2 is commit 398472a: release 1.1 with the top's flat repair on the
+routes (stage `5_flat`, `flow/dar_top/flat.tcl`; doc/flow.rst, Flat repair on
+the routes; records in `runs/flat_eco.rst`). Run "release 1.2" is `make
+signoff SIGNOFF_CORES=14` from a clean clone of 398472a, with an empty HOME,
+started at 17:46 UTC on 2026-12-23, with the build folder seeded from main's
+working build of the same stages: `make dar_link_ns dar_link_ew dar_top` in
+the clone, which compares each stage's inputs by content, printed nothing and
+ran no stage, so the run consisted of the three levels' `signoff run`, `make
+own-checks` and `make own-checks-bad`. The partitions' stages are release
+1.1's; the top's stages up to the slew repair are release 1.1's, and its flat
+repair, final stage and GDS were made on main from the same committed files
+(run "flat repair"). `make signoff` ended at 19:05 UTC with exit status 0:
+each sign-off run gave its verdict, every own check passed, and each own check
+was caught on its broken input. The lock check reads N/A in this run, since
+the clone lies outside the project's workspace and finds no lock to compare;
+it passes on the working tree (run "flat repair, sign-off"). `signoff run
+--release`, whose bars let no item stay open, was not run, since items stay
+open.
 
-Release 1.0 (commit 43a7b04, run "release 1.0", `runs/release.rst`) was `make
--j2 signoff` from a clean clone with an empty build folder, from 15:39 to
-21:49 UTC on 2026-12-22, and gave the same figures except the top's two slew
-misses at SS and its setup slack at TT and FF (+135.7 and +197.8 ps).
+The flat repair's change list, `flow/dar_top/flat_eco.txt`, is generated by
+`scripts/flat_eco.sh` from the flat timing of release 1.1's three routed
+levels (run "flat eco list") and committed with its generator: nine of the
+top's cells on the paths that cross a partition or reach a port are sized up
+(the port enable's buffers into the partitions, the `scan_in` input buffers
+and `u_clock_reset/cfg_enable`), and 163 `BUFx2_ASAP7_75t_R` are put ahead of
+the top's loads of paths under 4 ps of hold at FF flat. The stage applies the
+list on the slew repair's routes and routes only the changed nets again: 172
+cells changed and 283 nets routed again, 0 router violations, 0 pins over a
+slew or capacitance limit on the new routes, 74,039 cells placed at the top
+(release 1.1: 73,876). `make` applies the committed list; it does not choose
+it again, and the stage stops on a list that no longer matches the layout.
+Two lists were built before this one and are not in the flow: one that also
+took smaller sizes, and one that sized every path under the target, which
+cured the crossing paths and hold flat but brought the top's own
+`u_endpoint/u_busy/u_pick` paths to -16.4 ps at SS, since the sized drivers'
+nets were routed again longer (runs "flat repair, first list" and "flat
+repair, all paths").
 
 | Level | Sign-off verdict | func | shift |
 |---|---|---|---|
 | `dar_link_ns` | SIGNOFF PASS | setup +9.7 ps (SS), hold +10.0 ps (FF) | setup +213.8 ps (SS), hold +10.0 ps (FF) |
 | `dar_link_ew` | SIGNOFF PASS | setup +5.0 ps (SS), hold +8.3 ps (FF) | setup +195.9 ps (SS), hold +8.3 ps (FF) |
-| `dar_top` | SIGNOFF OPEN (not signed off): only the two tool rows | setup +4.8 ps (SS), hold +5.0 ps (FF) | setup +250.8 ps (SS), hold +5.0 ps (FF) |
+| `dar_top` | SIGNOFF OPEN (not signed off): only the two tool rows | setup +4.8 ps (SS), hold +5.0 ps (FF) | setup +276.1 ps (SS), hold +5.0 ps (FF) |
 
 `runs/release_signoff.txt` gives each level's slack at every mode and corner
 and its other figures, written by `scripts/release_figures.py` from the three
@@ -113,62 +120,33 @@ Own checks of the release, on the final databases and netlists:
 | Check | Result |
 |---|---|
 | Floorplan, both partitions | pass: utilization 52.0% at floorplan, 66.1% and 66.4% at the end, SLVT 0.3% and 0.4%, macros, pin edges, signals up to M6, M6 reserve bands, scan |
-| Floorplan, top | pass: channels 11.28 to 11.35 um, notches, 1,064 of 1,064 abutted ports, no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated, SLVT 4.0%, 57.5% of the area outside the blocks, signals up to M7 |
+| Floorplan, top | pass: channels 11.28 to 11.35 um, notches, 1,064 of 1,064 abutted ports, no cell and no shape below M7 within 5 um of the PLL, `VDDPLL` isolated, SLVT 4.0% (2,940 of 74,039), 57.5% of the area outside the blocks, signals up to M7 |
 | Chains | pass: 4 chains of 521 flops in each partition, 8 of 1,701 or 1,702 at the top |
 | Scan shift | pass: 24 chains through the three levels' final netlists |
-| Flat timing across both levels | **fail**: complete, 0 unannotated drivers; setup -19.6 ps at SS in func (12 endpoints), hold -0.0 ps at FF in func (1 endpoint); shift passes |
+| Flat timing across both levels | pass: complete in every mode and corner, 0 unannotated drivers; func setup +4.8 ps at SS (+7.5 ps through a partition pin), hold +2.2 ps at FF; shift setup +123.7 ps at SS, hold +5.0 ps at FF |
 | Reset simulation, RTL and final netlists | pass: no control output unknown after reset, on the RTL and on the three levels' final netlists |
 | Latency | pass: 8 cycles link to link and halt 9 on the RTL, limit 13 |
 | Each check on a broken input | caught, each: floorplan of a partition and of the top, chains, scan shift, flat timing (four faults), the bench's reset gate, reset simulation and latency |
 
 Signed off: `dar_link_ns` and `dar_link_ew`. Open: `dar_top` (the two tool
-rows), flat timing across both levels, and the items below.
+rows) and the items below.
 
-
-## After release 1.1: the flat repair (main, not a release)
-
-Main's flow adds one stage at the top after the slew repair: the flat repair
-(stage `5_flat`, `flow/dar_top/flat.tcl`; doc/flow.rst, Flat repair on the
-routes; records in `runs/flat_eco.rst`). Its change list,
-`flow/dar_top/flat_eco.txt`, is generated by `scripts/flat_eco.sh` from the
-flat timing of release 1.1's three routed levels (run "flat eco list") and
-committed with its generator: nine of the top's cells on the paths that
-cross a partition or reach a port are sized up (the port enable's buffers into
-the partitions, the `scan_in` input buffers and `u_clock_reset/cfg_enable`),
-and 163 `BUFx2_ASAP7_75t_R` are put ahead of the top's loads of paths under
-4 ps of hold at FF flat. The stage applies the list on the slew repair's routes
-and routes only the changed nets again. `make` applies the committed list; it
-does not choose it again.
-
-Run "flat repair" is `make build/dar_top/6_final.odb` and `make dar_top` on
-main's working build (release 1.1's stages, unchanged), 15:39 to about 16:45
-UTC on 2026-12-23: 172 cells changed and 283 nets routed again, 0 router violations, 0 pins
-over a slew or capacitance limit on the new routes, 74,039 cells placed at
-the top (release 1.1: 73,876). The
-flow's timing on the partitions' views: setup +4.8 ps at SS, hold +5.0 ps at
-FF, as in release 1.1. Flat timing of both levels (run "flat repair, flat",
-`scripts/flat_timing.sh --strict`, `runs/flat_repair_flat.txt`) **passes** in
-every mode and corner, complete, with 0 unannotated drivers: func setup
-+4.8 ps at SS (+7.5 ps on paths through a partition pin; release 1.1:
--19.6 ps), hold +2.2 ps at FF (release 1.1: -0.0 ps); shift setup +123.7 ps,
-hold +5.0 ps; the partitions alone as in release 1.1.
-
-Run "flat repair, sign-off" is `signoff run -j 11 signoff/dar_top.toml` on
-that layout, in a folder of its own (16:44 to 17:18 UTC): **SIGNOFF OPEN, not
-signed off**, 29 checks passed, open only the two tool rows (`electrical`'s
-`port_buffers` and `parasitics`, the same 1,064 abutted ports as before);
-setup +4.8 ps at SS and hold +5.0 ps at FF in sign-off's figures, DRC with
-67,010 markers in the 16 stock rules not judged, as before. The partitions are
-unchanged from release 1.1 (SIGNOFF PASS there) and were not run again.
-
-No `make signoff` from a clean clone was made for this state, so release 1.1
-stays the deciding run of the table above, and the flat repair's figures are
-from main's working build. Two lists were built before this one and are not in
-the flow: one that also took smaller sizes, and one that sized every path
-under the target, which cured the crossing paths and hold flat but brought
-the top's own `u_endpoint/u_busy/u_pick` paths to -16.4 ps at SS, since the
-sized drivers' nets were routed again longer (runs "flat repair, first list"
-and "flat repair, all paths").
+Earlier releases: release 1.1 (commit 1fec508, run "release 1.1", `make
+signoff SIGNOFF_CORES=7` from a clean clone seeded in the same way, 06:22 to
+08:00 UTC on 2026-12-23) was release 1.0 with the top's slew repair on the
+routes (stage `5_drive`, `flow/dar_top/slew.tcl`; its routing session and
+check were made once on main, the check run by hand on the routed database
+after a Tcl error in its script, runs/README.rst, run "slew repair"), and gave the same
+partition figures and the same top verdict, with top setup +4.8, +135.9 and
++197.9 ps and hold +16.7, +10.5 and +5.0 ps at SS, TT and FF in func, shift
+setup +250.8 ps at SS, and flat timing failing: setup -19.6 ps at SS in func
+(12 endpoints, from the top's port enable through the west partition to
+`lnk_w_ready` and from `scan_in` to scan inputs in the partitions) and hold
+-0.0 ps at FF (1 endpoint). Release 1.0 (commit 43a7b04, run "release 1.0",
+`runs/release.rst`) was `make -j2 signoff` from a clean clone with an empty
+build folder, from 15:39 to 21:49 UTC on 2026-12-22, and gave release 1.1's
+figures except the top's two slew misses at SS and its setup slack at TT and
+FF (+135.7 and +197.8 ps).
 
 ## Open items
 
@@ -179,17 +157,17 @@ floorplan check's `feedthrough` item stands in, 1,064 of 1,064 on the release
 layout) and as without parasitics (flat timing, which annotates them as
 abutments, stands in, with 0 unannotated drivers). Both were tried again on
 the release layouts, in release 1.0, once more after it (run "tool rows
-again", `runs/README.rst`) and in release 1.1, and the command reads them as
-before. Release 1.0's slew row is gone: the slew repair on the routes cured
+again", `runs/README.rst`), in release 1.1 and in release 1.2, and the
+command reads them as before. Release 1.0's slew row is gone: the slew repair on the routes cured
 both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
-capacitance items in release 1.1. Beyond them:
+capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- Flat timing of both levels misses setup by 19.6 ps at SS in func on 12 endpoints in release 1.1, from the top's port enable (`u_clock_reset/cfg_enable`) through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions, and hold by less than 0.1 ps at FF in func on 1 endpoint (a partition's queue output into a crossbar skid register), where sign-off on the partitions' Liberty views meets both (run "release 1.1", `runs/release_flat.txt`). Main's flat repair (above) passes flat timing on main's working build (run "flat repair, flat"); it has not been through a release run from a clean clone. Its change list is chosen on release 1.1's routes by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout.
+- Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
-- The top's SRAMs are clocked at 574 to 589 ps against the top registers' mean of 531.5 ps at SS, later by about 50 ps, and the partitions' registers at means of 471.2 to 489.2 ps, earlier by 42 to 60 ps (run "release 1.1", flat timing, `runs/release_flat.txt`). The port budgets count from each level's mean arrival, so a path from a die link pin into a partition loses that much of its share: on the trial build of the revised budgets, the path from `lnk_n_up` straight to `u_link_n`'s pin read -29.8 ps at global route (run "budgets, first top", `runs/views.rst`).
+- The top's SRAMs are clocked at 574 to 589 ps against the top registers' mean of 532.0 ps at SS, later by about 50 ps, and the partitions' registers at means of 471.2 to 489.3 ps, earlier by 43 to 61 ps (run "release 1.2", flat timing, `runs/release_flat.txt`; 531.5 ps and 42 to 60 ps in release 1.1). The port budgets count from each level's mean arrival, so a path from a die link pin into a partition loses that much of its share: on the trial build of the revised budgets, the path from `lnk_n_up` straight to `u_link_n`'s pin read -29.8 ps at global route (run "budgets, first top", `runs/views.rst`).
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
 - Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
@@ -222,7 +200,7 @@ KLayout technology and stream scripts are used where they lie), the
 | `make own-checks-bad` | each own check, and the bench's reset-gate assertion (`bench-reset-gate-bad`), on a broken input that must fail |
 | `make images` | the layout pictures in `doc/images/`: each level at detailed placement, and routed (metal M2 to M7 from its GDS, `scripts/routed_image.py`) |
 | `make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds` | the top with the drive repair trial and the round after it (not the flow's top; `runs/drive.rst`) |
-| `python3 scripts/release_figures.py` | each level's sign-off verdict, misses, slack by mode and corner and other figures, from `build/signoff/*/report.json` (`runs/release_signoff.txt` is its output on release 1.0) |
+| `python3 scripts/release_figures.py` | each level's sign-off verdict, misses, slack by mode and corner and other figures, from `build/signoff/*/report.json` (`runs/release_signoff.txt` is its output on release 1.2) |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `python3 model/dar_model.py check` | routing, delivery and CRC checks of the reference model |
 | `python3 scripts/designs.py` | rewrites the generated `designs/*.json` from `rtl/files.f`, `tb/files.f` and `tb/runs.txt` |
@@ -233,7 +211,7 @@ lock,design,bench,mutants,coverage` on `dar_link` (both variants) and
 chain and constraint checks, the four-state reset simulation, each check also
 on a broken input that must fail, the synthesis of `dar_link_ew` and
 `dar_top`, and `signoff run --early` on every level. It prints `N passed, N
-failed` on its last line, and takes about 12 minutes.
+failed` on its last line, and takes about 13 minutes.
 
 Sign-off's checks are not run in CI beyond these: a partition takes about 25
 minutes to GDS with five threads and sign-off another 15.
