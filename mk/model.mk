@@ -12,6 +12,8 @@ MODEL_MUTANTS := \
 	messages:SLOT_PER_CREDIT:false \
 	merge_table:SEND_BYPASS:false
 
+# the recipe runs under the Makefile's -e and pipefail: a model's exit status is
+# caught, not left to stop the shell, since a mutant's model must exit with an error
 .PHONY: model
 model:
 	@mkdir -p $(MODEL_DIR)
@@ -19,8 +21,8 @@ model:
 	for name in messages merge_table; do \
 	  $(MODEL_RUMUR) --quiet model/$$name.m -o $(MODEL_DIR)/$$name.c || { echo "$$name: FAIL, rumur"; status=1; continue; }; \
 	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || { echo "$$name: FAIL, cc"; status=1; continue; }; \
-	  timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; rc=$$?; \
-	  states=$$(grep -o '[0-9]* states' $(MODEL_DIR)/$$name.log | tail -1); \
+	  rc=0; timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 || rc=$$?; \
+	  states=$$(grep -o '[0-9]* states' $(MODEL_DIR)/$$name.log | tail -1 || true); \
 	  if [ $$rc -eq 124 ]; then echo "$$name: FAIL, past $(MODEL_LIMIT) s"; status=1; \
 	  elif [ $$rc -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$$name.log; then \
 	    echo "$$name: FAIL, $$states, see $(MODEL_DIR)/$$name.log"; status=1; \
@@ -32,7 +34,7 @@ model:
 	  sed "s/^\(  $$constant:\) .*;/\1 $$value;/" model/$$name.m > $$copy.m; \
 	  if cmp -s model/$$name.m $$copy.m; then echo "$$name with $$constant $$value: FAIL, constant not found"; status=1; continue; fi; \
 	  $(MODEL_RUMUR) --quiet $$copy.m -o $$copy.c && cc -O2 -mcx16 -o $$copy $$copy.c -lpthread || { echo "$$name with $$constant $$value: FAIL, build"; status=1; continue; }; \
-	  timeout $(MODEL_LIMIT) $$copy > $$copy.log 2>&1; rc=$$?; \
+	  rc=0; timeout $(MODEL_LIMIT) $$copy > $$copy.log 2>&1 || rc=$$?; \
 	  if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && grep -q 'error(s) found' $$copy.log; then \
 	    echo "$$name with $$constant $$value: fails as it must ($$(grep -m1 -E 'failed|violated' $$copy.log | sed 's/^[[:space:]]*//'))"; \
 	  else echo "$$name with $$constant $$value: FAIL, no error found"; status=1; fi; \
