@@ -151,3 +151,47 @@ figure of the block. The views, by target: ``dar_top.lef``; Liberty
 
 ``make handoff-check-bad`` then caught each of the three broken copies (a pin
 taken out of the abstract, a cut Liberty view, an SDC without its clocks).
+
+Release 1.2
+-----------
+
+Run "release 1.2" is ``make signoff SIGNOFF_CORES=14`` from a clean clone of
+398472a with an empty HOME, from 17:46 to 19:05 UTC on 2026-12-23, on a build
+folder seeded from main's working build. ``make dar_link_ns dar_link_ew
+dar_top`` in the clone printed nothing, so no stage ran, and the run was the
+three sign-off runs and the own checks with their broken inputs.
+
+=============  ===============  ========================================================
+Run            Done by (UTC)    Verdict
+=============  ===============  ========================================================
+dar_link-ns    17:52            SIGNOFF PASS, 28 passed
+dar_link-ew    18:08            SIGNOFF PASS, 28 passed
+dar_top        18:30            SIGNOFF OPEN, 28 passed; open parasitics and electrical
+own checks     18:45            every step passed, flat timing included
+broken inputs  19:05            every fault caught
+=============  ===============  ========================================================
+
+The run's log has no time stamps but its start and end, so the times above
+are those at which the log was read with the step finished, and only the last
+is exact.
+The lock check reads N/A in the clone, as in release 1.1. The top's slack
+figures, from ``release_signoff.txt``::
+
+      slack (ps)          SS        TT        FF
+      setup func       +4.8    +139.4    +192.6
+      hold  func      +18.8     +10.5      +5.0
+      setup shift    +276.1    +459.3    +560.0
+      hold  shift     +18.8     +10.5      +5.0
+
+Flat timing (``release_flat.txt``) gave the same slack as run "flat repair,
+flat" in every mode and corner, with the top's func setup +4.8 ps at SS and
+hold +2.2 ps at FF.
+
+``make handoff handoff-check handoff-check-bad`` on main's working build, whose
+top is the same layout (the clone's build was copied from it), built and read
+back the hand-off views after the release run had started: every pin on its
+side and layer (east M4 397, south M5 659, north M5 321, west M4 274), ``PASS
+handoff func`` and ``PASS handoff shift``, and each of the three broken copies
+caught. As before, the read-back's port slack counts from the clock at the
+port (setup 987.9 ps at SS in func, hold -430.2 ps at SS in shift), so neither
+is a timing figure of the block.
