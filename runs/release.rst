@@ -174,6 +174,7 @@ broken inputs  19:05            every fault caught
 The run's log has no time stamps but its start and end, so the times above
 are those at which the log was read with the step finished, and only the last
 is exact.
+
 The lock check reads N/A in the clone, as in release 1.1. The top's slack
 figures, from ``release_signoff.txt``::
 
