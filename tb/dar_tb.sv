@@ -1322,9 +1322,11 @@ module dar_tb;
     return mask;
   endfunction
 
-  function automatic logic [127:0] header_mask(input bit gen_known);
+  // a response made by the router defines every field above the crc, and its payload bits outside the
+  // fields of its type are 0
+  function automatic logic [127:0] router_mask(input bit gen_known);
     logic [127:0] mask;
-    mask = bits(127, 117) | bits(108, 92) | bits(83, 76);
+    mask = bits(127, 16);
     if (!gen_known)
       mask[GEN_BIT] = 1'b0;
     return mask;
@@ -1406,9 +1408,10 @@ module dar_tb;
     packet_count++;
     head = make_head(KIND_SINGLE, die[3:0], 4'd0, 4'(requester), 4'd3, write ? PT_CFG_WR : PT_CFG_RD, tag, 5'd1,
                      packet_count[7:0], seq, cfg_payload(4'd0, address, write ? data : random_word()));
-    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'd0, 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
+    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'(die), 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
                       cfg_payload(4'd0, address, 32'd0));
-    id = expect_response(port, reply, header_mask(port != PORT_DAN) | bits(71, 64));
+    id = expect_response(port, reply, router_mask(port != PORT_DAN) & ~bits(STATUS_HI, STATUS_LO)
+                         & ~(write ? 128'd0 : bits(DATA_HI, DATA_LO)));
     push_flit(port, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
     wait_response(id, 1000, $sformatf("CFG_RSP for address %02h", address));
     status = responses[id].seen[STATUS_HI:STATUS_LO];
@@ -1437,9 +1440,9 @@ module dar_tb;
     packet_count++;
     head = make_head(KIND_SINGLE, die[3:0], 4'd0, 4'(requester), 4'd3, PT_CFG_RD, tag, 5'd1, packet_count[7:0], seq,
                      cfg_payload(4'd0, address, random_word()));
-    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'd0, 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
+    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'(die), 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
                       cfg_payload(4'd0, address, expected));
-    void'(expect_response(port, reply, header_mask(port != PORT_DAN) | bits(75, 64) | bits(47, 16)));
+    void'(expect_response(port, reply, router_mask(port != PORT_DAN)));
     push_flit(port, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
   endtask
 
@@ -1456,14 +1459,14 @@ module dar_tb;
     packet_count++;
     head = make_head(KIND_SINGLE, 4'(die), 4'd0, 4'(source), 4'd3, PT_CFG_RD, tag, 5'd1, packet_count[7:0],
                      8'(random_word()), cfg_payload(4'd0, REG_DIE, 32'd0));
-    reply = make_head(KIND_SINGLE, 4'(source), 4'd3, 4'd0, 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+    reply = make_head(KIND_SINGLE, 4'(source), 4'd3, 4'(die), 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
                       cfg_payload(4'd0, REG_DIE, 32'(my_x) | (32'(my_y) << 2)));
     arrival = port;
     for (int side = 0; side < link_count; side++)
       if (arrival == busy_port && present[side] && side != busy_port)
         arrival = side;
     push_flit(arrival, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
-    return expect_response(port, reply, header_mask(1'b1) | bits(75, 64) | bits(47, 16));
+    return expect_response(port, reply, router_mask(1'b1));
   endfunction
 
   // every access is made by one process, so that its code is not copied into each caller
@@ -1589,14 +1592,14 @@ module dar_tb;
       halt.head = head;
     end
     if (port == PORT_DAN)
-      reply = make_head(KIND_SINGLE, die[3:0], halt.head[SRC_PORT_HI:SRC_PORT_LO], 4'd0, 4'd0, PT_BCAST_RSP,
+      reply = make_head(KIND_SINGLE, die[3:0], halt.head[SRC_PORT_HI:SRC_PORT_LO], die[3:0], 4'd0, PT_BCAST_RSP,
                         halt.head[TAG_HI:TAG_LO], 5'd1, 8'd0, halt.head[SEQ_HI:SEQ_LO],
                         bcast_payload(status, ptype_of(halt.head), 4'(die), mask));
     else
-      reply = make_head(KIND_SINGLE, 4'(neighbour_die(port)), 4'd0, 4'd0, 4'd0, PT_BCAST_RSP,
+      reply = make_head(KIND_SINGLE, 4'(neighbour_die(port)), 4'd0, die[3:0], 4'd0, PT_BCAST_RSP,
                         halt.head[TAG_HI:TAG_LO], 5'd1, 8'd0, halt.head[SEQ_HI:SEQ_LO],
                         bcast_payload(status, ptype_of(halt.head), halt.head[SRC_DIE_HI:SRC_DIE_LO], mask));
-    return expect_response(port, reply, header_mask(port != PORT_DAN) | bits(75, 64) | bits(59, 48));
+    return expect_response(port, reply, router_mask(port != PORT_DAN));
   endfunction
 
   function automatic void send_halt(input halt_t halt);
@@ -2673,9 +2676,9 @@ module dar_tb;
         stage_packet(4'(die), 4'd0, 4'(die), 4'd2, PT_CFG_RD, tag, 1, cfg_payload(4'd0, REG_ID, 32'd0));
         head = staging[0];
         send_staged(PORT_DAN, 1'b1);
-        reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'd0, 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+        reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(die), 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
                           {4'd3, PT_CFG_RD, 52'd0});
-        id = expect_response(PORT_DAN, reply, header_mask(1'b0) | bits(75, 68));
+        id = expect_response(PORT_DAN, reply, router_mask(1'b0));
         wait_response(id, 400, $sformatf("ERR_RSP for a CFG_RD on request credit %0d", t));
       end
       forced_credit = -1;
@@ -2785,9 +2788,9 @@ module dar_tb;
     sent_at = sent_cycle_of[staging_packet];
     stage_packet(4'(neighbour_die(east)), 4'd1, 4'(die), 4'd2, PT_REQ, tag, 1, free_payload());
     push_to(PORT_DAN, 1'b1, staging[0], -1);
-    reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'd0, 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+    reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(die), 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
                       {4'd3, PT_REQ, 52'd0});
-    id = expect_response(PORT_DAN, reply, header_mask(1'b0) | bits(75, 68));
+    id = expect_response(PORT_DAN, reply, router_mask(1'b0));
     wait_response(id, 800, "ERR_RSP after REQ_TIME");
     elapsed = int'(responses[id].cycle - sent_at);
     $display("ERR_RSP %0d cycles after the request, REQ_TIME 200", elapsed);
