@@ -2957,6 +2957,16 @@ module dar_tb;
     wait_all_up(200, "capture mode");
     wait_cycles(20);
 
+    // a reset that begins and ends in capture mode outlasts the 8 edges that ready waits with up low, so that
+    // only the router's own reset keeps ready low after rst_n rises, and the gate monitor sees it
+    #0.3;
+    rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    wait_all_up(200, "capture mode, after a reset in it");
+    wait_cycles(20);
+
     #0.3;
     high = outputs_high();
     if (high == 0)
