@@ -2114,6 +2114,38 @@ module dar_tb;
 
   endtask
 
+  // every link ingress drops more packets than its count can hold, and the count must stay at 0xFFFF
+  localparam int COUNT_FULL = 16'hFFFF;
+
+  task automatic drop_saturation();
+    logic [127:0] flit;
+    int pushed [4];
+    bit more;
+    $display("drop count saturation on every link ingress");
+    for (int side = 0; side < link_count; side++)
+      pushed[side] = 0;
+    do begin
+      more = 1'b0;
+      for (int side = 0; side < link_count; side++) begin
+        if (!present[side] || pushed[side] >= COUNT_FULL + 8)
+          continue;
+        more = 1'b1;
+        if (send_count[side][0] > 8)
+          continue;
+        stage_packet(4'd12, 4'd1, 4'(neighbour_die(side)), 4'd2, PT_TRACE, 8'(pushed[side]), 1, free_payload());
+        flit = staging[0];
+        for (int i = 0; i < 16; i++)
+          push_to(side, 1'b0, flit, -1);
+        pushed[side] += 16;
+      end
+      wait_cycles(16);
+    end while (more);
+    settle(600);
+    for (int side = 0; side < link_count; side++)
+      if (present[side])
+        check_ingress(side, 8'h08, 0, COUNT_FULL, "drop count saturation");
+  endtask
+
   task automatic test_errors();
     logic [127:0] flits [16];
     int in;
@@ -2160,6 +2192,8 @@ module dar_tb;
     send_staged_to(PORT_TRC, 1'b0, '0);
     good_packets(PORT_TRC, in, out, 1'b0);
     check_local(32'h0000_FF00, 32'h0000_0800, 1, "trc destination 13");
+
+    drop_saturation();
   endtask
 
   // down links, detours and route drops
