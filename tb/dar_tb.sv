@@ -1838,7 +1838,63 @@ module dar_tb;
     return worst;
   endfunction
 
+  // a wormhole lock on one output virtual channel, held by a packet from another link until it is released
+  logic [127:0] holder [4];
+  int holder_packet;
+
+  task automatic hold_output(input int in, input int out, input logic vc);
+    stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'(random_word()), 4,
+                 free_payload());
+    for (int i = 0; i < 4; i++)
+      holder[i] = staging[i];
+    holder_packet = staging_packet;
+    push_flit(in, vc, holder[0], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+    push_flit(in, vc, holder[1], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+    wait_cycles(20);
+  endtask
+
+  function automatic void release_output(input int in, input int out, input logic vc);
+    push_flit(in, vc, holder[2], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+    push_flit(in, vc, holder[3], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+  endfunction
+
+  function automatic int other_link(input int first, input int second);
+    for (int side = 0; side < link_count; side++)
+      if (present[side] && side != first && side != second)
+        return side;
+    return -1;
+  endfunction
+
+  // a backlog of 12 flits drains from a link's queue once a lock on its output is released, and two more
+  // packets arrive at an offset swept so that some reach the queue while its last stored flits are read out
+  localparam int DRAIN_OFFSETS = 32;
+
+  task automatic drain_sweep(input int in, input logic vc);
+    int out;
+    int holder_in;
+    out = opposite(in);
+    holder_in = other_link(in, out);
+    for (int offset = 0; offset < DRAIN_OFFSETS; offset++) begin
+      hold_output(holder_in, out, vc);
+      for (int i = 0; i < 3; i++) begin
+        stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'(i), 4,
+                     free_payload());
+        send_staged(in, vc);
+      end
+      wait_cycles(30);
+      release_output(holder_in, out, vc);
+      wait_cycles(offset);
+      for (int i = 0; i < 2; i++) begin
+        stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'(i + 3), 4,
+                     free_payload());
+        send_staged(in, vc);
+      end
+      settle(500);
+    end
+  endtask
+
   task automatic test_latency();
+    int in;
     int worst_link;
     int worst_local;
     int worst_halt;
@@ -1902,6 +1958,17 @@ module dar_tb;
     latency = halt_copies(halt, usable_now());
     if (latency > worst_halt)
       worst_halt = latency;
+
+    // queues draining after a block, on both channels of a link of each variant
+    for (int side = 0; side < 2; side++) begin
+      in = present[side] ? side : opposite(side);
+      if (!present[opposite(in)] || other_link(in, opposite(in)) < 0)
+        continue;
+      for (int v = 0; v < vc_count; v++) begin
+        $display("queue drain on %s_rx vc %0d, arrivals at %0d offsets", port_name(in), v, DRAIN_OFFSETS);
+        drain_sweep(in, v[0]);
+      end
+    end
 
     $display("worst latency to the local port: %0d cycles", worst_local);
     $display("FIGURE link_latency_cycles %0d", worst_link);
