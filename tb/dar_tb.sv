@@ -3154,6 +3154,32 @@ module dar_tb;
     answer_requests[PORT_DAN] = 1'b1;
   endtask
 
+  // an abort tail still waits for its skid credit when its link returns, behind a lock on its output, and a
+  // single from that link reaches the empty queue at an offset swept around the return of the credit
+  localparam int ABORT_OFFSETS = 24;
+
+  task automatic abort_sweep(input int in, input logic vc);
+    int out;
+    int holder_in;
+    out = opposite(in);
+    holder_in = other_link(in, out);
+    for (int offset = 0; offset < ABORT_OFFSETS; offset++) begin
+      hold_output(holder_in, out, vc);
+      stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'd1, 16,
+                   free_payload());
+      send_staged(in, vc);
+      wait_cycles(40);
+      take_link(in, 1'b0);
+      take_link(in, 1'b1);
+      release_output(holder_in, out, vc);
+      wait_cycles(offset);
+      stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'd2, 1,
+                   free_payload());
+      send_staged(in, vc);
+      settle(500);
+    end
+  endtask
+
   task automatic test_resets();
     trace_percent = 50;
     for (int p = 0; p < port_count; p++)
@@ -3198,6 +3224,16 @@ module dar_tb;
       $display("resets: %s up alone with no packet open, then its credits", port_name(p));
       quiet_reset(p);
       credit_limit(p);
+    end
+
+    for (int side = 0; side < link_count; side++) begin
+      if (!present[side] || !present[opposite(side)] || other_link(side, opposite(side)) < 0)
+        continue;
+      for (int v = 0; v < vc_count; v++) begin
+        $display("resets: %s up alone with an abort tail waiting, vc %0d, arrivals at %0d offsets", port_name(side), v,
+                 ABORT_OFFSETS);
+        abort_sweep(side, v[0]);
+      end
     end
   endtask
 
