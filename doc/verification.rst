@@ -66,10 +66,13 @@ error. Packets are sent only to destinations whose route does not depend on a
 link that is about to change.
 
 Flits made by the router (configuration responses, merged and busy broadcast
-responses, ERR_RSP) are matched against a list of expected responses under a
-mask of the fields that the specification defines: kind, destination, type,
-tag, length, ``seq``, and the payload fields of the type. Source fields and
-``flow`` of these flits are not judged.
+responses, ERR_RSP) are matched against a list of expected responses in every
+field above the CRC, because the specification defines them all: ``src_die``
+is this die, ``src_port`` and ``flow`` are 0, ``len`` is 1, and every payload
+bit outside the fields of the type is 0. Only what the bench cannot know is
+left out of the match, which is the generation bit where the credit model has
+not yet learnt it, and the status and read data of a configuration access
+that the test reads back and judges itself.
 
 Monitors check at every edge that no ``tx_valid`` or credit pulse is driven
 while the router saw ``up`` low, that no ``ready`` is high while ``rst_n`` is
@@ -112,7 +115,11 @@ Plusargs                   Checks
 ``+test=latency``          A single flit on every input and output pair and virtual channel without contention, then a halt from
                            ``dan_rx`` and one from a link. A flit, and each copy of a halt, must take exactly 8 cycles to a link and
                            9 to the local port, and never more than 13. Prints ``FIGURE link_latency_cycles`` (the slowest
-                           link-to-link pair) and ``FIGURE halt_latency_cycles`` (the slowest copy of either halt).
+                           link-to-link pair) and ``FIGURE halt_latency_cycles`` (the slowest copy of either halt). Then, on
+                           both channels of the north and east links, a backlog of three packets of four flits waits behind a
+                           packet from another link that locks its output, the lock is released, and two more packets arrive
+                           at each of 32 offsets after the release, so that some reach the queue while its last stored flits
+                           are read out. Every flit must arrive intact and in order.
 ``+test=resets``           Each link's ``up``, ``dan_up`` and ``trc_up`` alone in mid-traffic, with flits driven while ``up`` is low,
                            then ``rst_n`` and a loss of lock (``pll_div`` changed while ``rst_n`` is high). Every port must send in
                            the first cycle it is up again, and all ready, valid and credit outputs must be low before the next clock
@@ -121,13 +128,21 @@ Plusargs                   Checks
                            traffic, and every output must be low 20 ps later. Then each port's ``up`` falls alone with no packet
                            open from it, after a packet of three flits on each of its channels, and no abort tail may appear.
                            After that reset the port's output, with no credit returned, must send exactly its initial credits on
-                           each virtual channel (128 and 64 on a link, ``LOCAL_CREDITS`` at the local port).
+                           each virtual channel (128 and 64 on a link, ``LOCAL_CREDITS`` at the local port). Before the
+                           capture-mode fall, ``rst_n`` is also held low for 12 bypass clock edges and released in capture
+                           mode, which is longer than the 8 edges that ``ready`` waits with ``up`` low, so the reset gate
+                           monitor sees ``ready`` kept low by the router's own reset alone. Last, on both channels of every
+                           link, a packet of 16 flits waits behind a lock on its output, the link goes down and returns while
+                           the abort tail still waits for its skid credit, the lock is released, and a single from that link
+                           arrives at each of 24 offsets around the credit's return. The abort tail must close the packet
+                           and the single must follow it intact.
 ``+test=errors``           On every link ingress: bad CRC on a head, three bad heads back to back, bad CRC on a body, early tail on
                            both virtual channels, a late tail in three forms (followed by more bodies, followed at once by the
                            tail, and after 16 flits), head inside a packet, body while idle, bad destination, halt to one die, type against virtual channel,
                            reserved type, every one-flit type sent as two flits, and bad length fields. Then the local ingress
                            cases. Each is followed by good packets on the same output virtual channel from two inputs, and the
-                           sticky bits and counters are read and cleared with CFG_RD and CFG_WR.
+                           sticky bits and counters are read and cleared with CFG_RD and CFG_WR. Last, every link ingress
+                           drops 65,543 singles with destination 12, and each ``DROP_COUNT`` must read 0xFFFF.
 ``+test=links``            Each link down in turn with one flit from every input to every die (detours in both X directions, Y-only
                            drops), each X link down together with the Y link of its detour (route drops), a link forced down by
                            ``LINK_CTRL`` (``ready`` must fall), a link lost after ``lost_limit`` consecutive bad CRCs and relinked.
@@ -207,11 +222,11 @@ Results
 -------
 
 The table gives the runs of the sign-off configuration on the current RTL, from
-``signoff run signoff/dar_top.toml --only design,bench``, which passes (run
-"function checks, 25b9b92", which gave the same figures as the run before the
-endpoint's head register change). There
-each run takes at most 0.42 s of wall time in the RTL simulation, and all
-twelve take 2.0 s together. In each run but ``test=resets`` the reset gate
+``signoff run signoff/dar_top.toml --only design,bench,mutants,coverage``,
+which passes (run "mutant tests, 432f089"). There each run takes at most 3.2 s
+of wall time in the RTL simulation (``test=errors``, of which the drop count
+saturation takes about 2.7 s), and all twelve take 5.9 s together, within the
+40 s that sign-off allows. In each run but ``test=resets`` the reset gate
 closes once, at the start, with 978 samples while it is closed.
 
 ========================== ======= ================================================================================
@@ -219,7 +234,7 @@ Run                        Result  Figures
 ========================== ======= ================================================================================
 ``test=workload``          pass    ``link_flits_per_cycle`` 1.000, local port rx 1.002 and tx 1.000
 ``test=latency``           pass    ``link_latency_cycles`` 8, ``halt_latency_cycles`` 9, every pair and copy exact
-``test=resets``            pass    reset gate closed 5 times, 4,282 samples
+``test=resets``            pass    reset gate closed 6 times, 4,869 samples
 ``test=errors``            pass
 ``test=links``             pass
 ``test=broadcast``         pass
@@ -233,17 +248,15 @@ Run                        Result  Figures
 
 Not covered by the bench: the ejection CRC check of the local egress (no input
 can reach it with a bad CRC), the priority of a halt over a unicast head at one
-free output, a real response that cancels a waiting ERR_RSP, an abort tail that
-still waits for its skid credit when its link returns, and the ``flow`` and
-source fields of the router's own responses, which the specification does not
-define.
+free output, a real response that cancels a waiting ERR_RSP, and the
+saturation of the CRC counts.
 
 Coverage
 ~~~~~~~~
 
-All runs together reach 1,193 of the RTL's 1,199 lines (99.5%) and 444 of its
-448 branches (99.1%), against 90% each (``signoff run signoff/dar_top.toml
---only coverage``, which passes, run "function checks, 25b9b92"). The branches not reached are the saturation
+All runs together reach 1,214 of the RTL's 1,220 lines (99.5%) and 444 of its
+448 branches (99.1%), against 90% each (run "mutant tests, 432f089"). Each
+partition variant reaches all of its 334 lines and 148 of its 149 branches. The branches not reached are the saturation
 of a counter sum in ``dar_config_regs``, of the bad-CRC run in
 ``dar_link_state`` and of the backlog in ``dar_pulse_merge``, and the bad CRC
 inside a packet at the local egress, which no input can reach.
@@ -255,51 +268,78 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The
 partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
-figures are from ``signoff run CONFIG --only mutants`` on the current RTL and
-bench, for each level. At the top one more mutant was proved equivalent and
-replaced, and one hung a run, which counts as caught.
+figures are from ``signoff run CONFIG --only design,bench,mutants,coverage``
+on the current RTL and bench, for each level (runs "mutant tests, 432f089",
+with ``-D variant=ns`` and ``-D variant=ew`` for the partition). At the top one
+more mutant was proved equivalent and replaced. A mutant that hangs a run
+counts as caught, and one did so at the top, three in ``dar_link_ns`` and two
+in ``dar_link_ew``, each by stalling a queue until the watchdog.
 
-=============== ============= =============== =================
-Level           All modules   Control logic   Needed
-=============== ============= =============== =================
-``dar_top``     27 of 30      18 of 20        26 and 14
-``dar_link_ns`` 29 of 30      18 of 20        26 and 14
-``dar_link_ew`` 29 of 30      18 of 20        26 and 14
-=============== ============= =============== =================
+=============== ============= =============== ================= =============================
+Level           All modules   Control logic   Needed            Before these tests
+=============== ============= =============== ================= =============================
+``dar_top``     29 of 30      19 of 20        26 and 14         27 of 30 and 18 of 20
+``dar_link_ns`` 29 of 30      20 of 20        26 and 14         29 of 30 and 18 of 20
+``dar_link_ew`` 29 of 30      20 of 20        26 and 14         29 of 30 and 18 of 20
+=============== ============= =============== ================= =============================
 
-The survivors change nothing that the specification defines, or need more
-cycles than a run can spend.
+The mutants below survived the bench before these tests and are now caught.
+
+=========== ====================================================== =================== ==========================================
+Level       Mutant                                                 Caught by           Check
+=========== ====================================================== =================== ==========================================
+top         ``dar_endpoint.sv:359``, ``offered`` bit 28            ``test=config``     Bit 64 of every ERR_RSP is set, and every
+                                                                                       payload bit outside the fields of a
+                                                                                       router response must be 0.
+top         ``dar_clock_reset.sv:39``, ``arst_n`` stuck at 1       ``test=resets``     In capture mode the lock is ignored, so
+                                                                                       ``rst_n`` alone no longer resets the
+                                                                                       router, and every ``ready`` rises at once
+                                                                                       when ``rst_n`` returns after 12 edges.
+top         ``dar_vc_queues.sv:151``, west ``src_bypass``          ``test=resets``     At offset 6 on the trace channel the
+                                                                                       single reaches the empty queue as the
+                                                                                       skid credit returns. It and the waiting
+                                                                                       abort tail are merged into one flit and
+                                                                                       lost, so the packet at the east output
+                                                                                       is never closed.
+partition   ``dar_link.sv:242``, drop count saturation             ``test=errors``     ``DROP_COUNT`` wraps to 16 after 65,543
+                                                                                       drops instead of staying at 0xFFFF.
+partition   ``dar_vc_queues.sv:145``, trace ``queue_empty``        ``test=latency``    The prefetch empties while a read is in
+                                                                                       flight when a flit reaches the SRAM just
+                                                                                       behind the last read and the prefetch
+                                                                                       releases its entry in the next cycle. The
+                                                                                       mutant then takes the queue for empty,
+                                                                                       the north trace queue stalls and its
+                                                                                       flits are lost. It is not equivalent, as
+                                                                                       the table held before.
+=========== ====================================================== =================== ==========================================
+
+The remaining survivors change nothing that the specification or the interface
+description defines.
 
 =========== ====================================================== ==============================================================
 Level       Mutant                                                 Reason it survives
 =========== ====================================================== ==============================================================
-top         ``dar_endpoint.sv:357``, ``offered`` bit 28            Sets bit 64 of every ERR_RSP. The specification defines only
-                                                                   bits [75:68] of that payload, so the bench does not judge
-                                                                   bit 64.
-top         ``dar_clock_reset.sv:39``, ``arst_n`` stuck at 1       ``rst_n`` also drops the PLL lock, which resets the core
-                                                                   through the lock synchronizer once the clock runs, and the
-                                                                   outputs stay gated until then. Only shift mode, where the
-                                                                   lock is ignored, would show it.
 top         ``dar_local_queue.sv:132``, trace ``room`` with        Stops the read-ahead into the second prefetch entry while one
             ``inflight`` stuck at 1                                flit waits and the skid buffer has no credit. It acts only
                                                                    when a flit is written to the SRAM behind the last read in
                                                                    flight, in a cycle in which the prefetch releases one, and the
                                                                    skid credits then run out. The next flit then leaves one
-                                                                   cycle later. That is contention, for which no latency is
-                                                                   specified. A copy of the RTL with this mutant gives the same
-                                                                   port traces, cycle for cycle, in the workload, errors, config
-                                                                   and two random runs.
-top         ``dar_credit_counter.sv:38``, reset of                 The flag is also set while the output is not usable, which
-            ``available_q``                                        holds through every reset.
-top         ``dar_vc_queues.sv:151``, west ``src_bypass``          Shows only if a flit reaches an empty queue in the cycle that
-                                                                   the skid credit of a waiting abort tail returns.
-partition   ``dar_vc_queues.sv:159``, control ``direct``           A flit that finds its queue empty but cannot bypass goes
-                                                                   through the SRAM and leaves two cycles later, in order. Latency
-                                                                   is specified only without contention.
-partition   ``dar_link.sv:242``, drop count saturation             Needs 65,535 counted drops on one ingress.
-partition   ``dar_vc_queues.sv:145``, trace ``queue_empty``        An empty prefetch always means an empty SRAM with no read in
-                                                                   flight, so the mutant is equivalent. The proof does not finish
-                                                                   because the SRAM macros are cut out.
+                                                                   cycle later, in order and intact. The skid credits run out
+                                                                   only when the output is contended or out of credits, and no
+                                                                   latency or departure cycle is specified under contention.
+top         ``dar_credit_counter.sv:38``, reset of                 The flag is also set while the output is not usable, and the
+            ``available_q``                                        east link's registered ``up`` is held low by the partition's
+                                                                   own reset, which starts in the same cycle as the switch's and
+                                                                   lasts at least until ``ready`` has risen again. The mutant
+                                                                   therefore changes no reachable state.
+partition   ``dar_vc_queues.sv:159``, control ``direct``           A control flit that finds its queue empty but cannot bypass,
+                                                                   because the trace channel takes the output register or no skid
+                                                                   credit is left, goes through the SRAM instead of straight into
+                                                                   the prefetch, and is offered two cycles later, in order. The
+                                                                   pipeline table names the queue write, read and prefetch as the
+                                                                   path beside the bypass, the readout alternates only between
+                                                                   flits that its queues offer, and latency is specified only
+                                                                   without contention.
 =========== ====================================================== ==============================================================
 
 Building and running
