@@ -1322,9 +1322,11 @@ module dar_tb;
     return mask;
   endfunction
 
-  function automatic logic [127:0] header_mask(input bit gen_known);
+  // a response made by the router defines every field above the crc, and its payload bits outside the
+  // fields of its type are 0
+  function automatic logic [127:0] router_mask(input bit gen_known);
     logic [127:0] mask;
-    mask = bits(127, 117) | bits(108, 92) | bits(83, 76);
+    mask = bits(127, 16);
     if (!gen_known)
       mask[GEN_BIT] = 1'b0;
     return mask;
@@ -1406,9 +1408,10 @@ module dar_tb;
     packet_count++;
     head = make_head(KIND_SINGLE, die[3:0], 4'd0, 4'(requester), 4'd3, write ? PT_CFG_WR : PT_CFG_RD, tag, 5'd1,
                      packet_count[7:0], seq, cfg_payload(4'd0, address, write ? data : random_word()));
-    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'd0, 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
+    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'(die), 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
                       cfg_payload(4'd0, address, 32'd0));
-    id = expect_response(port, reply, header_mask(port != PORT_DAN) | bits(71, 64));
+    id = expect_response(port, reply, router_mask(port != PORT_DAN) & ~bits(STATUS_HI, STATUS_LO)
+                         & ~(write ? 128'd0 : bits(DATA_HI, DATA_LO)));
     push_flit(port, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
     wait_response(id, 1000, $sformatf("CFG_RSP for address %02h", address));
     status = responses[id].seen[STATUS_HI:STATUS_LO];
@@ -1437,9 +1440,9 @@ module dar_tb;
     packet_count++;
     head = make_head(KIND_SINGLE, die[3:0], 4'd0, 4'(requester), 4'd3, PT_CFG_RD, tag, 5'd1, packet_count[7:0], seq,
                      cfg_payload(4'd0, address, random_word()));
-    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'd0, 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
+    reply = make_head(KIND_SINGLE, 4'(requester), 4'd3, 4'(die), 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
                       cfg_payload(4'd0, address, expected));
-    void'(expect_response(port, reply, header_mask(port != PORT_DAN) | bits(75, 64) | bits(47, 16)));
+    void'(expect_response(port, reply, router_mask(port != PORT_DAN)));
     push_flit(port, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
   endtask
 
@@ -1456,14 +1459,14 @@ module dar_tb;
     packet_count++;
     head = make_head(KIND_SINGLE, 4'(die), 4'd0, 4'(source), 4'd3, PT_CFG_RD, tag, 5'd1, packet_count[7:0],
                      8'(random_word()), cfg_payload(4'd0, REG_DIE, 32'd0));
-    reply = make_head(KIND_SINGLE, 4'(source), 4'd3, 4'd0, 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+    reply = make_head(KIND_SINGLE, 4'(source), 4'd3, 4'(die), 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
                       cfg_payload(4'd0, REG_DIE, 32'(my_x) | (32'(my_y) << 2)));
     arrival = port;
     for (int side = 0; side < link_count; side++)
       if (arrival == busy_port && present[side] && side != busy_port)
         arrival = side;
     push_flit(arrival, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
-    return expect_response(port, reply, header_mask(1'b1) | bits(75, 64) | bits(47, 16));
+    return expect_response(port, reply, router_mask(1'b1));
   endfunction
 
   // every access is made by one process, so that its code is not copied into each caller
@@ -1589,14 +1592,14 @@ module dar_tb;
       halt.head = head;
     end
     if (port == PORT_DAN)
-      reply = make_head(KIND_SINGLE, die[3:0], halt.head[SRC_PORT_HI:SRC_PORT_LO], 4'd0, 4'd0, PT_BCAST_RSP,
+      reply = make_head(KIND_SINGLE, die[3:0], halt.head[SRC_PORT_HI:SRC_PORT_LO], die[3:0], 4'd0, PT_BCAST_RSP,
                         halt.head[TAG_HI:TAG_LO], 5'd1, 8'd0, halt.head[SEQ_HI:SEQ_LO],
                         bcast_payload(status, ptype_of(halt.head), 4'(die), mask));
     else
-      reply = make_head(KIND_SINGLE, 4'(neighbour_die(port)), 4'd0, 4'd0, 4'd0, PT_BCAST_RSP,
+      reply = make_head(KIND_SINGLE, 4'(neighbour_die(port)), 4'd0, die[3:0], 4'd0, PT_BCAST_RSP,
                         halt.head[TAG_HI:TAG_LO], 5'd1, 8'd0, halt.head[SEQ_HI:SEQ_LO],
                         bcast_payload(status, ptype_of(halt.head), halt.head[SRC_DIE_HI:SRC_DIE_LO], mask));
-    return expect_response(port, reply, header_mask(port != PORT_DAN) | bits(75, 64) | bits(59, 48));
+    return expect_response(port, reply, router_mask(port != PORT_DAN));
   endfunction
 
   function automatic void send_halt(input halt_t halt);
@@ -1835,7 +1838,63 @@ module dar_tb;
     return worst;
   endfunction
 
+  // a wormhole lock on one output virtual channel, held by a packet from another link until it is released
+  logic [127:0] holder [4];
+  int holder_packet;
+
+  task automatic hold_output(input int in, input int out, input logic vc);
+    stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'(random_word()), 4,
+                 free_payload());
+    for (int i = 0; i < 4; i++)
+      holder[i] = staging[i];
+    holder_packet = staging_packet;
+    push_flit(in, vc, holder[0], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+    push_flit(in, vc, holder[1], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+    wait_cycles(20);
+  endtask
+
+  function automatic void release_output(input int in, input int out, input logic vc);
+    push_flit(in, vc, holder[2], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+    push_flit(in, vc, holder[3], 1'b0, 7'(1 << out), 1'b0, holder_packet);
+  endfunction
+
+  function automatic int other_link(input int first, input int second);
+    for (int side = 0; side < link_count; side++)
+      if (present[side] && side != first && side != second)
+        return side;
+    return -1;
+  endfunction
+
+  // a backlog of 12 flits drains from a link's queue once a lock on its output is released, and two more
+  // packets arrive at an offset swept so that some reach the queue while its last stored flits are read out
+  localparam int DRAIN_OFFSETS = 32;
+
+  task automatic drain_sweep(input int in, input logic vc);
+    int out;
+    int holder_in;
+    out = opposite(in);
+    holder_in = other_link(in, out);
+    for (int offset = 0; offset < DRAIN_OFFSETS; offset++) begin
+      hold_output(holder_in, out, vc);
+      for (int i = 0; i < 3; i++) begin
+        stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'(i), 4,
+                     free_payload());
+        send_staged(in, vc);
+      end
+      wait_cycles(30);
+      release_output(holder_in, out, vc);
+      wait_cycles(offset);
+      for (int i = 0; i < 2; i++) begin
+        stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'(i + 3), 4,
+                     free_payload());
+        send_staged(in, vc);
+      end
+      settle(500);
+    end
+  endtask
+
   task automatic test_latency();
+    int in;
     int worst_link;
     int worst_local;
     int worst_halt;
@@ -1899,6 +1958,17 @@ module dar_tb;
     latency = halt_copies(halt, usable_now());
     if (latency > worst_halt)
       worst_halt = latency;
+
+    // queues draining after a block, on both channels of a link of each variant
+    for (int side = 0; side < 2; side++) begin
+      in = present[side] ? side : opposite(side);
+      if (!present[opposite(in)] || other_link(in, opposite(in)) < 0)
+        continue;
+      for (int v = 0; v < vc_count; v++) begin
+        $display("queue drain on %s_rx vc %0d, arrivals at %0d offsets", port_name(in), v, DRAIN_OFFSETS);
+        drain_sweep(in, v[0]);
+      end
+    end
 
     $display("worst latency to the local port: %0d cycles", worst_local);
     $display("FIGURE link_latency_cycles %0d", worst_link);
@@ -2111,6 +2181,38 @@ module dar_tb;
 
   endtask
 
+  // every link ingress drops more packets than its count can hold, and the count must stay at 0xFFFF
+  localparam int COUNT_FULL = 16'hFFFF;
+
+  task automatic drop_saturation();
+    logic [127:0] flit;
+    int pushed [4];
+    bit more;
+    $display("drop count saturation on every link ingress");
+    for (int side = 0; side < link_count; side++)
+      pushed[side] = 0;
+    do begin
+      more = 1'b0;
+      for (int side = 0; side < link_count; side++) begin
+        if (!present[side] || pushed[side] >= COUNT_FULL + 8)
+          continue;
+        more = 1'b1;
+        if (send_count[side][0] > 8)
+          continue;
+        stage_packet(4'd12, 4'd1, 4'(neighbour_die(side)), 4'd2, PT_TRACE, 8'(pushed[side]), 1, free_payload());
+        flit = staging[0];
+        for (int i = 0; i < 16; i++)
+          push_to(side, 1'b0, flit, -1);
+        pushed[side] += 16;
+      end
+      wait_cycles(16);
+    end while (more);
+    settle(600);
+    for (int side = 0; side < link_count; side++)
+      if (present[side])
+        check_ingress(side, 8'h08, 0, COUNT_FULL, "drop count saturation");
+  endtask
+
   task automatic test_errors();
     logic [127:0] flits [16];
     int in;
@@ -2157,6 +2259,8 @@ module dar_tb;
     send_staged_to(PORT_TRC, 1'b0, '0);
     good_packets(PORT_TRC, in, out, 1'b0);
     check_local(32'h0000_FF00, 32'h0000_0800, 1, "trc destination 13");
+
+    drop_saturation();
   endtask
 
   // down links, detours and route drops
@@ -2673,9 +2777,9 @@ module dar_tb;
         stage_packet(4'(die), 4'd0, 4'(die), 4'd2, PT_CFG_RD, tag, 1, cfg_payload(4'd0, REG_ID, 32'd0));
         head = staging[0];
         send_staged(PORT_DAN, 1'b1);
-        reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'd0, 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+        reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(die), 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
                           {4'd3, PT_CFG_RD, 52'd0});
-        id = expect_response(PORT_DAN, reply, header_mask(1'b0) | bits(75, 68));
+        id = expect_response(PORT_DAN, reply, router_mask(1'b0));
         wait_response(id, 400, $sformatf("ERR_RSP for a CFG_RD on request credit %0d", t));
       end
       forced_credit = -1;
@@ -2785,9 +2889,9 @@ module dar_tb;
     sent_at = sent_cycle_of[staging_packet];
     stage_packet(4'(neighbour_die(east)), 4'd1, 4'(die), 4'd2, PT_REQ, tag, 1, free_payload());
     push_to(PORT_DAN, 1'b1, staging[0], -1);
-    reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'd0, 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+    reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(die), 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
                       {4'd3, PT_REQ, 52'd0});
-    id = expect_response(PORT_DAN, reply, header_mask(1'b0) | bits(75, 68));
+    id = expect_response(PORT_DAN, reply, router_mask(1'b0));
     wait_response(id, 800, "ERR_RSP after REQ_TIME");
     elapsed = int'(responses[id].cycle - sent_at);
     $display("ERR_RSP %0d cycles after the request, REQ_TIME 200", elapsed);
@@ -2954,6 +3058,16 @@ module dar_tb;
     wait_all_up(200, "capture mode");
     wait_cycles(20);
 
+    // a reset that begins and ends in capture mode outlasts the 8 edges that ready waits with up low, so that
+    // only the router's own reset keeps ready low after rst_n rises, and the gate monitor sees it
+    #0.3;
+    rst_n = 1'b0;
+    repeat (12) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
+    wait_all_up(200, "capture mode, after a reset in it");
+    wait_cycles(20);
+
     #0.3;
     high = outputs_high();
     if (high == 0)
@@ -3040,6 +3154,32 @@ module dar_tb;
     answer_requests[PORT_DAN] = 1'b1;
   endtask
 
+  // an abort tail still waits for its skid credit when its link returns, behind a lock on its output, and a
+  // single from that link reaches the empty queue at an offset swept around the return of the credit
+  localparam int ABORT_OFFSETS = 24;
+
+  task automatic abort_sweep(input int in, input logic vc);
+    int out;
+    int holder_in;
+    out = opposite(in);
+    holder_in = other_link(in, out);
+    for (int offset = 0; offset < ABORT_OFFSETS; offset++) begin
+      hold_output(holder_in, out, vc);
+      stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'd1, 16,
+                   free_payload());
+      send_staged(in, vc);
+      wait_cycles(40);
+      take_link(in, 1'b0);
+      take_link(in, 1'b1);
+      release_output(holder_in, out, vc);
+      wait_cycles(offset);
+      stage_packet(4'(neighbour_die(out)), 4'd1, 4'(neighbour_die(in)), 4'd2, vc ? PT_RSP : PT_TRACE, 8'd2, 1,
+                   free_payload());
+      send_staged(in, vc);
+      settle(500);
+    end
+  endtask
+
   task automatic test_resets();
     trace_percent = 50;
     for (int p = 0; p < port_count; p++)
@@ -3084,6 +3224,16 @@ module dar_tb;
       $display("resets: %s up alone with no packet open, then its credits", port_name(p));
       quiet_reset(p);
       credit_limit(p);
+    end
+
+    for (int side = 0; side < link_count; side++) begin
+      if (!present[side] || !present[opposite(side)] || other_link(side, opposite(side)) < 0)
+        continue;
+      for (int v = 0; v < vc_count; v++) begin
+        $display("resets: %s up alone with an abort tail waiting, vc %0d, arrivals at %0d offsets", port_name(side), v,
+                 ABORT_OFFSETS);
+        abort_sweep(side, v[0]);
+      end
     end
   endtask
 
