@@ -153,8 +153,8 @@ release 1.2, flat                dar_top      final  +4.8 ps    0            +2.
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
 are recorded in ``dar_top_rtl.rst``: "local path, first bench" (failed on
-latency), "bench for the local path", "register pairing" and "function checks,
-25b9b92".
+latency), "bench for the local path", "register pairing", "function checks,
+25b9b92" and "mutant tests, 432f089" (the bench's answers to the survivors).
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
 the core. Over the top's area outside the partitions, the last run fills 51.1%.

@@ -53,3 +53,30 @@ then gained the local port's ninth stage, and the bench's exact checks follow
 them. Coverage and mutants do not run while a bench run fails, so they first
 ran in run "bench for the local path" (the same figures as above, before the
 endpoint's head register change).
+
+Runs "mutant tests, 432f089" ran sign-off's ``design``, ``bench``,
+``mutants`` and ``coverage`` on each level (4 jobs each) after the bench gained
+checks aimed at the survivors of release 1.2's draw, with the RTL unchanged.
+Each new check fails its mutant's run and passes on the unchanged RTL
+(doc/verification.rst, Mutants).
+
+=============== ===================== ===================== ========================
+Level           release 1.2           mutant tests          caught now
+=============== ===================== ===================== ========================
+``dar_top``     27 of 30, 18 of 20    29 of 30, 19 of 20    6, 23 and 100
+``dar_link_ns`` 29 of 30, 18 of 20    29 of 30, 20 of 20    93 and 109
+``dar_link_ew`` 29 of 30, 18 of 20    29 of 30, 20 of 20    93 and 109
+=============== ===================== ===================== ========================
+
+Mutant 109 (the trace queue's ``queue_empty``) had been taken for equivalent.
+The drain sweep shows it is not: the north trace queue stalls and loses its
+flits. Mutant 93 is the drop count's saturation, reached by 65,543 drops on
+every link in ``test=errors``. The twelve runs now take 5.9 s of RTL
+simulation together at the top (2.0 s before), of which the saturation takes
+about 2.7 s. Sign-off's ``gatesim`` on release 1.2's final netlists passed
+with the new bench at ``dar_link_ns`` (104 s, 6 jobs) and ``dar_top`` (213 s,
+7 jobs). Mutants 100 and 109 are reported only by the end-of-run checks (lost
+flits, an open packet, missing credits), not in the cycle of the fault. A
+mutant that hangs a run counts as caught: one does so at the top, three in
+``dar_link_ns`` and two in ``dar_link_ew`` (two at each level in release
+1.2), and the hung runs are not the same mutants as before.
