@@ -312,7 +312,7 @@ Metal                    no wire of the die over the block, on any layer
 Open misses
 -----------
 
-Release 1.2 (commit 398472a, run "release 1.2") signs off both partitions.
+Release 1.3 (commit 43ea614, run "release 1.3", with release 1.2's layouts) signs off both partitions.
 Sign-off of the top says SIGNOFF OPEN. It meets setup and hold in both modes at every corner,
 slew and capacitance, routing, DRC, LVS, IR drop and clocks, and tracks two
 items of the top as pending, each with its figure from that run. Both rows are
@@ -357,8 +357,10 @@ Beyond these rows, the following stay open:
 - Sign-off times the top on the partitions' Liberty views, and the partitions'
   figures rest on the SRAMs' typical-only Liberty with a 10% derate, so they
   are estimates.
-- One mutant survives in the local queue, a read-ahead condition that only
-  delays a flit under contention, where the specification sets no latency.
+- Three mutants survive. Two only delay a flit under contention, where the
+  specification sets no latency: the local trace queue's read-ahead condition
+  and the partition's control queue's direct path. The third, the reset of one
+  credit counter at the top, changes no reachable state.
 - With two or more links down, delivery and freedom from deadlock are not
   claimed. With a Y link down, packets whose destination lies in that column on
   the far side are dropped.

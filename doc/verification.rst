@@ -512,6 +512,8 @@ Own checks, release 1.2             pass    floorplans, chains, scan shift throu
                                             timing, reset simulation of the RTL and the final netlists,
                                             latency 8 and 9 cycles
 Broken inputs, release 1.2          caught  every fault of ``make own-checks-bad``                         -
+Own checks and broken inputs,       pass    the same results as release 1.2, on the same layouts           -
+release 1.3
 Flat repair's list, stale size      caught  stage ``5_flat`` stops on a list line that names another       -
                                             present cell than the layout's (``runs/flat_eco.rst``)
 Reset simulation, release 1.0       pass    RTL and the three levels' final netlists, 3,318 samples, no    58 s

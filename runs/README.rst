@@ -149,6 +149,10 @@ release 1.2, sign-off            dar_link_ns  final  +9.7 ps    0            +10
 release 1.2, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
 release 1.2, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
 release 1.2, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
+release 1.3, sign-off            dar_link_ns  final  +9.7 ps    0            +10.0   -         0       14,256         66.1%
+release 1.3, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
+release 1.3, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
+release 1.3, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -281,4 +285,8 @@ from main's working build, in which make ran no stage (README, Release 1.2):
 the partitions SIGNOFF PASS, the top SIGNOFF OPEN on the two tool rows
 (28 passed; lock N/A in the clone), every own check passed and each was caught
 on its broken input; its "flat" row is flat timing in that run
-(``release_flat.txt``), equal to run "flat repair, flat" in every slack.
+(``release_flat.txt``), equal to run "flat repair, flat" in every slack. Run
+"release 1.3" is the same procedure on a clean clone of 43ea614 (the bench's
+answers to the mutant survivors, layouts unchanged), 20:52 to 22:08 UTC, at
+12 cores beside a CI run: the same verdicts and slack, flat timing equal to
+release 1.2's, and the new mutant figures (``dar_top_rtl.rst``).

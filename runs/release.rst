@@ -196,3 +196,24 @@ handoff func`` and ``PASS handoff shift``, and each of the three broken copies
 caught. As before, the read-back's port slack counts from the clock at the
 port (setup 987.9 ps at SS in func, hold -430.2 ps at SS in shift), so neither
 is a timing figure of the block.
+
+Release 1.3
+-----------
+
+Run "release 1.3" is ``make signoff SIGNOFF_CORES=12`` from a clean clone of
+43ea614 with an empty HOME, from 20:52 to 22:08 UTC on 2026-12-23, seeded as
+release 1.2 was, with a CI run of the same commit beside it for its first 18
+minutes (18 passed, 1,109 s). The commit is release 1.2 with the bench's new
+checks, and no stage ran. Both partitions say SIGNOFF PASS and the top SIGNOFF
+OPEN on the two tool rows, with every slack, IR, DRC, LVS and clock figure
+equal to release 1.2's (``release_signoff.txt`` is this run's). Flat timing's
+summary equals release 1.2's line for line in its slack and clock tables.
+Every own check passed and each was caught on its broken input (exit 0).
+
+=============  =====================  =====================  ===========
+Level          mutants, all           mutants, control       gatesim
+=============  =====================  =====================  ===========
+dar_link-ns    29 of 30               20 of 20               pass, 292 s
+dar_link-ew    29 of 30               20 of 20               pass, 230 s
+dar_top        29 of 30               19 of 20               pass, 359 s
+=============  =====================  =====================  ===========

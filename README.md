@@ -10,9 +10,9 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.2 (placement as in release 1.1), at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.3 (placement as in release 1.1), at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
-Release 1.2 (commit 398472a, run "release 1.2", `make signoff` from a clean
+Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
 clone; see below) signs off both partitions: `dar_link_ns` and `dar_link_ew`
 say SIGNOFF PASS in both modes. **`dar_top` is not signed off.** Its sign-off
 says SIGNOFF OPEN: it meets setup and hold in both modes at every corner, slew
@@ -20,18 +20,19 @@ and capacitance, routing, DRC, LVS, IR drop, clocks and the levels check, and
 what stays open are two items that the `signoff` command cannot judge on ports
 that abut a partition pin (tool rows, each with an own check standing in).
 Flat timing across both levels, the project's own check, passes in every mode
-and corner, complete, with 0 unannotated drivers. Release 1.2 is release 1.1
-with one more stage at the top, a flat repair on the routes, which cured
-release 1.1's flat-timing misses (setup -19.6 ps at SS and hold -0.0 ps at FF
-on paths through partition pins). The release section and the open items give
-the details.
+and corner, complete, with 0 unannotated drivers. Release 1.3 has release
+1.2's layouts, and release 1.2 is release 1.1 with one more stage at the top,
+a flat repair on the routes, which cured release 1.1's flat-timing misses
+(setup -19.6 ps at SS and hold -0.0 ps at FF on paths through partition pins).
+Release 1.3 adds the bench's answers to the mutants that survived release
+1.2's draw. The release section and the open items give the details.
 
-<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, release 1.2, routed: metal M2 to M7 from the GDS">
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, releases 1.2 and 1.3, routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
-Every figure below is from release 1.2 (see below): `make signoff` from a
-clean clone of commit 398472a. "Sign-off" is the
+Every figure below is from release 1.3 (see below): `make signoff` from a
+clean clone of commit 43ea614. "Sign-off" is the
 `signoff` command's run on the level named; "own checks" are the project's
 checks that `make signoff` runs beside it (`make own-checks`).
 
@@ -42,7 +43,7 @@ checks that `make signoff` runs beside it (`make own-checks`).
 | Setup at SS, shift | no violation at 100 MHz | partitions +213.8 ps and +195.9 ps; `dar_top` +276.1 ps | sign-off of each level |
 | Flat timing across both levels | no violation | pass: complete in every mode and corner, 0 unannotated drivers; both levels flat: func setup +4.8 ps at SS (+7.5 ps through a partition pin), +107.3 ps at TT, +167.2 ps at FF, hold +10.1, +8.9 and +2.2 ps; shift setup +123.7 ps at SS, hold +5.0 ps at FF; partitions alone as in their sign-off (`runs/release_flat.txt`) | own checks, `make flat-timing` (`build/flat/summary.txt`) |
 | Clock slew at TT | at most 60 ps | 17.1 ps (`ns`), 15.8 ps (`ew`), 21.9 ps (`dar_top`) | sign-off `clocks` |
-| Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.8 ps (`ew`) at SS in func; `dar_top` 32.0 ps at SS in func | sign-off `clocks` |
+| Registers on port paths | within 5% of the period (50 ps) of the mean arrival | 17.7 ps (`ns`) and 15.6 ps (`ew`) at SS in func; `dar_top` 32.0 ps at SS in func | sign-off `clocks` |
 | Static IR drop | partition 1.0%, top 2.0% (together 3%) | 0.54% VDD and 0.53% VSS (`ns`), 0.49% and 0.48% (`ew`); `dar_top` 1.68% VDD and 1.87% VSS | sign-off `ir` |
 | Static IR drop on VDDPLL | 2% | 0.16% | sign-off `ir` on `dar_top` |
 | DRC and LVS | kit deck clean, LVS clean | partitions 0 DRC outside the 13 rules that stock blocks break, LVS pass; `dar_top` 0 DRC on the 89 of 441 windows the deck samples (67,010 markers in the 16 rules that stock blocks break not judged), LVS pass | sign-off `drc`, `lvs` |
@@ -58,14 +59,31 @@ checks that `make signoff` runs beside it (`make own-checks`).
 | Cells | planned 12,400 per partition and 80,000 at the top (1.5 times each may stand) | 9,275 per partition and 60,912 at the top at synthesis; 74,039 placed at the top | sign-off `size` |
 | Die area | at most 4,752 um2 per partition, 41,820 um2 at the top | 4,751.9 um2 per partition, 41,225 um2 at the top | sign-off `design` |
 | Power | none set | 43.0 mW (`ns`) and 42.9 mW (`ew`); 237.1 mW at the top, the partitions counted at their own runs' figures (workload, TT) | sign-off `power` |
-| Mutants | at least 85% caught, 70% in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 18 of 20 | sign-off `mutants` |
+| Mutants | at least 85% caught, 70% in control | partition 29 of 30 and 20 of 20; top 29 of 30 and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | partition 100% of lines and 99.3% of branches; top 99.5% of lines and 99.1% of branches | sign-off `coverage` |
 
 Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
 10% derate). Sign-off times the top on the partitions' Liberty views; flat
 timing across both levels is the project's own check.
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 is commit 43ea614: release 1.2 with the bench's answers to the
+mutants that survived release 1.2's draw (doc/verification.rst, Mutants;
+runs "mutant tests, 432f089", `runs/dar_top_rtl.rst`), with the RTL,
+constraints, flow and layouts unchanged. Five more mutants are caught: at the
+top the payload bit of ERR_RSP that the specification sets to 0, the reset
+synchronizer's asynchronous reset in capture mode, and the west queue's bypass
+beside a waiting abort tail; in the partition the drop count's saturation and
+the trace queue's empty flag, which had been taken for equivalent and is not.
+Run "release 1.3" is `make signoff SIGNOFF_CORES=12` from a clean clone of
+43ea614, with an empty HOME, from 20:52 to 22:08 UTC on 2026-12-23, with the
+build folder seeded from main's working build in the same way as release 1.2
+(`make dar_link_ns dar_link_ew dar_top` ran no stage), beside a CI run of
+the same commit (18 passed, 1,109 s). It gave release 1.2's figures, with the
+function checks on the new bench: the partitions SIGNOFF PASS, `dar_top`
+SIGNOFF OPEN on the same two tool rows, every own check passing and each
+caught on its broken input.
 
 Release 1.2 is commit 398472a: release 1.1 with the top's flat repair on the
 routes (stage `5_flat`, `flow/dar_top/flat.tcl`; doc/flow.rst, Flat repair on
@@ -111,11 +129,13 @@ repair, all paths").
 | `dar_link_ew` | SIGNOFF PASS | setup +5.0 ps (SS), hold +8.3 ps (FF) | setup +195.9 ps (SS), hold +8.3 ps (FF) |
 | `dar_top` | SIGNOFF OPEN (not signed off): only the two tool rows | setup +4.8 ps (SS), hold +5.0 ps (FF) | setup +276.1 ps (SS), hold +5.0 ps (FF) |
 
+The table gives run "release 1.3", whose slack equals release 1.2's.
 `runs/release_signoff.txt` gives each level's slack at every mode and corner
 and its other figures, written by `scripts/release_figures.py` from the three
-runs' reports; `runs/release_flat.txt` is the summary of flat timing.
+runs' reports of release 1.3; `runs/release_flat.txt` is the summary of flat
+timing in release 1.2 (release 1.3's equals it in every slack).
 
-Own checks of the release, on the final databases and netlists:
+Own checks of release 1.3, on the final databases and netlists:
 
 | Check | Result |
 |---|---|
@@ -169,7 +189,7 @@ capacitance items in releases 1.1 and 1.2. Beyond them:
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
 - The top's SRAMs are clocked at 574 to 589 ps against the top registers' mean of 532.0 ps at SS, later by about 50 ps, and the partitions' registers at means of 471.2 to 489.3 ps, earlier by 43 to 61 ps (run "release 1.2", flat timing, `runs/release_flat.txt`; 531.5 ps and 42 to 60 ps in release 1.1). The port budgets count from each level's mean arrival, so a path from a die link pin into a partition loses that much of its share: on the trial build of the revised budgets, the path from `lnk_n_up` straight to `u_link_n`'s pin read -29.8 ps at global route (run "budgets, first top", `runs/views.rst`).
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
-- Mutants that survive are listed in doc/verification.rst with their reasons, and none of them has a test that catches it. At the top, two (the local queue's read-ahead condition and the west queue's bypass) act only under contention whose timing the specification leaves free, one sets a payload bit that the specification does not define, one (the credit counter's reset) is masked by a flag that every reset sets anyway, and one (`arst_n` stuck at 1 in `dar_clock_reset.sv`) shows only in shift mode, in which the bench does not reset.
+- Three mutants survive, listed in doc/verification.rst with their reasons: at the top the local trace queue's read-ahead condition and in the partition the control queue's direct path, each of which only makes a flit leave later, in order and intact, under contention, whose timing the specification leaves free; and at the top the reset of one credit counter, which changes no reachable state, since the partition's own reset holds the link down for longer. The new checks of mutants 100 and 109 find the fault only by the end-of-run checks (lost flits, an open packet), not in the cycle in which it happens.
 - Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
