@@ -212,7 +212,7 @@ All seven mutants failed as they must, and the whole target took 168 s. That
 run predates the Makefile's ``-e`` and ``pipefail`` shell flags, under which
 the target later stopped with an error and no message at the first mutant,
 since a mutant's model exits with an error; the recipe now catches each
-model's exit status. Run again after that change (Rumur 2025.02.02, 4
+model's exit status. Run "model again, a8454b2" after that change (Rumur 2025.02.02, 4
 threads): both models give the same states with no error found, all seven
 mutants fail as they must, and the target took 161 s. Run
 of ``python3 model/dar_model.py check``: no failure in 18 cases, with both

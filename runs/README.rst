@@ -158,7 +158,12 @@ release 1.3, flat                dar_top      final  +4.8 ps    0            +2.
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
 are recorded in ``dar_top_rtl.rst``: "local path, first bench" (failed on
 latency), "bench for the local path", "register pairing", "function checks,
-25b9b92" and "mutant tests, 432f089" (the bench's answers to the survivors).
+25b9b92", "mutant tests, 432f089" (the bench's answers to the survivors) and
+"gate runs, new bench" (sign-off's ``gatesim`` alone with that bench on
+release 1.2's netlists of ``dar_link_ns`` and ``dar_top``, both passing).
+Run "model again, a8454b2" is ``make model`` after its recipe was mended
+(``doc/models.rst``): both models pass and all seven mutants fail as they
+must; the runs before it stopped at the first mutant with no message.
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
 the core. Over the top's area outside the partitions, the last run fills 51.1%.

@@ -73,8 +73,8 @@ The drain sweep shows it is not: the north trace queue stalls and loses its
 flits. Mutant 93 is the drop count's saturation, reached by 65,543 drops on
 every link in ``test=errors``. The twelve runs now take 5.9 s of RTL
 simulation together at the top (2.0 s before), of which the saturation takes
-about 2.7 s. Sign-off's ``gatesim`` on release 1.2's final netlists passed
-with the new bench at ``dar_link_ns`` (104 s, 6 jobs) and ``dar_top`` (213 s,
+about 2.7 s. Sign-off's ``gatesim`` on release 1.2's final netlists (run "gate runs,
+new bench") passed with the new bench at ``dar_link_ns`` (104 s, 6 jobs) and ``dar_top`` (213 s,
 7 jobs). Mutants 100 and 109 are reported only by the end-of-run checks (lost
 flits, an open packet, missing credits), not in the cycle of the fault. A
 mutant that hangs a run counts as caught: one does so at the top, three in
