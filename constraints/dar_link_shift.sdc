@@ -4,8 +4,10 @@ set_clock_uncertainty -setup 30 [get_clocks shift_clk]
 set_clock_uncertainty -hold 10 [get_clocks shift_clk]
 
 # mode
-# the clock gates are open in test mode, and scan_en stays free so that shift and capture are both timed
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is 1 for a whole test session and holds every clock gate open. it is timed as an input
+# with the configuration and not held by case analysis: with a constant 1 at SE the timer passes no
+# edge through ICGx1, and the gate's registers would go untimed. scan_en stays free so that shift
+# and capture are both timed.
 
 # derates
 set_timing_derate -early 0.95
@@ -44,7 +46,7 @@ set_input_delay {*}$outside -max 400 $switch_inputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 set_output_delay {*}$outside -max 400 $switch_outputs
 
-set config_inputs [get_ports {rst_n cfg_link_usable* cfg_enable cfg_force_down cfg_relink cfg_lost_limit* cfg_clear* cfg_sticky_clear*}]
+set config_inputs [get_ports {rst_n test_mode cfg_link_usable* cfg_enable cfg_force_down cfg_relink cfg_lost_limit* cfg_clear* cfg_sticky_clear*}]
 set status_outputs [get_ports sts_*]
 set_input_delay {*}$outside -min 0 $config_inputs
 set_input_delay {*}$outside -max 500 $config_inputs

@@ -28,7 +28,7 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
-# port budgets against the mean arrival of dbg_clk at the port registers
+# ports
 set link_inputs [get_ports -filter "direction == input" lnk_*]
 set link_outputs [get_ports -filter "direction == output" lnk_*]
 set local_inputs [get_ports -filter "direction == input" {dan_* trc_*}]
@@ -39,22 +39,22 @@ set scan_outputs [get_ports scan_out*]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# links, debug access network and trace funnel
+# the parties clock their port registers from dbg_clk_out, so their budgets count from the edge at that
+# pin. the timer adds the forwarded clock's propagated latency to the port, which is 0 before the tree.
+set_input_delay -clock dbg_clk_out -min 0 $link_inputs
+set_input_delay -clock dbg_clk_out -max 550 $link_inputs
+set_output_delay -clock dbg_clk_out -min 0 $link_outputs
+set_output_delay -clock dbg_clk_out -max 550 $link_outputs
+
+set_input_delay -clock dbg_clk_out -min 0 $local_inputs
+set_input_delay -clock dbg_clk_out -max 400 $local_inputs
+set_output_delay -clock dbg_clk_out -min 0 $local_outputs
+set_output_delay -clock dbg_clk_out -max 400 $local_outputs
+
+# scan, not shifting in this mode, against the mean arrival of dbg_clk at the scan registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival dbg_clk]
-
-# links
-set_input_delay {*}$outside -min 0 $link_inputs
-set_input_delay {*}$outside -max 550 $link_inputs
-set_output_delay {*}$outside -min 0 $link_outputs
-set_output_delay {*}$outside -max 550 $link_outputs
-
-# debug access network and trace funnel
-set_input_delay {*}$outside -min 0 $local_inputs
-set_input_delay {*}$outside -max 400 $local_inputs
-set_output_delay {*}$outside -min 0 $local_outputs
-set_output_delay {*}$outside -max 400 $local_outputs
-
-# scan, not shifting in this mode
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_input_delay {*}$outside -max 500 $scan_inputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -8,9 +8,13 @@ set_clock_uncertainty -setup 30 [get_clocks dbg_clk_out]
 set_clock_uncertainty -hold 10 [get_clocks dbg_clk_out]
 
 # mode
-# the bypass mux drives the tree from ref_clk and the clock gates stay open.
-# scan_en is left free so that shift and capture are both timed.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode is 1 for a whole test session: the bypass mux drives the tree from ref_clk, the lock is
+# not waited for and the clock gates stay open. it is held at the mux's select pins only. with a
+# constant 1 at SE the timer passes no edge through ICGx1 and the gate's registers would go untimed,
+# so the gates and the lock bypass take test_mode as an input. scan_en is left free so that shift
+# and capture are both timed.
+set_case_analysis 1 [get_pins u_clock_reset/u_clk_mux.u_sel_inv/A]
+set_case_analysis 1 [get_pins u_clock_reset/u_clk_mux.u_mux/B2]
 
 # derates
 set_timing_derate -early 0.95
@@ -20,7 +24,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
 
 # ports against the mean arrival of shift_clk at the port registers
-set data_inputs [get_ports -filter "direction == input" {lnk_* dan_* trc_* scan_en scan_in*}]
+set data_inputs [get_ports -filter "direction == input" {lnk_* dan_* trc_* scan_en scan_in* test_mode}]
 set data_outputs [get_ports -filter "direction == output" {lnk_* dan_* trc_* scan_out*}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

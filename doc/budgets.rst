@@ -67,8 +67,7 @@ would count it into every arc.
 Mode shift
 ----------
 
-``shift_clk`` (10000 ps) reaches the partition on the same ``clk`` port, with
-``test_mode`` at 1. ``scan_en`` is left free, so the shift paths (``scan_en``
+``shift_clk`` (10000 ps) reaches the partition on the same ``clk`` port. ``scan_en`` is left free, so the shift paths (``scan_en``
 at 1) and the capture paths (``scan_en`` at 0) are both timed.
 
 ============================================ ======= =======
@@ -82,9 +81,10 @@ The scan pins run from the top's test corner, across the top, to the side
 edge of each partition, and ``scan_en`` fans out to every scan flop. 40% of the
 period outside covers that wire and the top's own buffering with a wide margin.
 
-Note that OpenSTA passes no clock edge through a clock gate whose test enable
-is held at 1, so in the flow's own timing of this mode the registers behind a
-clock gate are untimed. Sign-off times them.
+``test_mode`` is timed as an input with the configuration ports and is not
+held by case analysis, because OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1. The registers behind the gates are
+therefore timed in this mode too.
 
 Budgets against the top
 -----------------------

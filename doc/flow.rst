@@ -330,9 +330,13 @@ clock net:
   insertion delay ahead of the registers,
 - at the top, the partitions' clock pins.
 
-After the tree is built, each SRAM clock pin and each forwarded clock's buffer
-joins the nearest leaf net (a tree net that drives registers and no buffer),
-so it is clocked with the registers around it. Each partition's clock pin
+After the tree is built, each SRAM clock pin joins the nearest leaf net (a
+tree net that drives registers and no buffer), so it is clocked with the
+registers around it. Each forwarded clock's buffer joins the nearest leaf net
+too, and once the tree is balanced it moves to the tree net from which its
+output sees the edge nearest the registers' mean arrival at SS
+(``align_clock_outputs`` in ``flow/common/block_clocks.tcl``), since the
+parties' port budgets count from that pin. Each partition's clock pin
 joins the tree net from which the insertion delay that the partition's slow
 view publishes (``max_clock_tree_path``) brings its registers nearest the mean
 arrival from which the port budgets count (``mean_clock_arrival`` at SS, midway
@@ -380,7 +384,8 @@ from -92.6 ps to +1.7 ps at FF (run "settle trial"), with the pins 50 to 70 ps a
 (``runs/dar_top_clock.rst``).
 
 ``clock_tree_built`` is then set and the SDC is read again, so that the port
-budgets count from the registers' mean arrival after the tree. Repair runs
+budgets count from the registers' mean arrival, or at the top from the edge at
+``dbg_clk_out``, after the tree. Repair runs
 with the slow (SS) and fast (FF) libraries loaded as two corners, for setup
 with no margin and for hold with 15 ps of margin (``setup_margin``,
 ``hold_margin``), which covers the 4 to 6 ps that flat timing can lose
@@ -865,7 +870,11 @@ enters on ``A1`` and ``ref_clk`` on ``B1``. OpenSTA builds the clock network
 that ``check_setup`` uses without the case analysis on ``test_mode``, so in mode
 ``func`` it would see ``ref_clk`` as a second clock on every register. The func SDC
 therefore disables the arc from ``B1`` to ``Y``. The mode ``shift`` defines no
-PLL clock and needs no such exception.
+PLL clock and needs no such exception. Its case analysis holds ``test_mode`` at
+1 only at the mux's two select pins (``u_sel_inv/A`` and ``u_mux/B2``), because
+OpenSTA passes no clock edge through an ``ICGx1`` whose ``SE`` is held at 1. The
+clock gates and the lock bypass take ``test_mode`` as an input, timed with the
+other inputs, and the registers behind the gates are timed in both modes.
 
 Accepted endpoints
 ~~~~~~~~~~~~~~~~~~

@@ -163,16 +163,15 @@ Debug clock and port timing
 
 The PLL multiplies ``ref_clk`` by ``pll_div`` (10 for 1.0 GHz) into the debug
 clock. The clock passes the bypass mux and the clock tree, and leaves the
-block on ``dbg_clk_out`` in the northeast notch. The port buffer of
-``dbg_clk_out`` is hung on the nearest leaf net of the tree, so the forwarded
-edge leaves with the registers around it and not at the root. The link
-adapters, the debug access network and the trace funnel clock their port
-registers from ``dbg_clk_out`` on its rising edge.
-
-Every budget counts from the debug clock's mean arrival at the block's port
-registers, which is the phase that ``dbg_clk_out`` is hung in the tree to
-carry. The specification gives the link adapters, which stand at the die
-edges, 550 ps, and the debug access network and the trace funnel 400 ps. The
+block on ``dbg_clk_out`` in the northeast notch. The link adapters, the debug
+access network and the trace funnel clock their port registers from
+``dbg_clk_out`` on its rising edge, so the budgets of the ``lnk_*``, ``dan_*``
+and ``trc_*`` ports count from the edge at that pin. The flow hangs the port
+buffer of ``dbg_clk_out`` on the tree net that brings the edge at its output
+nearest the mean arrival at the block's registers at SS, so that the
+forwarded edge leaves with the registers and not at the root. The scan ports'
+budgets, and every budget in shift, count from that mean. The specification
+gives the link adapters, which stand at the die edges, 550 ps, and the debug access network and the trace funnel 400 ps. The
 block keeps the rest of the 1,000 ps period. At a link port that is 450 ps, of which the top's port buffer
 and wire take 50 ps and the partition 400 ps. At the local port it is 600 ps.
 The 30 ps of setup uncertainty (the PLL's 20 ps of jitter plus 10 ps) and the
@@ -191,7 +190,7 @@ Ports                                     Mode   Die (ps)     Block (ps)     Min
 The delay of the die's own clock wiring from ``dbg_clk_out`` to its port
 registers is the die's to cover. On a path into the block it comes out of the
 die's 550 ps or 400 ps. On a path out of the block the minimum delay of 0
-assumes a capture edge at the block's reference, so a later capture edge must
+assumes a capture edge at ``dbg_clk_out``, so a later capture edge must
 be matched by the die's own data delay for hold. The block times every output
 into 10 fF and every input as driven by a ``BUFx4_ASAP7_75t_R``, which also
 holds for ``dbg_clk_out``, so the die buffers the forwarded clock at the pin.
@@ -203,13 +202,13 @@ output within two cycles at the far side of the die. Paths from the straps are
 bounded to 1,000 ps in both modes, since the straps change only in reset.
 Neither has a hold check.
 
-On the release layout, sign-off puts every register on a port path within
-32.5 ps of the mean arrival at SS in func, inside the 50 ps that 5% of the
-period gives, and the clock slew at TT at 21.9 ps against the specification's
-60 ps (run "release 1.0"). Flat timing across both levels places the top's
-registers at 501.0 to 563.7 ps at SS (run "release 1.0"). The
-arrival of the edge at the ``dbg_clk_out`` pin itself against that mean is not
-reported by either check.
+On the release 1.0 layout, whose port budgets all counted from the mean
+arrival, sign-off put every register on a port path within 32.5 ps of the
+mean arrival at SS in func, inside the 50 ps that 5% of the period gives, and
+the clock slew at TT at 21.9 ps against the specification's 60 ps (run
+"release 1.0"). Flat timing across both levels placed the top's registers at
+501.0 to 563.7 ps at SS (run "release 1.0"). The edge at ``dbg_clk_out`` was
+not measured on that layout.
 
 Reset, lock and straps
 ----------------------

@@ -546,12 +546,9 @@ FF). At the top it reads both partitions' netlists as modules, links
 every clock propagated. A session fails when an input is missing, a read or
 link step warns, a partition instance is not a module, a loaded net has no
 parasitics, ``check_setup`` reports an endpoint outside the accepted
-categories, or a register has no clock and no clock gate ahead of it.
+categories, or a register's clock pin sees no clock edge.
 ``build/flat/summary.txt`` gives setup and hold slack per level, mode and
 corner, the worst slack through a partition pin, and the clock arrival at the
 top's registers, at each partition's registers and at the SRAMs, with the
-insertion delay inside each partition beside its figure timed alone. In mode
-``shift`` the registers behind clock gates carry no clock in OpenSTA, since a
-gate whose test enable is held at 1 passes no rising edge, so they are
-counted as ``test_gated`` and each is checked to lie behind a gate.
+insertion delay inside each partition beside its figure timed alone.
 ``--strict`` makes negative slack fail the run.

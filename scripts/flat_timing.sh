@@ -15,7 +15,8 @@ usage: scripts/flat_timing.sh [options]
   --jobs N             sessions at once, sharing 4 threads (default 1)
   --no-spef            development only: time without parasitics; never passes
   --placed             development only: netlists written from build/LEVEL/4_dpl.odb
-  --bad [CASE]         run on a damaged input, which must fail: missing-spef, wrong-spef, cut-net, port-load (default all)
+  --bad [CASE]         run on a damaged input, which must fail: missing-spef, wrong-spef, cut-net, port-load,
+                       gate-held (default all)
 exit status: 0 complete, 1 not run completely, 2 usage, 3 negative slack with --strict,
 4 complete without parasitics (--no-spef)
 EOF
@@ -31,6 +32,7 @@ strict=0
 no_spef=0
 placed=0
 bad=""
+flat_sdc=""
 jobs=1
 declare -A netlist spef
 for level in dar_top dar_link_ns dar_link_ew; do
@@ -52,7 +54,7 @@ while [ $# -gt 0 ]; do
     --placed) placed=1 ;;
     --bad)
       bad=all
-      case "${2:-}" in missing-spef|wrong-spef|cut-net|port-load) bad=$2; shift ;; esac ;;
+      case "${2:-}" in missing-spef|wrong-spef|cut-net|port-load|gate-held) bad=$2; shift ;; esac ;;
     *) usage ;;
   esac
   shift
@@ -86,7 +88,7 @@ run_session() {
   local spefs="$*"
   rm -rf "$dir"
   mkdir -p "$dir"
-  FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_NO_SPEF=$no_spef \
+  FLAT_LEVEL=$level FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$dir FLAT_NO_SPEF=$no_spef FLAT_SDC=$flat_sdc \
   FLAT_NETLISTS="dar_top ${netlist[dar_top]} dar_link_ns ${netlist[dar_link_ns]} dar_link_ew ${netlist[dar_link_ew]}" \
   FLAT_SPEFS="$spefs" \
     /usr/bin/time -f "%e %M" -o "$dir/time.txt" \
@@ -117,11 +119,12 @@ spefs_of() {
 # damaged inputs, each of which the check must refuse for its own cause
 if [ -n "$bad" ]; then
   status=0
-  for case in missing-spef wrong-spef cut-net port-load; do
+  for case in missing-spef wrong-spef cut-net port-load gate-held; do
     [ "$bad" = all ] || [ "$bad" = "$case" ] || continue
     dir=$out/bad/$case
     mkdir -p "$dir"
     saved_top=${netlist[dar_top]}
+    bad_mode=func
     case $case in
       missing-spef)
         spef[u_link_e]=$dir/absent.spef
@@ -142,10 +145,17 @@ if [ -n "$bad" ]; then
           "${netlist[dar_top]}" > "$dir/dar_top.v" || { echo "flat timing bad $case: pin not found"; exit 1; }
         netlist[dar_top]=$dir/dar_top.v
         expect="loaded nets without parasitics" ;;
+      gate-held)
+        # test_mode held at every clock gate's SE, where the timer then passes no clock edge
+        { cat constraints/dar_top_shift.sdc; echo 'set_case_analysis 1 [get_ports test_mode]'; } > "$dir/dar_top_shift.sdc"
+        flat_sdc=$dir/dar_top_shift.sdc
+        bad_mode=shift
+        expect="registers without a clock" ;;
     esac
-    run_session dar_top func SS "$dir/run" $(spefs_of dar_top)
+    run_session dar_top $bad_mode SS "$dir/run" $(spefs_of dar_top)
     unset "spef[u_link_e]"
     netlist[dar_top]=$saved_top
+    flat_sdc=""
     run_status=$(cat "$dir/run/status")
     if [ "$run_status" = 1 ] && grep -Eq "FAULT .*($expect)" "$dir/run/checks.rpt" 2>/dev/null; then
       echo "flat timing bad $case: refused as it must be"

@@ -16,6 +16,9 @@ if {$level ne "dar_top"} {
     set partitions [dict create]
 }
 set sdc constraints/[dict get {dar_top dar_top dar_link_ns dar_link dar_link_ew dar_link} $level]_$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set sdc $::env(FLAT_SDC)
+}
 set faults {}
 set started [clock seconds]
 
@@ -236,48 +239,18 @@ foreach name [array names ::clock_arrival::chosen] {
 
 mark "constraints read"
 
-# registers without a clock arrival must sit behind a clock gate: OpenSTA passes no clock edge
-# through a gate whose test enable is held at 1, so in shift these registers are left untimed
-set test_gated [dict create]
-set gated_cells {}
-set unclocked 0
+# every register's clock pin must see a clock edge, behind clock gates too
+set unclocked {}
 foreach pin [all_registers -clock_pins] {
-    if {[ps [get_property $pin arrival_max_rise]] ne "-"} continue
-    incr unclocked
-    set from $pin
-    for {set hop 0} {$hop < 32} {incr hop} {
-        set driver ""
-        set net [get_nets -quiet -of_objects $from]
-        if {$net in {"" NULL}} break
-        foreach other [get_pins -quiet -of_objects $net] {
-            if {[get_property $other direction] eq "output" && ![get_property $other is_hierarchical]} {
-                set driver $other
-            }
-        }
-        if {$driver eq ""} break
-        set cell [get_cells -of_objects $driver]
-        if {[string match ICG* [get_property $cell ref_name]]} {
-            dict set test_gated [get_full_name [get_cells -of_objects $pin]] [region [get_full_name $pin]]
-            lappend gated_cells [get_cells -of_objects $pin]
-            break
-        }
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength $inputs] != 1} break
-        set from [lindex $inputs 0]
+    if {[ps [get_property $pin arrival_max_rise]] eq "-"} {
+        lappend unclocked [get_full_name $pin]
     }
 }
-if {$unclocked > [dict size $test_gated]} {
-    fault "[expr {$unclocked - [dict size $test_gated]}] registers without a clock and not behind a clock gate"
-}
-set gated_fanout [dict create]
-if {[llength $gated_cells]} {
-    foreach pin [get_fanout -flat -endpoints_only -from [get_pins -of_objects $gated_cells -filter "direction == output"]] {
-        dict set gated_fanout [get_full_name $pin] 1
-    }
+if {[llength $unclocked]} {
+    fault "[llength $unclocked] registers without a clock, first [lrange $unclocked 0 4]"
 }
 
-# unconstrained endpoints pass only as a clock's output port, behind set_max_delay bounds,
-# or at and behind the registers of a clock gate held open in test
+# unconstrained endpoints pass only as a clock's output port or behind set_max_delay bounds
 proc endpoint_category {name} {
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -292,12 +265,6 @@ proc endpoint_category {name} {
         if {$object eq ""} {
             return unknown
         }
-        if {[dict exists $::test_gated [get_full_name [get_cells -of_objects $object]]]} {
-            return test_gated
-        }
-    }
-    if {[dict exists $::gated_fanout $name]} {
-        return test_gated
     }
     set starts [get_fanin -to $object -startpoints_only]
     if {![llength $starts]} {
@@ -337,9 +304,6 @@ foreach line [split $setup_check \n] {
 }
 dict for {category count} $accepted {
     note "check_setup: $count unconstrained endpoints accepted as $category"
-}
-if {[dict size $test_gated]} {
-    note "[dict size $test_gated] registers untimed behind clock gates held open in test"
 }
 
 mark "endpoints checked"
@@ -459,13 +423,6 @@ foreach key [lsort [dict keys $arrivals]] {
     }
     puts $clock_file [join [list $level $mode $corner $clock $place $kind [llength $times] \
         [ps $low] [ps $mean] [ps $high] [ps [expr {$high - $low}]] $entry $inside] \t]
-}
-set untimed [dict create]
-dict for {instance place} $test_gated {
-    dict incr untimed $place
-}
-dict for {place count} $untimed {
-    puts $clock_file [join [list $level $mode $corner - $place untimed $count - - - - - -] \t]
 }
 close $clock_file
 

@@ -35,6 +35,7 @@ uncertainty_ns = [0.010, 0.030]
 [[timing.port]]
 name = "lnk_*"
 modes = ["func"]
+against = "pin"
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
@@ -43,6 +44,7 @@ load_ff = 10
 [[timing.port]]
 name = "dan_*"
 modes = ["func"]
+against = "pin"
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
@@ -51,6 +53,7 @@ load_ff = 10
 [[timing.port]]
 name = "trc_*"
 modes = ["func"]
+against = "pin"
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"

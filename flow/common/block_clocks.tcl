@@ -181,3 +181,38 @@ proc settle_block_clock_pins {block detached insertion} {
             [$inst getName] [[$iterm getMTerm] getName] [$net getName] $arrival $target $setup $hold]
     }
 }
+
+# the parties clock their port registers from a forwarded clock and count their budgets from its
+# port, so each port buffer moves to the tree net from which its output sees the edge nearest the
+# registers' mean arrival (midway between early and late, at SS). the nearest candidates are tried
+# in turn, since the wire to the buffer and its load move the arrival
+proc align_clock_outputs {block detached} {
+    set clock [lindex [all_clocks] 0]
+    set mean [mean_clock_arrival [get_name $clock] SS]
+    foreach entry $detached {
+        lassign $entry iterm root_name
+        set nets [tree_nets $block [$block findNet $root_name]]
+        set inst [$iterm getInst]
+        set output [get_pins [$inst getName]/Y]
+        set before [midway_arrival $output]
+        set source [[$iterm getNet] getFirstOutput]
+        set delay [expr {$before - [midway_arrival [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]]}]
+        set best [list [expr {abs($before - $mean)}] [$iterm getNet] $before]
+        foreach candidate [tree_nets_near $nets $iterm [expr {$mean - $delay}] 4] {
+            lassign $candidate net driver_arrival
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            set arrival [midway_arrival $output]
+            if {abs($arrival - $mean) < [lindex $best 0]} {
+                set best [list [expr {abs($arrival - $mean)}] $net $arrival]
+            }
+        }
+        lassign $best error net arrival
+        $iterm disconnect
+        $iterm connect $net
+        estimate_parasitics -placement
+        puts [format "clock output buffer %s on %s: output at %.1f ps, %.1f ps before the move, registers' mean %.1f ps (SS)" \
+            [$inst getName] [$net getName] $arrival $before $mean]
+    }
+}

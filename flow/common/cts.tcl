@@ -14,7 +14,8 @@ set_dont_use $dont_use
 # well ahead of the registers, so they leave the net now and join the register tree after.
 # forwarded clock outputs do the same.
 set block [ord::get_db_block]
-set detached [concat [detach_clock_pins $block $macro_masters] [detach_clock_outputs $block $clock_outputs]]
+set outputs_detached [detach_clock_outputs $block $clock_outputs]
+set detached [concat [detach_clock_pins $block $macro_masters] $outputs_detached]
 puts "clock pins detached: [llength $detached]"
 
 # hardened blocks are balanced by hand after the tree, with the insertion delay their views publish
@@ -47,7 +48,7 @@ if {[info exists clock_leaf_script]} {
     source $clock_leaf_script
 }
 
-# budgets after the tree count from the registers' mean arrival
+# budgets after the tree count from the registers' mean arrival and the forwarded clock's port
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
@@ -58,6 +59,10 @@ if {[llength $blocks_detached]} {
 }
 if {[info exists clock_balance_script]} {
     source $clock_balance_script
+}
+if {[llength $outputs_detached]} {
+    source flow/common/block_clocks.tcl
+    align_clock_outputs $block $outputs_detached
 }
 report_clock_tree clock_tree_before_repair
 

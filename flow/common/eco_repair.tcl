@@ -13,13 +13,13 @@ foreach name $repair_corners {
 stage_report ${stage}_before 1
 file delete $spef
 
-# a level may repair the paths from some input ports (eco_port_hold_ports) to a larger hold margin
-# (eco_port_hold_margin, ps, on top of the common one). each mode refers its port budgets to the
-# register whose clock arrives nearest the mean (at_mean_arrival), and the modes choose different
-# registers, so a port's path can hold less slack in a mode that this repair, which reads the
-# level's func constraints, does not see. the margin moves the ports' earliest arrival in this
-# session only, and no constraint file changes
-if {$eco_port_hold_margin > 0} {
+# a level may repair the paths from some input ports to a larger hold margin (eco_port_hold_margin,
+# ps, on top of the common one): eco_port_hold_ports count from the register whose clock arrives
+# nearest the mean (at_mean_arrival), eco_port_hold_pin_ports from their clock at its pin. the modes
+# refer their budgets to different edges, so a port's path can hold less slack in a mode that this
+# repair, which reads the level's func constraints, does not see. the margin moves the ports'
+# earliest arrival in this session only, and no constraint file changes
+if {$eco_port_hold_margin > 0 && [llength $eco_port_hold_ports]} {
     set refs [array names ::clock_arrival::chosen]
     if {[llength $refs] != 1} {
         error "the port hold margin needs the one reference register of the constraints, found [llength $refs]"
@@ -29,6 +29,11 @@ if {$eco_port_hold_margin > 0} {
     set_input_delay -clock $clock -reference_pin $::clock_arrival::chosen([lindex $refs 0]) \
         -min [expr {-$eco_port_hold_margin}] $ports
     puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $clock at [lindex [split [lindex $refs 0] ,] 1]"
+}
+if {$eco_port_hold_margin > 0 && [llength $eco_port_hold_pin_ports]} {
+    set ports [get_ports -filter "direction == input" $eco_port_hold_pin_ports]
+    set_input_delay -clock $eco_port_hold_pin_clock -min [expr {-$eco_port_hold_margin}] $ports
+    puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $eco_port_hold_pin_clock"
 }
 
 # every cell and every net's guides as they stand before the repair

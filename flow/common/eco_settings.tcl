@@ -10,8 +10,10 @@ set eco_hold_margin $hold_margin
 set eco_setup_margin $setup_margin
 set eco_buffer_percent 2
 set eco_test_nets 0
-# more hold margin on the paths from these input ports (see flow/common/eco.tcl)
+# more hold margin on the paths from these input ports (see flow/common/eco_repair.tcl)
 set eco_port_hold_ports {}
+set eco_port_hold_pin_ports {}
+set eco_port_hold_pin_clock ""
 set eco_port_hold_margin 0
 # the repair's last sizing pass over every violating path
 set eco_last_gasp 0

@@ -19,8 +19,11 @@ set eco_rounds 3
 # in shift mode the paths from the debug access network, trace funnel and scan inputs to their
 # receive registers held less hold slack than in func on the fifth pass's routes (sign-off at FF:
 # dan_rx_flit[73] -6.6 ps in shift, -1.1 ps in func), since each mode refers its port budgets to
-# another register, so those ports are repaired to 8 ps more margin
-set eco_port_hold_ports {dan_* trc_* scan_in*}
+# another edge, so those ports are repaired to 8 ps more margin. func counts the local ports
+# from dbg_clk_out and the scan inputs from the mean arrival
+set eco_port_hold_ports {scan_in*}
+set eco_port_hold_pin_ports {dan_* trc_*}
+set eco_port_hold_pin_clock dbg_clk_out
 set eco_port_hold_margin 8
 # on the fifth pass's routes the repair's router stopped on DRT-1231 at the SE pin of one or two
 # scan flops in each of three sessions, each time on a scan enable net that the repair had not
