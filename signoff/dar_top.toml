@@ -57,6 +57,13 @@ scheme = "static"
 from = ["die_x", "die_y", "pll_div"]
 reason = "straps that change only while rst_n is low"
 
+# the forwarded debug clock, from which the link and local port budgets count in func
+[[timing.clock]]
+name = "dbg_clk_out"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
