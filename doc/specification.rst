@@ -280,7 +280,9 @@ the link is neither forced down nor lost, and its credits are at their initial
 values. ``ready`` falls at the first clock edge that sees ``up`` low, and rises
 again only after ``up`` has been low for 8 edges in a row, so that the
 allocator has reloaded the output's credits and no flit or credit pulse of the
-old session is left in the pipeline. A transfer or credit pulse counts only at
+old session is left in the pipeline. This holds whatever made ``ready`` fall,
+so a link relinked or released from ``force_down`` before its ``up`` falls
+keeps ``ready`` low until then. A transfer or credit pulse counts only at
 an edge where ``up`` is high, at both ends. The count of consecutive bad-CRC
 flits runs only while ``up`` is high, and a good flit or a relink restarts it.
 The adapter carries each end's ``ready`` to the other end and raises ``up`` at

@@ -23,6 +23,7 @@ module dar_link_state (
   logic [2:0] down_cycles;
   logic       credits_initial;
   logic       settled;
+  logic       allowed;
   logic [3:0] bad_run;
   logic       limit_hit;
 
@@ -36,13 +37,17 @@ module dar_link_state (
 
   // credit initialisation
   assign settled = down_cycles == SETTLE;
+  assign allowed = cfg_enable && !cfg_force_down && !lost;
 
+  // once ready falls with up still high, it waits for up to go low again,
+  // because a relink can come before the adapter has lowered up
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       down_cycles <= '0;
       credits_initial <= 1'b0;
     end else if (lnk_up) begin
       down_cycles <= '0;
+      credits_initial <= credits_initial && allowed;
     end else begin
       if (!settled) begin
         down_cycles <= down_cycles + 3'd1;
@@ -81,7 +86,7 @@ module dar_link_state (
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= cfg_enable && !cfg_force_down && !lost && (lnk_up ? credits_initial : settled);
+      ready <= allowed && (lnk_up ? credits_initial : settled);
     end
   end
 
