@@ -201,7 +201,7 @@ CFG_RD and CFG_WR to one register                                             A 
 Two configuration requests for one response slot (one source die and credit)  A request taken before the previous response on that slot was chosen replaces it, so one response is sent, for the later request. A CFG_WR whose response is lost in this way is still applied. A request taken in the cycle its slot is chosen keeps the slot and gets its own response
 Configuration write and a hardware update of one bit                          A sticky bit set by hardware in the cycle its clear takes effect stays set. A counter cleared in the cycle it counts reads 0. ``STICKY`` and the link counters are cleared in the partitions one cycle after the write is taken, ``STICKY_LOCAL`` and the local counters at the end of the cycle it is taken. A relink and a lost limit reached in the same cycle leave the link not lost, with its count restarted
 Configuration write racing the traffic it steers                              A ``force_down`` write lowers ``lnk_ready`` two cycles after it is taken. Routing follows only the registered ``up``, so flits are still routed to the link until the adapter lowers ``up``, and which of them leave is free. ``LOCAL_CREDITS`` is loaded only while the port is down, so a write while it is up takes effect when it next goes down. ``BCAST_TIME`` and ``REQ_TIME`` are read when a timer is set, and running timers keep their deadlines. ``lost_limit`` is compared with the running count in every cycle
-Link goes down with a flit granted to it                                      The egress discards the flit, and nothing is sent at the first edge that sees ``up`` low. A credit spent on it comes back with the reload of the output's credits
+Link goes down with a flit granted to it                                      The egress discards the flit, and nothing is sent at the first edge that sees ``up`` low. A credit spent on it comes back with the reload of the output's credits. A flit granted while the link is down is discarded with the rest of its packet even when ``up`` has returned before it reaches the egress
 ``up`` falls while a packet is open towards the crossbar                      The queue is flushed and an abort tail closes the packet. The abort tail needs a skid credit, leaves before every flit taken after ``up`` returns, and returns no credit to the adapter
 A request on a credit that is still busy                                      Dropped whole at the local ingress and counted in ``LATE_COUNT`` and ``DROP_COUNT_L``. This includes a second request on one credit in the cycle after the first
 Response and ERR_RSP for one credit                                           The first to reach the ejection check frees the credit, and the other is dropped as late and counted in ``LATE_COUNT``. A response that frees the credit before the endpoint takes the ERR_RSP cancels it. An ERR_RSP already taken is sent and counted in ``TIMEOUT_COUNT``, and the first of the two to reach the check wins

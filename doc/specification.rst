@@ -260,9 +260,10 @@ router endpoint  none, always accepts   -
 While a link output is down, its credits are not spent and its egress discards
 every flit that reaches it, so an input that holds the output's lock drains to
 its tail and the lock is released. The egress starts discarding in the cycle
-``up`` falls, discards up to the next head on each virtual channel after
-``up`` returns, and returns the credit of any flit it discards for which a
-credit was spent. An abort tail that closes a packet cut off by a link reset
+``up`` falls, discards up to the next head on each virtual channel that was
+granted with a credit after ``up`` returns, and returns the credit of any flit
+it discards for which a credit was spent. A flit granted while the output was
+down never leaves, even when it reaches the egress after ``up`` has returned. An abort tail that closes a packet cut off by a link reset
 needs a skid credit like any flit, and leaves before any flit taken after the
 link returns.
 

@@ -52,7 +52,9 @@ module dar_link_egress
     end
   end
 
-  // stage 7 link-state check, discard until a head after a link reset
+  // stage 7 link-state check, discard until a paid head after a link reset.
+  // a flit granted in the last cycles before up returns arrives unpaid with up
+  // high, so it and the rest of its packet are discarded too.
   logic [1:0]   discarding;
   logic         starts;
   logic         keep;
@@ -63,15 +65,15 @@ module dar_link_egress
   logic         check_clk;
 
   assign starts = in_flit[KIND_LO];
-  assign keep = in_valid && up && (starts || !discarding[in_vc]);
+  assign keep = in_valid && up && paid && (starts || !discarding[in_vc]);
   assign refund[0] = in_valid && !keep && up && paid && !in_vc;
   assign refund[1] = in_valid && !keep && up && paid && in_vc;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !up) begin
       discarding <= 2'b11;
-    end else if (in_valid && starts) begin
-      discarding[in_vc] <= 1'b0;
+    end else if (in_valid && (starts || !paid)) begin
+      discarding[in_vc] <= !paid;
     end
   end
 
