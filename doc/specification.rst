@@ -163,7 +163,9 @@ A dropped flit returns its credit to the sender at once. A flit with a bad
 CRC raises only the CRC error, and the other checks are judged only on flits
 with a good CRC. A head that fails several checks sets the sticky bit of each.
 A route drop is flagged only when the other checks pass, and a busy request
-credit only when the route also passes. The drop count of an ingress counts
+credit only when the route also passes. A request at the local control input
+that is dropped by a check or by the route still takes its credit when the
+credit is free, as described under End-to-end request credits. The drop count of an ingress counts
 the cases marked 1 in the table, so one for each head dropped whole, one for
 each flit with a bad CRC taken while idle, and one for each abort tail the
 ingress writes. The abort tail written when
@@ -375,7 +377,10 @@ while credit ``t`` is free, that is, until the response for ``t`` has reached
 it. The local port keeps a table of the 16 credits:
 
 - A request head from ``dan_rx`` whose credit is free marks it busy, with its
-  ``src_port``, tag and ``seq``. The local port writes the credit's generation
+  ``src_port``, tag and ``seq``, whether it is forwarded or dropped by a
+  check or by the route, so that a dropped request is answered with an
+  ERR_RSP when its time runs out. Only a head that arrives while a packet is
+  still open, and is lost with it, leaves its credit as it was. The local port writes the credit's generation
   bit into ``seq[0]`` (bit 76), stores the request's ``seq`` as written, and
   toggles the generation bit as it marks the credit busy, so that the requests
   on one credit carry 0, 1, 0 and so on from reset or from the table's last

@@ -244,7 +244,8 @@ module dar_ingress
     end
   end
 
-  // stage 2 register
+  // stage 2 register. a request on a free credit marks it busy even when it is
+  // dropped, so that its timeout answers it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
@@ -263,7 +264,7 @@ module dar_ingress
       wr_valid <= take && (forward || abort);
       drop_credit[0] <= take && !forward && !abort && !in_vc;
       drop_credit[1] <= take && !forward && !abort && in_vc;
-      req_alloc <= take && forward && stamp;
+      req_alloc <= take && stamp && current != PACKET && credit_ok;
       crc_error <= take && !crc_good;
       order_error <= take && crc_good && (stray || (current == PACKET && starts));
       length_error <= take && crc_good && (short_tail || long_packet || (head_dropped && !length_ok));
