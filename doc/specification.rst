@@ -368,6 +368,14 @@ even if an entry is freed in that cycle.
 Up to 16 broadcasts with distinct origin and tag can be outstanding at once,
 from one die or several.
 
+Only ``dst_die`` is checked, so a HALT or RESUME whose ``src_die`` is 12 to 15
+is forwarded, reaches every die on its tree and opens merge entries like any
+other, but it is never answered. No busy answer is made for such an origin.
+Each merged response is addressed one row further north, towards the origin's
+row 3, so it climbs the column and is dropped by the router in the top row (or
+earlier, at a down Y link), and the requester's credit runs out with an
+ERR_RSP.
+
 End-to-end request credits
 --------------------------
 
@@ -436,7 +444,11 @@ takes) is dropped and sets the ``STICKY_LOCAL`` bad endpoint request bit. There
 is no counter for it, and a request dropped in this way is never answered, so
 its credit at the source times out. A response that no link can carry (for
 example to a parent beyond a down Y link) is dropped, and its requester times
-out.
+out. The endpoint's output holds two responses, and each is routed on the link
+states of the cycle in which it enters the output and again in the cycle in
+which it moves to the front, so a response whose link has gone down while it
+waited is dropped then. A response at the front is sent whatever happens to
+its link later, and the egress discards it if that link is down.
 
 Configuration registers
 -----------------------

@@ -516,10 +516,12 @@ module dar_endpoint
     .drop     (route_drop)
   );
 
-  // a response that no link can carry is dropped, and its requester times out.
-  // a push happens only while the spare is empty, so the check sees the build record.
+  // a response that no output serves is dropped, and its requester times out. the
+  // broadcast code counts too, since a merged response for an origin of 12 to 15
+  // is addressed to die 15 from the top row. a push sees the build record, and the
+  // spare is checked again as it moves up, on the link states of that cycle.
   assign to_self = outgoing.dst_die == this_die;
-  assign deliver = to_self || !route_drop;
+  assign deliver = to_self || (!route_drop && route_dest != DEST_BCAST);
 
   assign push = build_valid && !stall && deliver;
   assign pop = ep_valid && ep_grant;
@@ -533,7 +535,7 @@ module dar_endpoint
       spare_valid <= 1'b0;
     end else begin
       if (!ep_valid || pop) begin
-        ep_valid <= spare_valid || push;
+        ep_valid <= (spare_valid || push) && deliver;
       end
       spare_valid <= spare_load || (spare_valid && ep_valid && !pop);
     end
