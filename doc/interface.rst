@@ -76,7 +76,9 @@ The debug access network holds 16 end-to-end request credits, numbered by
 tag bits [100:97] of a request's head. It sends a request only on a free
 credit, and a credit is free again when the response with that credit number
 and the generation bit the router wrote into ``seq[0]`` has left on
-``dan_tx``. Configuration requests (CFG_RD, CFG_WR) use only credits 0 to 3. A
+``dan_tx``. Every credit is free once ``dan_up`` has been low, and a response
+to a request taken before then never frees a credit taken after it.
+Configuration requests (CFG_RD, CFG_WR) use only credits 0 to 3. A
 request on a busy credit is dropped at the local port and counted in
 ``LATE_COUNT`` and ``DROP_COUNT_L``. A configuration request on credit 4 or
 above is dropped by the router endpoint it addresses, which sets only its

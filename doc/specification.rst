@@ -391,13 +391,14 @@ it. The local port keeps a table of the 16 credits:
   still open, and is lost with it, leaves its credit as it was. The local port writes the credit's generation
   bit into ``seq[0]`` (bit 76), stores the request's ``seq`` as written, and
   toggles the generation bit as it marks the credit busy, so that the requests
-  on one credit carry 0, 1, 0 and so on from reset or from the table's last
-  clear. A request whose credit is busy, or was taken by the request one cycle
-  ahead of it, is dropped whole and counted in ``LATE_COUNT`` and
-  ``DROP_COUNT_L``.
+  on one credit carry 0, 1, 0 and so on from reset. A request whose own value
+  is stale (below) takes the other one. A request whose credit is busy, or was
+  taken by the request one cycle ahead of it, is dropped whole and counted in
+  ``LATE_COUNT`` and ``DROP_COUNT_L``.
 - A response head leaving on ``dan_tx`` with tag credit ``t`` frees ``t`` if
-  ``t`` is busy and its ``seq[0]`` equals the stored ``seq[0]``. Any other
-  response is a late response: it is dropped whole and counted.
+  ``t`` is busy and its ``seq[0]`` equals the stored ``seq[0]``, and that
+  value is not stale for ``t``. Any other response is a late response: it is
+  dropped whole and counted.
 - A credit that stays busy for ``REQ_TIME`` cycles makes the router endpoint
   send one ERR_RSP (status 3) to the request's ``src_port``. The time counts
   in steps of 16 cycles. With ``n`` equal to ``REQ_TIME[15:4]`` the credit
@@ -412,7 +413,19 @@ it. The local port keeps a table of the 16 credits:
   (16,384 cycles at the reset value). A response older than that can complete
   a later request on the same credit. The models show this case, and the bound
   is a rule of use.
-- The table is cleared while ``dan_up`` is low.
+- While ``dan_up`` is low the table frees every busy credit and marks the
+  ``seq[0]`` value of each as stale for that credit, because the old request's
+  response may still come. The generation bits are kept (only ``rst_n`` resets
+  them), and stale marks are kept through later clears. A response that
+  carries a stale value of its credit removes that mark and is dropped as
+  late, and every mark expires ``2 * REQ_TIME`` cycles after the last cycle in
+  which ``dan_up`` was low. Since each clear marks only values that no later
+  request uses while they are marked, a response to a request taken before a
+  clear never frees a credit taken after it, however many clears come
+  between. A request whose credit has both values stale is dropped whole and
+  counted in ``DROP_COUNT_L`` alone, but it still marks the credit busy. Its
+  ERR_RSP is held until the mark on its value is gone, and then frees the
+  credit as usual.
 
 Responses are always accepted at their destination. The debug access network
 must accept every response at ``dan_tx`` at once, and must reserve input space
@@ -466,7 +479,7 @@ Event            Effect
 ``rst_n`` low    The PLL is reset. Every ``ready``, ``tx_valid`` and credit output is forced low at once, without a clock. The router is reset synchronously when the clock runs, and stays in reset until the synchronized PLL lock is high
 lock lost        As for ``rst_n`` low, apart from the PLL
 link ``up`` low  That link alone: its queues and prefetch are flushed, a packet cut off after its head was forwarded is closed with an abort tail towards the crossbar, the egress discards until the next head on each virtual channel, and the credits to and from the adapter return to their initial values
-``dan_up`` low   The local control input and output alone: as for a link, and the end-to-end credit table is cleared
+``dan_up`` low   The local control input and output alone: as for a link, and the end-to-end credit table frees its busy credits and marks their generation values stale
 ``trc_up`` low   The local trace input and output alone, as for a link
 ===============  ==============================================================================================================================================================================================================================================================================================
 

@@ -19,6 +19,7 @@ module dar_ingress
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         req_busy,
   input  logic         req_gen,
+  input  logic         req_blocked,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic         req_alloc,
   output logic         wr_valid,
@@ -127,6 +128,7 @@ module dar_ingress
   logic route_fail;
   logic credit_taken;
   logic credit_ok;
+  logic credit_stale;
   logic head_ok;
 
   assign reserved = ptype == 4'd6 || ptype == 4'd7 || ptype >= 4'd12;
@@ -152,7 +154,8 @@ module dar_ingress
   // a request accepted in the previous cycle is not yet busy in the table
   assign credit_taken = req_busy || (req_alloc && wr_flit[CREDIT_HI:CREDIT_LO] == req_credit);
   assign credit_ok = !(LOCAL && request && credit_taken);
-  assign head_ok = crc_good && checks_ok && !route_fail && credit_ok;
+  assign credit_stale = LOCAL && request && req_blocked;
+  assign head_ok = crc_good && checks_ok && !route_fail && credit_ok && !credit_stale;
 
   // per-packet decision
   logic       take;

@@ -133,6 +133,7 @@ module dar_link
     .req_credit     (request_credit),
     .req_busy       (1'b0),
     .req_gen        (1'b0),
+    .req_blocked    (1'b0),
     .req_alloc      (request_alloc),
     .wr_valid       (wr_valid),
     .wr_vc          (wr_vc),

@@ -56,6 +56,7 @@ module dar_local
   logic [3:0]        lookup_credit;
   logic              credit_busy_now;
   logic              credit_gen;
+  logic              credit_blocked;
   logic              alloc;
   logic [1:0]        wr_valid;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -176,6 +177,7 @@ module dar_local
     .req_credit     (lookup_credit),
     .req_busy       (credit_busy_now),
     .req_gen        (credit_gen),
+    .req_blocked    (credit_blocked),
     .req_alloc      (alloc),
     .wr_valid       (wr_valid[1]),
     .wr_vc          (wr_vc_unused[1]),
@@ -210,6 +212,7 @@ module dar_local
     .req_credit     (trc_credit_unused),
     .req_busy       (1'b0),
     .req_gen        (1'b0),
+    .req_blocked    (1'b0),
     .req_alloc      (trc_alloc_unused),
     .wr_valid       (wr_valid[0]),
     .wr_vc          (wr_vc_unused[0]),
@@ -237,6 +240,7 @@ module dar_local
     .lookup_credit (lookup_credit),
     .busy          (credit_busy_now),
     .gen           (credit_gen),
+    .blocked       (credit_blocked),
     .alloc         (alloc),
     .alloc_tag     (wr_flit[1][TAG_HI:TAG_LO]),
     .alloc_seq     (wr_flit[1][SEQ_HI:SEQ_LO]),

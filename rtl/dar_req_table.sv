@@ -5,12 +5,11 @@ module dar_req_table
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        clear,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] req_time,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0]  lookup_credit,
   output logic        busy,
   output logic        gen,
+  output logic        blocked,
   input  logic        alloc,
   input  logic [7:0]  alloc_tag,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -34,6 +33,11 @@ module dar_req_table
 
   logic [CREDITS-1:0] credit_busy;
   logic [CREDITS-1:0] credit_gen;
+  logic [1:0]         stale [CREDITS];
+  logic [CREDITS-1:0] next_gen;
+  logic [CREDITS-1:0] stamp_stale;
+  logic [CREDITS-1:0] stale_hit;
+  logic [16:0]        stale_time;
   logic [CREDITS-1:0] reported;
   logic [CREDITS-1:0] expired;
   logic [11:0]        deadline [CREDITS];
@@ -54,16 +58,28 @@ module dar_req_table
   logic [11:0]        now;
   logic [11:0]        deadline_next;
 
-  // the generation bit toggles when a credit is allocated, so a busy credit's stamped
-  // seq[0] is the inverse of its generation bit and is not stored
+  // the generation bit is set to the inverse of the stamp when a credit is allocated,
+  // so a busy credit's stamped seq[0] is the inverse of its generation bit. a stamp
+  // that a response from before the last clear may still carry is stale: the next
+  // request takes the other stamp, and with both stale it is dropped but still
+  // marked busy, so that it times out.
+  always_comb begin
+    for (int c = 0; c < CREDITS; c++) begin
+      next_gen[c] = credit_gen[c] ^ stale[c][credit_gen[c]];
+      stamp_stale[c] = stale[c][!credit_gen[c]];
+    end
+  end
+
   assign busy = credit_busy[lookup_credit];
-  assign gen = credit_gen[lookup_credit];
-  assign match_ok = credit_busy[match_tag[3:0]] && credit_gen[match_tag[3:0]] != match_gen;
+  assign gen = next_gen[lookup_credit];
+  assign blocked = &stale[lookup_credit];
+  assign match_ok = credit_busy[match_tag[3:0]] && credit_gen[match_tag[3:0]] != match_gen && !stale[match_tag[3:0]][match_gen];
 
   always_comb begin
     for (int c = 0; c < CREDITS; c++) begin
       allocate[c] = alloc && alloc_tag[3:0] == 4'(c);
       release_credit[c] = match_valid && match_ok && match_tag[3:0] == 4'(c);
+      stale_hit[c] = match_valid && stale[c][match_gen] && match_tag[3:0] == 4'(c);
       taken[c] = to_take && offer_valid && offer == 4'(c);
     end
   end
@@ -81,18 +97,22 @@ module dar_req_table
     end
   end
 
-  // credit state
+  // credit state, with the generation bits kept through a clear
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       credit_busy <= '0;
       credit_gen <= '0;
+      reported <= '0;
+      expired <= '0;
+    end else if (clear) begin
+      credit_busy <= '0;
       reported <= '0;
       expired <= '0;
     end else begin
       for (int c = 0; c < CREDITS; c++) begin
         if (allocate[c]) begin
           credit_busy[c] <= 1'b1;
-          credit_gen[c] <= !credit_gen[c];
+          credit_gen[c] <= !alloc_seq[0];
           reported[c] <= 1'b0;
           expired[c] <= 1'b0;
         end else begin
@@ -105,6 +125,36 @@ module dar_req_table
           if (credit_busy[c] && now == deadline[c]) begin
             expired[c] <= 1'b1;
           end
+        end
+      end
+    end
+  end
+
+  // stale stamps. each clear marks the stamp of every busy credit and restarts the
+  // count, and all of them expire 2 x req_time cycles after the last clear, when by
+  // the rule of use no response to a request taken before it is left.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stale_time <= '0;
+      for (int c = 0; c < CREDITS; c++) begin
+        stale[c] <= '0;
+      end
+    end else if (clear) begin
+      stale_time <= {req_time, 1'b0};
+      for (int c = 0; c < CREDITS; c++) begin
+        if (credit_busy[c]) begin
+          stale[c][!credit_gen[c]] <= 1'b1;
+        end
+      end
+    end else begin
+      if (stale_time != '0) begin
+        stale_time <= stale_time - 17'd1;
+      end
+      for (int c = 0; c < CREDITS; c++) begin
+        if (stale_time == '0) begin
+          stale[c] <= '0;
+        end else if (stale_hit[c]) begin
+          stale[c][match_gen] <= 1'b0;
         end
       end
     end
@@ -140,8 +190,9 @@ module dar_req_table
     assign deadline[c] = stored_deadline;
   end
 
-  // expired credits are offered lowest number first
-  assign waiting = credit_busy & expired & ~reported;
+  // expired credits are offered lowest number first, and a credit whose stamp is
+  // stale waits until the stale response has come or the stale stamps expire
+  assign waiting = credit_busy & expired & ~reported & ~stamp_stale;
   assign eligible = waiting & ~taken;
 
   always_comb begin
