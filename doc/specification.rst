@@ -165,10 +165,10 @@ with a good CRC. A head that fails several checks sets the sticky bit of each.
 A route drop is flagged only when the other checks pass, and a busy request
 credit only when the route also passes. A request at the local control input
 that is dropped by a check or by the route still takes its credit when the
-credit is free, as described under End-to-end request credits. The drop count of an ingress counts
-the cases marked 1 in the table, so one for each head dropped whole, one for
-each flit with a bad CRC taken while idle, and one for each abort tail the
-ingress writes. The abort tail written when
+credit is free, as described under End-to-end request credits. The drop count
+of an ingress counts the cases marked 1 in the table, so one for each head
+dropped whole, one for each flit with a bad CRC taken while idle, and one for
+each abort tail the ingress writes. The abort tail written when
 ``up`` falls is not counted and sets no sticky bit. The sticky bits are listed
 in the interface description. The flit that a replaced flit becomes, an abort
 tail, takes the replaced flit's place in the queue and its credit.
@@ -265,9 +265,9 @@ its tail and the lock is released. The egress starts discarding in the cycle
 ``up`` falls, discards up to the next head on each virtual channel that was
 granted with a credit after ``up`` returns, and returns the credit of any flit
 it discards for which a credit was spent. A flit granted while the output was
-down never leaves, even when it reaches the egress after ``up`` has returned. An abort tail that closes a packet cut off by a link reset
-needs a skid credit like any flit, and leaves before any flit taken after the
-link returns.
+down never leaves, even when it reaches the egress after ``up`` has returned.
+An abort tail that closes a packet cut off by a link reset needs a skid credit
+like any flit, and leaves before any flit taken after the link returns.
 
 Link states and the ready handshake
 -----------------------------------
@@ -388,13 +388,14 @@ it. The local port keeps a table of the 16 credits:
   ``src_port``, tag and ``seq``, whether it is forwarded or dropped by a
   check or by the route, so that a dropped request is answered with an
   ERR_RSP when its time runs out. Only a head that arrives while a packet is
-  still open, and is lost with it, leaves its credit as it was. The local port writes the credit's generation
-  bit into ``seq[0]`` (bit 76), stores the request's ``seq`` as written, and
-  toggles the generation bit as it marks the credit busy, so that the requests
-  on one credit carry 0, 1, 0 and so on from reset. A request whose own value
-  is stale (below) takes the other one. A request whose credit is busy, or was
-  taken by the request one cycle ahead of it, is dropped whole and counted in
-  ``LATE_COUNT`` and ``DROP_COUNT_L``.
+  still open, and is lost with it, leaves its credit as it was. The local
+  port writes the credit's generation bit into ``seq[0]`` (bit 76), stores
+  the request's ``seq`` as written, and toggles the generation bit as it
+  marks the credit busy, so that the requests on one credit carry 0, 1, 0 and
+  so on from reset. A request whose own value is stale (below) takes the
+  other one. A request whose credit is busy, or was taken by the request one
+  cycle ahead of it, is dropped whole and counted in ``LATE_COUNT`` and
+  ``DROP_COUNT_L``.
 - A response head leaving on ``dan_tx`` with tag credit ``t`` frees ``t`` if
   ``t`` is busy and its ``seq[0]`` equals the stored ``seq[0]``, and that
   value is not stale for ``t``. Any other response is a late response: it is
@@ -478,7 +479,7 @@ Event            Effect
 ===============  ==============================================================================================================================================================================================================================================================================================
 ``rst_n`` low    The PLL is reset. Every ``ready``, ``tx_valid`` and credit output is forced low at once, without a clock. The router is reset synchronously when the clock runs, and stays in reset until the synchronized PLL lock is high
 lock lost        As for ``rst_n`` low, apart from the PLL
-link ``up`` low  That link alone: its queues and prefetch are flushed, a packet cut off after its head was forwarded is closed with an abort tail towards the crossbar, the egress discards until the next head on each virtual channel, and the credits to and from the adapter return to their initial values
+link ``up`` low  That link alone: its queues and prefetch are flushed, a packet cut off after its head was forwarded is closed with an abort tail towards the crossbar, the egress discards until the next head on each virtual channel granted after ``up`` returns, and the credits to and from the adapter return to their initial values
 ``dan_up`` low   The local control input and output alone: as for a link, and the end-to-end credit table frees its busy credits and marks their generation values stale
 ``trc_up`` low   The local trace input and output alone, as for a link
 ===============  ==============================================================================================================================================================================================================================================================================================
