@@ -163,10 +163,12 @@ A dropped flit returns its credit to the sender at once. A flit with a bad
 CRC raises only the CRC error, and the other checks are judged only on flits
 with a good CRC. A head that fails several checks sets the sticky bit of each.
 A route drop is flagged only when the other checks pass, and a busy request
-credit only when the route also passes. The drop count of an ingress counts
-the cases marked 1 in the table, so one for each head dropped whole, one for
-each flit with a bad CRC taken while idle, and one for each abort tail the
-ingress writes. The abort tail written when
+credit only when the route also passes. A request at the local control input
+that is dropped by a check or by the route still takes its credit when the
+credit is free, as described under End-to-end request credits. The drop count
+of an ingress counts the cases marked 1 in the table, so one for each head
+dropped whole, one for each flit with a bad CRC taken while idle, and one for
+each abort tail the ingress writes. The abort tail written when
 ``up`` falls is not counted and sets no sticky bit. The sticky bits are listed
 in the interface description. The flit that a replaced flit becomes, an abort
 tail, takes the replaced flit's place in the queue and its credit.
@@ -260,11 +262,12 @@ router endpoint  none, always accepts   -
 While a link output is down, its credits are not spent and its egress discards
 every flit that reaches it, so an input that holds the output's lock drains to
 its tail and the lock is released. The egress starts discarding in the cycle
-``up`` falls, discards up to the next head on each virtual channel after
-``up`` returns, and returns the credit of any flit it discards for which a
-credit was spent. An abort tail that closes a packet cut off by a link reset
-needs a skid credit like any flit, and leaves before any flit taken after the
-link returns.
+``up`` falls, discards up to the next head on each virtual channel that was
+granted with a credit after ``up`` returns, and returns the credit of any flit
+it discards for which a credit was spent. A flit granted while the output was
+down never leaves, even when it reaches the egress after ``up`` has returned.
+An abort tail that closes a packet cut off by a link reset needs a skid credit
+like any flit, and leaves before any flit taken after the link returns.
 
 Link states and the ready handshake
 -----------------------------------
@@ -280,7 +283,9 @@ the link is neither forced down nor lost, and its credits are at their initial
 values. ``ready`` falls at the first clock edge that sees ``up`` low, and rises
 again only after ``up`` has been low for 8 edges in a row, so that the
 allocator has reloaded the output's credits and no flit or credit pulse of the
-old session is left in the pipeline. A transfer or credit pulse counts only at
+old session is left in the pipeline. This holds whatever made ``ready`` fall,
+so a link relinked or released from ``force_down`` before its ``up`` falls
+keeps ``ready`` low until then. A transfer or credit pulse counts only at
 an edge where ``up`` is high, at both ends. The count of consecutive bad-CRC
 flits runs only while ``up`` is high, and a good flit or a relink restarts it.
 The adapter carries each end's ``ready`` to the other end and raises ``up`` at
@@ -363,6 +368,14 @@ even if an entry is freed in that cycle.
 Up to 16 broadcasts with distinct origin and tag can be outstanding at once,
 from one die or several.
 
+Only ``dst_die`` is checked, so a HALT or RESUME whose ``src_die`` is 12 to 15
+is forwarded, reaches every die on its tree and opens merge entries like any
+other, but it is never answered. No busy answer is made for such an origin.
+Each merged response is addressed one row further north, towards the origin's
+row 3, so it climbs the column and is dropped by the router in the top row (or
+earlier, at a down Y link), and the requester's credit runs out with an
+ERR_RSP.
+
 End-to-end request credits
 --------------------------
 
@@ -372,16 +385,21 @@ while credit ``t`` is free, that is, until the response for ``t`` has reached
 it. The local port keeps a table of the 16 credits:
 
 - A request head from ``dan_rx`` whose credit is free marks it busy, with its
-  ``src_port``, tag and ``seq``. The local port writes the credit's generation
-  bit into ``seq[0]`` (bit 76), stores the request's ``seq`` as written, and
-  toggles the generation bit as it marks the credit busy, so that the requests
-  on one credit carry 0, 1, 0 and so on from reset or from the table's last
-  clear. A request whose credit is busy, or was taken by the request one cycle
-  ahead of it, is dropped whole and counted in ``LATE_COUNT`` and
+  ``src_port``, tag and ``seq``, whether it is forwarded or dropped by a
+  check or by the route, so that a dropped request is answered with an
+  ERR_RSP when its time runs out. Only a head that arrives while a packet is
+  still open, and is lost with it, leaves its credit as it was. The local
+  port writes the credit's generation bit into ``seq[0]`` (bit 76), stores
+  the request's ``seq`` as written, and toggles the generation bit as it
+  marks the credit busy, so that the requests on one credit carry 0, 1, 0 and
+  so on from reset. A request whose own value is stale (below) takes the
+  other one. A request whose credit is busy, or was taken by the request one
+  cycle ahead of it, is dropped whole and counted in ``LATE_COUNT`` and
   ``DROP_COUNT_L``.
 - A response head leaving on ``dan_tx`` with tag credit ``t`` frees ``t`` if
-  ``t`` is busy and its ``seq[0]`` equals the stored ``seq[0]``. Any other
-  response is a late response: it is dropped whole and counted.
+  ``t`` is busy and its ``seq[0]`` equals the stored ``seq[0]``, and that
+  value is not stale for ``t``. Any other response is a late response: it is
+  dropped whole and counted.
 - A credit that stays busy for ``REQ_TIME`` cycles makes the router endpoint
   send one ERR_RSP (status 3) to the request's ``src_port``. The time counts
   in steps of 16 cycles. With ``n`` equal to ``REQ_TIME[15:4]`` the credit
@@ -396,7 +414,19 @@ it. The local port keeps a table of the 16 credits:
   (16,384 cycles at the reset value). A response older than that can complete
   a later request on the same credit. The models show this case, and the bound
   is a rule of use.
-- The table is cleared while ``dan_up`` is low.
+- While ``dan_up`` is low the table frees every busy credit and marks the
+  ``seq[0]`` value of each as stale for that credit, because the old request's
+  response may still come. The generation bits are kept (only ``rst_n`` resets
+  them), and stale marks are kept through later clears. A response that
+  carries a stale value of its credit removes that mark and is dropped as
+  late, and every mark expires ``2 * REQ_TIME`` cycles after the last cycle in
+  which ``dan_up`` was low. Since each clear marks only values that no later
+  request uses while they are marked, a response to a request taken before a
+  clear never frees a credit taken after it, however many clears come
+  between. A request whose credit has both values stale is dropped whole and
+  counted in ``DROP_COUNT_L`` alone, but it still marks the credit busy. Its
+  ERR_RSP is held until the mark on its value is gone, and then frees the
+  credit as usual.
 
 Responses are always accepted at their destination. The debug access network
 must accept every response at ``dan_tx`` at once, and must reserve input space
@@ -428,7 +458,11 @@ takes) is dropped and sets the ``STICKY_LOCAL`` bad endpoint request bit. There
 is no counter for it, and a request dropped in this way is never answered, so
 its credit at the source times out. A response that no link can carry (for
 example to a parent beyond a down Y link) is dropped, and its requester times
-out.
+out. The endpoint's output holds two responses, and each is routed on the link
+states of the cycle in which it enters the output and again in the cycle in
+which it moves to the front, so a response whose link has gone down while it
+waited is dropped then. A response at the front is sent whatever happens to
+its link later, and the egress discards it if that link is down.
 
 Configuration registers
 -----------------------
@@ -445,8 +479,8 @@ Event            Effect
 ===============  ==============================================================================================================================================================================================================================================================================================
 ``rst_n`` low    The PLL is reset. Every ``ready``, ``tx_valid`` and credit output is forced low at once, without a clock. The router is reset synchronously when the clock runs, and stays in reset until the synchronized PLL lock is high
 lock lost        As for ``rst_n`` low, apart from the PLL
-link ``up`` low  That link alone: its queues and prefetch are flushed, a packet cut off after its head was forwarded is closed with an abort tail towards the crossbar, the egress discards until the next head on each virtual channel, and the credits to and from the adapter return to their initial values
-``dan_up`` low   The local control input and output alone: as for a link, and the end-to-end credit table is cleared
+link ``up`` low  That link alone: its queues and prefetch are flushed, a packet cut off after its head was forwarded is closed with an abort tail towards the crossbar, the egress discards until the next head on each virtual channel granted after ``up`` returns, and the credits to and from the adapter return to their initial values
+``dan_up`` low   The local control input and output alone: as for a link, and the end-to-end credit table frees its busy credits and marks their generation values stale
 ``trc_up`` low   The local trace input and output alone, as for a link
 ===============  ==============================================================================================================================================================================================================================================================================================
 
