@@ -5,7 +5,7 @@ TOP_VIEW_LIBS := $(foreach master,dar_link_ns dar_link_ew,$(foreach corner,ss tt
 TOP_PLL := views/dar_pll.lef views/dar_pll_ss.lib views/dar_pll_tt.lib views/dar_pll_ff.lib
 
 dar_top.settings := flow/dar_top/settings.tcl
-dar_top.threads := 8
+dar_top.threads := 12
 dar_top.synth := $(TOP_PLL)
 dar_top.inputs := flow/dar_top/settings.tcl flow/dar_top/query.tcl flow/dar_top/notches.tcl constraints/dar_top_func.sdc $(TOP_PLL) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
 dar_top.floorplan := flow/dar_top/outline.tcl flow/dar_top/blocks.tcl flow/dar_top/pins.tcl flow/dar_top/reference.tcl
