@@ -151,7 +151,7 @@ Address  Name             Access  Fields
 0x02     LINK_CTRL        RW      [3:0] force_down (bit per link, N E S W), [7:4] relink (write 1, reads 0), [11:8] lost_limit (reset 8, shared by the four links)
 0x03     LINK_STATE       RO      [3:0] up, [7:4] ready, [11:8] lost, [12] dan_up, [13] trc_up
 0x04     BCAST_TIME       RW      [15:0] base (reset 4096), [31:16] step (reset 512), in cycles
-0x05     REQ_TIME         RW      [15:0] request timeout in cycles (reset 8192), counted in steps of 16, so bits [3:0] are kept but ignored
+0x05     REQ_TIME         RW      [15:0] request timeout in cycles (reset 8192), at least 16, counted in steps of 16, so bits [3:0] are kept but ignored
 0x06     LOCAL_CREDITS    RW      [7:0] dan (reset 8), [15:8] trc (reset 8), 1 to 255 each, loaded while the port is down. A write with either field 0 is refused
 0x07     STICKY           RW1C    [7:0] north ingress, [15:8] east, [23:16] south, [31:24] west
 0x08     STICKY_LOCAL     RW1C    [7:0] dan ingress, [15:8] trc ingress, [16] ejection CRC, [17] credit busy, [18] late response, [19] unmatched broadcast response, [20] merge table busy, [21] bad endpoint request
@@ -202,7 +202,7 @@ Requests for access port 0 from several inputs                                Th
 CFG_RD and CFG_WR to one register                                             A write is applied at the end of the cycle in which the endpoint takes it. A read returns every write taken up to two cycles after it, and none taken three or more cycles after it when its response does not wait. While the response waits for the endpoint's allocator input, later writes are included as well
 Two configuration requests for one response slot (one source die and credit)  A request taken before the previous response on that slot was chosen replaces it, so one response is sent, for the later request. A CFG_WR whose response is lost in this way is still applied. A request taken in the cycle its slot is chosen keeps the slot and gets its own response
 Configuration write and a hardware update of one bit                          A sticky bit set by hardware in the cycle its clear takes effect stays set. A counter cleared in the cycle it counts reads 0. ``STICKY`` and the link counters are cleared in the partitions one cycle after the write is taken, ``STICKY_LOCAL`` and the local counters at the end of the cycle it is taken. A relink and a lost limit reached in the same cycle leave the link not lost, with its count restarted
-Configuration write racing the traffic it steers                              A ``force_down`` write lowers ``lnk_ready`` two cycles after it is taken. Routing follows only the registered ``up``, so flits are still routed to the link until the adapter lowers ``up``, and which of them leave is free. ``LOCAL_CREDITS`` is loaded only while the port is down, so a write while it is up takes effect when it next goes down. ``BCAST_TIME`` and ``REQ_TIME`` are read when a timer is set, and running timers keep their deadlines. ``lost_limit`` is compared with the running count in every cycle
+Configuration write racing the traffic it steers                              A ``force_down`` write lowers ``lnk_ready`` two cycles after it is taken. Routing follows only the registered ``up``, so flits are still routed to the link until the adapter lowers ``up``, and which of them leave is free. ``LOCAL_CREDITS`` is loaded only while the port is down, so a write while it is up takes effect when it next goes down. ``BCAST_TIME`` and ``REQ_TIME`` are read when a timer is set, and running timers keep their deadlines. ``lost_limit`` is compared with the count at each bad-CRC flit, so a limit written below a running count takes effect at the next bad-CRC flit
 Link goes down with a flit granted to it                                      The egress discards the flit, and nothing is sent at the first edge that sees ``up`` low. A credit spent on it comes back with the reload of the output's credits. A flit granted while the link is down is discarded with the rest of its packet even when ``up`` has returned before it reaches the egress
 ``up`` falls while a packet is open towards the crossbar                      The queue is flushed and an abort tail closes the packet. The abort tail needs a skid credit, leaves before every flit taken after ``up`` returns, and returns no credit to the adapter
 A request on a credit that is still busy                                      Dropped whole at the local ingress and counted in ``LATE_COUNT`` and ``DROP_COUNT_L``. This includes a second request on one credit in the cycle after the first

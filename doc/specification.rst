@@ -275,8 +275,8 @@ Link states and the ready handshake
 Each link has three states, following equation 4 of *Secure multidimensional
 interconnection network for the software defined system on wafer*: normal,
 forced down by configuration, and lost. A link is declared lost after
-``LINK_CTRL.lost_limit`` consecutive flits with a bad CRC (0 disables it), and
-stays lost until ``LINK_CTRL.relink`` is written or the router is reset.
+``LINK_CTRL.lost_limit`` consecutive flits with a bad CRC (0 disables it, and
+the count still runs), and stays lost until ``LINK_CTRL.relink`` is written or the router is reset.
 
 The router drives ``lnk_d_ready`` high only while the router has left reset,
 the link is neither forced down nor lost, and its credits are at their initial
@@ -316,8 +316,8 @@ west or east link    the opposite X link, north and south links, local port
 north or south link  the opposite Y link, local port
 ===================  ======================================================
 
-Ports that are down, or absent at the mesh edge, are skipped. The forwarding is
-a multicast grant: the request leaves its skid buffer for every target output
+Ports that are down in the grant cycle, or absent at the mesh edge, are
+skipped. The forwarding is a multicast grant: the request leaves its skid buffer for every target output
 in one cycle, with priority over other traffic, and the broadcast unit opens a
 merge-table entry in the next cycle. The grant waits until the control virtual
 channel of every target output is unlocked and has a credit.
@@ -327,7 +327,8 @@ source port, the tag, the seq field, the request type, the mask of target ports
 still owed a response, the die mask of dies that have answered, and a timer.
 The parent port follows from the origin die and this die by the tree rule, so
 it is not stored. When no entry is free, the request is not forwarded. It is
-answered busy (status 1, empty die mask) to its parent, and counted. The
+answered busy (status 1, empty die mask) to its parent, and counted. At the
+origin die the busy answer goes to the request's ``src_port``. The
 endpoint keeps a busy flag for each origin die and credit number (192 flags,
 with the request type and generation bit). A busy answer carries the credit
 bits of the tag (bits [100:97]) and the generation bit ``seq[0]``, and the
