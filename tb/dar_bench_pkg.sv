@@ -71,6 +71,7 @@ package dar_bench_pkg;
     logic         automatic_route;
     logic [6:0]   ports;
     logic         aborted;
+    logic         optional;
     logic [31:0]  packet;
   } send_t;
 
@@ -82,6 +83,7 @@ package dar_bench_pkg;
     logic         matched;
     logic [127:0] seen;
     logic [31:0]  cycle;
+    logic         optional;
   } response_t;
 
   // the loop bound is a variable so that each call keeps one loop instead of 112 unrolled steps

@@ -337,6 +337,11 @@ module dar_tb;
   response_t responses [RESPONSE_SLOTS];
   int response_count = 0;
   int responses_open = 0;
+
+  // responses to requests from before a clear of the request credits, which must never reach dan_tx
+  logic [127:0] stale [16];
+  int stale_count = 0;
+
   int unsigned packet_count = 0;
   int flits_sent [PORTS];
   int flits_received [PORTS];
@@ -423,7 +428,8 @@ module dar_tb;
       entry = responses[i];
       if (!entry.matched && int'(entry.port) == port && ((entry.value ^ flit) & entry.mask) == '0) begin
         entry.matched = 1'b1;
-        responses_open--;
+        if (!entry.optional)
+          responses_open--;
         entry.seen = flit;
         entry.cycle = cycle;
         responses[i] = entry;
@@ -505,6 +511,12 @@ module dar_tb;
       answer(port, flit);
       return;
     end
+    for (int i = 0; i < stale_count; i++)
+      if (port == PORT_DAN && ((stale[i] ^ flit) & bits(127, 16)) == '0) begin
+        fail($sformatf("dan_tx: response to a request taken before the request credits were cleared was delivered: %032h",
+             flit));
+        return;
+      end
     fail($sformatf("%s_tx vc %0d: unexpected flit %032h", port_name(port), vc, flit));
     diagnose(port, vc, flit);
   endfunction
@@ -517,6 +529,8 @@ module dar_tb;
   bit dan_stamp_known [16];
   bit dan_stamp [16];
   int unsigned dan_clear_cycle = 0;
+  int unsigned stale_until = 0;
+  int req_time = 8192;
 
   function automatic void dan_clear();
     for (int t = 0; t < credit_count; t++) begin
@@ -525,6 +539,7 @@ module dar_tb;
       dan_stamp_known[t] = 1'b0;
     end
     dan_clear_cycle = cycle;
+    stale_until = cycle + 2 * req_time + 300;
   endfunction
 
   initial begin
@@ -584,6 +599,7 @@ module dar_tb;
     logic [3:0] port;
     logic [31:0] due;
     logic [127:0] flit;
+    logic routed;
   } delayed_t;
 
   delayed_t delayed [DELAY_SLOTS];
@@ -594,6 +610,23 @@ module dar_tb;
     item.port = port[3:0];
     item.due = cycle + random_range(answer_delay_min, answer_delay_max);
     item.flit = flit;
+    item.routed = 1'b1;
+    if (delayed_count == DELAY_SLOTS) begin
+      fail("bench: answer buffer full");
+      return;
+    end
+    delayed[delayed_count] = item;
+    delayed_count++;
+  endfunction
+
+  // an answer sent at a given cycle, expected only where the test says
+  function automatic void schedule_at(input int port, input int unsigned due, input logic [127:0] flit,
+                                      input bit routed);
+    delayed_t item;
+    item.port = port[3:0];
+    item.due = due;
+    item.flit = flit;
+    item.routed = routed;
     if (delayed_count == DELAY_SLOTS) begin
       fail("bench: answer buffer full");
       return;
@@ -738,7 +771,7 @@ module dar_tb;
   function automatic void push_flit(input int port, input logic vc, input logic [127:0] flit,
                                     input bit automatic_route, input logic [6:0] ports, input bit aborted,
                                     input int packet);
-    send_push(port, vc, {flit, 1'b0, vc, automatic_route, ports, aborted, 32'(packet)});
+    send_push(port, vc, {flit, 1'b0, vc, automatic_route, ports, aborted, 1'b0, 32'(packet)});
   endfunction
 
   // one packet staged for sending
@@ -828,7 +861,8 @@ module dar_tb;
           if (dan_busy[t])
             fail($sformatf("bench: request sent on busy credit %0d", t));
           dan_busy[t] = 1'b1;
-          if (dan_gen_known[t]) begin
+          // a value marked stale by a clear is skipped, so the stamp is learnt until every mark has expired
+          if (dan_gen_known[t] && cycle >= stale_until) begin
             expected = set_gen(item.flit, dan_gen[t]);
             dan_stamp_known[t] = 1'b1;
             dan_stamp[t] = dan_gen[t];
@@ -852,7 +886,7 @@ module dar_tb;
     entry.packet = item.packet;
     for (int o = 0; o < port_count; o++) begin
       if (ports[o]) begin
-        entry.cut = !up_next[o];
+        entry.cut = !up_next[o] || item.optional;
         stream = stream_index(port, vc, o);
         expect_push(stream, entry);
       end
@@ -993,6 +1027,7 @@ module dar_tb;
   // clocked port models
   bit sent_on_rise [PORTS];
   int low_edges [PORTS] = '{100, 100, 100, 100, 100, 100};
+  bit ready_fell [PORTS] = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
   logic [1:0] credit_bits [PORTS];
   logic [127:0] rogue_flit [PORTS];
 
@@ -1012,6 +1047,8 @@ module dar_tb;
           fail($sformatf("%s_ready high in reset", port_name(p)));
         if (ready[p] && !up_seen[p] && low_edges[p] < 8)
           fail($sformatf("%s_ready high after only %0d edges with up low", port_name(p), low_edges[p]));
+        if (ready[p] && ready_fell[p] && up_seen[p])
+          fail($sformatf("%s_ready high again with up still high since it fell", port_name(p)));
       end
       if (judge && tx_valid[p] && up[p]) begin
         receive(p, tx_vc[p], tx_flit[p]);
@@ -1034,6 +1071,10 @@ module dar_tb;
       end
       up_seen[p] = up[p];
       low_edges[p] = up[p] ? 0 : low_edges[p] + 1;
+      if (ready[p] !== 1'b1)
+        ready_fell[p] = 1'b1;
+      if (low_edges[p] >= 8)
+        ready_fell[p] = 1'b0;
     end
 
     for (int p = 0; p < port_count; p++) begin
@@ -1050,7 +1091,7 @@ module dar_tb;
     for (int i = 0; i < delayed_count; i++) begin
       item = delayed[i];
       if (item.due <= cycle)
-        push_flit(int'(item.port), 1'b1, item.flit, 1'b1, '0, 1'b0, 0);
+        push_flit(int'(item.port), 1'b1, item.flit, item.routed, '0, 1'b0, 0);
       else begin
         delayed[kept] = item;
         kept++;
@@ -1241,7 +1282,7 @@ module dar_tb;
     if (delayed_count != 0 || expected_left() != 0)
       return 1'b0;
     for (int i = 0; i < response_count; i++)
-      if (!responses[i].matched)
+      if (!responses[i].matched && !responses[i].optional)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -1262,7 +1303,7 @@ module dar_tb;
                  (s / PORTS) % 2, port_name(s % PORTS), expect_count[s],
                  expect_slot[s][expect_first[s]].flit);
     for (int i = 0; i < response_count; i++)
-      if (!responses[i].matched)
+      if (!responses[i].matched && !responses[i].optional)
         $display("state response awaited at %s: %032h", port_name(int'(responses[i].port)), responses[i].value);
     for (int t = 0; t < credit_count; t++)
       if (dan_busy[t] || dan_reserved[t])
@@ -1340,6 +1381,7 @@ module dar_tb;
     entry.matched = 1'b0;
     entry.seen = '0;
     entry.cycle = '0;
+    entry.optional = 1'b0;
     // the list starts again once every response in it has come, so that long runs do not fill it
     if (responses_open == 0)
       response_count = 0;
@@ -1351,6 +1393,24 @@ module dar_tb;
     response_count++;
     responses_open++;
     return response_count - 1;
+  endfunction
+
+  // a response that may come or not; it is accepted when it does
+  function automatic void allow_response(input int port, input logic [127:0] value, input logic [127:0] mask);
+    response_t entry;
+    entry.port = port[3:0];
+    entry.value = value;
+    entry.mask = mask;
+    entry.matched = 1'b0;
+    entry.seen = '0;
+    entry.cycle = '0;
+    entry.optional = 1'b1;
+    if (response_count == RESPONSE_SLOTS) begin
+      fail("bench: response buffer full");
+      return;
+    end
+    responses[response_count] = entry;
+    response_count++;
   endfunction
 
   task automatic wait_response(input int id, input int limit, input string what);
@@ -1446,6 +1506,26 @@ module dar_tb;
     push_flit(port, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
   endtask
 
+  // a configuration write from the debug access network that is not waited for
+  task automatic cfg_post(input logic [7:0] address, input logic [31:0] data, output int id);
+    int t;
+    logic [7:0] tag;
+    logic [7:0] seq;
+    logic [127:0] head;
+    logic [127:0] reply;
+    take_credit(t, 4);
+    tag = 8'(random_word());
+    tag[3:0] = 4'(t);
+    seq = 8'(random_word());
+    packet_count++;
+    head = make_head(KIND_SINGLE, die[3:0], 4'd0, die[3:0], 4'd3, PT_CFG_WR, tag, 5'd1, packet_count[7:0], seq,
+                     cfg_payload(4'd0, address, data));
+    reply = make_head(KIND_SINGLE, die[3:0], 4'd3, die[3:0], 4'd0, PT_CFG_RSP, tag, 5'd1, 8'd0, seq,
+                      cfg_payload(4'd0, address, 32'd0));
+    id = expect_response(PORT_DAN, reply, router_mask(1'b0));
+    push_flit(PORT_DAN, 1'b1, head, 1'b1, '0, 1'b0, int'(packet_count));
+  endtask
+
   // a configuration read from any die, sent in from the port that its response will take unless that one is busy
   function automatic int cfg_read_as(input int source, input int credit_number, input int busy_port);
     int port;
@@ -1536,6 +1616,8 @@ module dar_tb;
       local_credits_dan = int'(data[7:0]);
       local_credits_trc = int'(data[15:8]);
     end
+    if (address == REG_REQ_TIME)
+      req_time = int'(data[15:0]);
   endtask
 
   task automatic cfg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -1713,7 +1795,7 @@ module dar_tb;
     if (left > 0)
       fail($sformatf("%0d expected flits never arrived", left));
     for (int i = 0; i < response_count; i++)
-      if (!responses[i].matched)
+      if (!responses[i].matched && !responses[i].optional)
         fail($sformatf("expected response never came at %s_tx: %032h", port_name(int'(responses[i].port)),
              responses[i].value));
     for (int p = 0; p < port_count; p++) begin
@@ -1996,6 +2078,12 @@ module dar_tb;
     send_slot[send_index(port, vc, send_count[port][vc] - 1)].bad_crc = 1'b1;
   endfunction
 
+  function automatic void push_optional(input int port, input logic vc, input logic [127:0] flit, input bit automatic_route,
+                                       input int packet);
+    push_flit(port, vc, flit, automatic_route, '0, 1'b0, packet);
+    send_slot[send_index(port, vc, send_count[port][vc] - 1)].optional = 1'b1;
+  endfunction
+
   function automatic void push_to(input int port, input logic vc, input logic [127:0] flit, input int out);
     push_flit(port, vc, flit, 1'b0, (out < 0) ? 7'd0 : 7'(1 << out), 1'b0, staging_packet);
   endfunction
@@ -2264,6 +2352,8 @@ module dar_tb;
   endtask
 
   // down links, detours and route drops
+  localparam int REQ_TIME_LINKS = 128;
+
   task automatic take_link(input int side, input bit on);
     int waited;
     adapter_ready[side] = on;
@@ -2281,6 +2371,12 @@ module dar_tb;
   task automatic spray(output int drops [PORTS]);
     int src;
     logic vc;
+    int t;
+    int count;
+    int ids [16];
+    int numbers [16];
+    int targets [16];
+    logic [127:0] head;
     for (int p = 0; p < port_count; p++)
       drops[p] = 0;
     for (int in = 0; in < port_count; in++) begin
@@ -2297,7 +2393,42 @@ module dar_tb;
         send_staged(in, vc);
       end
     end
+
+    // a request that the route drops still holds its credit until its ERR_RSP, so each takes one of credits 4
+    // to 15 and the configuration accesses keep 0 to 3
+    count = 0;
+    for (int dst = 0; dst < die_count && up[PORT_DAN]; dst++) begin
+      if (dst == die)
+        continue;
+      stage_packet(4'(dst), 4'(random_range(1, 15)), 4'(die), 4'(random_range(1, 15)), PT_REQ, 8'(random_word()), 1,
+                   free_payload());
+      if (route_ports(PORT_DAN, staging[0], 1'b1, usable_now()) != '0)
+        continue;
+      t = -1;
+      for (int c = 4; c < credit_count && t < 0; c++)
+        if (!dan_busy[c] && !dan_reserved[c])
+          t = c;
+      if (t < 0) begin
+        fail($sformatf("no free request credit left for a request to die %0d that the route drops", dst));
+        break;
+      end
+      staging[0][CREDIT_HI:CREDIT_LO] = 4'(t);
+      head = staging[0];
+      dan_reserved[t] = 1'b1;
+      ids[count] = expect_response(PORT_DAN, make_head(KIND_SINGLE, 4'(die), head[SRC_PORT_HI:SRC_PORT_LO], 4'(die),
+                                   4'd0, PT_ERR_RSP, head[TAG_HI:TAG_LO], 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+                                   {4'd3, PT_REQ, 52'd0}), router_mask(1'b0));
+      numbers[count] = t;
+      targets[count] = dst;
+      count++;
+      send_staged(PORT_DAN, 1'b1);
+      drops[PORT_DAN]++;
+    end
     settle(3000);
+    for (int i = 0; i < count; i++)
+      if (!responses[ids[i]].matched)
+        fail($sformatf("no ERR_RSP at dan_tx for the request on credit %0d to die %0d, which the route drops, %0d cycles after it with REQ_TIME %0d",
+             numbers[i], targets[i], 3000, REQ_TIME_LINKS));
   endtask
 
   task automatic check_route_drops(input int drops [PORTS], input string what);
@@ -2351,6 +2482,62 @@ module dar_tb;
       fail($sformatf("%s: LINK_STATE %08h, expected %08h under %08h", what, value, expected, mask));
   endtask
 
+  // ready that falls for a lost link stays low until up has been low for 8 edges, even when the relink comes
+  // before the adapter lowers up, so the relink is written at offsets around the bad flit that reaches the limit
+  localparam int RELINK_OFFSETS = 14;
+
+  task automatic relink_race(input int side);
+    int id;
+    logic [31:0] relink;
+    relink = 32'h0000_0400 | (32'd1 << (4 + side));
+    cfg_write(REG_LINK_CTRL, 32'h0000_0400);
+    for (int offset = -4; offset < RELINK_OFFSETS - 4; offset++) begin
+      stage_packet(4'(die), 4'd1, 4'(neighbour_die(side)), 4'd2, PT_TRACE, 8'(offset), 1, free_payload());
+      send_staged(side, 1'b0);
+      for (int i = 0; i < 3; i++) begin
+        stage_packet(4'(die), 4'd1, 4'(neighbour_die(side)), 4'd2, PT_TRACE, 8'(i), 1, free_payload());
+        push_bad(side, 1'b0, staging[0], -1);
+      end
+      wait_cycles(30);
+      stage_packet(4'(die), 4'd1, 4'(neighbour_die(side)), 4'd2, PT_TRACE, 8'd3, 1, free_payload());
+      if (offset < 0) begin
+        push_bad(side, 1'b0, staging[0], -1);
+        wait_cycles(-offset);
+        cfg_post(REG_LINK_CTRL, relink, id);
+      end else begin
+        cfg_post(REG_LINK_CTRL, relink, id);
+        wait_cycles(offset);
+        push_bad(side, 1'b0, staging[0], -1);
+      end
+      wait_response(id, 500, "CFG_RSP of a relink");
+      wait_cycles(60);
+      if (!up[side]) begin
+        cfg_write(REG_LINK_CTRL, relink);
+        take_link(side, 1'b1);
+      end
+    end
+    cfg_write(REG_LINK_CTRL, 32'h0000_0800);
+    cfg_write(REG_STICKY, 32'hFF << (8 * side));
+    cfg_write(REG_CRC_COUNT + 8'(side), 32'd0);
+    cfg_write(REG_DROP_COUNT + 8'(side), 32'd0);
+  endtask
+
+  // the same for force_down, released one to six cycles after it is set
+  task automatic force_race(input int side);
+    int first;
+    int second;
+    for (int gap = 0; gap < 6; gap++) begin
+      cfg_post(REG_LINK_CTRL, 32'h0000_0800 | (32'd1 << side), first);
+      wait_cycles(gap);
+      cfg_post(REG_LINK_CTRL, 32'h0000_0800, second);
+      wait_response(first, 500, "CFG_RSP of a force_down");
+      wait_response(second, 500, "CFG_RSP of a force_down release");
+      wait_cycles(60);
+      if (!up[side])
+        take_link(side, 1'b1);
+    end
+  endtask
+
   task automatic test_links();
     int drops [PORTS];
     int none [PORTS];
@@ -2359,6 +2546,7 @@ module dar_tb;
     int waited;
     for (int p = 0; p < port_count; p++)
       none[p] = 0;
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_LINKS));
 
     for (int down = 0; down < link_count; down++) begin
       if (!present[down])
@@ -2440,6 +2628,15 @@ module dar_tb;
     cfg_write(REG_LINK_CTRL, 32'h0000_0800);
     spray(drops);
     check_route_drops(none, "after relink");
+
+    for (int link = 0; link < link_count; link++) begin
+      if (!present[link])
+        continue;
+      $display("links: %s relinked and released from force_down before its up falls", port_name(link));
+      relink_race(link);
+      force_race(link);
+    end
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
   endtask
 
   // broadcasts and the merge table
@@ -2652,6 +2849,29 @@ module dar_tb;
     send_halt(halt);
     settle(1500);
     take_link(down, 1'b1);
+
+    // a halt from an origin outside the mesh, from every link. whether it is forwarded and where its merged
+    // response goes are left free, but the endpoint must go on answering
+    for (int link = 0; link < link_count; link++) begin
+      if (!present[link])
+        continue;
+      origin = 12 + link;
+      $display("broadcast: halt from origin %0d on %s", origin, port_name(link));
+      make_halt(link, origin, PT_HALT, halt);
+      push_optional(link, 1'b1, halt.head, 1'b1, int'(halt.packet));
+      for (int p = 0; p < link_count; p++)
+        if (present[p])
+          allow_response(p, make_head(KIND_SINGLE, 4'd0, 4'd0, 4'd0, 4'd0, PT_BCAST_RSP, 8'd0, 5'd0, 8'd0, 8'd0,
+                                      bcast_payload(4'd0, 4'd0, 4'(origin), 12'd0)),
+                         bits(PTYPE_HI, PTYPE_LO) | bits(ORIGIN_HI, ORIGIN_LO));
+      wait_cycles(300);
+      cfg_expect(REG_ID, 32'h0DA2_0100, $sformatf("after a halt from origin %0d", origin));
+      make_halt(PORT_DAN, die, PT_RESUME, halt);
+      id = expect_merged(halt, 4'd0, tree_mask(PORT_DAN, usable_now()));
+      send_halt(halt);
+      wait_response(id, 1500, $sformatf("merged response after a halt from origin %0d", origin));
+      settle(300);
+    end
   endtask
 
   // configuration registers and request credits
@@ -2931,6 +3151,71 @@ module dar_tb;
     cfg_write(REG_LOCAL_CREDITS, 32'h0000_0808);
     take_link(PORT_TRC, 1'b0);
     take_link(PORT_TRC, 1'b1);
+
+    // a response that no link can carry is dropped from behind another
+    for (int yside = PORT_N; yside <= PORT_S; yside += 2) begin
+      int blocked;
+      if (!present[yside])
+        continue;
+      blocked = -1;
+      for (int side = PORT_E; side <= PORT_W; side += 2)
+        if (present[side] && (blocked < 0 || side == ((yside == PORT_N) ? PORT_W : PORT_E)))
+          blocked = side;
+      for (int delay = 2; delay <= 10; delay += 8) begin
+        $display("config: response to %s dropped behind one waiting for %s, credits back %0d cycles after the drop",
+                 port_name(yside), port_name(blocked), delay);
+        unroutable_response(blocked, yside, delay);
+      end
+    end
+  endtask
+
+  // a configuration response waits in the endpoint for credits on one link while the next, for the die behind a
+  // Y link, is chosen behind it. the Y link goes down, so the second has no route when the first leaves, and it
+  // must be dropped with the endpoint still answering
+  task automatic unroutable_response(input int blocked, input int cut, input int delay);
+    int source;
+    int waited;
+    logic [7:0] tag;
+    logic [127:0] head;
+    source = -1;
+    for (int side = 0; side < link_count; side++)
+      if (present[side] && side != blocked && side != cut && source < 0)
+        source = side;
+    return_percent[blocked] = 0;
+    for (int i = 0; i < 5; i++) begin
+      stage_packet(4'(neighbour_die(blocked)), 4'd1, 4'(neighbour_die(source)), 4'd2, PT_RSP, 8'(i), 16,
+                   free_payload());
+      send_staged(source, 1'b1);
+    end
+    waited = 0;
+    while (outstanding[blocked][1] < CONTROL_DEPTH && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    cfg_read_request(blocked, REG_ID, 32'h0DA2_0100);
+    wait_cycles(30);
+    tag = 8'(random_word());
+    tag[3:0] = 4'd2;
+    packet_count++;
+    head = make_head(KIND_SINGLE, die[3:0], 4'd0, 4'(neighbour_die(cut)), 4'd3, PT_CFG_RD, tag, 5'd1,
+                     packet_count[7:0], 8'(random_word()), cfg_payload(4'd0, REG_ID, 32'd0));
+    push_flit(cut, 1'b1, head, 1'b0, '0, 1'b0, int'(packet_count));
+    wait_cycles(20);
+    adapter_ready[cut] = 1'b0;
+    waited = 0;
+    while (up[cut] && waited < 50) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(delay);
+    return_percent[blocked] = 100;
+    settle(1000);
+    cfg_expect(REG_ID, 32'h0DA2_0100, $sformatf("after a response to die %0d found %s down", neighbour_die(cut),
+               port_name(cut)));
+    cfg_read_request(blocked, REG_ID, 32'h0DA2_0100);
+    settle(1000);
+    take_link(cut, 1'b1);
+    settle(300);
   endtask
 
   // resets of one port, of the router and of the PLL lock, in mid-traffic
@@ -3033,6 +3318,8 @@ module dar_tb;
     end
     if (!all_up())
       fail($sformatf("ports not up again after %s", lock_loss ? "lock loss" : "rst_n"));
+    req_time = 8192;
+    stale_until = 0;
     for (int p = 0; p < port_count; p++)
       if (present[p] && !sent_on_rise[p] && queued(p) > 0)
         fail($sformatf("bench: %s did not send in its first cycle up", port_name(p)));
@@ -3180,7 +3467,171 @@ module dar_tb;
     end
   endtask
 
+  // heads granted to a link output while it is down must not leave once it is back, since they spent no credit.
+  // three inputs keep the output busy, the link goes down for 4 cycles at a swept offset, and after its return the
+  // adapter returns no credit while more flits than its credits are offered
+  localparam int GRANT_OFFSETS = 6;
+
+  task automatic down_grant_sweep(input int out, input logic vc);
+    int sources [3];
+    int count;
+    int waited;
+    int pending;
+    int src;
+    int filler;
+    logic [3:0] ptype;
+    count = 0;
+    sources[count] = vc ? PORT_DAN : PORT_TRC;
+    count++;
+    for (int side = 0; side < link_count; side++)
+      if (present[side] && side != out && count < 3) begin
+        sources[count] = side;
+        count++;
+      end
+    filler = sources[count - 1];
+    ptype = vc ? PT_RSP : PT_TRACE;
+    for (int offset = 0; offset < GRANT_OFFSETS; offset++) begin
+      return_percent[out] = 30;
+      for (int i = 0; i < 8; i++)
+        for (int s = 0; s < count; s++) begin
+          src = (sources[s] < 4) ? neighbour_die(sources[s]) : die;
+          stage_packet(4'(neighbour_die(out)), 4'd1, 4'(src), 4'd2, ptype, 8'(i), random_range(2, 5), free_payload());
+          send_staged(sources[s], vc);
+        end
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        pending = 0;
+        for (int s = 0; s < count; s++)
+          pending += send_count[sources[s]][vc];
+      end while (pending > 0 && waited < 300);
+      wait_cycles(3 + offset);
+
+      adapter_ready[out] = 1'b0;
+      waited = 0;
+      while (up[out] && waited < 50) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(4);
+      adapter_ready[out] = 1'b1;
+      waited = 0;
+      while (!up[out] && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!up[out])
+        fail($sformatf("%s_ready did not rise after its up fell", port_name(out)));
+
+      return_percent[out] = 0;
+      for (int i = 0; i < capacity[out][vc] / 8 + 2; i++) begin
+        src = (filler < 4) ? neighbour_die(filler) : die;
+        stage_packet(4'(neighbour_die(out)), 4'd1, 4'(src), 4'd2, ptype, 8'(i), 8, free_payload());
+        send_staged(filler, vc);
+      end
+      wait_cycles(400);
+      if (outstanding[out][vc] != capacity[out][vc])
+        fail($sformatf("%s_tx vc %0d sent %0d flits on %0d credits after it was down for 4 cycles", port_name(out), vc,
+             outstanding[out][vc], capacity[out][vc]));
+      return_percent[out] = 100;
+      settle(2000);
+    end
+  endtask
+
+  // requests on one credit between clears of the request credits, with the responses to the earlier ones still on
+  // their way. no response from before a clear may reach dan_tx, and the request after the last clear gets exactly
+  // one answer, its own response or an ERR_RSP, which after a single clear must be its own response
+  localparam int REQ_TIME_CLEARS = 1024;
+
+  task automatic stale_responses();
+    int side;
+    int t;
+    int waited;
+    int id;
+    int unsigned sent;
+    int stream;
+    expect_t entry;
+    logic [7:0] tag;
+    logic [127:0] head;
+    logic [127:0] reply;
+    side = present[PORT_E] ? PORT_E : PORT_W;
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_CLEARS));
+    answer_requests[side] = 1'b0;
+    for (int clears = 1; clears <= 3; clears++) begin
+      $display("resets: dan_up low %0d times with a request on credit %0d before each", clears, 5 + clears);
+      t = 5 + clears;
+      for (int i = 0; i <= clears; i++) begin
+        if (i > 0) begin
+          wait_cycles(30);
+          adapter_ready[PORT_DAN] = 1'b0;
+          wait_cycles(12);
+          adapter_ready[PORT_DAN] = 1'b1;
+          waited = 0;
+          while (!up[PORT_DAN] && waited < 200) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (!up[PORT_DAN])
+            fail("dan_ready did not rise after dan_up fell");
+        end
+        tag = {2'(clears), 2'(i), 4'(t)};
+        stage_packet(4'(neighbour_die(side)), 4'd1, 4'(die), 4'd2, PT_REQ, tag, 1, free_payload());
+        head = staging[0];
+        sent = cycle;
+        push_optional(PORT_DAN, 1'b1, head, 1'b1, staging_packet);
+        waited = 0;
+        while (!observed_head.exists(staging_packet) && waited < 60) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!observed_head.exists(staging_packet))
+          continue;
+        reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(neighbour_die(side)), 4'd1, PT_RSP, tag, 5'd1,
+                          head[FLOW_HI:FLOW_LO], observed_head[staging_packet][SEQ_HI:SEQ_LO], free_payload());
+        if (i < clears) begin
+          stale[stale_count] = seal(reply);
+          stale_count++;
+          schedule_at(side, sent + 120, reply, 1'b0);
+        end else
+          schedule_at(side, sent + 300, reply, 1'b1);
+      end
+
+      // the request after the last clear
+      if (observed_head.exists(staging_packet)) begin
+        wait_cycles(int'(sent + 400 - cycle));
+        if (dan_busy[t])
+          fail($sformatf("the request on credit %0d after %0d clears got no answer 400 cycles after it", t, clears));
+      end else begin
+        if (clears == 1)
+          fail($sformatf("the request on credit %0d after one clear was not forwarded", t));
+        reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(die), 4'd0, PT_ERR_RSP, tag, 5'd1, 8'd0, head[SEQ_HI:SEQ_LO],
+                          {4'd3, PT_REQ, 52'd0});
+        id = expect_response(PORT_DAN, reply, router_mask(1'b0));
+        wait_response(id, REQ_TIME_CLEARS + 400, $sformatf("ERR_RSP for a request after %0d clears", clears));
+      end
+      settle(1000);
+
+      // a failed case leaves an answer expected and its credit busy, which would be blamed on the phases after it
+      dan_busy[t] = 1'b0;
+      dan_gen_known[t] = 1'b0;
+      stream = stream_index(side, 1, PORT_DAN);
+      for (int i = 0; i < expect_count[stream]; i++) begin
+        entry = expect_at(stream, i);
+        entry.cut = 1'b1;
+        expect_put(stream, i, entry);
+      end
+    end
+    answer_requests[side] = 1'b1;
+    stale_count = 0;
+    wait_cycles(2 * REQ_TIME_CLEARS);
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
+  endtask
+
   task automatic test_resets();
+    $display("resets: dan_up with responses from before it in flight");
+    stale_responses();
+
     trace_percent = 50;
     for (int p = 0; p < port_count; p++)
       traffic[p] = present[p];
@@ -3233,6 +3684,16 @@ module dar_tb;
         $display("resets: %s up alone with an abort tail waiting, vc %0d, arrivals at %0d offsets", port_name(side), v,
                  ABORT_OFFSETS);
         abort_sweep(side, v[0]);
+      end
+    end
+
+    for (int side = 0; side < link_count; side++) begin
+      if (!present[side])
+        continue;
+      for (int v = 0; v < vc_count; v++) begin
+        $display("resets: %s up low for 4 cycles under load from three inputs, vc %0d, at %0d offsets", port_name(side),
+                 v, GRANT_OFFSETS);
+        down_grant_sweep(side, v[0]);
       end
     end
   endtask
