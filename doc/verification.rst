@@ -136,6 +136,12 @@ Plusargs                   Checks
                            the abort tail still waits for its skid credit, the lock is released, and a single from that link
                            arrives at each of 24 offsets around the credit's return. The abort tail must close the packet
                            and the single must follow it intact.
+                           First, before any traffic, requests on one credit are taken before one, two and three ``dan_up`` resets in a row,
+                           with REQ_TIME 1,024 and their responses returning 120 cycles later. No response from before a reset may reach
+                           ``dan_tx``, and the request after the last reset must get exactly one answer, its own response or an ERR_RSP (its
+                           own response after a single reset). Last, every link output on both channels is kept busy by three inputs, its
+                           ``up`` falls for 4 cycles at 6 offsets, and once it is back the adapter returns no credit while more flits than
+                           its credits are offered. It must then send exactly 128 or 64 flits.
 ``+test=errors``           On every link ingress: bad CRC on a head, three bad heads back to back, bad CRC on a body, early tail on
                            both virtual channels, a late tail in three forms (followed by more bodies, followed at once by the
                            tail, and after 16 flits), head inside a packet, body while idle, bad destination, halt to one die, type against virtual channel,
@@ -148,18 +154,27 @@ Plusargs                   Checks
                            ``LINK_CTRL`` (``ready`` must fall), a link lost after ``lost_limit`` consecutive bad CRCs and relinked.
                            Route drops are checked in the counters. The route table is held to the routing rules of the
                            specification here.
+                           With REQ_TIME at 128, each spray also sends a request from the debug access network to every die that the route
+                           drops, on credits 4 to 15, and each must be answered by an ERR_RSP. Last, on every link, the relink is written at
+                           14 offsets around the bad flit that reaches ``lost_limit``, and ``force_down`` is released one to six cycles after
+                           it is set. Once ``ready`` has fallen it must stay low until ``up`` has been low for 8 edges.
 ``+test=broadcast``        Halt and resume from the debug access network and from links, a silent debug access network (timeout,
                            status 2, die missing) with its late answer counted as unmatched, all children answering in one cycle,
                            16 broadcasts open from one origin with a 17th from a link answered busy, 16 open from two origins with
                            a 17th from this die answered busy, 16 busy answers held behind a locked output (each keeps its own
                            request type and generation bit), every entry of a full table timing out while the debug access
                            network is silent, and a down link skipped.
+                           Last, a halt with an origin of 12 to 15 arrives on every link. Its copies and merged response are not judged, but
+                           the endpoint must then answer a CFG_RD and a resume from the debug access network.
 ``+test=config``           Reset value and access type of every register, unknown addresses, write-one-to-clear and write-to-clear,
                            configuration requests on every request credit, accesses from every neighbour as another die, a read
                            from each source die in turn, reads streamed both ways over one link with back-pressure, responses
                            held behind a packet that locks their output virtual channel, reads from every die waiting behind that
                            lock with none to four responses ahead of them, busy credit, timeout ERR_RSP, a late response of three
                            flits that must be dropped whole, and ``LOCAL_CREDITS`` taken while the port is down.
+                           Last, a CFG_RSP waits for the control credits of an X link while the response to a read from the die behind a Y
+                           link is chosen behind it, and that Y link goes down 2 or 10 cycles before the credits return. The second response
+                           must be dropped, and the endpoint must go on answering.
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check
@@ -204,7 +219,11 @@ read it otherwise.
 - A flit launched while the router saw ``up`` high and sampled at an edge where
   ``up`` is low is not a transfer and is ignored. A ``tx_valid`` or credit pulse
   launched at an edge where the router saw ``up`` low is an error, and so is a
-  ``ready`` that is high before ``up`` has been low for 8 edges.
+  ``ready`` that is high before ``up`` has been low for 8 edges. This holds for
+  every ``ready`` that has fallen, also while ``up`` is still high.
+- After a ``dan_up`` reset the generation bit of each request is learnt from
+  the request itself until twice ``REQ_TIME`` (plus 300 cycles) has passed,
+  because a request whose own value is still marked stale takes the other one.
 - Only the first bad head of a run of bad heads is counted as a drop, because
   the ones after it arrive while the ingress is discarding.
 - A busy answer is expected with only the credit bits of the tag and the
