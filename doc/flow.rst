@@ -562,6 +562,12 @@ their wires, and the routing sessions are the last repair's
 (``flow/common/eco_route.tcl``, DRT-1231 handled the same way, up to
 ``drive_route_tries`` sessions).
 
+The sessions take the database's object for a timer's pin, cell or net with
+``sta::sta_to_db_pin`` and its kin, never by name, because the timer writes
+the bus brackets of a register name (``out_flit[765]$_DFF_P_``) plainly and
+the database holds them escaped. Pin and net names read from the router's
+log or report are found through the timer, which accepts either form.
+
 The trial's drive file (``flow/dar_top/drive.tcl``) brings the partitions'
 input pins to 80 ps at SS and repairs hold with the partitions' arcs derated by
 0.92 early in place of the SDC's 0.95. The reasons, with the figures of release

@@ -85,8 +85,8 @@ proc cell_driver {pin} {
     if {[llength $drivers] != 1} {
         return ""
     }
-    set master [[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $drivers]]] getMaster] isBlock]
-    return [expr {$master ? "" : $drivers}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+    return [expr {[[$inst getMaster] isBlock] ? "" : $drivers}]
 }
 
 proc dont_use_cell {name} {

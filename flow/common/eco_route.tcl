@@ -8,12 +8,12 @@ set block [ord::get_db_block]
 set reopen [open $::env(ECO_REOPEN)]
 foreach pin [split [string trim [read $reopen]] \n] {
     if {$pin eq ""} continue
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-    if {$inst eq "NULL"} {
-        error "no instance for pin $pin"
+    # the router writes bus brackets escaped and the timer without, and the timer finds either
+    set found [get_pins -quiet $pin]
+    if {[llength $found] != 1} {
+        error "no pin $pin"
     }
-    set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    set net [[sta::sta_to_db_pin $found] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         puts "eco route: wires removed from [$net getName], which holds $pin"

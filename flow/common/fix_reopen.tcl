@@ -43,11 +43,14 @@ foreach window [lsort -unique $windows] {
     puts [format "fix: %s closed to global routing over %.3f %.3f %.3f %.3f" $layer $x0 $y0 $x1 $y1]
 }
 global_route -start_incremental
+set opened {}
 foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    set found [get_nets -quiet $name]
+    if {[llength $found] != 1} {
         error "$report names net $name, which the database does not have"
     }
+    set net [sta::sta_to_db_net $found]
+    lappend opened [$net getName]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -56,7 +59,7 @@ global_route -end_incremental
 set restored 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {$name in $names || ![dict exists $guides $name]} continue
+    if {$name in $opened || ![dict exists $guides $name]} continue
     $net clearGuides
     foreach guide [dict get $guides $name] {
         lassign $guide layer via_layer x0 y0 x1 y1 congested connected
