@@ -153,6 +153,7 @@ release 1.3, sign-off            dar_link_ns  final  +9.7 ps    0            +10
 release 1.3, sign-off            dar_link_ew  final  +5.0 ps    0            +8.3    -         0       14,236         66.4%
 release 1.3, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
 release 1.3, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
+register names                   dar_link_ns  drive  +22.6 ps   0            +5.5    -         0       14,256         -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -295,3 +296,8 @@ on its broken input; its "flat" row is flat timing in that run
 answers to the mutant survivors, layouts unchanged), 20:52 to 22:08 UTC, at
 12 cores beside a CI run: the same verdicts and slack, flat timing equal to
 release 1.2's, and the new mutant figures (``dar_top_rtl.rst``).
+Run "register names" is the drive repair's sessions on a copy of
+``dar_link_ns``'s routes with the slew limit lowered to 150 ps, by
+``tests/cases/drive/register_names.sh``, in which registers with bus indices
+in their names are over the limit (``drive_names.rst``); its row is the
+routing session's figures after the repair.
