@@ -42,15 +42,24 @@ set_load 10 [all_outputs]
 # links, debug access network and trace funnel
 # the parties clock their port registers from dbg_clk_out, so their budgets count from the edge at that
 # pin. the timer adds the forwarded clock's propagated latency to the port, which is 0 before the tree.
-set_input_delay -clock dbg_clk_out -min 0 $link_inputs
-set_input_delay -clock dbg_clk_out -max 550 $link_inputs
-set_output_delay -clock dbg_clk_out -min 0 $link_outputs
-set_output_delay -clock dbg_clk_out -max 550 $link_outputs
+# with several corners in one session (the flow's repairs) OpenSTA mixes them in a generated clock's
+# latency: at SS the edge at dbg_clk_out came out with FF delays, 258 ps for 478. there the same edge
+# is taken as dbg_clk at the port buffer's output, which the timer follows corner by corner.
+set pin_edge [list -clock dbg_clk_out]
+if {[llength [sta::scenes]] > 1} {
+    set port_driver [get_pins -of_objects [get_nets -of_objects [get_ports dbg_clk_out]] -filter "direction == output"]
+    set pin_edge [list -clock dbg_clk -reference_pin $port_driver]
+}
 
-set_input_delay -clock dbg_clk_out -min 0 $local_inputs
-set_input_delay -clock dbg_clk_out -max 400 $local_inputs
-set_output_delay -clock dbg_clk_out -min 0 $local_outputs
-set_output_delay -clock dbg_clk_out -max 400 $local_outputs
+set_input_delay {*}$pin_edge -min 0 $link_inputs
+set_input_delay {*}$pin_edge -max 550 $link_inputs
+set_output_delay {*}$pin_edge -min 0 $link_outputs
+set_output_delay {*}$pin_edge -max 550 $link_outputs
+
+set_input_delay {*}$pin_edge -min 0 $local_inputs
+set_input_delay {*}$pin_edge -max 400 $local_inputs
+set_output_delay {*}$pin_edge -min 0 $local_outputs
+set_output_delay {*}$pin_edge -max 400 $local_outputs
 
 # scan, not shifting in this mode, against the mean arrival of dbg_clk at the scan registers
 source /opt/signoff/sdc.tcl

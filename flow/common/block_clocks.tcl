@@ -198,7 +198,7 @@ proc align_clock_outputs {block detached} {
         set source [[$iterm getNet] getFirstOutput]
         set delay [expr {$before - [midway_arrival [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]]}]
         set best [list [expr {abs($before - $mean)}] [$iterm getNet] $before]
-        foreach candidate [tree_nets_near $nets $iterm [expr {$mean - $delay}] 4] {
+        foreach candidate [tree_nets_near $nets $iterm [expr {$mean - $delay}] 8] {
             lassign $candidate net driver_arrival
             $iterm disconnect
             $iterm connect $net

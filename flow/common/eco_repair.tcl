@@ -15,7 +15,7 @@ file delete $spef
 
 # a level may repair the paths from some input ports to a larger hold margin (eco_port_hold_margin,
 # ps, on top of the common one): eco_port_hold_ports count from the register whose clock arrives
-# nearest the mean (at_mean_arrival), eco_port_hold_pin_ports from their clock at its pin. the modes
+# nearest the mean (at_mean_arrival), eco_port_hold_pin_ports from a forwarded clock's port. the modes
 # refer their budgets to different edges, so a port's path can hold less slack in a mode that this
 # repair, which reads the level's func constraints, does not see. the margin moves the ports'
 # earliest arrival in this session only, and no constraint file changes
@@ -31,9 +31,12 @@ if {$eco_port_hold_margin > 0 && [llength $eco_port_hold_ports]} {
     puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $clock at [lindex [split [lindex $refs 0] ,] 1]"
 }
 if {$eco_port_hold_margin > 0 && [llength $eco_port_hold_pin_ports]} {
+    # as the level's SDC does with several corners loaded, the edge is the clock's arrival at the
+    # forwarded clock's port buffer
     set ports [get_ports -filter "direction == input" $eco_port_hold_pin_ports]
-    set_input_delay -clock $eco_port_hold_pin_clock -min [expr {-$eco_port_hold_margin}] $ports
-    puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $eco_port_hold_pin_clock"
+    set driver [get_pins -of_objects [get_nets -of_objects [get_ports $eco_port_hold_pin_port]] -filter "direction == output"]
+    set_input_delay -clock $eco_port_hold_pin_clock -reference_pin $driver -min [expr {-$eco_port_hold_margin}] $ports
+    puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $eco_port_hold_pin_clock at $eco_port_hold_pin_port"
 }
 
 # every cell and every net's guides as they stand before the repair

@@ -14,6 +14,7 @@ set eco_test_nets 0
 set eco_port_hold_ports {}
 set eco_port_hold_pin_ports {}
 set eco_port_hold_pin_clock ""
+set eco_port_hold_pin_port ""
 set eco_port_hold_margin 0
 # the repair's last sizing pass over every violating path
 set eco_last_gasp 0

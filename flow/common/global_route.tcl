@@ -20,6 +20,9 @@ set hold_buffer_percent 30
 set repair_args {}
 set congestion_rounds 100
 set route_allow_congestion 0
+# a second round repairs what legalisation and the new routes took back: on dar_link_ew the
+# hold repair ended at +15.0 ps at FF, and the stage at -3.6 ps after detailed placement
+set repair_rounds 2
 if {[info exists ::env(REPAIR)] && $::env(REPAIR) ne ""} {
     source $::env(REPAIR)
 }
@@ -43,19 +46,21 @@ detailed_placement -max_displacement $place_displacement
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
 
-estimate_parasitics -global_routing
-if {[catch {repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
-        -max_buffer_percent $hold_buffer_percent {*}$repair_args -verbose} message]} {
-    # the bound ends the repair with RSZ-0060, and what is left stays open
-    if {![string match *RSZ-0060* $message]} {
-        error $message
+for {set round 1} {$round <= $repair_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    if {[catch {repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
+            -max_buffer_percent $hold_buffer_percent {*}$repair_args -verbose} message]} {
+        # the bound ends the repair with RSZ-0060, and what is left stays open
+        if {![string match *RSZ-0060* $message]} {
+            error $message
+        }
+        puts "repair stopped at the bound of $hold_buffer_percent% buffers"
     }
-    puts "repair stopped at the bound of $hold_buffer_percent% buffers"
+    global_route -start_incremental
+    detailed_placement -max_displacement $place_displacement
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
 }
-global_route -start_incremental
-detailed_placement -max_displacement $place_displacement
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion {*}$route_flags
 
 if {![file exists $congestion]} {
     set note [open $congestion w]

@@ -23,7 +23,8 @@ set eco_rounds 3
 # from dbg_clk_out and the scan inputs from the mean arrival
 set eco_port_hold_ports {scan_in*}
 set eco_port_hold_pin_ports {dan_* trc_*}
-set eco_port_hold_pin_clock dbg_clk_out
+set eco_port_hold_pin_clock dbg_clk
+set eco_port_hold_pin_port dbg_clk_out
 set eco_port_hold_margin 8
 # on the fifth pass's routes the repair's router stopped on DRT-1231 at the SE pin of one or two
 # scan flops in each of three sessions, each time on a scan enable net that the repair had not

@@ -20,3 +20,4 @@ lappend repair_args -repair_tns 0
 # stops at once here, and the hold misses left after the tree stage stay open for the routed
 # database
 set hold_buffer_percent 0.1
+set repair_rounds 1
