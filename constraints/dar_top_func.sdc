@@ -47,7 +47,7 @@ set_load 10 [all_outputs]
 # is taken as dbg_clk at the port buffer's output, which the timer follows corner by corner.
 set pin_edge [list -clock dbg_clk_out]
 if {[llength [sta::scenes]] > 1} {
-    set port_driver [get_pins -of_objects [get_nets -of_objects [get_ports dbg_clk_out]] -filter "direction == output"]
+    set port_driver [get_pins -of_objects [get_nets dbg_clk_out] -filter "direction == output"]
     set pin_edge [list -clock dbg_clk -reference_pin $port_driver]
 }
 

@@ -34,7 +34,7 @@ if {$eco_port_hold_margin > 0 && [llength $eco_port_hold_pin_ports]} {
     # as the level's SDC does with several corners loaded, the edge is the clock's arrival at the
     # forwarded clock's port buffer
     set ports [get_ports -filter "direction == input" $eco_port_hold_pin_ports]
-    set driver [get_pins -of_objects [get_nets -of_objects [get_ports $eco_port_hold_pin_port]] -filter "direction == output"]
+    set driver [get_pins -of_objects [get_nets $eco_port_hold_pin_port] -filter "direction == output"]
     set_input_delay -clock $eco_port_hold_pin_clock -reference_pin $driver -min [expr {-$eco_port_hold_margin}] $ports
     puts "eco: [llength $ports] input ports repaired to $eco_port_hold_margin ps more hold margin, against $eco_port_hold_pin_clock at $eco_port_hold_pin_port"
 }
