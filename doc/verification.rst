@@ -330,6 +330,15 @@ partition   ``dar_vc_queues.sv:145``, trace ``queue_empty``        ``test=latenc
                                                                                        the north trace queue stalls and its
                                                                                        flits are lost. It is not equivalent, as
                                                                                        the table held before.
+top         ``dar_req_table.sv:137``, expiry of the stale marks    ``test=resets``     Both values of every request credit are
+            of credit 3                                                                marked stale by two ``dan_up`` resets with
+                                                                                       their requests unanswered. Once the marks
+                                                                                       have expired, 2 x ``REQ_TIME`` after the
+                                                                                       second reset, each credit must take a
+                                                                                       request again with the value it carried
+                                                                                       before the resets and get its own
+                                                                                       response. The mutant keeps the marks of
+                                                                                       credit 3, so its request is dropped.
 =========== ====================================================== =================== ==========================================
 
 The remaining survivors change nothing that the specification or the interface

@@ -3628,9 +3628,167 @@ module dar_tb;
     cfg_write(REG_REQ_TIME, 32'h0000_2000);
   endtask
 
+  // generation bits across rst_n. credit 10 waits with value 0 marked stale by one dan_up clear, credit 11 with
+  // both values marked by two, and rst_n then clears the marks with the generation bits, so that each credit
+  // carries 0, then 1, and gets its own responses
+  localparam int MARKED_ONE = 10;
+  localparam int MARKED_BOTH = 11;
+
+  task automatic dan_down();
+    int waited;
+    wait_cycles(30);
+    adapter_ready[PORT_DAN] = 1'b0;
+    wait_cycles(12);
+    adapter_ready[PORT_DAN] = 1'b1;
+    waited = 0;
+    while (!up[PORT_DAN] && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!up[PORT_DAN])
+      fail("dan_ready did not rise after dan_up fell");
+  endtask
+
+  // a request on credit t to the neighbour at side, and the head as it left there (0 when it did not)
+  task automatic stamped_request(input int side, input int t, input bit optional, output logic [127:0] head);
+    int packet;
+    int waited;
+    logic [7:0] tag;
+    tag = 8'(random_word());
+    tag[3:0] = 4'(t);
+    stage_packet(4'(neighbour_die(side)), 4'd1, 4'(die), 4'd2, PT_REQ, tag, 1, free_payload());
+    packet = staging_packet;
+    if (optional)
+      push_optional(PORT_DAN, 1'b1, staging[0], 1'b1, packet);
+    else
+      send_staged(PORT_DAN, 1'b1);
+    waited = 0;
+    while (!observed_head.exists(packet) && waited < 60) begin
+      @(posedge clk);
+      waited++;
+    end
+    head = observed_head.exists(packet) ? observed_head[packet] : '0;
+  endtask
+
+  task automatic wait_free(input int t, input int limit);
+    int waited;
+    waited = 0;
+    while (dan_busy[t] && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic mark_stamps(input int side);
+    logic [127:0] head;
+    logic [127:0] first;
+    logic [127:0] reply;
+
+    // marks of earlier clears expire 256 cycles after this one, so that both values of every credit are free
+    cfg_write(REG_REQ_TIME, 32'd128);
+    dan_down();
+    wait_cycles(int'(stale_until - cycle));
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
+    answer_requests[side] = 1'b0;
+
+    stamped_request(side, MARKED_ONE, 1'b1, head);
+    if (head != '0 && head[GEN_BIT]) begin
+      reply = make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(neighbour_die(side)), 4'd1, PT_RSP, head[TAG_HI:TAG_LO], 5'd1,
+                        head[FLOW_HI:FLOW_LO], head[SEQ_HI:SEQ_LO], free_payload());
+      schedule_at(side, cycle + 10, reply, 1'b1);
+      wait_free(MARKED_ONE, 300);
+      stamped_request(side, MARKED_ONE, 1'b1, head);
+    end
+    if (head == '0 || head[GEN_BIT])
+      fail($sformatf("bench: no request on credit %0d left with generation 0 before the dan_up reset", MARKED_ONE));
+
+    stamped_request(side, MARKED_BOTH, 1'b1, first);
+    dan_down();
+    stamped_request(side, MARKED_BOTH, 1'b1, head);
+    if (first == '0 || head == '0)
+      fail($sformatf("request on credit %0d around a dan_up reset was not forwarded", MARKED_BOTH));
+    else if (head[GEN_BIT] == first[GEN_BIT])
+      fail($sformatf("request on credit %0d after a dan_up reset kept generation %0d, which the reset marked stale",
+           MARKED_BOTH, head[GEN_BIT]));
+    dan_down();
+
+    answer_requests[side] = 1'b1;
+    dan_reserved[MARKED_ONE] = 1'b1;
+    dan_reserved[MARKED_BOTH] = 1'b1;
+  endtask
+
+  task automatic fresh_stamps(input int side);
+    logic [127:0] head;
+    int t;
+    for (int marks = 1; marks <= 2; marks++) begin
+      t = (marks == 1) ? MARKED_ONE : MARKED_BOTH;
+      for (int expected = 0; expected < 2; expected++) begin
+        stamped_request(side, t, 1'b0, head);
+        if (head == '0) begin
+          fail($sformatf("request %0d on credit %0d after rst_n did not leave on %s", expected + 1, t, port_name(side)));
+          break;
+        end
+        if (head[GEN_BIT] != expected[0])
+          fail($sformatf("request %0d on credit %0d after rst_n left with generation %0d, expected %0d", expected + 1, t,
+               head[GEN_BIT], expected));
+        wait_free(t, 300);
+        if (dan_busy[t]) begin
+          fail($sformatf("request %0d on credit %0d after rst_n got no response in 300 cycles", expected + 1, t));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // both values of every credit are marked stale by two dan_up clears, with the requests that carried them still
+  // unanswered. once the marks expire, 2 x REQ_TIME after the second clear, every credit must take a request again,
+  // with the value it had before the clears, and get its own response
+  localparam int REQ_TIME_MARKS = 1024;
+
+  task automatic expired_marks(input int side);
+    logic [127:0] head;
+    logic [127:0] first [16];
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_MARKS));
+    answer_requests[side] = 1'b0;
+
+    for (int t = 0; t < credit_count; t++)
+      stamped_request(side, t, 1'b1, first[t]);
+    dan_down();
+    for (int t = 0; t < credit_count; t++) begin
+      stamped_request(side, t, 1'b1, head);
+      if (first[t] == '0 || head == '0)
+        fail($sformatf("request on credit %0d around a dan_up reset was not forwarded", t));
+      else if (head[GEN_BIT] == first[t][GEN_BIT])
+        fail($sformatf("request on credit %0d after a dan_up reset kept generation %0d, which the reset marked stale",
+             t, head[GEN_BIT]));
+    end
+    dan_down();
+
+    wait_cycles(int'(stale_until - cycle));
+    answer_requests[side] = 1'b1;
+    for (int t = 0; t < credit_count; t++) begin
+      stamped_request(side, t, 1'b0, head);
+      if (head == '0)
+        fail($sformatf("request on credit %0d after its stale marks expired did not leave on %s", t,
+             port_name(side)));
+      else if (first[t] != '0 && head[GEN_BIT] != first[t][GEN_BIT])
+        fail($sformatf("request on credit %0d after its stale marks expired left with generation %0d, expected %0d", t,
+             head[GEN_BIT], first[t][GEN_BIT]));
+    end
+    for (int t = 0; t < credit_count; t++) begin
+      wait_free(t, 300);
+      if (dan_busy[t])
+        fail($sformatf("request on credit %0d after its stale marks expired got no response in 300 cycles", t));
+    end
+    settle(1000);
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
+  endtask
+
   task automatic test_resets();
     $display("resets: dan_up with responses from before it in flight");
     stale_responses();
+    $display("resets: stale marks on every request credit expire");
+    expired_marks(present[PORT_E] ? PORT_E : PORT_W);
 
     trace_percent = 50;
     for (int p = 0; p < port_count; p++)
@@ -3648,6 +3806,7 @@ module dar_tb;
     settle(2000);
     cfg_write(REG_LINK_CTRL, 32'h0000_0700);
     cfg_write(REG_SCRATCH, 32'h0BAD_0BAD);
+    mark_stamps(present[PORT_E] ? PORT_E : PORT_W);
     for (int p = 0; p < port_count; p++)
       traffic[p] = present[p];
     wait_cycles(100);
@@ -3655,6 +3814,7 @@ module dar_tb;
     stop_traffic();
     settle(2000);
     cfg_expect(REG_LINK_CTRL, 32'h0000_0800, "after rst_n");
+    fresh_stamps(present[PORT_E] ? PORT_E : PORT_W);
 
     $display("resets: lock loss");
     cfg_write(REG_LINK_CTRL, 32'h0000_0700);
