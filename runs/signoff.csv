@@ -2,35 +2,35 @@ name,figure,value
 dar_link-ew,bench_halt_latency_cycles,9
 dar_link-ew,bench_link_flits_per_cycle,1
 dar_link-ew,bench_link_latency_cycles,8
-dar_link-ew,cell_area_um2,1874.67
+dar_link-ew,cell_area_um2,1864.71
 dar_link-ew,core_area_um2,4447.48
 dar_link-ew,die_area_um2,4751.91
 dar_link-ew,excepted_endpoints,136
-dar_link-ew,exceptions,11
-dar_link-ew,hold_slack_ns,0.008309
+dar_link-ew,exceptions,10
+dar_link-ew,hold_slack_ns,0.008986
 dar_link-ew,max_delays_ns,1
 dar_link-ew,period_ns,1
-dar_link-ew,power_mw,42.9144
-dar_link-ew,setup_slack_ns,0.005041
-dar_link-ew,synth_cells,9275
-dar_link-ew,timed_endpoints,11698
-dar_link-ew,wire_length_um,82945
+dar_link-ew,power_mw,42.8281
+dar_link-ew,setup_slack_ns,0.01658
+dar_link-ew,synth_cells,9192
+dar_link-ew,timed_endpoints,11706
+dar_link-ew,wire_length_um,81373.1
 dar_link-ns,bench_halt_latency_cycles,9
 dar_link-ns,bench_link_flits_per_cycle,1
 dar_link-ns,bench_link_latency_cycles,8
-dar_link-ns,cell_area_um2,1878.25
+dar_link-ns,cell_area_um2,1855.64
 dar_link-ns,core_area_um2,4447.48
 dar_link-ns,die_area_um2,4751.91
 dar_link-ns,excepted_endpoints,136
-dar_link-ns,exceptions,11
-dar_link-ns,hold_slack_ns,0.009972
+dar_link-ns,exceptions,10
+dar_link-ns,hold_slack_ns,0.008192
 dar_link-ns,max_delays_ns,1
 dar_link-ns,period_ns,1
-dar_link-ns,power_mw,42.9949
-dar_link-ns,setup_slack_ns,0.009713
-dar_link-ns,synth_cells,9275
-dar_link-ns,timed_endpoints,11698
-dar_link-ns,wire_length_um,76502
+dar_link-ns,power_mw,42.8942
+dar_link-ns,setup_slack_ns,0.017324
+dar_link-ns,synth_cells,9192
+dar_link-ns,timed_endpoints,11706
+dar_link-ns,wire_length_um,74871.3
 dar_top,bench_halt_latency_cycles,9
 dar_top,bench_link_flits_per_cycle,1
 dar_top,bench_link_latency_cycles,8

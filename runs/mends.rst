@@ -1,0 +1,118 @@
+Mends after release 1.3
+=======================
+
+Five RTL faults, the port budgets' reference, shift timing behind the clock
+gates and the repair sessions' instance names were mended together, and every
+level is laid out again from an empty build folder on this machine.
+
+RTL and bench
+-------------
+
+Each fault got a test in the bench first, written from the specification and
+run on release 1.3's RTL (run "mends, bench before", Verilator with the
+command of ``mk/signoff.mk``, all twelve runs). Five runs failed, each on its
+new phase or on what that phase left behind:
+
+=====  ====================  ================================================================================
+Fault  Run                   First error on release 1.3's RTL
+=====  ====================  ================================================================================
+1      ``test=links``        no ERR_RSP at dan_tx for the request on credit 4 to die 9, which the route
+                             drops, 3000 cycles after it with REQ_TIME 128
+2      ``test=resets``       dan_tx: response to a request taken before the request credits were cleared
+                             was delivered
+3      ``test=resets``       lnk_n_tx vc 0: 129 flits without credit, 128 allowed
+4a     ``test=config``       no CFG_RSP for address 00 at dan_tx within 1000 cycles
+4b     ``test=broadcast``    no CFG_RSP for address 00 at dan_tx within 1000 cycles (``+die=11``)
+5      ``test=links``        lnk_n_ready high again with up still high since it fell
+=====  ====================  ================================================================================
+
+The mends, each at its cause:
+
+- The local ingress marks the credit of every request head on a free credit
+  busy, forwarded or dropped, so a dropped request is answered by its timeout
+  (``dar_ingress.sv``). The link ingresses stamp no requests.
+- A ``dan_up`` clear keeps the generation bits and marks the stamp of every
+  busy credit stale; a new request takes the stamp that is not stale, a
+  response with a stale stamp is dropped as late, and the marks expire
+  2 x ``REQ_TIME`` after the last clear. A request whose credit has both
+  stamps stale is not forwarded and times out (``dar_req_table.sv``).
+- The link egress keeps only flits whose credit was spent, and a flit without
+  one discards the rest of its packet (``dar_link_egress.sv``).
+- The endpoint's head register takes a response from the spare only if it can
+  still be delivered, and the broadcast code counts as undeliverable
+  (``dar_endpoint.sv``).
+- ``ready`` that falls while ``up`` is high waits for ``up`` to be low for 8
+  edges, on every link and local port (``dar_link_state.sv``).
+
+The bench's generation check predicted the bit by toggling it, the old rule,
+and failed on the mended RTL; it now learns the bit after a ``dan_up`` reset
+for 2 x ``REQ_TIME`` plus 300 cycles. Run "mends, function" is ``signoff run
+CONFIG --only lock,design,bench,mutants,coverage -j 3`` at commit 8df4148 for
+each level:
+
+=============== ======= ============= =============== ==============================
+Level           Bench   All modules   Control logic   Lines and branches covered
+=============== ======= ============= =============== ==============================
+``dar_top``     pass    29 of 30      19 of 20        99.5% and 99.1%
+``dar_link_ns`` pass    29 of 30      20 of 20        100% and 99.3%
+``dar_link_ew`` pass    29 of 30      20 of 20        100% and 99.3%
+=============== ======= ============= =============== ==============================
+
+The survivors are the three listed in doc/verification.rst. One new survivor
+(the expiry of credit 3's stale marks) appeared on the first draw with the
+new RTL and is caught by a phase of ``test=resets``.
+
+Constraints
+-----------
+
+The shift SDCs held ``test_mode`` at 1 by case analysis, and with that the
+``SE`` pin of every ``ICGx1``, through which OpenSTA then passes no clock
+edge. Flat timing of ``dar_link_ns``'s synthesized netlist in shift, without
+parasitics (run "shift gates"), gave with the old partition SDC::
+
+    FAULT 1042 registers without a clock, first {u_link/u_egress/check_flit[0]$_DFF_P_/CLK} ...
+
+and with the new one no register without a clock. The top holds only the
+bypass mux's select pins, the partition nothing, and ``test_mode`` is timed
+as an input. Flat timing now fails on any register without a clock edge, and
+its broken input ``gate-held`` puts the old case analysis back.
+
+The link and local port budgets of ``dar_top`` count from ``dbg_clk_out``.
+The early check of ``dar_top`` on its synthesized netlist failed ``sdc``
+until ``signoff/dar_top.toml`` gave ``dbg_clk_out`` its own clock entry (the
+same period and uncertainty as ``dbg_clk``), and passes since.
+
+Partitions
+----------
+
+Run "mends, partitions" is ``make -j2 dar_top`` from an empty build folder at
+commit db85bd3, partitions at five threads. Sign-off of ``dar_link_ns`` on it
+failed only ``record`` (wire length and one exception fewer), and of
+``dar_link_ew`` also ``slack``::
+
+    fail hold/func/FF: -0.001399 ns (at least 0), u_link/u_ingress/wr_flit[53]$_SDFF_PP0_/QN to
+    u_link/u_queues/g_vc[1].g_control.u_sram.g_half[0].u_macro/wdata_in[53]; 2 of 4492 endpoints miss
+
+The global-route stage's hold repair had ended at +15.0 ps at FF, and
+legalisation and the new routes took it to -3.6 ps at the end of the stage.
+The stage now repairs in two rounds at the partitions (one at the top). Run
+"mends, second build" is the same command at commit b01b512 (the SDC's port
+buffer lookup mended at bbb608b before the top's stages ran):
+
+=============== ======== ========= ======= ======== ==========================
+Level           Stage    Setup SS  Hold FF Hold SS  Sign-off
+=============== ======== ========= ======= ======== ==========================
+``dar_link_ns`` 5_grt    +0.6 ps   +15.0   +33.8
+``dar_link_ns`` final    +17.9 ps  +8.2    +32.5    SIGNOFF PASS, 28 passed
+``dar_link_ew`` 5_grt    +1.2 ps   +15.0   +41.3
+``dar_link_ew`` final    +14.3 ps  +9.0    +35.5    SIGNOFF PASS, 28 passed
+=============== ======== ========= ======= ======== ==========================
+
+The sign-off runs used ``--record``, which renews ``runs/signoff.csv``.
+
+Sign-off of both partitions on this build (run "mends, partitions sign-off",
+``signoff run -j 4 ... --record``) passes every check. Its figures per mode
+and corner are in ``runs/mends_partitions.txt`` (``scripts/release_figures.py``):
+setup at SS +17.3 ps (``ns``) and +16.6 ps (``ew``) in func, +239.6 ps and
++184.7 ps in shift, which now times the registers behind the clock gates;
+hold at FF +8.2 ps and +9.0 ps in both modes.
