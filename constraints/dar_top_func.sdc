@@ -44,9 +44,11 @@ set_load 10 [all_outputs]
 # pin. the timer adds the forwarded clock's propagated latency to the port, which is 0 before the tree.
 # with several corners in one session (the flow's repairs) OpenSTA mixes them in a generated clock's
 # latency: at SS the edge at dbg_clk_out came out with FF delays, 258 ps for 478. there the same edge
-# is taken as dbg_clk at the port buffer's output, which the timer follows corner by corner.
+# is taken as dbg_clk at the port buffer's output, which the timer follows corner by corner. that
+# needs the built tree: a delay with a reference pin must not be deleted with its clock, which the
+# tree stage does (see /opt/signoff/sdc.tcl).
 set pin_edge [list -clock dbg_clk_out]
-if {[llength [sta::scenes]] > 1} {
+if {[llength [sta::scenes]] > 1 && [info exists ::clock_tree_built] && $::clock_tree_built} {
     set port_driver [get_pins -of_objects [get_nets dbg_clk_out] -filter "direction == output"]
     set pin_edge [list -clock dbg_clk -reference_pin $port_driver]
 }
