@@ -241,11 +241,10 @@ Results
 -------
 
 The table gives the runs of the sign-off configuration on the current RTL, from
-``signoff run signoff/dar_top.toml --only design,bench,mutants,coverage``,
-which passes (run "mutant tests, 432f089"). There each run takes at most 3.2 s
-of wall time in the RTL simulation (``test=errors``, of which the drop count
-saturation takes about 2.7 s), and all twelve take 5.9 s together, within the
-40 s that sign-off allows. In each run but ``test=resets`` the reset gate
+``signoff run signoff/dar_top.toml --only lock,design,bench,mutants,coverage``,
+which passes (run "mends, function", ``runs/mends.rst``). All twelve runs
+take about 10 s of wall time together in the RTL simulation on this machine
+(run "mends, mutant 104"), within the 40 s that sign-off allows. In each run but ``test=resets`` the reset gate
 closes once, at the start, with 978 samples while it is closed.
 
 ========================== ======= ================================================================================
@@ -273,8 +272,8 @@ saturation of the CRC counts.
 Coverage
 ~~~~~~~~
 
-All runs together reach 1,214 of the RTL's 1,220 lines (99.5%) and 444 of its
-448 branches (99.1%), against 90% each (run "mutant tests, 432f089"). Each
+All runs together reach 99.5% of the RTL's lines and 99.1% of its branches,
+against 90% each (run "mends, function"). Each
 partition variant reaches all of its 334 lines and 148 of its 149 branches. The branches not reached are the saturation
 of a counter sum in ``dar_config_regs``, of the bad-CRC run in
 ``dar_link_state`` and of the backlog in ``dar_pulse_merge``, and the bad CRC
@@ -287,22 +286,26 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The
 partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
-figures are from ``signoff run CONFIG --only design,bench,mutants,coverage``
-on the current RTL and bench, for each level (runs "mutant tests, 432f089",
-with ``-D variant=ns`` and ``-D variant=ew`` for the partition). At the top one
-more mutant was proved equivalent and replaced. A mutant that hangs a run
-counts as caught, and one did so at the top, three in ``dar_link_ns`` and two
-in ``dar_link_ew``, each by stalling a queue until the watchdog.
+figures are from ``signoff run CONFIG --only lock,design,bench,mutants,coverage``
+on the current RTL and bench, for each level (run "mends, function", with
+``-D variant=ns`` and ``-D variant=ew`` for the partition). A mutant that
+hangs a run counts as caught.
 
 =============== ============= =============== ================= =============================
-Level           All modules   Control logic   Needed            Before these tests
+Level           All modules   Control logic   Needed            First draw on this RTL
 =============== ============= =============== ================= =============================
-``dar_top``     29 of 30      19 of 20        26 and 14         27 of 30 and 18 of 20
-``dar_link_ns`` 29 of 30      20 of 20        26 and 14         29 of 30 and 18 of 20
-``dar_link_ew`` 29 of 30      20 of 20        26 and 14         29 of 30 and 18 of 20
+``dar_top``     29 of 30      19 of 20        26 and 14         29 of 30 and 18 of 20
+``dar_link_ns`` 29 of 30      20 of 20        26 and 14         29 of 30 and 20 of 20
+``dar_link_ew`` 29 of 30      20 of 20        26 and 14         30 of 30 and 20 of 20
 =============== ============= =============== ================= =============================
 
-The mutants below survived the bench before these tests and are now caught.
+The first draw on this RTL ran on the bench before its test of the stale
+marks' expiry (run "mends, first draw", ``runs/mends.rst``). There
+``dar_link_ew`` caught the control queue's ``direct`` mutant, which survives
+in ``dar_link_ns`` in both draws and in ``dar_link_ew`` in run "mends,
+function"; why the two draws differ there was not traced.
+
+The mutants below survived the bench at some earlier draw and are now caught.
 
 =========== ====================================================== =================== ==========================================
 Level       Mutant                                                 Caught by           Check

@@ -58,9 +58,14 @@ Level           Bench   All modules   Control logic   Lines and branches covered
 ``dar_link_ew`` pass    29 of 30      20 of 20        100% and 99.3%
 =============== ======= ============= =============== ==============================
 
-The survivors are the three listed in doc/verification.rst. One new survivor
-(the expiry of credit 3's stale marks) appeared on the first draw with the
-new RTL and is caught by a phase of ``test=resets``.
+The survivors are the three listed in doc/verification.rst. Run "mends,
+first draw" is the same command at commit 2ec873c, before the bench's test of
+the stale marks' expiry, at ``-j 6``: the top caught 29 of 30 and 18 of 20,
+with one new survivor, the expiry of credit 3's stale marks (``rtl/dar_req_table.sv:137``),
+which a phase of ``test=resets`` now catches (run "mends, mutant 104":
+``signoff run signoff/dar_top.toml --only design,bench,mutants -j 4`` at
+674f049, survivors 5 and 100 only); ``dar_link_ns`` caught 29 of 30 and 20 of
+20, and ``dar_link_ew`` 30 of 30 and 20 of 20.
 
 Constraints
 -----------

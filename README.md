@@ -187,10 +187,11 @@ capacitance items in releases 1.1 and 1.2. Beyond them:
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
 - The last repair's router stops on DRT-1231 (no access point) on SI pins of untouched registers when it meets routes laid in an earlier session; the stage takes the pin's net off and routes again in a new session, which took five sessions of about 30 minutes in release 1.0. The cause in the router is not found.
-- The top's SRAMs are clocked at 574 to 589 ps against the top registers' mean of 532.0 ps at SS, later by about 50 ps, and the partitions' registers at means of 471.2 to 489.3 ps, earlier by 43 to 61 ps (run "release 1.2", flat timing, `runs/release_flat.txt`; 531.5 ps and 42 to 60 ps in release 1.1). The port budgets count from each level's mean arrival, so a path from a die link pin into a partition loses that much of its share: on the trial build of the revised budgets, the path from `lnk_n_up` straight to `u_link_n`'s pin read -29.8 ps at global route (run "budgets, first top", `runs/views.rst`).
+- The top's SRAMs are clocked at 574 to 589 ps against the top registers' mean of 532.0 ps at SS, later by about 50 ps, and the partitions' registers at means of 471.2 to 489.3 ps, earlier by 43 to 61 ps (run "release 1.2", flat timing, `runs/release_flat.txt`; 531.5 ps and 42 to 60 ps in release 1.1). The partitions' port budgets count from their own mean arrival and the top's link ports from `dbg_clk_out`, whose edge the flow aligns with the top registers' mean, so a path from a die link pin into a partition loses that much of its share: on the trial build of the revised budgets, the path from `lnk_n_up` straight to `u_link_n`'s pin read -29.8 ps at global route (run "budgets, first top", `runs/views.rst`).
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - Three mutants survive, listed in doc/verification.rst with their reasons: at the top the local trace queue's read-ahead condition and in the partition the control queue's direct path, each of which only makes a flit leave later, in order and intact, under contention, whose timing the specification leaves free; and at the top the reset of one credit counter, which changes no reachable state, since the partition's own reset holds the link down for longer. The new checks of mutants 100 and 109 find the fault only by the end-of-run checks (lost flits, an open packet), not in the cycle in which it happens.
-- Reading the RTL against its documents found four weaknesses, not fixed since the RTL is frozen for this release: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 opens a merge entry whose response cannot be routed (`dar_endpoint.sv`). doc/interface.rst gives the behaviour as built.
+- Reading the RTL against its documents found four weaknesses, which stand: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 is carried out and its merged response is dropped at the top row, and its requester times out (doc/specification.rst, Broadcast unit). doc/interface.rst gives the behaviour as built.
+- The mends after release 1.3 leave these weaknesses, found while making them: for 2 x `REQ_TIME` after a `dan_up` clear a credit with a stale stamp always takes the other one, so in that window a late real response to a request that timed out can complete the next request on the credit; a request head that reaches `dan_rx` while a packet is still open is lost with that packet and does not take its credit (doc/specification.rst says so); the bench learns the generation bit after every `rst_n` and for 2 x `REQ_TIME` plus 300 cycles after a `dan_up` clear rather than predicting it; the test of a head granted to a link output while the link is down catches the fault at only some of its six offsets; the local ports can be neither forced down nor lost, so the rule that `ready` rises only after `up` has been low for 8 edges is checked there by the bench's monitor alone.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
 - A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
@@ -220,6 +221,7 @@ KLayout technology and stream scripts are used where they lie), the
 | `make own-checks-bad` | each own check, and the bench's reset-gate assertion (`bench-reset-gate-bad`), on a broken input that must fail |
 | `make images` | the layout pictures in `doc/images/`: each level at detailed placement, and routed (metal M2 to M7 from its GDS, `scripts/routed_image.py`) |
 | `make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds` | the top with the drive repair trial and the round after it (not the flow's top; `runs/drive.rst`) |
+| `tests/cases/drive/register_names.sh` | the slew repair's sessions on a copy of `dar_link_ns`'s routes with the slew limit lowered, so that register outputs with bus indices are over it (outside CI; `runs/drive_names.rst`) |
 | `python3 scripts/release_figures.py` | each level's sign-off verdict, misses, slack by mode and corner and other figures, from `build/signoff/*/report.json` (`runs/release_signoff.txt` is its output on release 1.2) |
 | `make model` | the Murphi models (outside CI, a few minutes) |
 | `python3 model/dar_model.py check` | routing, delivery and CRC checks of the reference model |
@@ -238,8 +240,15 @@ minutes to GDS with five threads and sign-off another 15.
 
 ## Outlines and RTL
 
-The RTL was frozen at commit 0914718, and changed once since, at commit
-fe7b366, each change with its reason from a sign-off report: each local queue
+The RTL was frozen at commit 0914718, and changed twice since. At commit
+b07d1a3 five faults were mended, each with a test in the bench that fails
+before the mend (doc/verification.rst, `runs/mends.rst`): a request dropped by
+the route takes its credit, so its timeout answers it; a response from before
+a `dan_up` clear never completes a later request; a flit granted to a link
+output while it was down is discarded; the endpoint drops a response that no
+output serves, also from its spare register; and `ready` that falls while `up`
+is high waits for `up` to be low for 8 edges. At commit fe7b366, each change
+with its reason from a sign-off report: each local queue
 registers its read data in its own notch and feeds its own skid buffer, and
 the crossbar's local output is registered at the centre (setup -308.4 ps at
 the old merge register), the endpoint's output arbiter no longer serves the
