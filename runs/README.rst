@@ -154,6 +154,15 @@ release 1.3, sign-off            dar_link_ew  final  +5.0 ps    0            +8.
 release 1.3, sign-off            dar_top      final  +4.8 ps    0            +5.0    -         0       74,039         78.9%
 release 1.3, flat                dar_top      final  +4.8 ps    0            +2.2    -         -       -              -
 register names                   dar_link_ns  drive  +22.6 ps   0            +5.5    -         0       14,256         -
+mends, partitions                dar_link_ns  final  +17.9 ps   0            +8.2    0         0       -              -
+mends, partitions                dar_link_ew  final  +10.3 ps   0            -1.4    0         0       -              -
+mends, partitions, sign-off      dar_link_ew  final  +11.2 ps   0            -1.4    -         0       -              -
+mends, partitions                dar_top      dpl    -13.6 ps   -21.6 ps     -       -         -       -              -
+mends, partitions                dar_top      cts    -205.5 ps  -2,722 ps    -226.0  -         -       75,722         79.4%
+mends, second build              dar_link_ns  final  +17.9 ps   0            +8.2    0         0       13,970         65.6%
+mends, second build              dar_link_ew  final  +14.3 ps   0            +9.0    0         0       14,177         66.2%
+mends, partitions sign-off       dar_link_ns  final  +17.3 ps   0            +8.2    -         0       13,970         65.6%
+mends, partitions sign-off       dar_link_ew  final  +16.6 ps   0            +9.0    -         0       14,177         66.2%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
@@ -301,3 +310,10 @@ Run "register names" is the drive repair's sessions on a copy of
 ``tests/cases/drive/register_names.sh``, in which registers with bus indices
 in their names are over the limit (``drive_names.rst``); its row is the
 routing session's figures after the repair.
+The "mends" runs are the new layout from an empty build folder after the five
+RTL mends and the constraint changes (``mends.rst``). In run "mends,
+partitions" ``dar_link_ew`` lost its hold repair to legalisation and the new
+routes, and the top's tree stage read the forwarded clock's latency with the
+fast corner's delays at SS; both builds were stopped and the flow mended. Run
+"mends, second build" is the build after those mends, and run "mends,
+partitions sign-off" its partitions' sign-off, SIGNOFF PASS on both.
