@@ -59,6 +59,7 @@ if [ $# -eq 0 ]; then
       read_liberty -lib views/dar_pll_tt.lib
       read_slang --keep-hierarchy --top $top $sources
       hierarchy -top $top
+      bwmuxmap
       write_verilog -noattr $out/rtl_$top.v" >/dev/null 2>&1 \
       || { echo "reset_sim: elaboration of $top failed"; tail -n 20 "$out/elaborate_$top.log"; exit 1; }
     design+=("$out/rtl_$top.v")
