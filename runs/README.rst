@@ -163,6 +163,8 @@ mends, second build              dar_link_ns  final  +17.9 ps   0            +8.
 mends, second build              dar_link_ew  final  +14.3 ps   0            +9.0    0         0       14,177         66.2%
 mends, partitions sign-off       dar_link_ns  final  +17.3 ps   0            +8.2    -         0       13,970         65.6%
 mends, partitions sign-off       dar_link_ew  final  +16.6 ps   0            +9.0    -         0       14,177         66.2%
+mends, third build               dar_top      cts    -52.6 ps   -654.5 ps    -8.8    -         -       76,038         79.4%
+mends, third build               dar_top      grt    -80.5 ps   -7,754.8 ps  -14.6   200       -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)

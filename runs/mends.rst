@@ -121,3 +121,53 @@ and corner are in ``runs/mends_partitions.txt`` (``scripts/release_figures.py``)
 setup at SS +17.3 ps (``ns``) and +16.6 ps (``ew``) in func, +239.6 ps and
 +184.7 ps in shift, which now times the registers behind the clock gates;
 hold at FF +8.2 ps and +9.0 ps in both modes.
+
+Top
+---
+
+In run "mends, partitions" the top's tree stage read the link outputs at
+-205.5 ps setup at SS and hold -226.0 ps at FF after its repair. Its worst
+path, from ``u_clock_reset/cfg_enable`` to ``lnk_w_ready``, was captured by
+``dbg_clk_out`` at 1258.4 ps, through the same tree buffers as the launch but
+with delays of 11 ps where the launch had 21 ps: with SS and FF loaded
+together, OpenSTA gave the generated clock the fast corner's latency at SS.
+On a two-corner test netlist the form ``-clock dbg_clk -reference_pin``
+(the port buffer's output) gave the single-corner slack at SS. The SDC keeps
+``-clock dbg_clk_out`` where one corner is loaded (sign-off, flat timing) and
+takes the other form in the flow's sessions once the tree is built. Read on
+that stage's database with the new form, the worst setup before repair was
+-19.7 ps and hold +2.1 ps, and ``lnk_w_ready`` +37.8 ps.
+
+Run "mends, second build" stopped in the top's tree stage with
+``[ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm``: the SDC read
+before the tree had set input delays with a reference pin, and the stage
+deletes the clocks to build the tree. The reference-pin form now waits for
+the built tree. Run "mends, third build" is ``make -j2 dar_top`` at commit
+133e480 on the second build's partitions, the top at 12 threads:
+
+=====  =========  ===========  =======  =======  ==========================================
+Stage  Setup SS   TNS          Hold SS  Hold FF  Notes
+=====  =========  ===========  =======  =======  ==========================================
+cts    -52.6 ps   -654.5 ps    +3.7     -8.8     76,038 cells, utilization 79.4%
+grt    -80.5 ps   -7,754.8 ps  -8.8     -14.6    overflow 200 units at the first route, 473
+                                                 gcells (656 units) at the last
+=====  =========  ===========  =======  =======  ==========================================
+
+In that stage the partitions' abutted ports read hold +19.9 to +27.7 ps and
+setup -55.0 to -65.3 ps (north +73.6 ps) before repair, and the port buffer
+of ``dbg_clk_out`` moved from a leaf at 420.5 ps to one at 470.8 ps against
+the registers' mean of 460.8 ps at SS. The worst path after repair runs
+inside the endpoint, from ``u_busy/flag[19]`` to ``pick[37]``, which the RTL
+mends did not touch; in the fifth pass the same stage read -26.4 ps.
+
+The global-route stage's setup repair took the worst endpoint from -129.0 to
+-74.1 ps (``u_endpoint/u_busy`` to ``pick``), and 615 endpoints still missed.
+The overflow lies in the southwest mouth, between the west and the south
+partitions' corners, beside the local port's SRAMs
+(``doc/images/dar_top_congestion.png``, ``make
+doc/images/dar_top_congestion.png``): the fifth pass had 4 units there. The
+local request table, which sits in that region, grew from 1,956 to 2,501
+cells with the stale marks. The build was stopped at the start of its
+detailed route, since that stage starts only without overflow and with timing
+nearly met. The cause of the endpoint's slower paths and of the mouth's
+overflow is not yet traced beyond this.

@@ -12,8 +12,20 @@ copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 
 <img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.3 (placement as in release 1.1), at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
+**The current RTL and constraints have no signed-off top.** Since release
+1.3, five faults of the RTL are mended, each with a test in the bench that
+fails before the mend; the link and local port budgets of `dar_top` count
+from the forwarded clock `dbg_clk_out`; shift mode times the registers behind
+the clock gates; and the repair sessions map the timer's objects to the
+database directly (section "After release 1.3"). Both partitions are laid out
+again from an empty build folder and say SIGNOFF PASS (run "mends, partitions
+sign-off"). The top's new layout is not finished: its build stopped at global
+route, with setup missed by 80.5 ps at SS and overflow in one channel, and
+`make signoff` has not been run on the current commit.
+
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
-clone; see below) signs off both partitions: `dar_link_ns` and `dar_link_ew`
+clone; see below), of the RTL and constraints before those changes, signs off
+both partitions: `dar_link_ns` and `dar_link_ew`
 say SIGNOFF PASS in both modes. **`dar_top` is not signed off.** Its sign-off
 says SIGNOFF OPEN: it meets setup and hold in both modes at every corner, slew
 and capacitance, routing, DRC, LVS, IR drop, clocks and the levels check, and
@@ -32,7 +44,8 @@ Release 1.3 adds the bench's answers to the mutants that survived release
 ## Targets and results
 
 Every figure below is from release 1.3 (see below): `make signoff` from a
-clean clone of commit 43ea614. "Sign-off" is the
+clean clone of commit 43ea614, whose RTL and constraints are those before the
+mends. The figures of the current commit are in "After release 1.3". "Sign-off" is the
 `signoff` command's run on the level named; "own checks" are the project's
 checks that `make signoff` runs beside it (`make own-checks`).
 
@@ -65,6 +78,53 @@ checks that `make signoff` runs beside it (`make own-checks`).
 Figures marked as estimates rest on the SRAMs' typical-only Liberty (with a
 10% derate). Sign-off times the top on the partitions' Liberty views; flat
 timing across both levels is the project's own check.
+
+## After release 1.3
+
+The current commit differs from release 1.3 in the RTL, the constraints and
+the flow (`runs/mends.rst`):
+
+- RTL (commit b07d1a3): a request that the local ingress drops takes its
+  credit, so its timeout answers it; a `dan_up` clear keeps the generation
+  bits and marks the stamps that a late response may still carry, so no
+  response from before a clear completes a later request, after any number of
+  clears; a flit granted to a link output while the link was down is
+  discarded; the endpoint drops a response that no output serves, also when
+  it moves up from the spare register, and a broadcast from an origin of 12 to
+  15 no longer stops it; `ready` that falls while `up` is high rises again
+  only after `up` has been low for 8 edges. doc/specification.rst and
+  doc/interface.rst state each rule.
+- Constraints: the `lnk_*`, `dan_*` and `trc_*` ports of `dar_top` count their
+  budgets from the edge at `dbg_clk_out`, as the specification's limits now
+  ask (`-clock dbg_clk_out`; in the flow's sessions with two corners loaded,
+  `dbg_clk` at the port buffer's output, since OpenSTA mixes the corners in a
+  generated clock's latency). The tree stage moves the port buffer of
+  `dbg_clk_out` to the tree net that brings its edge nearest the registers'
+  mean arrival. In shift, `test_mode` is no longer held at the clock gates'
+  `SE` pins, through which OpenSTA passes no clock edge when `SE` is held at
+  1, so the registers behind the gates are timed; flat timing fails on any
+  register without a clock edge.
+- Flow: the slew repair and the last repair's routing sessions map the
+  timer's objects to the database directly, so names with bus indices no
+  longer stop them (run "register names", `runs/drive_names.rst`); the
+  partitions' global-route stage repairs in two rounds.
+
+| Item | Figure | Run |
+|---|---|---|
+| Bench on release 1.3's RTL | 5 of 12 runs fail, each on a new test | "mends, bench before" |
+| Bench, coverage and mutants | pass at every level; mutants top 29 of 30 and 19 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.1% of branches, partitions 100% and 99.3% | "mends, function" |
+| `dar_link_ns` | SIGNOFF PASS, 28 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "mends, partitions sign-off" (`runs/mends_partitions.txt`) |
+| `dar_link_ew` | SIGNOFF PASS, 28 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "mends, partitions sign-off" |
+| `dar_top` | not laid out to the end: global route at -80.5 ps setup at SS (TNS -7,754.8 ps, inside the endpoint) and -14.6 ps hold at FF, with overflow in the southwest mouth between the west and south partitions (473 gcells, `doc/images/dar_top_congestion.png`); stopped before detailed routing | "mends, third build" |
+| `.ci/run` on a clean clone | CI_FIGURES | CI_RUN |
+
+Not run on the current commit: `make signoff`, the top's sign-off, flat
+timing, the own checks on final layouts and their broken inputs (the new
+`gate-held` input of flat timing included), `make handoff` and `make model`.
+The flat repair's list (`flow/dar_top/flat_eco.txt`) was chosen on release
+1.1's routes, so the top's build will stop at its stage `5_flat` until
+`scripts/flat_eco.sh` is run on the new routes, or the stage is left out if
+flat timing passes without it.
 
 ## Release 1.3
 
