@@ -511,6 +511,11 @@ Flat timing, third pass's routed    fail    0 unannotated drivers (1,064 abutted
 top, func SS ("flat abutment")              setup -308.9 ps, hold -30.5 ps
 Flat timing, ``--bad port-load``    caught  a top cell on ``lnk_e_rx_valid``: 2 loaded nets without        3 min
                                             parasitics
+Flat timing, shift with the clock   caught  ``dar_link_ns``'s synthesized netlist without parasitics       15 s
+gates' ``SE`` held (run "shift              (``scripts/flat_timing.tcl`` run directly): 1,042 registers
+gates")                                     without a clock; none with the current shift SDC. The
+                                            script's own ``--bad gate-held`` on the final netlists has
+                                            not been run yet
 Reset simulation, routed netlists   pass    the top's ``6_final.v`` (fifth pass) with both partitions',    25 s
                                             no control output unknown
 Top floorplan, ``6_final.odb``,     pass    no cell and no shape below M7 within 5 um of the PLL,          -

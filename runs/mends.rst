@@ -171,3 +171,13 @@ cells with the stale marks. The build was stopped at the start of its
 detailed route, since that stage starts only without overflow and with timing
 nearly met. The cause of the endpoint's slower paths and of the mouth's
 overflow is not yet traced beyond this.
+
+CI
+--
+
+Run "mends, CI" is ``.ci/run`` on a clean clone of f0d6fca with an empty
+HOME: 18 passed, 0 failed, in 1,055 s, beside the top's global route for its
+first minutes. The same on 133e480 had failed ``reset_simulation`` and its
+broken input: the elaborated RTL held Yosys's ``$bwmux`` cells, which Icarus
+does not know, and the script now maps them (f0d6fca). The later commits
+change only documents and records.

@@ -116,7 +116,7 @@ the flow (`runs/mends.rst`):
 | `dar_link_ns` | SIGNOFF PASS, 28 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "mends, partitions sign-off" (`runs/mends_partitions.txt`) |
 | `dar_link_ew` | SIGNOFF PASS, 28 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "mends, partitions sign-off" |
 | `dar_top` | not laid out to the end: global route at -80.5 ps setup at SS (TNS -7,754.8 ps, inside the endpoint) and -14.6 ps hold at FF, with overflow in the southwest mouth between the west and south partitions (473 gcells, `doc/images/dar_top_congestion.png`); stopped before detailed routing | "mends, third build" |
-| `.ci/run` on a clean clone | CI_FIGURES | CI_RUN |
+| `.ci/run` on a clean clone of f0d6fca, empty HOME | 18 passed, 0 failed, 1,055 s with the top's build beside it for its first minutes | "mends, CI" |
 
 Not run on the current commit: `make signoff`, the top's sign-off, flat
 timing, the own checks on final layouts and their broken inputs (the new
