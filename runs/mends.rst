@@ -169,8 +169,12 @@ doc/images/dar_top_congestion.png``): the fifth pass had 4 units there. The
 local request table, which sits in that region, grew from 1,956 to 2,501
 cells with the stale marks. The build was stopped at the start of its
 detailed route, since that stage starts only without overflow and with timing
-nearly met. The cause of the endpoint's slower paths and of the mouth's
-overflow is not yet traced beyond this.
+nearly met. A count of the cells placed in the congested box (x 45 to 75 um, y 30 to 75
+um, on ``5_grt.odb``) finds 2,264 of ``u_endpoint/u_busy`` (the busy flags),
+840 of one crossbar skid buffer and 275 of the local trace queue, so the
+global placement of this RTL put the busy flags in the mouth, away from the
+endpoint's ``pick`` registers that their worst paths end at. Where the fifth
+pass placed them was not recorded, and no placement change was tried.
 
 CI
 --
