@@ -167,8 +167,13 @@ mends, third build               dar_top      cts    -52.6 ps   -654.5 ps    -8.
 mends, third build               dar_top      grt    -80.5 ps   -7,754.8 ps  -14.6   200       -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
-Runs of the function checks (bench, coverage, mutants and the ``rtl`` check)
-are recorded in ``dar_top_rtl.rst``: "local path, first bench" (failed on
+Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
+"mends, bench before" (the new tests on release 1.3's RTL, five runs failing),
+"mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
+"mends, function" (all levels pass), "shift gates" (flat timing of a
+partition's netlist in shift with the old and new constraints) and "mends,
+CI" (18 passed). Earlier runs of the function checks (bench, coverage, mutants
+and the ``rtl`` check) are recorded in ``dar_top_rtl.rst``: "local path, first bench" (failed on
 latency), "bench for the local path", "register pairing", "function checks,
 25b9b92", "mutant tests, 432f089" (the bench's answers to the survivors) and
 "gate runs, new bench" (sign-off's ``gatesim`` alone with that bench on
