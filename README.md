@@ -20,7 +20,8 @@ the clock gates; and the repair sessions map the timer's objects to the
 database directly (section "After release 1.3"). Both partitions are laid out
 again from an empty build folder and say SIGNOFF PASS (run "mends, partitions
 sign-off"). The top's new layout is not finished: its build stopped at global
-route, with setup missed by 80.5 ps at SS and overflow in one channel, and
+route, with setup missed by 80.5 ps at SS and overflow in one channel (run
+"mends, third build"), and
 `make signoff` has not been run on the current commit.
 
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
