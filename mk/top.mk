@@ -30,10 +30,14 @@ dar_top.eco := flow/dar_top/eco.tcl
 #   make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds
 dar_top.drive ?= flow/dar_top/slew.tcl
 dar_top.fix ?=
-# the flat repair on the slew repair's routes (flow/dar_top/flat.tcl): the change list that
-# scripts/flat_eco.sh wrote from the flat timing of both levels on release 1.1 sizes the top's
-# cells on paths that missed setup flat and buffers the top's loads of paths that missed hold flat
-dar_top.flat ?= flow/dar_top/flat_eco.txt
+# the flat repair on the slew repair's routes (flow/dar_top/flat.tcl) applies a change list that
+# scripts/flat_eco.sh writes from the flat timing of both levels: it sizes the top's cells on paths
+# that miss setup flat and buffers the top's loads of paths that miss hold flat. the list in the
+# tree, flow/dar_top/flat_eco.txt, was written on release 1.1's routes and no longer matches the
+# top's netlist (the stage stops on it), so the top names no list:
+#   make dar_top.flat=flow/dar_top/flat_eco.txt build/dar_top/6_final.gds
+# runs the stage once a list is written on the current routes
+dar_top.flat ?=
 # a second round (flow/dar_top/flat2.tcl, stage 5_flat2) can follow on the first round's routes,
 # with a list written from the flat timing after it; the top names none (runs/flat_eco.rst)
 dar_top.flat2 ?=
