@@ -27,7 +27,7 @@ route       ``flow/common/global_route.tcl``   ``5_grt.odb``         global rout
 last repair ``flow/common/eco.tcl``            ``5_eco.odb``         repair on the extracted routes, only changed nets routed again (levels with ``LEVEL.eco``)
 drive       ``flow/common/drive.tcl``          ``5_drive.odb``       trial, not in any level's flow: drivers sized on the extracted routes, hold repaired (``LEVEL.drive``)
 fix         ``flow/common/fix.tcl``            ``5_fix.odb``         trial, not in any level's flow: a round of the last repair after the drive repair (``LEVEL.fix``)
-flat        ``flow/dar_top/flat.tcl``          ``5_flat.odb``        the top only: a change list chosen on flat timing, applied on the slew repair's routes (``LEVEL.flat``)
+flat        ``flow/dar_top/flat.tcl``          ``5_flat.odb``        the top only, when it names a list: a change list chosen on flat timing, applied on the slew repair's routes (``LEVEL.flat``; empty now)
 final       ``flow/common/final.tcl``          ``6_final.odb``       fill, extraction (``6_final.spef``), netlist (``6_final.v``), DEF, timing and clock reports
 GDS         ``scripts/gds.sh``                 ``6_final.gds``       KLayout stream of the DEF with the cell layouts and, at the top, the partitions' GDS
 views       ``flow/common/abstract.tcl``       ``views/LEVEL.lef``   abstract LEF, and a Liberty view for each corner (``views/LEVEL_ss.lib``, ``_tt``, ``_ff``)
@@ -665,12 +665,15 @@ was chosen on other routes (seen failing on a list with one stale size,
 ``runs/flat_eco.rst``). The changed cells are legalised with every other cell
 locked, the nets on their pins lose their wires, the routing sessions are the
 slew repair's, and the slew and capacitance limits are checked again on the
-new routes. The list is chosen on release 1.1's routed levels and is not
-chosen again by the build: ``make`` applies the committed list, and
-``scripts/flat_eco.sh`` writes a new one from the levels in ``BUILD`` when
-they change.
+new routes. The list in the tree was chosen on release 1.1's routed levels and is not
+chosen again by the build; ``scripts/flat_eco.sh`` writes a new one from the
+levels in ``BUILD`` when they change. After the RTL mends the top's netlist
+no longer matches it, so the top names no list (``dar_top.flat`` is empty in
+``mk/top.mk``), the stage is left out and the final stage starts from the slew
+repair. With a list written on the current routes, ``make
+dar_top.flat=flow/dar_top/flat_eco.txt build/dar_top/6_final.gds`` runs it.
 
-On the stage's result, flat timing of both levels passes in every mode and
+On release 1.2's layout, with the stage, flat timing of both levels passes in every mode and
 corner (setup +4.8 ps at SS, +7.5 ps through a partition pin, hold +2.2 ps at
 FF), and sign-off of the top reads the same slack on the views as before the
 stage (+4.8 ps setup at SS, +5.0 ps hold at FF), in run "release 1.2".
@@ -962,3 +965,18 @@ stage's overflow after its 15 rounds from 5,321 to 2,876. Detailed placement
 then met setup (+1.0 ps in place of -53.7 ps). Exclusive regions (fences) over
 the centre for the switch and part of the endpoint, and 0.95, were tried beside
 it and read worse (``runs/dar_top_route.rst``, "Third pass").
+
+The same file moves the endpoint's busy flags (``u_endpoint/u_busy``, about
+3,500 cells with a few dozen external pins) into a 28 um box of the centre
+beside the class arbiter and the endpoint's pick, at x 108 to 136 um and y 80
+to 108 um: after global placement their arrangement is mapped onto the box,
+and a second pass of the placer over every cell from where it stands
+(``-skip_initial_place``, initial density penalty 0.01) spreads the
+overlaps. Placed freely after the RTL mends, the flags stood at the southwest
+mouth and partly in its notch, and that channel overflowed after the tree
+(656 units, run "mends, third build"); with the box, 1,873 of 3,541 flags
+stand in it after the second pass, the southwest mouth is clear and the
+overflow moved to the northeast mouth, where the merge table stands on both
+sides (215 units, run "mends, fourth build", ``runs/mends.rst``). An
+exclusive region over the box did not converge (GPL-0302, a negative free
+area).

@@ -165,6 +165,9 @@ mends, partitions sign-off       dar_link_ns  final  +17.3 ps   0            +8.
 mends, partitions sign-off       dar_link_ew  final  +16.6 ps   0            +9.0    -         0       14,177         66.2%
 mends, third build               dar_top      cts    -52.6 ps   -654.5 ps    -8.8    -         -       76,038         79.4%
 mends, third build               dar_top      grt    -80.5 ps   -7,754.8 ps  -14.6   200       -       -              -
+mends, fourth build              dar_top      dpl    +1.2 ps    0            -       -         -       65,940         75.6%
+mends, fourth build              dar_top      cts    -13.5 ps   -35.9 ps     +2.4    -         -       75,089         79.2%
+mends, fourth build              dar_top      grt    -43.7 ps   -2,527.9 ps  -7.4    230       -       75,214         79.2%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
@@ -180,7 +183,11 @@ latency), "bench for the local path", "register pairing", "function checks,
 release 1.2's netlists of ``dar_link_ns`` and ``dar_top``, both passing).
 Run "model again, a8454b2" is ``make model`` after its recipe was mended
 (``doc/models.rst``): both models pass and all seven mutants fail as they
-must; the runs before it stopped at the first mutant with no message.
+must; the runs before it stopped at the first mutant with no message. Run
+"mends, model" is the same target on this machine after the RTL mends (the
+models are unchanged; Rumur 2025.02.02 installed from the distribution,
+4 threads): both models give the same states with no error found (1,187,112
+and 24,204), all seven mutants fail as they must, and the target took 161 s.
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
 the core. Over the top's area outside the partitions, the last run fills 51.1%.

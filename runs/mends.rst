@@ -166,15 +166,72 @@ The overflow lies in the southwest mouth, between the west and the south
 partitions' corners, beside the local port's SRAMs
 (``doc/images/dar_top_congestion.png``, ``make
 doc/images/dar_top_congestion.png``): the fifth pass had 4 units there. The
-local request table, which sits in that region, grew from 1,956 to 2,501
-cells with the stale marks. The build was stopped at the start of its
+local request table, in the southeast notch, grew from 1,956 to 2,501 cells
+with the stale marks. The build was stopped at the start of its
 detailed route, since that stage starts only without overflow and with timing
 nearly met. A count of the cells placed in the congested box (x 45 to 75 um, y 30 to 75
 um, on ``5_grt.odb``) finds 2,264 of ``u_endpoint/u_busy`` (the busy flags),
 840 of one crossbar skid buffer and 275 of the local trace queue, so the
 global placement of this RTL put the busy flags in the mouth, away from the
 endpoint's ``pick`` registers that their worst paths end at. Where the fifth
-pass placed them was not recorded, and no placement change was tried.
+pass placed them was not recorded.
+
+Top, fourth build
+-----------------
+
+At the tree, the busy flags' 115 gated branches had each taken a root and two
+more ``BUFx16f`` there (337 in the congested box), and the placement had
+split the flags across the mouth: 723 nets crossed into the southwest notch,
+290 of them the flags' own. Three ways to move the flags were tried on the
+third build's placement (``3_scan.odb`` and ``4_gpl.odb``, 3 to 8 threads):
+
+- an exclusive region (``odb::dbRegion`` and ``odb::dbGroup``) over a 28 um
+  box beside the class arbiter: the placer's top-level pass filled the box
+  with other cells, and the region's own pass read a negative free area
+  (GPL-0302, density -1.17) and its overflow stayed at 2.32; it was stopped;
+- the flags fixed on a grid over the box during the placement, then placed
+  alone with every other cell fixed: that pass read a negative free area over
+  the whole die (density -0.23) and stopped (GPL-0305);
+- the flags' placed arrangement mapped onto the box, then a second pass of
+  the placer over every cell from where they stand (``-skip_initial_place``).
+  With the placer's own initial density penalty 1,195 of 3,545 flags stayed
+  in the box, with 0.01 2,308, in 12 minutes at 7 threads.
+
+The third is in the flow (``flow/dar_top/place.tcl``), with the box at x 108
+to 136 um and y 80 to 108 um, beside the class arbiter (x 138.5, y 113.3 um)
+and the endpoint's pick, 20 um or more from the channels' mouths. One round
+of global routing on the global placements (10 rounds of overflow removal, no
+tree, no repair) was no measure: it read 7 units on the third build's
+placement and 97 on the moved one, where the third build's stage read 200
+after the tree.
+
+Run "mends, fourth build" is ``make build/dar_top/6_final.gds`` at commit
+4164931 on the second build's partitions, the top at 12 threads from global
+placement on. On the first placement the flags stood over x 55 to 130 um
+along the south partition's inner edge; after the second pass 1,873 of 3,541
+stand in the box and the rest beside it, and 351 nets cross into the
+southwest notch after detailed placement.
+
+=====  =========  ===========  =======  =======  ==========================================
+Stage  Setup SS   TNS          Hold SS  Hold FF  Notes
+=====  =========  ===========  =======  =======  ==========================================
+dpl    +1.2 ps    0            -        -        65,940 cells, utilization 75.6%
+cts    -13.5 ps   -35.9 ps     +11.5    +2.4     75,089 cells, utilization 79.2%
+grt    -43.7 ps   -2,527.9 ps  -3.6     -7.4     overflow 230 units at the first route,
+                                                 185 gcells (215 units) at the last
+=====  =========  ===========  =======  =======  ==========================================
+
+The southwest mouth is clear. The overflow now lies in the northeast mouth,
+between the north and the east partitions
+(``doc/images/dar_top_congestion.png``), where the endpoint's merge table
+stands on both sides: 605 nets cross into the northeast notch, 277 of them
+the merge table's own. The worst path at global route runs from the port
+``scan_in[10]`` to the south partition's ``scan_in[2]`` (-43.7 ps, 4
+endpoints: 500 ps of input delay, and 37 ps of wire after the port buffer);
+the request table's paths to the flags' pick read -20.4 ps, and
+``u_busy/first`` to the endpoint's ``pick`` -24.5 ps. With 215 units of
+overflow, most of them single units in one mouth, detailed routing was
+started on these routes.
 
 CI
 --
