@@ -168,6 +168,8 @@ mends, third build               dar_top      grt    -80.5 ps   -7,754.8 ps  -14
 mends, fourth build              dar_top      dpl    +1.2 ps    0            -       -         -       65,940         75.6%
 mends, fourth build              dar_top      cts    -13.5 ps   -35.9 ps     +2.4    -         -       75,089         79.2%
 mends, fourth build              dar_top      grt    -43.7 ps   -2,527.9 ps  -7.4    230       -       75,214         79.2%
+mends, fourth build              dar_top      route  -          -            -       -         7       75,214         79.2%
+mends, fourth build              dar_top      eco    -13.6 ps   -131.0 ps    +4.3    -         2       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:

@@ -233,6 +233,35 @@ the request table's paths to the flags' pick read -20.4 ps, and
 overflow, most of them single units in one mouth, detailed routing was
 started on these routes.
 
+Detailed routing on these routes (12 threads, 55 minutes, 29.6 GB at its
+peak) left 26,800 violations after its first pass, then 5,782, 4,892, 301,
+131, 92, 72, 70, 70, 33, 28, 28, 22, 22, 7, 7 and 7 after its 16 rounds. The
+7 left lie at the northwest corner of the east partition (x 150.6, y 148.6 to
+150.9 um), on M2 to M6, where nets from the northeast mouth
+(``sw_in_flit[130]``, a crossbar skid's net and a merge-table net) run into
+or beside the partition's obstruction. The last repair's first round read
+setup -53.0 ps at SS and hold -10.7 ps at FF on the extracted routes, added
+937 hold buffers and sized 126 cells (the setup repair stopped at -10.3 ps on
+``scan_in`` to ``u_link_s/scan_in[2]``, RSZ-0062), and routed 3,825 nets in
+one session: 12,021 violations after its first pass, 2 after its last round,
+and setup -39.5 ps (TNS -460.5 ps) at SS and hold -0.8 ps at FF on the new
+routes. Its worst paths run from the crossbar skid buffers' ``next_slot`` to
+the endpoint's ``build_next`` (-39.5 ps, 12 endpoints), from the output
+credits to the crossbar's ``out_flit`` (-24.5 ps, 305 endpoints) and inside
+the merge table (-13.3 ps, 192 endpoints). The second round sized 66 cells
+(62 in flavour only), added 28 hold buffers and could not repair all setup
+misses either (RSZ-0062).
+Its routes read setup -23.5 ps (TNS -158.3 ps) at SS and hold +0.8 ps at FF
+(8,342 violations after the first pass, 2 after the last round). The third
+round sized 7 cells and added 5 hold buffers; its routes read setup -13.6 ps
+(TNS -131.0 ps, inside the merge table, ``load_hops`` to
+``g_entry.deadline``, 192 endpoints; ``next_slot`` to ``build_next`` -13.0
+ps; ``scan_in`` to ``u_link_s/scan_in`` -3.4 ps) and hold +4.3 ps at FF,
+with 2 router violations left: spacing on M2 and M4 between two top nets
+and the east partition's obstruction at its northwest corner (x 150.6, y
+148.5 and 149.1 um). The stage took about 2 hours (rounds of 44, 47 and 27
+minutes, each with one routing session).
+
 CI
 --
 
