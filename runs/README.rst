@@ -170,6 +170,7 @@ mends, fourth build              dar_top      cts    -13.5 ps   -35.9 ps     +2.
 mends, fourth build              dar_top      grt    -43.7 ps   -2,527.9 ps  -7.4    230       -       75,214         79.2%
 mends, fourth build              dar_top      route  -          -            -       -         7       75,214         79.2%
 mends, fourth build              dar_top      eco    -13.6 ps   -131.0 ps    +4.3    -         2       -              -
+mends, fourth build, failed      dar_top      drive  -13.2 ps   -            +3.7    -         2       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:

@@ -262,6 +262,22 @@ and the east partition's obstruction at its northwest corner (x 150.6, y
 148.5 and 149.1 um). The stage took about 2 hours (rounds of 44, 47 and 27
 minutes, each with one routing session).
 
+The slew repair (stage ``5_drive``, 25 minutes) found 41 pins over a slew or
+capacitance limit on the last repair's extracted routes, behind 4 drivers.
+It sized 3 of them (a ``BUFx3`` to ``BUFx10``, two crossbar inverters to
+``INVx2``) and left ``u_local/u_trace_queue/place14846`` over its bound by
+47.5 ps, since it is a ``BUFx10``, the largest size of its family. That
+buffer drives 113 loads over 15 x 17 um in the southwest notch (net
+``u_local/u_trace_queue/net14845``, the trace queue's read side). After
+routing the 6 changed nets (2 router violations, as before), 29 of its loads
+stood over the 320 ps slew limit at SS, by 0.3 to 13.0 ps, and the stage
+failed on its own check, as it must, keeping its database as
+``5_drive_unchecked.odb``: setup -13.2 ps at SS and hold +3.7 ps at FF on its
+extraction. The repair sizes drivers only; a driver over its bound at the
+largest size needs its loads split, which the stage does not do. The build
+stopped there, so the top's final stage, GDS and sign-off were not run on
+these routes.
+
 CI
 --
 

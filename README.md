@@ -22,9 +22,12 @@ again from an empty build folder and say SIGNOFF PASS (run "mends, partitions
 sign-off"). The top's new layout (run "mends, fourth build") is routed and
 through its last repair, with setup missed by 13.6 ps at SS (TNS -131.0 ps,
 inside the endpoint's merge table), hold met (+4.3 ps at FF) and 2 router
-violations at a partition's corner, on the flow's own extraction; its final
-stage, GDS and sign-off have not been run on the current commit, nor has
-`make signoff`.
+violations at a partition's corner, on the flow's own extraction. Its slew
+repair then failed its own check: one trace-queue buffer at the largest size
+of its family leaves 29 of its 113 loads over the slew limit by up to 13.0
+ps. So `make` stops at the top's stage `5_drive`, and the top's final stage,
+GDS and sign-off have not been run on the current commit, nor has `make
+signoff`.
 
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
 clone; see below), of the RTL and constraints before those changes, signs off
@@ -123,12 +126,12 @@ the flow (`runs/mends.rst`):
 | Bench, coverage and mutants | pass at every level; mutants top 29 of 30 and 19 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.1% of branches, partitions 100% and 99.3% | "mends, function" |
 | `dar_link_ns` | SIGNOFF PASS, 28 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "mends, partitions sign-off" (`runs/mends_partitions.txt`) |
 | `dar_link_ew` | SIGNOFF PASS, 28 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "mends, partitions sign-off" |
-| `dar_top` | routed and through the last repair (3 rounds), final stage and GDS not run: setup -13.6 ps at SS (TNS -131.0 ps; 192 endpoints in the merge table, 12 from the skid buffers to the endpoint's `build_next`, 4 from `scan_in` to `u_link_s`) and hold +4.3 ps at FF on the flow's extraction; 2 router violations (spacing to the east partition's obstruction at its northwest corner); global route 215 units of overflow at the northeast mouth (`doc/images/dar_top_congestion.png`); 75,214 cells at global route, utilization 79.2% | "mends, fourth build" (`runs/mends.rst`) |
+| `dar_top` | routed and through the last repair (3 rounds); the slew repair fails its check (29 loads of `u_local/u_trace_queue/place14846`, a `BUFx10`, over the 320 ps limit at SS by up to 13.0 ps; setup -13.2 ps and hold +3.7 ps on its routes), so final stage and GDS not run; after the last repair: setup -13.6 ps at SS (TNS -131.0 ps; 192 endpoints in the merge table, 12 from the skid buffers to the endpoint's `build_next`, 4 from `scan_in` to `u_link_s`) and hold +4.3 ps at FF on the flow's extraction; 2 router violations (spacing to the east partition's obstruction at its northwest corner); global route 215 units of overflow at the northeast mouth (`doc/images/dar_top_congestion.png`); 75,214 cells at global route, utilization 79.2% | "mends, fourth build" (`runs/mends.rst`) |
 | `.ci/run` on a clean clone of f0d6fca, empty HOME | 18 passed, 0 failed, 1,055 s with the top's build beside it for its first minutes | "mends, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
-Not run on the current commit: `make signoff`, the top's slew repair, final
-stage, GDS and sign-off, flat timing, the own checks on final layouts and
+Not run on the current commit: `make signoff`, the top's final stage, GDS
+and sign-off, flat timing, the own checks on final layouts and
 their broken inputs (the new `gate-held` input of flat timing included; run
 alone on `dar_link_ns` it stops for the missing top netlist) and `make
 handoff`. Whether the top needs the flat repair again is open: flat timing
@@ -252,7 +255,7 @@ both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- The top of the current commit is not finished: its build (run "mends, fourth build", `runs/mends.rst`) is routed and through its last repair with setup -13.6 ps at SS on the flow's extraction (inside the merge table, and from the skid buffers' `next_slot` to the endpoint's `build_next`), hold +4.3 ps at FF, and 2 router violations where top nets meet the east partition's obstruction at its northwest corner. Global routing kept 215 units of overflow in the northeast mouth, where the merge table stands on both sides (605 nets into that notch, 277 of them its own). Its slew repair, final stage, sign-off, flat timing, the own checks on its final layout and the `tool:` rows have not been run on it.
+- The top of the current commit is not finished: its build (run "mends, fourth build", `runs/mends.rst`) is routed and through its last repair with setup -13.6 ps at SS on the flow's extraction (inside the merge table, and from the skid buffers' `next_slot` to the endpoint's `build_next`), hold +4.3 ps at FF, and 2 router violations where top nets meet the east partition's obstruction at its northwest corner. Global routing kept 215 units of overflow in the northeast mouth, where the merge table stands on both sides (605 nets into that notch, 277 of them its own). Its slew repair sizes only drivers, and fails its check on one trace-queue buffer already at the largest size of its family (`u_local/u_trace_queue/place14846`, 113 loads, 29 of them over the 320 ps slew limit at SS by 0.3 to 13.0 ps), so the build stops at `5_drive`: the repair needs to split such a driver's loads. Its final stage, sign-off, flat timing, the own checks on its final layout and the `tool:` rows have not been run on it.
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
