@@ -285,5 +285,9 @@ Run "mends, CI" is ``.ci/run`` on a clean clone of f0d6fca with an empty
 HOME: 18 passed, 0 failed, in 1,055 s, beside the top's global route for its
 first minutes. The same on 133e480 had failed ``reset_simulation`` and its
 broken input: the elaborated RTL held Yosys's ``$bwmux`` cells, which Icarus
-does not know, and the script now maps them (f0d6fca). The later commits
-change only documents and records.
+does not know, and the script now maps them (f0d6fca).
+
+Run "mends, CI 2" is ``.ci/run`` on a clean clone of c8941b5 (the busy flags'
+box, the flat stage left out, records) with an empty HOME, beside the top's
+slew repair for its first minutes: 18 passed, 0 failed, in 906 s. The later
+commits change only documents and records.

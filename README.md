@@ -127,7 +127,7 @@ the flow (`runs/mends.rst`):
 | `dar_link_ns` | SIGNOFF PASS, 28 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "mends, partitions sign-off" (`runs/mends_partitions.txt`) |
 | `dar_link_ew` | SIGNOFF PASS, 28 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "mends, partitions sign-off" |
 | `dar_top` | routed and through the last repair (3 rounds); the slew repair fails its check (29 loads of `u_local/u_trace_queue/place14846`, a `BUFx10`, over the 320 ps limit at SS by up to 13.0 ps; setup -13.2 ps and hold +3.7 ps on its routes), so final stage and GDS not run; after the last repair: setup -13.6 ps at SS (TNS -131.0 ps; 192 endpoints in the merge table, 12 from the skid buffers to the endpoint's `build_next`, 4 from `scan_in` to `u_link_s`) and hold +4.3 ps at FF on the flow's extraction; 2 router violations (spacing to the east partition's obstruction at its northwest corner); global route 215 units of overflow at the northeast mouth (`doc/images/dar_top_congestion.png`); 75,214 cells at global route, utilization 79.2% | "mends, fourth build" (`runs/mends.rst`) |
-| `.ci/run` on a clean clone of f0d6fca, empty HOME | 18 passed, 0 failed, 1,055 s with the top's build beside it for its first minutes | "mends, CI" |
+| `.ci/run` on a clean clone of c8941b5, empty HOME | 18 passed, 0 failed, 906 s with the top's slew repair beside it for its first minutes | "mends, CI 2" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
 Not run on the current commit: `make signoff`, the top's final stage, GDS
