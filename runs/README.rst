@@ -165,6 +165,11 @@ mends, partitions sign-off       dar_link_ns  final  +17.3 ps   0            +8.
 mends, partitions sign-off       dar_link_ew  final  +16.6 ps   0            +9.0    -         0       14,177         66.2%
 mends, third build               dar_top      cts    -52.6 ps   -654.5 ps    -8.8    -         -       76,038         79.4%
 mends, third build               dar_top      grt    -80.5 ps   -7,754.8 ps  -14.6   200       -       -              -
+busy box, region, stopped        dar_top      gpl    -          -            -       -         -       -              -
+busy box, fixed grid, failed     dar_top      gpl    -          -            -       -         -       -              -
+busy box, second pass            dar_top      gpl    -          -            -       -         -       -              -
+busy box, second pass, penalty   dar_top      gpl    -          -            -       -         -       -              -
+busy box, route probe            dar_top      gpl    -          -            -       7 / 97    -       -              -
 mends, fourth build              dar_top      dpl    +1.2 ps    0            -       -         -       65,940         75.6%
 mends, fourth build              dar_top      cts    -13.5 ps   -35.9 ps     +2.4    -         -       75,089         79.2%
 mends, fourth build              dar_top      grt    -43.7 ps   -2,527.9 ps  -7.4    230       -       75,214         79.2%
@@ -172,6 +177,15 @@ mends, fourth build              dar_top      route  -          -            -  
 mends, fourth build              dar_top      eco    -13.6 ps   -131.0 ps    +4.3    -         2       -              -
 mends, fourth build, failed      dar_top      drive  -13.2 ps   -            +3.7    -         2       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
+
+The "busy box" rows are trials of the top's placement on the third build's
+netlist (``mends.rst``, "Top, fourth build"): the region never converged and
+was stopped, the fixed grid's second pass failed (GPL-0305), the second pass
+kept 1,195 and, with an initial density penalty of 0.01, 2,308 of 3,545 busy
+flags in their box, and the route probe's overflow after one round of global
+routing is for the third build's placement and the moved one. Run "gate-held,
+partition alone" (``mends.rst``) stopped on the missing top netlist and has
+no stage row.
 
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, bench before" (the new tests on release 1.3's RTL, five runs failing),

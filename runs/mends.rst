@@ -81,6 +81,12 @@ and with the new one no register without a clock. The top holds only the
 bypass mux's select pins, the partition nothing, and ``test_mode`` is timed
 as an input. Flat timing now fails on any register without a clock edge, and
 its broken input ``gate-held`` puts the old case analysis back.
+Run "gate-held, partition alone" (``scripts/flat_timing.sh --bad gate-held
+--level dar_link_ns``, on the partitions' final netlists) did not reach the
+fault: the script stopped first on the missing top netlist and parasitics
+(``build/dar_top/6_final.v`` and ``.spef``) and said so ("NOT refused for its
+cause"), so the broken input is still not seen failing for its own cause on
+final netlists.
 
 The link and local port budgets of ``dar_top`` count from ``dbg_clk_out``.
 The early check of ``dar_top`` on its synthesized netlist failed ``sdc``
@@ -185,23 +191,34 @@ split the flags across the mouth: 723 nets crossed into the southwest notch,
 290 of them the flags' own. Three ways to move the flags were tried on the
 third build's placement (``3_scan.odb`` and ``4_gpl.odb``, 3 to 8 threads):
 
-- an exclusive region (``odb::dbRegion`` and ``odb::dbGroup``) over a 28 um
-  box beside the class arbiter: the placer's top-level pass filled the box
-  with other cells, and the region's own pass read a negative free area
-  (GPL-0302, density -1.17) and its overflow stayed at 2.32; it was stopped;
-- the flags fixed on a grid over the box during the placement, then placed
-  alone with every other cell fixed: that pass read a negative free area over
-  the whole die (density -0.23) and stopped (GPL-0305);
-- the flags' placed arrangement mapped onto the box, then a second pass of
-  the placer over every cell from where they stand (``-skip_initial_place``).
-  With the placer's own initial density penalty 1,195 of 3,545 flags stayed
-  in the box, with 0.01 2,308, in 12 minutes at 7 threads.
+- run "busy box, region": an exclusive region (``odb::dbRegion`` and
+  ``odb::dbGroup``) over a 28 um box beside the class arbiter (x 112 to 140
+  um, y 72 to 100 um), in ``make`` at 12 threads and beside it at 3 threads
+  with the box at x 100 to 128 um, y 90 to 118 um: the placer's top-level
+  pass filled the box with other cells, and the region's own pass read a
+  negative free area (GPL-0302, density -1.17) and its overflow stayed at
+  2.32 for 570 iterations; both were stopped;
+- run "busy box, fixed grid": the flags fixed on a grid over the box during
+  the placement, then placed alone with every other cell fixed (its second
+  half tried on the third build's ``4_gpl.odb``, 3 threads): that pass read a
+  negative free area over the whole die (density -0.23) and stopped
+  (GPL-0305); the ``make`` run started with it was stopped in its first
+  placement;
+- runs "busy box, second pass" and "busy box, second pass, penalty": the
+  flags' placed arrangement mapped onto the box (x 112 to 140 um, y 72 to 100
+  um), then a second pass of the placer over every cell from where they stand
+  (``-skip_initial_place``), on the third build's ``4_gpl.odb`` at 7 threads
+  each. With the placer's own initial density penalty 1,195 of 3,545 flags
+  stayed in the box, with 0.01 2,308, in 12 minutes. (A first try with
+  ``-incremental`` did nothing: the placer skips that mode when every cell
+  is placed.)
 
 The third is in the flow (``flow/dar_top/place.tcl``), with the box at x 108
 to 136 um and y 80 to 108 um, beside the class arbiter (x 138.5, y 113.3 um)
-and the endpoint's pick, 20 um or more from the channels' mouths. One round
-of global routing on the global placements (10 rounds of overflow removal, no
-tree, no repair) was no measure: it read 7 units on the third build's
+and the endpoint's pick, 20 um or more from the channels' mouths. Run "busy box,
+route probe", one round of global routing on the global placements (10
+rounds of overflow removal, no tree, no repair, 4 threads each), was no
+measure: it read 7 units on the third build's
 placement and 97 on the moved one, where the third build's stage read 200
 after the tree.
 

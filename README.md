@@ -133,7 +133,8 @@ the flow (`runs/mends.rst`):
 Not run on the current commit: `make signoff`, the top's final stage, GDS
 and sign-off, flat timing, the own checks on final layouts and
 their broken inputs (the new `gate-held` input of flat timing included; run
-alone on `dar_link_ns` it stops for the missing top netlist) and `make
+alone on `dar_link_ns` it stops for the missing top netlist, run "gate-held,
+partition alone") and `make
 handoff`. Whether the top needs the flat repair again is open: flat timing
 has not been run on the new routes, and `scripts/flat_eco.sh` needs the top's
 final netlist.
