@@ -410,21 +410,32 @@ it. The local port keeps a table of the 16 credits:
   credit before the endpoint has taken the ERR_RSP cancels it. An ERR_RSP that
   the endpoint has taken is sent, and is dropped as late if the credit is free
   by then.
+- A credit freed after the endpoint has taken its ERR_RSP (by the ERR_RSP or
+  by the real response) has the ``seq[0]`` value of that request marked as
+  stale for that credit, since the other of the two may still come. The mark
+  is left out for a request that was itself given a stale value (below),
+  which was dropped. The router counts epochs of ``2 * REQ_TIME + 1``
+  cycles; such a mark expires at the end of the epoch after the one in which
+  it was set, so it lasts at least ``2 * REQ_TIME + 1`` cycles. A response
+  that carries the marked value removes the mark and is dropped as late.
+  These marks are kept through a clear.
 - One generation bit tells a late response from the current one only while no
   request and its response together take longer than twice ``REQ_TIME``
-  (16,384 cycles at the reset value). A response older than that can complete
-  a later request on the same credit. The models show this case, and the bound
-  is a rule of use.
+  (16,384 cycles at the reset value): within that bound no response completes
+  a later request on its credit, after any number of timeouts and clears. A
+  response older than that can complete a later request on the same credit.
+  The models show this case, and the bound is a rule of use.
 - While ``dan_up`` is low the table frees every busy credit and marks the
   ``seq[0]`` value of each as stale for that credit, because the old request's
   response may still come. The generation bits are kept (only ``rst_n`` resets
   them), and stale marks are kept through later clears. A response that
   carries a stale value of its credit removes that mark and is dropped as
-  late, and every mark expires ``2 * REQ_TIME`` cycles after the last cycle in
-  which ``dan_up`` was low. Since each clear marks only values that no later
-  request uses while they are marked, a response to a request taken before a
-  clear never frees a credit taken after it, however many clears come
-  between. A request whose credit has both values stale is dropped whole and
+  late, and every mark made by a clear expires ``2 * REQ_TIME`` cycles after
+  the last cycle in which ``dan_up`` was low. Since each mark, by a clear or
+  by a timeout, is set only on a value that no later request uses while it is
+  marked, a response to a request taken before a clear or freed by its
+  ERR_RSP never frees a credit taken after it, however many clears and
+  timeouts come between. A request whose credit has both values stale is dropped whole and
   counted in ``DROP_COUNT_L`` alone, but it still marks the credit busy. Its
   ERR_RSP is held until the mark on its value is gone, and then frees the
   credit as usual.

@@ -34,6 +34,13 @@ module dar_req_table
   logic [CREDITS-1:0] credit_busy;
   logic [CREDITS-1:0] credit_gen;
   logic [1:0]         stale [CREDITS];
+  logic [1:0]         clear_mark [CREDITS];
+  logic [1:0]         timeout_mark [CREDITS];
+  logic [1:0]         mark_epoch [CREDITS];
+  logic [CREDITS-1:0] held;
+  logic [CREDITS-1:0] mark_timeout;
+  logic [16:0]        epoch_time;
+  logic               epoch;
   logic [CREDITS-1:0] next_gen;
   logic [CREDITS-1:0] stamp_stale;
   logic [CREDITS-1:0] stale_hit;
@@ -60,11 +67,13 @@ module dar_req_table
 
   // the generation bit is set to the inverse of the stamp when a credit is allocated,
   // so a busy credit's stamped seq[0] is the inverse of its generation bit. a stamp
-  // that a response from before the last clear may still carry is stale: the next
-  // request takes the other stamp, and with both stale it is dropped but still
-  // marked busy, so that it times out.
+  // that an earlier message on the credit may still carry is stale: one from before
+  // the last clear (clear_mark), or the timed-out request's whose ERR_RSP the endpoint
+  // took before the credit was freed (timeout_mark). the next request takes the other
+  // stamp, and with both stale it is dropped but still marked busy, so that it times out.
   always_comb begin
     for (int c = 0; c < CREDITS; c++) begin
+      stale[c] = clear_mark[c] | timeout_mark[c];
       next_gen[c] = credit_gen[c] ^ stale[c][credit_gen[c]];
       stamp_stale[c] = stale[c][!credit_gen[c]];
     end
@@ -81,6 +90,10 @@ module dar_req_table
       release_credit[c] = match_valid && match_ok && match_tag[3:0] == 4'(c);
       stale_hit[c] = match_valid && stale[c][match_gen] && match_tag[3:0] == 4'(c);
       taken[c] = to_take && offer_valid && offer == 4'(c);
+      // freed after its ERR_RSP was taken: the other message with this stamp (the
+      // ERR_RSP or the real response) may still come. a request that was given a
+      // stale stamp (held) was dropped, so nothing of it is left in the network.
+      mark_timeout[c] = release_credit[c] && (reported[c] || taken[c]) && !held[c];
     end
   end
 
@@ -104,6 +117,7 @@ module dar_req_table
       credit_gen <= '0;
       reported <= '0;
       expired <= '0;
+      held <= '0;
     end else if (clear) begin
       credit_busy <= '0;
       reported <= '0;
@@ -113,6 +127,7 @@ module dar_req_table
         if (allocate[c]) begin
           credit_busy[c] <= 1'b1;
           credit_gen[c] <= !alloc_seq[0];
+          held[c] <= stale[c][alloc_seq[0]];
           reported[c] <= 1'b0;
           expired[c] <= 1'b0;
         end else begin
@@ -130,20 +145,20 @@ module dar_req_table
     end
   end
 
-  // stale stamps. each clear marks the stamp of every busy credit and restarts the
+  // clear marks. each clear marks the stamp of every busy credit and restarts the
   // count, and all of them expire 2 x req_time cycles after the last clear, when by
   // the rule of use no response to a request taken before it is left.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_time <= '0;
       for (int c = 0; c < CREDITS; c++) begin
-        stale[c] <= '0;
+        clear_mark[c] <= '0;
       end
     end else if (clear) begin
       stale_time <= {req_time, 1'b0};
       for (int c = 0; c < CREDITS; c++) begin
         if (credit_busy[c]) begin
-          stale[c][!credit_gen[c]] <= 1'b1;
+          clear_mark[c][!credit_gen[c]] <= 1'b1;
         end
       end
     end else begin
@@ -152,9 +167,47 @@ module dar_req_table
       end
       for (int c = 0; c < CREDITS; c++) begin
         if (stale_time == '0) begin
-          stale[c] <= '0;
+          clear_mark[c] <= '0;
         end else if (stale_hit[c]) begin
-          stale[c][match_gen] <= 1'b0;
+          clear_mark[c][match_gen] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // timeout marks. epochs of 2 x req_time + 1 cycles; a mark records the epoch in
+  // which it was set and expires at the end of the next one, so it lasts at least
+  // 2 x req_time + 1 cycles after the credit was freed, longer than the rest of its
+  // request's time under the rule of use. the marks are kept through a clear.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_time <= '0;
+      epoch <= 1'b0;
+    end else if (epoch_time == '0) begin
+      epoch_time <= {req_time, 1'b0};
+      epoch <= !epoch;
+    end else begin
+      epoch_time <= epoch_time - 17'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CREDITS; c++) begin
+        timeout_mark[c] <= '0;
+        mark_epoch[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CREDITS; c++) begin
+        for (int v = 0; v < 2; v++) begin
+          if (mark_timeout[c] && match_gen == 1'(v)) begin
+            timeout_mark[c][v] <= 1'b1;
+            mark_epoch[c][v] <= epoch;
+          end else if (stale_hit[c] && match_gen == 1'(v)) begin
+            timeout_mark[c][v] <= 1'b0;
+          end else if (epoch_time == '0 && mark_epoch[c][v] != epoch) begin
+            timeout_mark[c][v] <= 1'b0;
+          end
         end
       end
     end
