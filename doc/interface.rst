@@ -91,8 +91,8 @@ Budgets
 ~~~~~~~
 
 The link ports are timed with 550 ps of external delay and the debug access
-network and trace funnel ports with 400 ps, against the debug clock's mean
-arrival at the router's port registers, in mode ``func``.
+network and trace funnel ports with 400 ps, against the edge at
+``dbg_clk_out``, in mode ``func``.
 
 Link partition ports (``dar_link``)
 -----------------------------------
