@@ -83,7 +83,9 @@ request on a busy credit is dropped at the local port and counted in
 ``LATE_COUNT`` and ``DROP_COUNT_L``. A configuration request on credit 4 or
 above is dropped by the router endpoint it addresses, which sets only its
 ``STICKY_LOCAL`` bit 21, so its credit runs out of time. A credit still busy
-after ``REQ_TIME`` cycles is answered with an ERR_RSP. Responses at
+after ``REQ_TIME`` cycles is answered with an ERR_RSP, and a real response
+that still comes after it is late and never frees the credit for a later
+request. Responses at
 ``dan_tx`` must always be accepted. The rules in full are in the
 specification, section "End-to-end request credits".
 

@@ -151,10 +151,13 @@ specification:
 8. When a response frees a credit, a timeout error still waiting for that
    credit is cancelled. It would be late, and its slot is needed by the next
    request on the credit.
-9. One generation bit tells only two generations apart. The request scenario
-   therefore assumes that a credit does not time out a second time while a
-   message of its previous generation is still in the network, which holds if
-   no request and response together take more than twice ``REQ_TIME``.
+9. One generation bit tells only two generations apart, so a value that a
+   message of an earlier request on the credit may still carry is marked
+   stale, and no later request takes it while it is marked (specification,
+   section "End-to-end request credits"). The request scenario has no marks.
+   It lets a credit time out only while no message of its previous generation
+   is in the network, which leaves out the design's case of a credit with
+   both values marked (a request dropped and held until a mark expires).
 10. A merged response is sent with the die mask and status that include the
     responses taken in its send cycle (bypass). A request that finds no entry
     free at the start of the cycle is answered busy, even if an entry is freed
