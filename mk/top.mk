@@ -23,8 +23,9 @@ dar_top.droute := flow/dar_top/droute.tcl
 # stage then takes that net's wires off too and routes again in a new session
 dar_top.eco := flow/dar_top/eco.tcl
 # the slew repair on the routes (flow/common/drive.tcl with flow/dar_top/slew.tcl): the drivers of
-# pins over a limit on the last repair's extracted routes are sized, and the limits are checked
-# again on the new routes. The drive trial, which also sized the drivers of partition inputs,
+# pins over a limit on the last repair's extracted routes are sized, or split their loads onto new
+# buffers at the largest size of their family, and the limits are checked again on the new
+# routes. The drive trial, which also sized the drivers of partition inputs,
 # and the round after it (fix.tcl) left 12 pins over the slew limit at SS and 2 router markers
 # on release 1.0's routes (runs/drive.rst), and are not in the flow; the trial is made with
 #   make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds

@@ -1,6 +1,6 @@
-# the drive repair on the last repair's routes: one session sizes drivers up on the extracted
-# routes (flow/common/drive_repair.tcl), and sessions of their own route the nets it changed
-# (flow/common/eco_route.tcl), as in the last repair's rounds (flow/common/eco.tcl)
+# the drive repair on the last repair's routes: one session sizes drivers up and splits their loads
+# on the extracted routes (flow/common/drive_repair.tcl), and sessions of their own route the nets
+# it changed (flow/common/eco_route.tcl), as in the last repair's rounds (flow/common/eco.tcl)
 source flow/common/settings.tcl
 source flow/common/eco_settings.tcl
 source flow/common/drive_settings.tcl

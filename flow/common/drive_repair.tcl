@@ -4,8 +4,10 @@
 #   - an input pin of a hardened block (a partition) slower than the level's bound
 #     (drive_block_input_slew, ps, at the slow corner)
 # each driver takes the smallest size of its own threshold flavour that meets its bound, and no
-# size that would cost hold or setup slack through its pins below the level's margins. the cells
-# it changes are legalised with every other cell locked, and the nets on their pins lose their wires
+# size that would cost hold or setup slack through its pins below the level's margins. a driver
+# whose largest size still leaves pins over the slew limit has its loads split onto new buffers.
+# the cells it changes or adds are legalised with every other cell locked, and the nets on their
+# pins lose their wires
 source flow/common/eco_setup.tcl
 source flow/common/drive_settings.tcl
 
@@ -194,6 +196,7 @@ proc limit_excess {driver targets} {
 # limit's bound if they were over it, and else keeps its size; either way it is listed
 set sized 0
 set short {}
+set splits {}
 foreach driver [lsort [dict keys $targets]] {
     set pins [dict get $targets $driver]
     set inst [get_cells -of_objects [get_pins $driver]]
@@ -219,16 +222,96 @@ foreach driver [lsort [dict keys $targets]] {
     if {$chosen eq ""} {
         set chosen [expr {$fallback ne "" ? $fallback : $original}]
         replace_cell $inst $chosen
-        lappend short [format "%s %s%s, %.1f ps over its bound%s" $name $original \
-            [expr {$chosen ne $original ? " to $chosen (under the slew limit's bound)" : ""}] [excess $driver $pins] \
-            [expr {$limit ne "" ? ", a larger size would leave $limit" : ", with the largest size of its family"}]]
+        if {$limit eq "" && [limit_excess $driver $pins] > 0} {
+            lappend splits $driver
+        } else {
+            lappend short [format "%s %s%s, %.1f ps over its bound%s" $name $original \
+                [expr {$chosen ne $original ? " to $chosen (under the slew limit's bound)" : ""}] [excess $driver $pins] \
+                [expr {$limit ne "" ? ", a larger size would leave $limit" : ", with the largest size of its family"}]]
+        }
     }
     if {$chosen ne $original} {
         incr sized
         puts [format "drive: sized %s from %s to %s, %.1f ps over its bound before, %.1f after" $name $original $chosen $start [excess $driver $pins]]
     }
 }
-puts "drive: $sized drivers sized up, [llength $short] left over their bound"
+puts "drive: $sized drivers sized up, [llength $short] left over their bound, [llength $splits] to split"
+
+# the input pins on a driver's net
+proc net_loads {driver} {
+    return [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"]
+}
+
+# how far a driver's output or its worst load lies over the slew limit's bound, ps
+proc load_excess {driver} {
+    return [limit_excess $driver [lmap pin [net_loads $driver] {list $pin $::drive_limit_slew}]]
+}
+
+# the half of a driver's loads farther from it along the longer side of their box moves to a new
+# buffer at the centre of that half; the buffer's output pin is returned
+proc split_loads {driver cell} {
+    lassign [[sta::sta_to_db_pin [get_pins $driver]] getAvgXY] found driver_x driver_y
+    set places {}
+    foreach pin [net_loads $driver] {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend places [list $pin $x $y]
+    }
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set own [expr {$width >= $height ? $driver_x : $driver_y}]
+    set places [lsort -integer -index $index $places]
+    set half [expr {[llength $places] / 2}]
+    if {$own >= [lindex $places $half $index]} {
+        set moved [lrange $places 0 [expr {$half - 1}]]
+    } else {
+        set moved [lrange $places $half end]
+    }
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron]) * [llength $moved]}]
+    set x [expr {[tcl::mathop::+ {*}[lmap place $moved {lindex $place 1}]] / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $moved {lindex $place 2}]] / $dbu}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap place $moved {lindex $place 0}] \
+        -location [list $x $y] -buffer_name split_buffer -net_name split_net]
+    set output [get_full_name [get_pins -of_objects $buffer -filter "direction == output"]]
+    puts [format "drive: split %d of the %d loads of %s to %s (%s) at (%.1f, %.1f) um" \
+        [llength $moved] [llength $places] $driver [get_full_name $buffer] $cell $x $y]
+    return $output
+}
+
+# a driver whose largest size still leaves pins over the slew limit's bound has its loads split,
+# and each net of the split that is still over is split again, up to drive_split_limit buffers.
+# until they are routed, the driver's net keeps the wires of all its old loads and the buffer's
+# net has none, so the slews here are rough and the check on the new routes judges them
+set added 0
+while {[llength $splits] && $added < $drive_split_limit} {
+    set splits [lassign $splits driver]
+    set count [llength [net_loads $driver]]
+    if {$count < 2} {
+        lappend short [format "%s, %.1f ps over the slew limit's bound with %d load" $driver [load_excess $driver] $count]
+        continue
+    }
+    set cell [get_property [get_cells -of_objects [get_pins $driver]] ref_name]
+    if {![get_property [lindex [get_lib_cells */$cell] 0] is_buffer]} {
+        set cell $drive_split_buffer
+    }
+    set output [split_loads $driver $cell]
+    incr added
+    foreach pin [list $driver $output] {
+        set over [load_excess $pin]
+        puts [format "drive:   %s at %.1f ps against the bound with %d loads" $pin [expr {$over + $drive_limit_slew}] [llength [net_loads $pin]]]
+        if {$over > 0} {
+            lappend splits $pin
+        }
+    }
+}
+foreach driver $splits {
+    lappend short [format "%s, %.1f ps over the slew limit's bound after %d split buffers" $driver [load_excess $driver] $added]
+}
+set limit [within_floors]
+puts [format "drive: %d buffers added to split loads, setup %.1f ps and hold %.1f ps%s" $added {*}[worst_now] \
+    [expr {$limit ne "" ? ", $limit below its floor" : ""}]]
 foreach line $short {
     puts "drive: left over its bound: $line"
 }
