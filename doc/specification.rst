@@ -410,15 +410,17 @@ it. The local port keeps a table of the 16 credits:
   credit before the endpoint has taken the ERR_RSP cancels it. An ERR_RSP that
   the endpoint has taken is sent, and is dropped as late if the credit is free
   by then.
-- A credit freed after the endpoint has taken its ERR_RSP (by the ERR_RSP or
-  by the real response) has the ``seq[0]`` value of that request marked as
-  stale for that credit, since the other of the two may still come. The mark
-  is left out for a request that was itself given a stale value (below),
-  which was dropped. The router counts epochs of ``2 * REQ_TIME + 1``
-  cycles; such a mark expires at the end of the epoch after the one in which
-  it was set, so it lasts at least ``2 * REQ_TIME + 1`` cycles. A response
-  that carries the marked value removes the mark and is dropped as late.
-  These marks are kept through a clear.
+- A stale value is marked for each kind of message that may still carry it,
+  a real response or an ERR_RSP. A credit that its ERR_RSP frees has the
+  request's ``seq[0]`` value marked for the real response, unless the local
+  port dropped the request (by a check, by the route or for a stale value).
+  A credit that a real response frees after the endpoint has taken the
+  ERR_RSP has the value marked for that ERR_RSP. A response that carries a
+  value marked for its own kind removes that mark, and any response that
+  carries a stale value is dropped as late. The router counts epochs of
+  ``2 * REQ_TIME + 1`` cycles, and a mark set when a credit is freed expires
+  at the end of the epoch after the one in which it was set, so it lasts at
+  least ``2 * REQ_TIME + 1`` cycles. These marks are kept through a clear.
 - One generation bit tells a late response from the current one only while no
   request and its response together take longer than twice ``REQ_TIME``
   (16,384 cycles at the reset value): within that bound no response completes
@@ -426,19 +428,19 @@ it. The local port keeps a table of the 16 credits:
   response older than that can complete a later request on the same credit.
   The models show this case, and the bound is a rule of use.
 - While ``dan_up`` is low the table frees every busy credit and marks the
-  ``seq[0]`` value of each as stale for that credit, because the old request's
-  response may still come. The generation bits are kept (only ``rst_n`` resets
-  them), and stale marks are kept through later clears. A response that
-  carries a stale value of its credit removes that mark and is dropped as
-  late, and every mark made by a clear expires ``2 * REQ_TIME`` cycles after
-  the last cycle in which ``dan_up`` was low. Since each mark, by a clear or
-  by a timeout, is set only on a value that no later request uses while it is
-  marked, a response to a request taken before a clear or freed by its
-  ERR_RSP never frees a credit taken after it, however many clears and
-  timeouts come between. A request whose credit has both values stale is dropped whole and
-  counted in ``DROP_COUNT_L`` alone, but it still marks the credit busy. Its
-  ERR_RSP is held until the mark on its value is gone, and then frees the
-  credit as usual.
+  ``seq[0]`` value of each as stale for that credit, for the real response
+  and, once the endpoint has taken the ERR_RSP, for the ERR_RSP too, because
+  either may still come. The generation bits are kept (only ``rst_n`` resets
+  them), and stale marks are kept through later clears. A response removes
+  the mark of its own kind as above, and every mark made by a clear expires
+  ``2 * REQ_TIME`` cycles after the last cycle in which ``dan_up`` was low.
+  Since each mark, by a clear or by a timeout, is set only on a value that
+  no later request uses while it is marked, a response to a request taken
+  before a clear or freed by its ERR_RSP never frees a credit taken after
+  it, however many clears and timeouts come between. A request whose credit
+  has both values stale is dropped whole and counted in ``DROP_COUNT_L``
+  alone, but it still marks the credit busy. Its ERR_RSP is held until every
+  mark on its value is gone, and then frees the credit as usual.
 
 Responses are always accepted at their destination. The debug access network
 must accept every response at ``dan_tx`` at once, and must reserve input space

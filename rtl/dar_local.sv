@@ -79,6 +79,7 @@ module dar_local
   logic              match_valid;
   logic [7:0]        match_tag;
   logic              match_gen;
+  logic              match_error;
   logic              match_ok;
   logic              dan_tx_valid_q;
   logic              trc_tx_valid_q;
@@ -242,6 +243,7 @@ module dar_local
     .gen           (credit_gen),
     .blocked       (credit_blocked),
     .alloc         (alloc),
+    .alloc_sent    (!ingress_event[1][7]),
     .alloc_tag     (wr_flit[1][TAG_HI:TAG_LO]),
     .alloc_seq     (wr_flit[1][SEQ_HI:SEQ_LO]),
     .alloc_port    (wr_flit[1][SRC_PORT_HI:SRC_PORT_LO]),
@@ -249,6 +251,7 @@ module dar_local
     .match_valid   (match_valid),
     .match_tag     (match_tag),
     .match_gen     (match_gen),
+    .match_error   (match_error),
     .match_ok      (match_ok),
     .to_valid      (to_valid),
     .to_tag        (to_tag),
@@ -334,6 +337,7 @@ module dar_local
     .match_valid   (match_valid),
     .match_tag     (match_tag),
     .match_gen     (match_gen),
+    .match_error   (match_error),
     .match_ok      (match_ok),
     .dan_valid     (dan_tx_valid_q),
     .dan_flit      (dan_tx_flit),

@@ -17,6 +17,7 @@ module dar_local_egress
   output logic              match_valid,
   output logic [7:0]        match_tag,
   output logic              match_gen,
+  output logic              match_error,
   input  logic              match_ok,
   output logic              dan_valid,
   output logic [FLIT_W-1:0] dan_flit,
@@ -128,6 +129,7 @@ module dar_local_egress
 
   assign match_tag = input_flit[TAG_HI:TAG_LO];
   assign match_gen = input_flit[GEN_BIT];
+  assign match_error = input_flit[PTYPE_HI:PTYPE_LO] == PT_ERR_RSP;
   assign match_valid = input_valid && usable && input_spent && crc_good && starts && response && current != PACKET;
 
   always_comb begin

@@ -11,6 +11,7 @@ module dar_req_table
   output logic        gen,
   output logic        blocked,
   input  logic        alloc,
+  input  logic        alloc_sent,
   input  logic [7:0]  alloc_tag,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  alloc_seq,
@@ -22,6 +23,7 @@ module dar_req_table
   input  logic [7:0]  match_tag,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        match_gen,
+  input  logic        match_error,
   output logic        match_ok,
   output logic        to_valid,
   output logic [7:0]  to_tag,
@@ -34,11 +36,16 @@ module dar_req_table
   logic [CREDITS-1:0] credit_busy;
   logic [CREDITS-1:0] credit_gen;
   logic [1:0]         stale [CREDITS];
-  logic [1:0]         clear_mark [CREDITS];
-  logic [1:0]         timeout_mark [CREDITS];
+  logic [1:0]         clear_real [CREDITS];
+  logic [1:0]         clear_error [CREDITS];
+  logic [1:0]         timeout_real [CREDITS];
+  logic [1:0]         timeout_error [CREDITS];
   logic [1:0]         mark_epoch [CREDITS];
-  logic [CREDITS-1:0] held;
-  logic [CREDITS-1:0] mark_timeout;
+  logic [CREDITS-1:0] sent;
+  logic [CREDITS-1:0] mark_real;
+  logic [CREDITS-1:0] mark_error;
+  logic [CREDITS-1:0] real_hit;
+  logic [CREDITS-1:0] error_hit;
   logic [16:0]        epoch_time;
   logic               epoch;
   logic [CREDITS-1:0] next_gen;
@@ -67,13 +74,13 @@ module dar_req_table
 
   // the generation bit is set to the inverse of the stamp when a credit is allocated,
   // so a busy credit's stamped seq[0] is the inverse of its generation bit. a stamp
-  // that an earlier message on the credit may still carry is stale: one from before
-  // the last clear (clear_mark), or the timed-out request's whose ERR_RSP the endpoint
-  // took before the credit was freed (timeout_mark). the next request takes the other
-  // stamp, and with both stale it is dropped but still marked busy, so that it times out.
+  // that an earlier request's real response or ERR_RSP may still carry is stale, each
+  // kind marked on its own, since both can be on their way. the next request takes the
+  // other stamp, and with both stale it is dropped but still marked busy, so that it
+  // times out.
   always_comb begin
     for (int c = 0; c < CREDITS; c++) begin
-      stale[c] = clear_mark[c] | timeout_mark[c];
+      stale[c] = clear_real[c] | clear_error[c] | timeout_real[c] | timeout_error[c];
       next_gen[c] = credit_gen[c] ^ stale[c][credit_gen[c]];
       stamp_stale[c] = stale[c][!credit_gen[c]];
     end
@@ -89,11 +96,14 @@ module dar_req_table
       allocate[c] = alloc && alloc_tag[3:0] == 4'(c);
       release_credit[c] = match_valid && match_ok && match_tag[3:0] == 4'(c);
       stale_hit[c] = match_valid && stale[c][match_gen] && match_tag[3:0] == 4'(c);
+      real_hit[c] = stale_hit[c] && !match_error;
+      error_hit[c] = stale_hit[c] && match_error;
       taken[c] = to_take && offer_valid && offer == 4'(c);
-      // freed after its ERR_RSP was taken: the other message with this stamp (the
-      // ERR_RSP or the real response) may still come. a request that was given a
-      // stale stamp (held) was dropped, so nothing of it is left in the network.
-      mark_timeout[c] = release_credit[c] && (reported[c] || taken[c]) && !held[c];
+      // freed by its ERR_RSP, a request that left the local port may still get its real
+      // response; freed by the real response after the ERR_RSP was taken, that ERR_RSP
+      // is still to come
+      mark_real[c] = release_credit[c] && match_error && sent[c];
+      mark_error[c] = release_credit[c] && !match_error && (reported[c] || taken[c]);
     end
   end
 
@@ -117,7 +127,7 @@ module dar_req_table
       credit_gen <= '0;
       reported <= '0;
       expired <= '0;
-      held <= '0;
+      sent <= '0;
     end else if (clear) begin
       credit_busy <= '0;
       reported <= '0;
@@ -127,7 +137,7 @@ module dar_req_table
         if (allocate[c]) begin
           credit_busy[c] <= 1'b1;
           credit_gen[c] <= !alloc_seq[0];
-          held[c] <= stale[c][alloc_seq[0]];
+          sent[c] <= alloc_sent;
           reported[c] <= 1'b0;
           expired[c] <= 1'b0;
         end else begin
@@ -145,20 +155,25 @@ module dar_req_table
     end
   end
 
-  // clear marks. each clear marks the stamp of every busy credit and restarts the
-  // count, and all of them expire 2 x req_time cycles after the last clear, when by
-  // the rule of use no response to a request taken before it is left.
+  // clear marks. each clear marks the stamp of every busy credit, for its ERR_RSP too
+  // once the endpoint has taken that, and restarts the count. all of them expire
+  // 2 x req_time cycles after the last clear, when by the rule of use no response to a
+  // request taken before it is left.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stale_time <= '0;
       for (int c = 0; c < CREDITS; c++) begin
-        clear_mark[c] <= '0;
+        clear_real[c] <= '0;
+        clear_error[c] <= '0;
       end
     end else if (clear) begin
       stale_time <= {req_time, 1'b0};
       for (int c = 0; c < CREDITS; c++) begin
         if (credit_busy[c]) begin
-          clear_mark[c][!credit_gen[c]] <= 1'b1;
+          clear_real[c][!credit_gen[c]] <= 1'b1;
+        end
+        if (credit_busy[c] && reported[c]) begin
+          clear_error[c][!credit_gen[c]] <= 1'b1;
         end
       end
     end else begin
@@ -167,9 +182,15 @@ module dar_req_table
       end
       for (int c = 0; c < CREDITS; c++) begin
         if (stale_time == '0) begin
-          clear_mark[c] <= '0;
-        end else if (stale_hit[c]) begin
-          clear_mark[c][match_gen] <= 1'b0;
+          clear_real[c] <= '0;
+          clear_error[c] <= '0;
+        end else begin
+          if (real_hit[c]) begin
+            clear_real[c][match_gen] <= 1'b0;
+          end
+          if (error_hit[c]) begin
+            clear_error[c][match_gen] <= 1'b0;
+          end
         end
       end
     end
@@ -194,19 +215,27 @@ module dar_req_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CREDITS; c++) begin
-        timeout_mark[c] <= '0;
+        timeout_real[c] <= '0;
+        timeout_error[c] <= '0;
         mark_epoch[c] <= '0;
       end
     end else begin
       for (int c = 0; c < CREDITS; c++) begin
         for (int v = 0; v < 2; v++) begin
-          if (mark_timeout[c] && match_gen == 1'(v)) begin
-            timeout_mark[c][v] <= 1'b1;
+          if ((mark_real[c] || mark_error[c]) && match_gen == 1'(v)) begin
+            timeout_real[c][v] <= timeout_real[c][v] || mark_real[c];
+            timeout_error[c][v] <= timeout_error[c][v] || mark_error[c];
             mark_epoch[c][v] <= epoch;
-          end else if (stale_hit[c] && match_gen == 1'(v)) begin
-            timeout_mark[c][v] <= 1'b0;
           end else if (epoch_time == '0 && mark_epoch[c][v] != epoch) begin
-            timeout_mark[c][v] <= 1'b0;
+            timeout_real[c][v] <= 1'b0;
+            timeout_error[c][v] <= 1'b0;
+          end else begin
+            if (real_hit[c] && match_gen == 1'(v)) begin
+              timeout_real[c][v] <= 1'b0;
+            end
+            if (error_hit[c] && match_gen == 1'(v)) begin
+              timeout_error[c][v] <= 1'b0;
+            end
           end
         end
       end
