@@ -174,7 +174,18 @@ Plusargs                   Checks
                            flits that must be dropped whole, and ``LOCAL_CREDITS`` taken while the port is down.
                            Last, a CFG_RSP waits for the control credits of an X link while the response to a read from the die behind a Y
                            link is chosen behind it, and that Y link goes down 2 or 10 cycles before the credits return. The second response
-                           must be dropped, and the endpoint must go on answering.
+                           must be dropped, and the endpoint must go on answering. Then the cases of ``+test=timeouts``.
+``+test=timeouts``         At die 5 with REQ_TIME 256, requests on credit 6 to die 6, answered at fixed delays, once the marks of earlier
+                           traffic have expired. A response that arrives after its credit's ERR_RSP, while a later request on that credit
+                           is busy, must be dropped and counted as late, and the later requests must take the other ``seq[0]`` value and
+                           get their own responses. Then a ``dan_up`` reset and a timeout mark both values, so the next request is dropped
+                           whole and answered only by its ERR_RSP, after the late response to the request before it. Last, an ERR_RSP
+                           that the endpoint has taken waits behind a packet that locks the control output to ``dan_tx`` while
+                           ``dan_up`` falls and returns, and must be dropped once it comes. The two requests after the reset must both
+                           take the other value, and the real response to the timed-out request, sent within twice REQ_TIME of it while
+                           the second is busy, must be dropped. Every request gets exactly one answer, and ``LATE_COUNT``,
+                           ``DROP_COUNT_L`` and ``TIMEOUT_COUNT`` are read. The sign-off runs have no line of their own for it, since
+                           ``+test=config`` ends with these cases.
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check

@@ -338,7 +338,8 @@ module dar_tb;
   int response_count = 0;
   int responses_open = 0;
 
-  // responses to requests from before a clear of the request credits, which must never reach dan_tx
+  // responses to earlier requests on their credit, from before a clear or after a timeout, which must never reach
+  // dan_tx
   logic [127:0] stale [16];
   int stale_count = 0;
 
@@ -457,6 +458,12 @@ module dar_tb;
     end
   endfunction
 
+  logic [127:0] request_seen [PORTS];
+
+  initial
+    for (int p = 0; p < port_count; p++)
+      request_seen[p] = '0;
+
   function automatic void receive(input int port, input logic vc, input logic [127:0] flit);
     int source;
     int stream;
@@ -464,6 +471,8 @@ module dar_tb;
     int id;
     bit done;
     flits_received[port]++;
+    if (is_head(flit) && is_request(ptype_of(flit)))
+      request_seen[port] = flit;
     if (!crc_ok(flit))
       fail($sformatf("%s_tx: bad CRC on %032h (expected %04h)", port_name(port), flit, crc16(flit)));
     source = lock_source[port][vc];
@@ -513,8 +522,8 @@ module dar_tb;
     end
     for (int i = 0; i < stale_count; i++)
       if (port == PORT_DAN && ((stale[i] ^ flit) & bits(127, 16)) == '0) begin
-        fail($sformatf("dan_tx: response to a request taken before the request credits were cleared was delivered: %032h",
-             flit));
+        fail($sformatf("dan_tx: response to an earlier request on credit %0d, from before a clear or after its ERR_RSP, was delivered: %032h",
+             credit_of(flit), flit));
         return;
       end
     fail($sformatf("%s_tx vc %0d: unexpected flit %032h", port_name(port), vc, flit));
@@ -531,6 +540,103 @@ module dar_tb;
   int unsigned dan_clear_cycle = 0;
   int unsigned stale_until = 0;
   int req_time = 8192;
+  int unsigned dan_sent_at [16];
+  int dan_sent_req_time [16];
+  bit dan_maybe_held [16];
+  bit dan_forwarded [16];
+
+  // timeout marks as far as the bench can know them, for each credit, value and kind of response
+  localparam int MARK_NONE = 0;
+  localparam int MARK_SURE = 1;
+  localparam int MARK_MAYBE = 2;
+  localparam int KIND_REAL = 0;
+  localparam int KIND_ERROR = 1;
+  int mark_state [16][2][2];
+  int unsigned mark_sure_until [16][2][2];
+  int unsigned mark_until [16][2][2];
+  int unsigned mark_removal [16][2][2];
+  int unsigned mark_removal_downs [16][2][2];
+  int unsigned response_sent_at [16][2];
+  int unsigned port_downs = 0;
+  int req_time_high = 8192;
+
+  // the epoch phase is not seen at the ports, so a mark is sure for 2 x REQ_TIME + 1 cycles after it is set and
+  // may last two epochs, each as long as the highest REQ_TIME since rst_n allows
+  function automatic int unsigned mark_span();
+    return 2 * (2 * req_time_high + 1) + 64;
+  endfunction
+
+  function automatic int mark_kind_now(input int t, input int v, input int k);
+    if (mark_state[t][v][k] != MARK_NONE && cycle >= mark_until[t][v][k])
+      mark_state[t][v][k] = MARK_NONE;
+    if (mark_state[t][v][k] != MARK_NONE && mark_removal[t][v][k] != 0 && cycle >= mark_removal[t][v][k]
+        && port_downs == mark_removal_downs[t][v][k])
+      mark_state[t][v][k] = MARK_NONE;
+    if (mark_state[t][v][k] == MARK_SURE && cycle >= mark_sure_until[t][v][k])
+      mark_state[t][v][k] = MARK_MAYBE;
+    return mark_state[t][v][k];
+  endfunction
+
+  // a value is stale for a request or a response while a mark of either kind is on it
+  function automatic int mark_now(input int t, input int v);
+    int real_mark;
+    int error_mark;
+    real_mark = mark_kind_now(t, v, KIND_REAL);
+    error_mark = mark_kind_now(t, v, KIND_ERROR);
+    if (real_mark == MARK_SURE || error_mark == MARK_SURE)
+      return MARK_SURE;
+    if (real_mark == MARK_NONE && error_mark == MARK_NONE)
+      return MARK_NONE;
+    return MARK_MAYBE;
+  endfunction
+
+  function automatic void set_mark(input int t, input int v, input int k, input bit sure);
+    if (sure || mark_kind_now(t, v, k) != MARK_SURE) begin
+      mark_state[t][v][k] = sure ? MARK_SURE : MARK_MAYBE;
+      mark_sure_until[t][v][k] = cycle + 2 * req_time + 1 - 16;
+    end
+    mark_until[t][v][k] = cycle + mark_span();
+    mark_removal[t][v][k] = 0;
+  endfunction
+
+  // a response removes the mark of its own kind when it reaches the router, unless a port reset loses it on the
+  // way
+  function automatic void mark_hit(input int t, input int v, input int k);
+    if (mark_kind_now(t, v, k) == MARK_NONE)
+      return;
+    mark_state[t][v][k] = MARK_MAYBE;
+    mark_removal[t][v][k] = cycle + 1000;
+    mark_removal_downs[t][v][k] = port_downs;
+  endfunction
+
+  function automatic void marks_unsure();
+    for (int t = 0; t < credit_count; t++) begin
+      for (int v = 0; v < 2; v++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (mark_kind_now(t, v, k) == MARK_NONE)
+            continue;
+          mark_state[t][v][k] = MARK_MAYBE;
+          if (mark_until[t][v][k] < cycle + mark_span())
+            mark_until[t][v][k] = cycle + mark_span();
+        end
+      end
+    end
+  endfunction
+
+  function automatic void marks_reset();
+    for (int t = 0; t < credit_count; t++) begin
+      for (int v = 0; v < 2; v++) begin
+        for (int k = 0; k < 2; k++) begin
+          mark_state[t][v][k] = MARK_NONE;
+          mark_sure_until[t][v][k] = 0;
+          mark_until[t][v][k] = 0;
+          mark_removal[t][v][k] = 0;
+          mark_removal_downs[t][v][k] = 0;
+        end
+        response_sent_at[t][v] = 0;
+      end
+    end
+  endfunction
 
   function automatic void dan_clear();
     for (int t = 0; t < credit_count; t++) begin
@@ -550,7 +656,12 @@ module dar_tb;
       dan_gen[t] = 1'b0;
       dan_stamp_known[t] = 1'b0;
       dan_stamp[t] = 1'b0;
+      dan_sent_at[t] = 0;
+      dan_sent_req_time[t] = 8192;
+      dan_maybe_held[t] = 1'b0;
+      dan_forwarded[t] = 1'b0;
     end
+    marks_reset();
   end
 
   // credits are held back for a while after a clear so that no response from before it can meet a new request
@@ -574,6 +685,9 @@ module dar_tb;
 
   function automatic void dan_response(input logic [127:0] flit);
     int t;
+    int steps;
+    bit error_response;
+    bit maybe_taken;
     t = int'(credit_of(flit));
     if (!dan_busy[t]) begin
       if (cycle - dan_clear_cycle > 4)
@@ -586,6 +700,23 @@ module dar_tb;
     dan_busy[t] = 1'b0;
     dan_gen_known[t] = 1'b1;
     dan_gen[t] = ~flit[GEN_BIT];
+
+    // freed by its ERR_RSP, a forwarded request has its value marked for the real response. freed by the real
+    // response once the ERR_RSP may have been taken, the value may be marked for that ERR_RSP until it reaches
+    // the ejection check, soon after unless dan_up falls
+    error_response = ptype_of(flit) == PT_ERR_RSP;
+    if (error_response) begin
+      if (dan_forwarded[t] || dan_maybe_held[t])
+        set_mark(t, int'(flit[GEN_BIT]), KIND_REAL, dan_forwarded[t] && !dan_maybe_held[t]
+                 && response_sent_at[t][int'(flit[GEN_BIT])] < dan_sent_at[t]);
+    end else begin
+      steps = ((dan_sent_req_time[t] < req_time) ? dan_sent_req_time[t] : req_time) / 16;
+      maybe_taken = steps == 0 || cycle - dan_sent_at[t] >= 16 * (steps - 1);
+      if (maybe_taken) begin
+        set_mark(t, int'(flit[GEN_BIT]), KIND_ERROR, 1'b0);
+        mark_hit(t, int'(flit[GEN_BIT]), KIND_ERROR);
+      end
+    end
   endfunction
 
   // answers from the modelled neighbours and debug access network
@@ -839,16 +970,20 @@ module dar_tb;
       in_packet[port][v] = 1'b0;
     end
     cut_port(port);
+    port_downs++;
     if (port == PORT_DAN)
       dan_clear();
   endfunction
 
   function automatic void expect_sent(input int port, input logic vc, input send_t item);
     logic [6:0] ports;
+    logic [6:0] local_ports;
     logic [127:0] expected;
     expect_t entry;
     bit unknown;
     int t;
+    int v;
+    int stamp;
     int stream;
     unknown = 1'b0;
     expected = seal(item.aborted ? abort_tail() : item.flit);
@@ -861,25 +996,46 @@ module dar_tb;
           if (dan_busy[t])
             fail($sformatf("bench: request sent on busy credit %0d", t));
           dan_busy[t] = 1'b1;
-          // a value marked stale by a clear is skipped, so the stamp is learnt until every mark has expired
+          dan_sent_at[t] = cycle;
+          dan_sent_req_time[t] = req_time;
+          dan_maybe_held[t] = cycle < stale_until || (mark_now(t, 0) != MARK_NONE && mark_now(t, 1) != MARK_NONE);
+          // a value marked stale by a clear is skipped, so the stamp is learnt until every clear mark has expired,
+          // and also while a timeout mark may or may not be there
+          stamp = -1;
           if (dan_gen_known[t] && cycle >= stale_until) begin
-            expected = set_gen(item.flit, dan_gen[t]);
+            if (mark_now(t, int'(dan_gen[t])) == MARK_NONE)
+              stamp = int'(dan_gen[t]);
+            else if (mark_now(t, int'(dan_gen[t])) == MARK_SURE && mark_now(t, int'(!dan_gen[t])) == MARK_NONE)
+              stamp = int'(!dan_gen[t]);
+          end
+          if (stamp >= 0) begin
+            expected = set_gen(item.flit, stamp[0]);
             dan_stamp_known[t] = 1'b1;
-            dan_stamp[t] = dan_gen[t];
-            dan_gen[t] = ~dan_gen[t];
+            dan_stamp[t] = stamp[0];
+            dan_gen[t] = !stamp[0];
           end else begin
             unknown = 1'b1;
             dan_stamp_known[t] = 1'b0;
           end
         end
       end
-      // a response that finds its request credit free is late and never reaches dan_tx
+      // a response that finds its request credit free, or its value marked, is late and never reaches dan_tx
       if (is_head(item.flit) && current_ports[port][vc][PORT_DAN] && is_response(ptype_of(item.flit))
-          && !dan_busy[int'(credit_of(item.flit))])
+          && (!dan_busy[int'(credit_of(item.flit))]
+              || mark_now(int'(credit_of(item.flit)), int'(item.flit[GEN_BIT])) == MARK_SURE))
         current_ports[port][vc] = '0;
       ports = current_ports[port][vc];
+      if (is_head(item.flit) && port == PORT_DAN && is_request(ptype_of(item.flit)))
+        dan_forwarded[int'(credit_of(item.flit))] = ports != '0;
     end else
       ports = item.ports;
+    local_ports = route_ports(port, item.flit, vc, usable_now());
+    if (is_head(item.flit) && is_response(ptype_of(item.flit)) && local_ports[PORT_DAN]) begin
+      t = int'(credit_of(item.flit));
+      v = int'(item.flit[GEN_BIT]);
+      response_sent_at[t][v] = cycle;
+      mark_hit(t, v, (ptype_of(item.flit) == PT_ERR_RSP) ? KIND_ERROR : KIND_REAL);
+    end
     entry.flit = expected;
     entry.gen_unknown = unknown;
     entry.sent = cycle;
@@ -1609,6 +1765,11 @@ module dar_tb;
   task automatic cfg_write(input logic [7:0] address, input logic [31:0] data);
     logic [3:0] status;
     logic [31:0] value;
+    if (address == REG_REQ_TIME) begin
+      if (int'(data[15:0]) > req_time_high)
+        req_time_high = int'(data[15:0]);
+      marks_unsure();
+    end
     cfg_access_from(cfg_port, 1'b1, address, data, status, value);
     if (status != 4'd0)
       fail($sformatf("CFG_WR %02h: status %0d, expected 0", address, status));
@@ -1616,8 +1777,10 @@ module dar_tb;
       local_credits_dan = int'(data[7:0]);
       local_credits_trc = int'(data[15:8]);
     end
-    if (address == REG_REQ_TIME)
+    if (address == REG_REQ_TIME) begin
       req_time = int'(data[15:0]);
+      marks_unsure();
+    end
   endtask
 
   task automatic cfg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -3167,6 +3330,9 @@ module dar_tb;
         unroutable_response(blocked, yside, delay);
       end
     end
+
+    // request credits after timeouts and resets
+    test_timeouts();
   endtask
 
   // a configuration response waits in the endpoint for credits on one link while the next, for the die behind a
@@ -3319,7 +3485,9 @@ module dar_tb;
     if (!all_up())
       fail($sformatf("ports not up again after %s", lock_loss ? "lock loss" : "rst_n"));
     req_time = 8192;
+    req_time_high = 8192;
     stale_until = 0;
+    marks_reset();
     for (int p = 0; p < port_count; p++)
       if (present[p] && !sent_on_rise[p] && queued(p) > 0)
         fail($sformatf("bench: %s did not send in its first cycle up", port_name(p)));
@@ -3544,14 +3712,26 @@ module dar_tb;
   // one answer, its own response or an ERR_RSP, which after a single clear must be its own response
   localparam int REQ_TIME_CLEARS = 1024;
 
+  // a failed case leaves an answer expected and its credit busy, which would be blamed on the phases after it
+  function automatic void free_failed(input int side, input int t);
+    int stream;
+    expect_t entry;
+    dan_busy[t] = 1'b0;
+    dan_gen_known[t] = 1'b0;
+    stream = stream_index(side, 1, PORT_DAN);
+    for (int i = 0; i < expect_count[stream]; i++) begin
+      entry = expect_at(stream, i);
+      entry.cut = 1'b1;
+      expect_put(stream, i, entry);
+    end
+  endfunction
+
   task automatic stale_responses();
     int side;
     int t;
     int waited;
     int id;
     int unsigned sent;
-    int stream;
-    expect_t entry;
     logic [7:0] tag;
     logic [127:0] head;
     logic [127:0] reply;
@@ -3612,15 +3792,7 @@ module dar_tb;
       end
       settle(1000);
 
-      // a failed case leaves an answer expected and its credit busy, which would be blamed on the phases after it
-      dan_busy[t] = 1'b0;
-      dan_gen_known[t] = 1'b0;
-      stream = stream_index(side, 1, PORT_DAN);
-      for (int i = 0; i < expect_count[stream]; i++) begin
-        entry = expect_at(stream, i);
-        entry.cut = 1'b1;
-        expect_put(stream, i, entry);
-      end
+      free_failed(side, t);
     end
     answer_requests[side] = 1'b1;
     stale_count = 0;
@@ -3651,12 +3823,19 @@ module dar_tb;
 
   // a request on credit t to the neighbour at side, and the head as it left there (0 when it did not)
   task automatic stamped_request(input int side, input int t, input bit optional, output logic [127:0] head);
-    int packet;
-    int waited;
     logic [7:0] tag;
+    logic [127:0] staged;
     tag = 8'(random_word());
     tag[3:0] = 4'(t);
+    tagged_request(side, tag, optional, head, staged);
+  endtask
+
+  task automatic tagged_request(input int side, input logic [7:0] tag, input bit optional, output logic [127:0] head,
+                                output logic [127:0] staged);
+    int packet;
+    int waited;
     stage_packet(4'(neighbour_die(side)), 4'd1, 4'(die), 4'd2, PT_REQ, tag, 1, free_payload());
+    staged = staging[0];
     packet = staging_packet;
     if (optional)
       push_optional(PORT_DAN, 1'b1, staging[0], 1'b1, packet);
@@ -3858,6 +4037,198 @@ module dar_tb;
     end
   endtask
 
+  // timeout marks on one request credit, with the die to the east answering at fixed delays
+  localparam int REQ_TIME_TIMEOUTS = 256;
+  localparam int TIMEOUT_CREDIT = 6;
+  localparam int TIMEOUT_LATE_FIRST = 384;
+  localparam int TIMEOUT_LATE_SECOND = 364;
+  localparam int TIMEOUT_LATE_CLEAR = 480;
+  // an answer that should win over its credit's ERR_RSP comes 200 cycles after its request, because at this
+  // REQ_TIME the credit may expire 241 cycles after it was marked busy
+  localparam int TIMEOUT_PROMPT = 200;
+
+  function automatic logic [127:0] east_answer(input int side, input logic [127:0] head);
+    return make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(neighbour_die(side)), 4'd1, PT_RSP, head[TAG_HI:TAG_LO], 5'd1,
+                     head[FLOW_HI:FLOW_LO], head[SEQ_HI:SEQ_LO], free_payload());
+  endfunction
+
+  function automatic logic [127:0] timeout_error(input logic [127:0] head);
+    return make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(die), 4'd0, PT_ERR_RSP, head[TAG_HI:TAG_LO], 5'd1, 8'd0,
+                     head[SEQ_HI:SEQ_LO], {4'd3, PT_REQ, 52'd0});
+  endfunction
+
+  // a request that must leave with the given seq[0] (any when stamp is -1), or be dropped whole. head is the
+  // request as it left, or as the router should have stamped it
+  task automatic timeout_request(input int side, input logic [7:0] tag, input bit forwarded, input int stamp,
+                                 output logic [127:0] head, output int unsigned sent);
+    logic [127:0] seen;
+    logic [127:0] staged;
+    request_seen[side] = '0;
+    tagged_request(side, tag, !forwarded, seen, staged);
+    sent = sent_cycle_of.exists(int'(packet_count)) ? sent_cycle_of[int'(packet_count)] : cycle;
+    if (request_seen[side][TAG_HI:TAG_LO] == tag && seen == '0)
+      seen = request_seen[side];
+    head = staged;
+    head[GEN_BIT] = stamp[0];
+    if (seen != '0)
+      head = seen;
+    if (forwarded && seen == '0)
+      fail($sformatf("timeouts: request %02h did not leave on %s_tx", tag, port_name(side)));
+    else if (!forwarded && seen != '0)
+      fail($sformatf("timeouts: request %02h left on %s_tx with seq[0] %0d, it must be dropped whole", tag,
+           port_name(side), seen[GEN_BIT]));
+    else if (forwarded && stamp >= 0 && seen[GEN_BIT] != stamp[0])
+      fail($sformatf("timeouts: request %02h left on %s_tx with seq[0] %0d, expected %0d", tag, port_name(side),
+           seen[GEN_BIT], stamp));
+  endtask
+
+  task automatic timeout_counts(input int late, input int dropped, input int timeouts, input string what);
+    cfg_expect(REG_LATE_COUNT, 32'(late), what);
+    cfg_expect(REG_DROP_COUNT_L, 32'(dropped), what);
+    cfg_expect(REG_TIMEOUT_COUNT, 32'(timeouts), what);
+    cfg_write(REG_LATE_COUNT, 32'd0);
+    cfg_write(REG_DROP_COUNT_L, 32'd0);
+    cfg_write(REG_TIMEOUT_COUNT, 32'd0);
+  endtask
+
+  task automatic test_timeouts();
+    int side;
+    int t;
+    int id;
+    int g;
+    int unsigned sent;
+    int unsigned first_sent;
+    int unsigned late_due;
+    logic [127:0] head;
+    logic [127:0] late;
+    logic [127:0] error;
+    logic [127:0] flits [16];
+    side = PORT_E;
+    t = TIMEOUT_CREDIT;
+    if (!present[side] || !present[PORT_W] || neighbour_die(side) != 6) begin
+      fail("timeouts: the run needs die 5, with die 6 to the east");
+      return;
+    end
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_TIMEOUTS));
+    cfg_write(REG_LATE_COUNT, 32'd0);
+    cfg_write(REG_DROP_COUNT_L, 32'd0);
+    cfg_write(REG_TIMEOUT_COUNT, 32'd0);
+    timeout_counts(0, 0, 0, "timeouts: before the first request");
+    answer_requests[side] = 1'b0;
+
+    // marks left by earlier traffic expire within the epoch in progress, of up to 2 x 8192 + 1 cycles, and the
+    // next one
+    wait_cycles(2 * 8192 + 1 + 2 * (2 * REQ_TIME_TIMEOUTS + 1) + 100);
+
+    $display("timeouts: a late response after its credit was freed by the ERR_RSP");
+    timeout_request(side, {4'h1, 4'(t)}, 1'b1, -1, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    late = east_answer(side, head);
+    stale[stale_count] = seal(late);
+    stale_count++;
+    late_due = first_sent + TIMEOUT_LATE_FIRST;
+    schedule_at(side, late_due, late, 1'b0);
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 16");
+
+    timeout_request(side, {4'h2, 4'(t)}, 1'b1, 1 - g, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 26 got no response on dan_tx");
+
+    // the value of 16 stays marked until its late response comes, so 36 takes the other value again
+    timeout_request(side, {4'h3, 4'(t)}, 1'b1, 1 - g, head, sent);
+    if (sent + 20 > late_due || sent + TIMEOUT_PROMPT < late_due + 20)
+      fail("bench: the late response to 16 does not fall while 36 is busy");
+    schedule_at(side, sent + TIMEOUT_PROMPT, east_answer(side, head), 1'b1);
+    wait_free(t, TIMEOUT_PROMPT + 200);
+    if (dan_busy[t])
+      fail("timeouts: request 36 got no response on dan_tx");
+    settle(1000);
+    timeout_counts(1, 0, 1, "timeouts: late response to 16");
+    if (dan_busy[t])
+      free_failed(side, t);
+
+    $display("timeouts: both values marked, by a dan_up reset and by a timeout");
+    timeout_request(side, {4'h1, 4'(t)}, 1'b1, g, head, sent);
+    dan_down();
+
+    timeout_request(side, {4'h2, 4'(t)}, 1'b1, 1 - g, head, sent);
+    late = east_answer(side, head);
+    stale[stale_count] = seal(late);
+    stale_count++;
+    late_due = sent + TIMEOUT_LATE_SECOND;
+    schedule_at(side, late_due, late, 1'b0);
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 26");
+
+    // 36 finds one value marked by the clear and the other by the timeout of 26, so it is dropped with the
+    // value of 26, and its ERR_RSP waits until the late response to 26 has removed that mark
+    timeout_request(side, {4'h3, 4'(t)}, 1'b0, 1 - g, head, sent);
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, 2 * REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 36, which was dropped");
+    if (responses[id].matched && responses[id].cycle < late_due)
+      fail($sformatf("timeouts: ERR_RSP for 36 at cycle %0d, before the late response to 26 at cycle %0d", responses[id].cycle,
+           late_due));
+    if (dan_busy[t])
+      fail("timeouts: credit 6 still busy after the ERR_RSP for 36");
+
+    // nothing more may come for credit 6
+    wait_cycles(2 * REQ_TIME_TIMEOUTS);
+    settle(1000);
+    timeout_counts(1, 1, 2, "timeouts: both values marked");
+
+    // the ERR_RSP waits at the endpoint behind a packet from the west that locks the control output to dan_tx,
+    // which a dan_up reset leaves locked
+    $display("timeouts: an ERR_RSP taken before a dan_up reset reaches dan_tx after it");
+    answer_requests[PORT_DAN] = 1'b0;
+    timeout_request(side, {4'h4, 4'(t)}, 1'b1, -1, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    late = east_answer(side, head);
+    error = timeout_error(head);
+    stale[stale_count] = seal(late);
+    stale_count++;
+    stale[stale_count] = seal(error);
+    stale_count++;
+    late_due = first_sent + TIMEOUT_LATE_CLEAR;
+    schedule_at(side, late_due, late, 1'b0);
+    stage_packet(4'(die), 4'd2, 4'(neighbour_die(PORT_W)), 4'd1, PT_REQ, 8'h5A, 16, free_payload());
+    flits = staging;
+    push_to(PORT_W, 1'b1, flits[0], PORT_DAN);
+    push_to(PORT_W, 1'b1, flits[1], PORT_DAN);
+    while (cycle < first_sent + REQ_TIME_TIMEOUTS + 40)
+      @(posedge clk);
+    if (!dan_busy[t])
+      fail("timeouts: credit 6 freed while its ERR_RSP should wait behind the locked output");
+    dan_down();
+    for (int i = 2; i < 16; i++)
+      push_to(PORT_W, 1'b1, flits[i], -1);
+    wait_cycles(20);
+
+    // the old value stays marked for the real response, so both requests after the reset take the other one
+    timeout_request(side, {4'h5, 4'(t)}, 1'b1, 1 - g, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 56 got no response on dan_tx");
+    timeout_request(side, {4'h6, 4'(t)}, 1'b1, 1 - g, head, sent);
+    if (sent + 20 > late_due)
+      fail("bench: the late response to 46 does not fall while 66 is busy");
+    schedule_at(side, late_due + 40, east_answer(side, head), 1'b1);
+    wait_free(t, late_due + 200 - cycle);
+    if (dan_busy[t])
+      fail("timeouts: request 66 got no response on dan_tx");
+    settle(1000);
+    timeout_counts(2, 0, 1, "timeouts: ERR_RSP after a dan_up reset");
+    if (dan_busy[t])
+      free_failed(side, t);
+    answer_requests[PORT_DAN] = 1'b1;
+    answer_requests[side] = 1'b1;
+    stale_count = 0;
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
+  endtask
+
   // random mixed traffic
   task automatic test_random();
     halt_t halt;
@@ -3940,6 +4311,7 @@ module dar_tb;
       "links": test_links();
       "broadcast": test_broadcast();
       "config": test_config();
+      "timeouts": test_timeouts();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
