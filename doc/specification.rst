@@ -418,7 +418,9 @@ it. The local port keeps a table of the 16 credits:
   ERR_RSP has the value marked for that ERR_RSP. A response that carries a
   value marked for its own kind removes that mark, and any response that
   carries a stale value is dropped as late. The router counts epochs of
-  ``2 * REQ_TIME + 1`` cycles, and a mark set when a credit is freed expires
+  ``2 * REQ_TIME + 1`` cycles, with ``REQ_TIME`` as it stands when the epoch
+  starts and the first epoch starting as ``rst_n`` is released, and a mark
+  set when a credit is freed expires
   at the end of the epoch after the one in which it was set, so it lasts at
   least ``2 * REQ_TIME + 1`` cycles. These marks are kept through a clear.
 - One generation bit tells a late response from the current one only while no

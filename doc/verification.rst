@@ -175,17 +175,19 @@ Plusargs                   Checks
                            Last, a CFG_RSP waits for the control credits of an X link while the response to a read from the die behind a Y
                            link is chosen behind it, and that Y link goes down 2 or 10 cycles before the credits return. The second response
                            must be dropped, and the endpoint must go on answering. Then the cases of ``+test=timeouts``.
-``+test=timeouts``         At die 5 with REQ_TIME 256, requests on credit 6 to die 6, answered at fixed delays, once the marks of earlier
-                           traffic have expired. A response that arrives after its credit's ERR_RSP, while a later request on that credit
-                           is busy, must be dropped and counted as late, and the later requests must take the other ``seq[0]`` value and
-                           get their own responses. Then a ``dan_up`` reset and a timeout mark both values, so the next request is dropped
-                           whole and answered only by its ERR_RSP, after the late response to the request before it. Last, an ERR_RSP
-                           that the endpoint has taken waits behind a packet that locks the control output to ``dan_tx`` while
-                           ``dan_up`` falls and returns, and must be dropped once it comes. The two requests after the reset must both
-                           take the other value, and the real response to the timed-out request, sent within twice REQ_TIME of it while
-                           the second is busy, must be dropped. Every request gets exactly one answer, and ``LATE_COUNT``,
-                           ``DROP_COUNT_L`` and ``TIMEOUT_COUNT`` are read. The sign-off runs have no line of their own for it, since
-                           ``+test=config`` ends with these cases.
+``+test=timeouts``         At die 5, after a ``rst_n`` with the ports idle and with REQ_TIME 256, requests on credit 6 to die 6, answered at
+                           fixed delays. A response that arrives after its credit's ERR_RSP, while a later request on that credit is busy,
+                           must be dropped and counted as late, and the later requests must take the other ``seq[0]`` value and get their own
+                           responses. This runs twice, with the ERR_RSP at ``dan_tx`` at most 16 cycles before the end of an epoch with bit 1
+                           and then of one with bit 0, timed from the ``rst_n`` and from the ERR_RSP of an unanswered request on credit 7,
+                           and the third request goes out in the next epoch. Then a ``dan_up`` reset and a timeout mark both values, so the
+                           next request is dropped whole and answered only by its ERR_RSP, after the late response to the request before it.
+                           Last, an ERR_RSP that the endpoint has taken waits behind a packet that locks the control output to ``dan_tx``
+                           while ``dan_up`` falls and returns, and must be dropped once it comes. The two requests after the reset must both
+                           take the other value, and the real response to the timed-out request, sent within twice REQ_TIME of it while the
+                           second is busy, must be dropped. Every request gets exactly one answer, and ``LATE_COUNT``, ``DROP_COUNT_L`` and
+                           ``TIMEOUT_COUNT`` are read. The sign-off runs have no line of their own for it, since ``+test=config`` ends with
+                           these cases.
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check
@@ -255,8 +257,9 @@ The table gives the runs of the sign-off configuration on the current RTL, from
 ``signoff run signoff/dar_top.toml --only lock,design,bench,mutants,coverage``,
 which passes (run "mends, function", ``runs/mends.rst``). All twelve runs
 take about 10 s of wall time together in the RTL simulation on this machine
-(run "mends, mutant 104"), within the 40 s that sign-off allows. In each run but ``test=resets`` the reset gate
-closes once, at the start, with 978 samples while it is closed.
+(run "mends, mutant 104"), within the 40 s that sign-off allows. In each run but ``test=resets`` and
+``test=config`` the reset gate closes once, at the start, with 978 samples while it is closed. In
+``test=config`` it closes a second time, at the ``rst_n`` before the timeout cases (1,929 samples in all).
 
 ========================== ======= ================================================================================
 Run                        Result  Figures

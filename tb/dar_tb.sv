@@ -4046,6 +4046,8 @@ module dar_tb;
   // an answer that should win over its credit's ERR_RSP comes 200 cycles after its request, because at this
   // REQ_TIME the credit may expire 241 cycles after it was marked busy
   localparam int TIMEOUT_PROMPT = 200;
+  // the router's first edge out of reset comes this many cycles after the reset gate opens
+  localparam int EPOCH_DELAY = 4;
 
   function automatic logic [127:0] east_answer(input int side, input logic [127:0] head);
     return make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(neighbour_die(side)), 4'd1, PT_RSP, head[TAG_HI:TAG_LO], 5'd1,
@@ -4091,6 +4093,103 @@ module dar_tb;
     cfg_write(REG_TIMEOUT_COUNT, 32'd0);
   endtask
 
+  // rst_n with the ports idle, so that the epochs of the timeout marks start at a known cycle
+  task automatic restart_router(output int unsigned start);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1'b0;
+    repeat (5) @(posedge ref_clk);
+    local_credits_dan = 8;
+    local_credits_trc = 8;
+    rst_n = 1'b1;
+    do
+      @(posedge clk);
+    while (gate_closed);
+    start = cycle;
+    wait_all_up(2000, "timeouts: rst_n");
+    req_time = 8192;
+    req_time_high = 8192;
+    stale_until = 0;
+    marks_reset();
+  endtask
+
+  // last cycle of an epoch, numbered from 1 at rst_n. the first has bit 1 and lasts 2 x 8192 + 1 cycles, since
+  // REQ_TIME is written after it starts, and the bits alternate from there
+  function automatic int unsigned epoch_end(input int unsigned start, input int number);
+    return start + EPOCH_DELAY + 2 * 8192 + 1 + (number - 1) * (2 * REQ_TIME_TIMEOUTS + 1);
+  endfunction
+
+  // a late response after its credit was freed by the ERR_RSP a few cycles before the end of an epoch with the
+  // given bit. ERR_RSPs come on a grid of 16 cycles, so the request is pushed a whole number of steps from the
+  // one that measured the grid, and lands at most 16 cycles before the end
+  task automatic late_after_epoch(input int epoch_bit, input logic [3:0] first_tag, input int unsigned start,
+                                  input int unsigned grid_push, input int unsigned grid_latency, output int g);
+    int side;
+    int t;
+    int id;
+    int number;
+    int unsigned last;
+    int unsigned push;
+    int unsigned sent;
+    int unsigned first_sent;
+    int unsigned late_due;
+    logic [127:0] head;
+    logic [127:0] late;
+    string first;
+    string second;
+    string third;
+    side = PORT_E;
+    t = TIMEOUT_CREDIT;
+    first = $sformatf("%02h", {first_tag, 4'(t)});
+    second = $sformatf("%02h", {first_tag + 4'd1, 4'(t)});
+    third = $sformatf("%02h", {first_tag + 4'd2, 4'(t)});
+    number = 2 - epoch_bit;
+    while (epoch_end(start, number) < cycle + grid_latency + 100)
+      number += 2;
+    last = epoch_end(start, number);
+    push = grid_push + 16 * ((last - 1 - grid_latency - grid_push) / 16);
+    $display("timeouts: a late response after its credit was freed by the ERR_RSP in an epoch with bit %0d, which ends at cycle %0d",
+             epoch_bit, last);
+    while (cycle < push)
+      @(posedge clk);
+    timeout_request(side, {first_tag, 4'(t)}, 1'b1, -1, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    late = east_answer(side, head);
+    stale[stale_count] = seal(late);
+    stale_count++;
+    late_due = first_sent + TIMEOUT_LATE_FIRST;
+    schedule_at(side, late_due, late, 1'b0);
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, {"ERR_RSP for request ", first});
+    if (responses[id].matched && responses[id].cycle >= last)
+      fail($sformatf("bench: ERR_RSP for %s at cycle %0d, after the epoch that ends at cycle %0d", first,
+           responses[id].cycle, last));
+    else if (responses[id].matched)
+      $display("timeouts: ERR_RSP for %s at cycle %0d, %0d cycles before the end of the epoch", first,
+               responses[id].cycle, last - responses[id].cycle);
+
+    timeout_request(side, {first_tag + 4'd1, 4'(t)}, 1'b1, 1 - g, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail({"timeouts: request ", second, " got no response on dan_tx"});
+
+    // the value of the first request stays marked into the next epoch, until its late response comes
+    while (cycle <= last)
+      @(posedge clk);
+    timeout_request(side, {first_tag + 4'd2, 4'(t)}, 1'b1, 1 - g, head, sent);
+    if (sent + 20 > late_due || sent + TIMEOUT_PROMPT < late_due + 20)
+      fail({"bench: the late response to ", first, " does not fall while ", third, " is busy"});
+    schedule_at(side, sent + TIMEOUT_PROMPT, east_answer(side, head), 1'b1);
+    wait_free(t, TIMEOUT_PROMPT + 200);
+    if (dan_busy[t])
+      fail({"timeouts: request ", third, " got no response on dan_tx"});
+    settle(1000);
+    timeout_counts(1, 0, 1, {"timeouts: late response to ", first});
+    if (dan_busy[t])
+      free_failed(side, t);
+  endtask
+
   task automatic test_timeouts();
     int side;
     int t;
@@ -4099,6 +4198,9 @@ module dar_tb;
     int unsigned sent;
     int unsigned first_sent;
     int unsigned late_due;
+    int unsigned start;
+    int unsigned grid_push;
+    int unsigned grid_latency;
     logic [127:0] head;
     logic [127:0] late;
     logic [127:0] error;
@@ -4109,46 +4211,24 @@ module dar_tb;
       fail("timeouts: the run needs die 5, with die 6 to the east");
       return;
     end
+
+    // rst_n clears the marks of earlier traffic
+    settle(1000);
+    restart_router(start);
     cfg_write(REG_REQ_TIME, 32'(REQ_TIME_TIMEOUTS));
-    cfg_write(REG_LATE_COUNT, 32'd0);
-    cfg_write(REG_DROP_COUNT_L, 32'd0);
-    cfg_write(REG_TIMEOUT_COUNT, 32'd0);
     timeout_counts(0, 0, 0, "timeouts: before the first request");
     answer_requests[side] = 1'b0;
 
-    // marks left by earlier traffic expire within the epoch in progress, of up to 2 x 8192 + 1 cycles, and the
-    // next one
-    wait_cycles(2 * 8192 + 1 + 2 * (2 * REQ_TIME_TIMEOUTS + 1) + 100);
-
-    $display("timeouts: a late response after its credit was freed by the ERR_RSP");
-    timeout_request(side, {4'h1, 4'(t)}, 1'b1, -1, head, first_sent);
-    g = int'(head[GEN_BIT]);
-    late = east_answer(side, head);
-    stale[stale_count] = seal(late);
-    stale_count++;
-    late_due = first_sent + TIMEOUT_LATE_FIRST;
-    schedule_at(side, late_due, late, 1'b0);
+    // grid of the ERR_RSPs, from an unanswered request on the next credit
+    grid_push = cycle;
+    timeout_request(side, {4'h0, 4'(t + 1)}, 1'b1, -1, head, sent);
     id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 16");
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 07");
+    grid_latency = responses[id].cycle - grid_push;
+    timeout_counts(0, 0, 1, "timeouts: request 07");
 
-    timeout_request(side, {4'h2, 4'(t)}, 1'b1, 1 - g, head, sent);
-    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
-    wait_free(t, 100);
-    if (dan_busy[t])
-      fail("timeouts: request 26 got no response on dan_tx");
-
-    // the value of 16 stays marked until its late response comes, so 36 takes the other value again
-    timeout_request(side, {4'h3, 4'(t)}, 1'b1, 1 - g, head, sent);
-    if (sent + 20 > late_due || sent + TIMEOUT_PROMPT < late_due + 20)
-      fail("bench: the late response to 16 does not fall while 36 is busy");
-    schedule_at(side, sent + TIMEOUT_PROMPT, east_answer(side, head), 1'b1);
-    wait_free(t, TIMEOUT_PROMPT + 200);
-    if (dan_busy[t])
-      fail("timeouts: request 36 got no response on dan_tx");
-    settle(1000);
-    timeout_counts(1, 0, 1, "timeouts: late response to 16");
-    if (dan_busy[t])
-      free_failed(side, t);
+    late_after_epoch(1, 4'h1, start, grid_push, grid_latency, g);
+    late_after_epoch(0, 4'h7, start, grid_push, grid_latency, g);
 
     $display("timeouts: both values marked, by a dan_up reset and by a timeout");
     timeout_request(side, {4'h1, 4'(t)}, 1'b1, g, head, sent);
