@@ -301,14 +301,14 @@ partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
 figures are from ``signoff run CONFIG --only lock,design,bench,mutants,coverage``
-on the current RTL and bench, for each level (run "mends, function", with
+on the current RTL and bench, for each level (run "marks, function", with
 ``-D variant=ns`` and ``-D variant=ew`` for the partition). A mutant that
 hangs a run counts as caught.
 
 =============== ============= =============== ================= =============================
 Level           All modules   Control logic   Needed            First draw on this RTL
 =============== ============= =============== ================= =============================
-``dar_top``     29 of 30      19 of 20        26 and 14         29 of 30 and 18 of 20
+``dar_top``     28 of 30      18 of 20        26 and 14         29 of 30 and 18 of 20
 ``dar_link_ns`` 29 of 30      20 of 20        26 and 14         29 of 30 and 20 of 20
 ``dar_link_ew`` 29 of 30      20 of 20        26 and 14         30 of 30 and 20 of 20
 =============== ============= =============== ================= =============================
@@ -317,7 +317,10 @@ The first draw on this RTL ran on the bench before its test of the stale
 marks' expiry (run "mends, first draw", ``runs/mends.rst``). There
 ``dar_link_ew`` caught the control queue's ``direct`` mutant, which survives
 in ``dar_link_ns`` in both draws and in ``dar_link_ew`` in run "mends,
-function"; why the two draws differ there was not traced.
+function"; why the two draws differ there was not traced. For the top, the
+first draw on the request table's marks is run "marks, first draw", on the
+bench before its epoch cases. It caught mutant 5 (below), which the bench
+with those cases, which restart the router before them, no longer catches.
 
 The mutants below survived the bench at some earlier draw and are now caught.
 
@@ -359,7 +362,7 @@ top         ``dar_req_table.sv:137``, expiry of the stale marks    ``test=resets
 =========== ====================================================== =================== ==========================================
 
 The remaining survivors change nothing that the specification or the interface
-description defines.
+description defines, except the one on ``epoch_time``, which the bench misses.
 
 =========== ====================================================== ==============================================================
 Level       Mutant                                                 Reason it survives
@@ -377,6 +380,17 @@ top         ``dar_credit_counter.sv:38``, reset of                 The flag is a
                                                                    own reset, which starts in the same cycle as the switch's and
                                                                    lasts at least until ``ready`` has risen again. The mutant
                                                                    therefore changes no reachable state.
+top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    A miss of the bench. The mutant moves every epoch's end 16
+            reset value held at 1                                  cycles later. The timeout cases free a credit 8 to 11 cycles
+                                                                   before an epoch's end and check a mark's life only to within
+                                                                   that shift, so no case checks the epoch's end to the cycle.
+top         ``dar_req_table.sv:217``, reset of ``mark_epoch``      The epoch bit of a mark is read only at an epoch's end, and
+                                                                   then only to clear a timeout mark. Every timeout mark is
+                                                                   cleared by ``rst_n`` and is set after it together with its
+                                                                   epoch bit, so the bit's reset value is never read. The
+                                                                   timeout cases catch a mark whose bit is held at 0 (a mark set
+                                                                   in an epoch with bit 1 then expires with that epoch), but not
+                                                                   this mutant.
 partition   ``dar_vc_queues.sv:159``, control ``direct``           A control flit that finds its queue empty but cannot bypass,
                                                                    because the trace channel takes the output register or no skid
                                                                    credit is left, goes through the SRAM instead of straight into
