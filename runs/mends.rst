@@ -295,6 +295,110 @@ largest size needs its loads split, which the stage does not do. The build
 stopped there, so the top's final stage, GDS and sign-off were not run on
 these routes.
 
+Request table marks
+-------------------
+
+A request that timed out leaves its credit free once the ERR_RSP has gone
+out, while its real response may still come. With one generation bit the
+request after next on the credit carried the same value again, so that late
+response completed it; after a ``dan_up`` clear the next request already
+took it, since the clear's mark sent every request to the other value. The
+request table now marks a value for each kind of message that may still
+carry it: the real response, when the ERR_RSP frees a credit whose request
+left the die, and the ERR_RSP, when the real response frees the credit
+after the endpoint took it. Marks set when a credit is freed expire at the
+end of the epoch after their own (epochs of ``2 * REQ_TIME + 1`` cycles);
+a clear marks both kinds and keeps its own expiry. The local egress tells
+an ERR_RSP at the ejection check (``match_error``), and the dan ingress's
+drop event tells a request that did not leave.
+
+A first mend (c4437f0) marked one value for either kind and every request
+freed after its ERR_RSP was taken. On it the bench's ``test=links`` failed
+(run "marks, first mend"): every request that the route drops takes credit
+4, the first two ERR_RSPs marked both values, and the third request was
+held until cycle 16,807, past the bench's 3,000-cycle bound. The same run
+found that an ERR_RSP taken before a clear removed the clear's only mark
+when it reached the check, which let the real response complete the request
+after next. The per-kind marks (fcdfdcd) mend both.
+
+The timeout cases of the bench (``test=timeouts``, also run at the end of
+``test=config``) are a late response after its ERR_RSP with no reset, the
+same after a ``dan_up`` reset, an ERR_RSP held behind a locked output
+across a ``dan_up`` reset, and a late response after an ERR_RSP that frees
+its credit 8 to 11 cycles before an epoch ends, at both epoch bits.
+
+============================= ================================================================
+Run                           Result
+============================= ================================================================
+marks, bench before           the timeout cases on 1ea787f's request table, local egress and
+                              local port: ``test=timeouts`` 21 errors and ``test=config`` 17,
+                              a request leaving with the marked value (``request 36 left on
+                              lnk_e_tx with seq[0] 0, expected 1``) and the late response
+                              delivered on ``dan_tx``
+marks, bench                  all 12 lines of ``tb/runs.txt`` pass on fcdfdcd; the epoch cases
+                              (035fb18) fail on a copy whose ``mark_epoch`` is held at 0 (13
+                              errors) and pass on the RTL
+marks, first draw             ``signoff run signoff/dar_top.toml --only
+                              lock,design,bench,mutants,coverage`` on 6f1fa66: pass, mutants 29
+                              of 30 and 18 of 20, a new survivor (reset of ``mark_epoch``)
+marks, function               the same on the top at 035fb18 and on both partitions: pass;
+                              top 28 of 30 and 18 of 20 (the reset of ``epoch_time``'s bit 4
+                              survives the epoch cases), partitions 29 of 30 and 20 of 20;
+                              coverage of the top 99.5% of lines and 99.2% of branches
+============================= ================================================================
+
+Slew repair, load split
+-----------------------
+
+The slew repair now splits the loads of a driver that stays over its bound
+at the largest size of its family: the half of its loads farther from it,
+along the longer side of their box, moves to a new buffer at that half's
+centre, up to 8 buffers. Run "slew split, repair session" is the repair's
+session alone on a copy of the fourth build's ``5_eco.odb`` at 3 threads:
+it split 56 of the 113 loads of ``u_local/u_trace_queue/place14846`` onto
+``split_buffer23830`` (``BUFx10``) and read no pin over a limit in that
+session, with setup -13.6 ps and hold +4.3 ps unchanged. Its routing session
+was stopped at 14.2 GB, so the split was not checked on routes there. The
+fifth build below has no driver over its bound at the largest size, so the
+split has not run in ``make``.
+
+Top, fifth build
+----------------
+
+Run "mends, fifth build" is ``make build/dar_top/6_final.gds`` at fcdfdcd (the
+top only; the partitions' netlists came out of synthesis unchanged and were
+not rebuilt), at 12 threads, started at 06:15 UTC. A build of c4437f0 had
+reached global routing when the first mend was replaced, and was stopped.
+
+=====  =========  ===========  =======  =======  ==========================================
+Stage  Setup SS   TNS          Hold SS  Hold FF  Notes
+=====  =========  ===========  =======  =======  ==========================================
+dpl    -0.6 ps    -1.2 ps      -        -        67,483 cells, utilization 76.0%
+cts    -48.1 ps   -201.4 ps    -4.1     -9.3     77,427 cells, utilization 79.8%; 5,072 hold
+                                                 buffers, hold repair stopped short
+grt    -83.2 ps   -9,487.5 ps  -15.3    -12.4    49 units of overflow
+route  -          -            -        -        40 minutes, 26,902 violations after the
+                                                 first pass, 1 after the 16th
+eco    -63.2 ps   -294.6 ps    -10.1    -8.1     three rounds: -63.1, -63.1, -63.2 ps
+=====  =========  ===========  =======  =======  ==========================================
+
+The northeast mouth held 49 units of overflow, against 215 in the fourth
+build, but the merge table straddles it more than before (x 115 to 155 um,
+y 135 to 180 um, its median at the mouth) and 527 nets cross into the
+northeast notch, 296 of them its own. The worst path after the tree and
+after the last repair runs from ``scan_in[8..11]`` to the south
+partition's scan inputs (-63.2 ps), a path that sign-off's func mode holds
+false by case analysis on ``scan_en``; the flow's func constraints leave
+``scan_en`` free. Behind it: the crossbar skid buffers' ``next_slot`` through
+the merge table to the endpoint's ``build_next`` (-93.4 ps on the routes
+before the repair, -26.6 ps after, 12 endpoints; an 18-load buffer's wire
+into the merge table took 214 ps), the new marks to the busy flags' pick
+(-13.6 ps, 12 endpoints) and ``lnk_w_up`` to the west partition (-3.3 ps).
+The repair's rebuffering failed on the routes (RSZ-0075, ``makeBufferedNet
+failed``), and its three rounds sized 308, 62 and 25 cells and added 612, 25
+and 7 hold buffers; setup did not move after the first. Hold stayed at
+-10.1 ps at SS and -8.1 ps at FF (RSZ-0064).
+
 CI
 --
 
