@@ -181,6 +181,8 @@ mends, fifth build               dar_top      cts    -48.1 ps   -201.4 ps    -9.
 mends, fifth build               dar_top      grt    -83.2 ps   -9,487.5 ps  -12.4   49        -       77,630         79.9%
 mends, fifth build               dar_top      route  -          -            -       -         1       77,630         79.9%
 mends, fifth build               dar_top      eco    -63.2 ps   -294.6 ps    -8.1    -         1       78,305         80.0%
+mends, fifth build               dar_top      drive  -63.2 ps   -            -8.1    -         1       78,305         80.0%
+mends, fifth build, sign-off     dar_top      final  -55.9 ps   -269.3 ps    -38.6   -         1       78,305         80.0%
 slew split, repair session       dar_top      drive  -13.6 ps   -            +4.3    -         -       76,197         -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 

@@ -399,6 +399,53 @@ failed``), and its three rounds sized 308, 62 and 25 cells and added 612, 25
 and 7 hold buffers; setup did not move after the first. Hold stayed at
 -10.1 ps at SS and -8.1 ps at FF (RSZ-0064).
 
+The slew repair on these routes sized 4 drivers (a hold buffer and three
+crossbar inverters), needed no split, and its check read 0 pins over a slew
+or capacitance limit, setup -63.2 ps and hold -10.1 ps on its routes. The
+final stage and the GDS followed (10:05 UTC).
+
+Run "mends, fifth build, sign-off" is ``signoff run signoff/dar_top.toml -j
+12 --only`` every check but ``drc`` and the function checks (run "marks,
+function" holds those), so it gives no verdict:
+
+============ ===========================================================================
+Check        Result
+============ ===========================================================================
+slack        setup at SS in func -55.9 ps on 17 endpoints (``scan_in[9]`` to
+             ``u_link_s/scan_in[1]``; the skid buffers' ``next_slot`` to
+             ``u_endpoint/build_next`` -26.6 ps; ``cfg_enable`` to ``lnk_w_ready``
+             -5.5 ps); output hold of the link outputs -55.7 ps at SS, -44.5 ps at TT
+             and -38.6 ps at FF in func (416 to 484 of 818 endpoints), -23.8 ps in shift
+routing      1 violation: M2 spacing between ``u_link_e`` and
+             ``u_endpoint/u_merge/_00681_`` at x 150.618, y 149.967 um
+gatesim      ``test=config`` fails on the synthesized and the final netlist at every
+             seed: in the case with both values of credit 6 marked, request 36
+             leaves on ``lnk_e_tx`` with ``seq[0]`` 1 (cycle 25,525) where it must be
+             dropped whole; the other 22 runs pass
+electrical   12 of 13; only ``port_buffers`` (the ``tool:`` row, 1,064 ports)
+parasitics   1,064 of 79,559 loaded nets without parasitics (the ``tool:`` row)
+passed       lock, placement, size, design, grid, structure, equiv, crossings, macros,
+             corners, rtl, power, ir, lvs
+============ ===========================================================================
+
+The output hold misses are new with the budgets counted from the edge at
+``dbg_clk_out``: that edge stands at 525.7 ps at SS, at the top registers'
+mean, and the south partition's clock pin at 196.5 ps, so a partition output
+that runs straight to a port (``lnk_s_tx_flit[126]``, 268.7 ps of
+clock-to-output in the partition's view) arrives 55.7 ps before it. The
+scan input miss is the wire from the port buffer ``input586`` at the top
+edge to the south partition (249.6 ps of slew at the pin), which the last
+repair did not rebuffer. The routing violation is a merge-table cell that
+legalisation placed against the east partition's edge in the northeast
+mouth. Why the netlists fail the timeout case that the RTL passes, while
+the equivalence checks pass, is not traced.
+
+Next, on this evidence: keep the merge table out of the mouth (its own box,
+as the busy flags have), aim the partitions' clock pins, or the port buffer
+of ``dbg_clk_out``, so that the outputs that run straight to ports meet hold
+against that edge, buffer the ``scan_in`` wires along their way, and trace
+the gate-level failure.
+
 CI
 --
 

@@ -128,15 +128,15 @@ the flow (`runs/mends.rst`):
 | Item | Figure | Run |
 |---|---|---|
 | Bench on release 1.3's RTL | 5 of 12 runs fail, each on a new test | "mends, bench before" |
-| Bench, coverage and mutants | pass at every level; mutants top 29 of 30 and 19 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.1% of branches, partitions 100% and 99.3% | "mends, function" |
+| Bench, coverage and mutants | pass at every level; mutants top 28 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3% | "marks, function" |
 | `dar_link_ns` | SIGNOFF PASS, 28 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "mends, partitions sign-off" (`runs/mends_partitions.txt`) |
 | `dar_link_ew` | SIGNOFF PASS, 28 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "mends, partitions sign-off" |
-| `dar_top` | routed and through the last repair (3 rounds); the slew repair fails its check (29 loads of `u_local/u_trace_queue/place14846`, a `BUFx10`, over the 320 ps limit at SS by up to 13.0 ps; setup -13.2 ps and hold +3.7 ps on its routes), so final stage and GDS not run; after the last repair: setup -13.6 ps at SS (TNS -131.0 ps; 192 endpoints in the merge table, 12 from the skid buffers to the endpoint's `build_next`, 4 from `scan_in` to `u_link_s`) and hold +4.3 ps at FF on the flow's extraction; 2 router violations (spacing to the east partition's obstruction at its northwest corner); global route 215 units of overflow at the northeast mouth (`doc/images/dar_top_congestion.png`); 75,214 cells at global route, utilization 79.2% | "mends, fourth build" (`runs/mends.rst`) |
+| `dar_top` | routed to GDS; sign-off without drc (no verdict): setup at SS in func -55.9 ps on 17 endpoints (`scan_in` to `u_link_s`'s scan inputs, the skid buffers' `next_slot` through the merge table to the endpoint's `build_next` -26.6 ps, `cfg_enable` to `lnk_w_ready` -5.5 ps); output hold of the link outputs that the partitions drive straight to ports -55.7 ps at SS, -38.6 ps at FF in func, -23.8 ps in shift; gate-level simulation fails `test=config` on both netlists (a timeout case); slew and capacitance pass; IR drop, power, LVS, equivalence, crossings pass; 78,305 cells, utilization 80.0%; 1 routing violation (M2 spacing between a merge-table cell and the east partition) and 49 units of global-route overflow | "mends, fifth build" and "mends, fifth build, sign-off" (`runs/mends.rst`) |
 | `.ci/run` on a clean clone of c8941b5, empty HOME | 18 passed, 0 failed, 906 s with the top's slew repair beside it for its first minutes | "mends, CI 2" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
-Not run on the current commit: `make signoff`, the top's final stage, GDS
-and sign-off, flat timing, the own checks on final layouts and
+Not run on the current commit: `make signoff`, the top's DRC and a full
+sign-off run, flat timing, the own checks on final layouts and
 their broken inputs (the new `gate-held` input of flat timing included; run
 alone on `dar_link_ns` it stops for the missing top netlist, run "gate-held,
 partition alone") and `make
@@ -261,7 +261,7 @@ both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- The top of the current commit is not finished: its build (run "mends, fourth build", `runs/mends.rst`) is routed and through its last repair with setup -13.6 ps at SS on the flow's extraction (inside the merge table, and from the skid buffers' `next_slot` to the endpoint's `build_next`), hold +4.3 ps at FF, and 2 router violations where top nets meet the east partition's obstruction at its northwest corner. Global routing kept 215 units of overflow in the northeast mouth, where the merge table stands on both sides (605 nets into that notch, 277 of them its own). Its slew repair sizes only drivers, and fails its check on one trace-queue buffer already at the largest size of its family (`u_local/u_trace_queue/place14846`, 113 loads, 29 of them over the 320 ps slew limit at SS by 0.3 to 13.0 ps), so the build stops at `5_drive`: the repair needs to split such a driver's loads. Its final stage, sign-off, flat timing, the own checks on its final layout and the `tool:` rows have not been run on it.
+- The top of the current commit is routed to GDS (run "mends, fifth build") and misses timing in sign-off (run "mends, fifth build, sign-off", without drc): setup at SS in func by 55.9 ps on 17 endpoints, from `scan_in[9..11]` to the south partition's scan inputs (the last repair could not rebuffer that wire, RSZ-0075), from the skid buffers' `next_slot` through the merge table to the endpoint's `build_next` (-26.6 ps) and from `cfg_enable` to `lnk_w_ready` (-5.5 ps); and output hold of the link outputs that the partitions drive straight to ports, by 55.7 ps at SS in func, since the budgets count from the edge at `dbg_clk_out` (525.7 ps at SS) and the south partition's clock pin stands at 196.5 ps. The merge table straddles the northeast mouth (296 of its own nets cross it). The bench's `test=config` fails on both netlists in gate-level simulation, in its timeout case with both values of a credit marked, while the RTL passes; the cause is not traced. Flat timing, the own checks, DRC and the hand-off have not been run on this layout.
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
