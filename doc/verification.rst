@@ -180,8 +180,10 @@ Plusargs                   Checks
                            must be dropped and counted as late, and the later requests must take the other ``seq[0]`` value and get their own
                            responses. This runs twice, with the ERR_RSP at ``dan_tx`` at most 16 cycles before the end of an epoch with bit 1
                            and then of one with bit 0, timed from the ``rst_n`` and from the ERR_RSP of an unanswered request on credit 7,
-                           and the third request goes out in the next epoch. Then a ``dan_up`` reset and a timeout mark both values, so the
-                           next request is dropped whole and answered only by its ERR_RSP, after the late response to the request before it.
+                           and the third request goes out in the next epoch. A third run has the ERR_RSP within 16 cycles after an epoch
+                           starts and the third request 32 cycles into the next epoch, where the value must still be marked. Then a
+                           ``dan_up`` reset and a timeout mark both values, so the next request is dropped whole and answered only by its
+                           ERR_RSP, after the late response to the request before it.
                            Last, an ERR_RSP that the endpoint has taken waits behind a packet that locks the control output to ``dan_tx``
                            while ``dan_up`` falls and returns, and must be dropped once it comes. The two requests after the reset must both
                            take the other value, and the real response to the timed-out request, sent within twice REQ_TIME of it while the

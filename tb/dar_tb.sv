@@ -4190,6 +4190,78 @@ module dar_tb;
       free_failed(side, t);
   endtask
 
+  // the ERR_RSP frees the credit a few cycles after an epoch starts, so its mark lasts to the end of the epoch
+  // after that one. the third request goes out 32 cycles after the end of the epoch the ERR_RSP falls in, where the
+  // value is still marked but a count that starts its epochs late would have let the mark go
+  task automatic late_after_start(input logic [3:0] first_tag, input int unsigned start, input int unsigned grid_push,
+                                  input int unsigned grid_latency, output int g);
+    int side;
+    int t;
+    int id;
+    int number;
+    int unsigned last;
+    int unsigned push;
+    int unsigned sent;
+    int unsigned late_due;
+    logic [127:0] head;
+    logic [127:0] late;
+    string first;
+    string second;
+    string third;
+    side = PORT_E;
+    t = TIMEOUT_CREDIT;
+    first = $sformatf("%02h", {first_tag, 4'(t)});
+    second = $sformatf("%02h", {first_tag + 4'd1, 4'(t)});
+    third = $sformatf("%02h", {first_tag + 4'd2, 4'(t)});
+    // epochs of 513 cycles move the grid one cycle each, so one is chosen where the ERR_RSP lands 3 to 12 cycles in
+    number = 1;
+    do begin
+      number++;
+      last = epoch_end(start, number);
+      push = grid_push + 16 * ((last - 1 - grid_latency - grid_push) / 16 + 1);
+    end while (last < cycle + grid_latency + 100 || push + grid_latency < last + 3 || push + grid_latency > last + 12);
+    $display("timeouts: a late response after its credit was freed by the ERR_RSP just after the epoch that ends at cycle %0d",
+             last);
+    while (cycle < push)
+      @(posedge clk);
+    timeout_request(side, {first_tag, 4'(t)}, 1'b1, -1, head, sent);
+    g = int'(head[GEN_BIT]);
+    late = east_answer(side, head);
+    stale[stale_count] = seal(late);
+    stale_count++;
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, {"ERR_RSP for request ", first});
+    if (responses[id].matched && (responses[id].cycle <= last || responses[id].cycle > last + 12))
+      fail($sformatf("bench: ERR_RSP for %s at cycle %0d, not 1 to 12 cycles after the epoch that ends at cycle %0d",
+           first, responses[id].cycle, last));
+    else if (responses[id].matched)
+      $display("timeouts: ERR_RSP for %s at cycle %0d, %0d cycles after the end of the epoch", first,
+               responses[id].cycle, responses[id].cycle - last);
+
+    timeout_request(side, {first_tag + 4'd1, 4'(t)}, 1'b1, 1 - g, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail({"timeouts: request ", second, " got no response on dan_tx"});
+
+    // the value of the first request stays marked through the next epoch
+    while (cycle <= epoch_end(start, number + 1) + 32)
+      @(posedge clk);
+    timeout_request(side, {first_tag + 4'd2, 4'(t)}, 1'b1, 1 - g, head, sent);
+    late_due = sent + 100;
+    if (late_due + 20 > epoch_end(start, number + 2))
+      fail({"bench: the late response to ", first, " does not fall before its mark expires"});
+    schedule_at(side, late_due, late, 1'b0);
+    schedule_at(side, sent + TIMEOUT_PROMPT, east_answer(side, head), 1'b1);
+    wait_free(t, TIMEOUT_PROMPT + 200);
+    if (dan_busy[t])
+      fail({"timeouts: request ", third, " got no response on dan_tx"});
+    settle(1000);
+    timeout_counts(1, 0, 1, {"timeouts: late response to ", first});
+    if (dan_busy[t])
+      free_failed(side, t);
+  endtask
+
   task automatic test_timeouts();
     int side;
     int t;
@@ -4229,6 +4301,7 @@ module dar_tb;
 
     late_after_epoch(1, 4'h1, start, grid_push, grid_latency, g);
     late_after_epoch(0, 4'h7, start, grid_push, grid_latency, g);
+    late_after_start(4'hA, start, grid_push, grid_latency, g);
 
     $display("timeouts: both values marked, by a dan_up reset and by a timeout");
     timeout_request(side, {4'h1, 4'(t)}, 1'b1, g, head, sent);
