@@ -322,7 +322,8 @@ in ``dar_link_ns`` in both draws and in ``dar_link_ew`` in run "mends,
 function"; why the two draws differ there was not traced. For the top, the
 first draw on the request table's marks is run "marks, first draw", on the
 bench before its epoch cases. It caught mutant 5 (below), which the bench
-with those cases, which restart the router before them, no longer catches.
+with those cases, which restart the router before them, no longer catches
+(run "marks, function" and the same on 6c106a9).
 
 The mutants below survived the bench at some earlier draw and are now caught.
 
@@ -382,10 +383,10 @@ top         ``dar_credit_counter.sv:38``, reset of                 The flag is a
                                                                    own reset, which starts in the same cycle as the switch's and
                                                                    lasts at least until ``ready`` has risen again. The mutant
                                                                    therefore changes no reachable state.
-top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    A miss of the bench. The mutant moves every epoch's end 16
-            reset value held at 1                                  cycles later. The timeout cases free a credit 8 to 11 cycles
-                                                                   before an epoch's end and check a mark's life only to within
-                                                                   that shift, so no case checks the epoch's end to the cycle.
+top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    A miss of the bench. The mutant holds bit 4 of the epoch count
+            next value held at 1                                   at 1, so no epoch ends and a timeout mark goes only when its
+                                                                   message comes. No case waits for a timeout mark to expire
+                                                                   without its message and then asks for the value again.
 top         ``dar_req_table.sv:217``, reset of ``mark_epoch``      The epoch bit of a mark is read only at an epoch's end, and
                                                                    then only to clear a timeout mark. Every timeout mark is
                                                                    cleared by ``rst_n`` and is set after it together with its
