@@ -406,7 +406,9 @@ final stage and the GDS followed (10:05 UTC).
 
 Run "mends, fifth build, sign-off" is ``signoff run signoff/dar_top.toml -j
 12 --only`` every check but ``drc`` and the function checks (run "marks,
-function" holds those), so it gives no verdict:
+function" holds those), so it gives no verdict. It ended ``SIGNOFF FAIL
+dar_top (not signed off): 19 passed; failed: gatesim, levels, goals; open:
+routing, parasitics, slack, electrical`` after 32 minutes:
 
 ============ ===========================================================================
 Check        Result
@@ -424,8 +426,11 @@ gatesim      ``test=config`` fails on the synthesized and the final netlist at e
              dropped whole; the other 22 runs pass
 electrical   12 of 13; only ``port_buffers`` (the ``tool:`` row, 1,064 ports)
 parasitics   1,064 of 79,559 loaded nets without parasitics (the ``tool:`` row)
+levels       fails: the partitions' sign-off reports predate the request table's change,
+             which their bench's file list holds
+goals        error: the run measured no bench figure, since the bench was left out
 passed       lock, placement, size, design, grid, structure, equiv, crossings, macros,
-             corners, rtl, power, ir, lvs
+             corners, rtl, power, ir, lvs, clocks, constrained, exceptions, sdc, faults
 ============ ===========================================================================
 
 The output hold misses are new with the budgets counted from the edge at
