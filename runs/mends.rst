@@ -464,3 +464,9 @@ Run "mends, CI 2" is ``.ci/run`` on a clean clone of c8941b5 (the busy flags'
 box, the flat stage left out, records) with an empty HOME, beside the top's
 slew repair for its first minutes: 18 passed, 0 failed, in 906 s. The later
 commits change only documents and records.
+
+Run "marks, CI" is ``.ci/run`` on a clean clone of 05259eb with an empty
+HOME, beside the top's sign-off run: 18 passed, 0 failed, in 977 s. The
+later commits change the bench's timeout cases (6c106a9), records and
+documents; the function checks of the top on 6c106a9 pass (28 of 30 and 18
+of 20 mutants, as in run "marks, function").
