@@ -470,3 +470,12 @@ HOME, beside the top's sign-off run: 18 passed, 0 failed, in 977 s. The
 later commits change the bench's timeout cases (6c106a9), records and
 documents; the function checks of the top on 6c106a9 pass (28 of 30 and 18
 of 20 mutants, as in run "marks, function").
+
+Run "marks, partitions sign-off" is ``signoff run signoff/dar_link.toml -D
+variant=ns`` and ``variant=ew`` at 5 cores each on the unchanged layouts,
+after the bench's RTL list changed with the request table: both end
+``SIGNOFF FAIL`` with 28 passed and only ``gatesim`` failed, on ``test=config``
+at every seed on the synthesized and the final netlist, in the timeout case
+that fails at the top too. Slack is as before: func setup at SS +17.3 and
++16.6 ps, hold at FF +8.2 and +9.0 ps, shift setup at SS +239.6 and +184.7
+ps; IR drop 0.54% and 0.49%; mutants 29 of 30 and 20 of 20 on both.
