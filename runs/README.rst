@@ -176,6 +176,7 @@ mends, fourth build              dar_top      grt    -43.7 ps   -2,527.9 ps  -7.
 mends, fourth build              dar_top      route  -          -            -       -         7       75,214         79.2%
 mends, fourth build              dar_top      eco    -13.6 ps   -131.0 ps    +4.3    -         2       -              -
 mends, fourth build, failed      dar_top      drive  -13.2 ps   -            +3.7    -         2       -              -
+first mend, stopped              dar_top      cts    -12.0 ps   -45.5 ps     +2.4    -         -       -              -
 mends, fifth build               dar_top      dpl    -0.6 ps    -1.2 ps      -       -         -       67,483         76.0%
 mends, fifth build               dar_top      cts    -48.1 ps   -201.4 ps    -9.3    -         -       77,427         79.8%
 mends, fifth build               dar_top      grt    -83.2 ps   -9,487.5 ps  -12.4   49        -       77,630         79.9%
@@ -186,37 +187,41 @@ mends, fifth build, sign-off     dar_top      final  -55.9 ps   -269.3 ps    -38
 slew split, repair session       dar_top      drive  -13.6 ps   -            +4.3    -         -       76,197         -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
-Run "slew split, repair session" is the slew repair's session alone on a copy
-of the fourth build's ``5_eco.odb``, with the load split; its routing session
-was stopped (``mends.rst``, "Slew repair, load split"). The "busy box" rows
-are trials of the top's placement on the third build's netlist (``mends.rst``,
-"Top, fourth build"): the region never converged and was stopped, the fixed
-grid's second pass failed (GPL-0305), the second pass kept 1,195 and, with an
-initial density penalty of 0.01, 2,308 of 3,545 busy flags in their box, and
-the route probe's overflow after one round of global routing is for the third
-build's placement and the moved one. Run "gate-held, partition alone"
-(``mends.rst``) stopped on the missing top netlist and has no stage row.
+Run "first mend, stopped" is the top's build of c4437f0, the first
+request-table mend, stopped in global routing when that mend was replaced
+(``mends.rst``, "Top, fifth build"). Run "slew split, repair session" is the
+slew repair's session alone on a copy of the fourth build's ``5_eco.odb``,
+with the load split; its routing session was stopped (``mends.rst``, "Slew
+repair, load split"). The "busy box" rows are trials of the top's placement on
+the third build's netlist (``mends.rst``, "Top, fourth build"): the region
+never converged and was stopped, the fixed grid's second pass failed
+(GPL-0305), the second pass kept 1,195 and, with an initial density penalty of
+0.01, 2,308 of 3,545 busy flags in their box, and the route probe's overflow
+after one round of global routing is for the third build's placement and the
+moved one. Run "gate-held, partition alone" (``mends.rst``) stopped on the
+missing top netlist and has no stage row.
 
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, bench before" (the new tests on release 1.3's RTL, five runs failing),
 "mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
 "mends, function" (all levels pass), "marks, bench before", "marks, first
-mend", "marks, bench", "marks, first draw", "marks, function" (the request
-table's marks), "shift gates" (flat timing of a partition's netlist in shift
-with the old and new constraints) and "mends, CI" (18 passed). Earlier runs of
-the function checks (bench, coverage, mutants and the ``rtl`` check) are
-recorded in ``dar_top_rtl.rst``: "local path, first bench" (failed on
-latency), "bench for the local path", "register pairing", "function checks,
-25b9b92", "mutant tests, 432f089" (the bench's answers to the survivors) and
-"gate runs, new bench" (sign-off's ``gatesim`` alone with that bench on
-release 1.2's netlists of ``dar_link_ns`` and ``dar_top``, both passing). Run
-"model again, a8454b2" is ``make model`` after its recipe was mended
-(``doc/models.rst``): both models pass and all seven mutants fail as they
-must; the runs before it stopped at the first mutant with no message. Run
-"mends, model" is the same target on this machine after the RTL mends (the
-models are unchanged; Rumur 2025.02.02 installed from the distribution, 4
-threads): both models give the same states with no error found (1,187,112 and
-24,204), all seven mutants fail as they must, and the target took 161 s.
+mend", "marks, bench", "marks, first draw", "marks, function", "marks,
+partitions sign-off", "marks, CI" (the request table's marks), "shift gates"
+(flat timing of a partition's netlist in shift with the old and new
+constraints) and "mends, CI" (18 passed). Earlier runs of the function checks
+(bench, coverage, mutants and the ``rtl`` check) are recorded in
+``dar_top_rtl.rst``: "local path, first bench" (failed on latency), "bench for
+the local path", "register pairing", "function checks, 25b9b92", "mutant
+tests, 432f089" (the bench's answers to the survivors) and "gate runs, new
+bench" (sign-off's ``gatesim`` alone with that bench on release 1.2's netlists
+of ``dar_link_ns`` and ``dar_top``, both passing). Run "model again, a8454b2"
+is ``make model`` after its recipe was mended (``doc/models.rst``): both
+models pass and all seven mutants fail as they must; the runs before it
+stopped at the first mutant with no message. Run "mends, model" is the same
+target on this machine after the RTL mends (the models are unchanged; Rumur
+2025.02.02 installed from the distribution, 4 threads): both models give the
+same states with no error found (1,187,112 and 24,204), all seven mutants fail
+as they must, and the target took 161 s.
 
 Utilization counts cells, taps and macros (the partitions too, at the top) over
 the core. Over the top's area outside the partitions, the last run fills 51.1%.

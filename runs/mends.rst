@@ -367,8 +367,10 @@ Top, fifth build
 
 Run "mends, fifth build" is ``make build/dar_top/6_final.gds`` at fcdfdcd (the
 top only; the partitions' netlists came out of synthesis unchanged and were
-not rebuilt), at 12 threads, started at 06:15 UTC. A build of c4437f0 had
-reached global routing when the first mend was replaced, and was stopped.
+not rebuilt), at 12 threads, started at 06:15 UTC. A build of c4437f0 (run
+"first mend, stopped") had reached global routing when the first mend was
+replaced, and was stopped; its tree stage read setup -12.0 ps at SS and hold
++2.4 ps at FF.
 
 =====  =========  ===========  =======  =======  ==========================================
 Stage  Setup SS   TNS          Hold SS  Hold FF  Notes
@@ -413,7 +415,8 @@ routing, parasitics, slack, electrical`` after 32 minutes:
 ============ ===========================================================================
 Check        Result
 ============ ===========================================================================
-slack        setup at SS in func -55.9 ps on 17 endpoints (``scan_in[9]`` to
+slack        setup in func -55.9 ps at SS, +75.2 ps at TT, +149.7 ps at FF; in shift
+             +245.0 ps at SS. Setup at SS in func -55.9 ps on 17 endpoints (``scan_in[9]`` to
              ``u_link_s/scan_in[1]``; the skid buffers' ``next_slot`` to
              ``u_endpoint/build_next`` -26.6 ps; ``cfg_enable`` to ``lnk_w_ready``
              -5.5 ps); output hold of the link outputs -55.7 ps at SS, -44.5 ps at TT
@@ -431,6 +434,8 @@ levels       fails: the partitions' sign-off reports predate the request table's
 goals        error: the run measured no bench figure, since the bench was left out
 passed       lock, placement, size, design, grid, structure, equiv, crossings, macros,
              corners, rtl, power, ir, lvs, clocks, constrained, exceptions, sdc, faults
+power, ir    239.1 mW (209.7 mW of it the partitions' and macros'), IR drop 1.77%
+             (12.4 mV)
 ============ ===========================================================================
 
 The output hold misses are new with the budgets counted from the edge at

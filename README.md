@@ -131,7 +131,7 @@ the flow (`runs/mends.rst`):
 | Bench, coverage and mutants | pass at every level; mutants top 28 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3% | "marks, function" |
 | `dar_link_ns` | SIGNOFF FAIL on the unchanged layout, 28 passed, only `gatesim` failed (`test=config` on its netlists, the timeout case that fails at the top too; SIGNOFF PASS before the bench's timeout cases, run "mends, partitions sign-off"); setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "marks, partitions sign-off" |
 | `dar_link_ew` | SIGNOFF FAIL on the unchanged layout, 28 passed, only `gatesim` failed (`test=config` on its netlists, the timeout case that fails at the top too; SIGNOFF PASS before the bench's timeout cases, run "mends, partitions sign-off"); setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "marks, partitions sign-off" |
-| `dar_top` | routed to GDS; sign-off without drc (no verdict): setup at SS in func -55.9 ps on 17 endpoints (`scan_in` to `u_link_s`'s scan inputs, the skid buffers' `next_slot` through the merge table to the endpoint's `build_next` -26.6 ps, `cfg_enable` to `lnk_w_ready` -5.5 ps); output hold of the link outputs that the partitions drive straight to ports -55.7 ps at SS, -38.6 ps at FF in func, -23.8 ps in shift; gate-level simulation fails `test=config` on both netlists (a timeout case); slew and capacitance pass; IR drop, power, LVS, equivalence, crossings pass; 78,305 cells, utilization 80.0%; 1 routing violation (M2 spacing between a merge-table cell and the east partition) and 49 units of global-route overflow | "mends, fifth build" and "mends, fifth build, sign-off" (`runs/mends.rst`) |
+| `dar_top` | routed to GDS; sign-off without drc (no verdict): setup at SS in func -55.9 ps on 17 endpoints (`scan_in` to `u_link_s`'s scan inputs, the skid buffers' `next_slot` through the merge table to the endpoint's `build_next` -26.6 ps, `cfg_enable` to `lnk_w_ready` -5.5 ps); output hold of the link outputs that the partitions drive straight to ports -55.7 ps at SS, -38.6 ps at FF in func, -23.8 ps in shift; gate-level simulation fails `test=config` on both netlists (a timeout case); setup +245.0 ps at SS in shift; slew and capacitance pass; IR drop 1.77%, power 239.1 mW; LVS, equivalence, crossings pass; 78,305 cells, utilization 80.0%; 1 routing violation (M2 spacing between a merge-table cell and the east partition) and 49 units of global-route overflow | "mends, fifth build" and "mends, fifth build, sign-off" (`runs/mends.rst`) |
 | `.ci/run` on a clean clone of 05259eb, empty HOME | 18 passed, 0 failed, 977 s beside the top's sign-off run | "marks, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
