@@ -255,13 +255,15 @@ read it otherwise.
 Results
 -------
 
-The table gives the runs of the sign-off configuration on the current RTL, from
-``signoff run signoff/dar_top.toml --only lock,design,bench,mutants,coverage``,
-which passes (run "mends, function", ``runs/mends.rst``). All twelve runs
-take about 10 s of wall time together in the RTL simulation on this machine
-(run "mends, mutant 104"), within the 40 s that sign-off allows. In each run but ``test=resets`` and
-``test=config`` the reset gate closes once, at the start, with 978 samples while it is closed. In
-``test=config`` it closes a second time, at the ``rst_n`` before the timeout cases (1,929 samples in all).
+The table gives the runs of the sign-off configuration on the current RTL,
+from ``signoff run signoff/dar_top.toml --only
+lock,design,bench,mutants,coverage``, which passes (run "mends, function",
+``runs/mends.rst``). All twelve runs take about 10 s of wall time together in
+the RTL simulation on this machine (run "mends, mutant 104"), within the 40 s
+that sign-off allows. In each run but ``test=resets`` and ``test=config`` the
+reset gate closes once, at the start, with 978 samples while it is closed. In
+``test=config`` it closes a second time, at the ``rst_n`` before the timeout
+cases (1,929 samples in all, run "marks, bench").
 
 ========================== ======= ================================================================================
 Run                        Result  Figures
