@@ -32,3 +32,17 @@ set eco_port_hold_margin 8
 # enable nets (592, with 13,978 SE pins) are therefore routed again with the repaired ones
 set eco_reroute_pins {SE}
 set eco_route_tries 6
+# with several corners loaded the constraints take the forwarded clock's edge at its port buffer,
+# late for a setup check, where sign-off takes the generated clock's early edge with the common
+# path's pessimism removed. on the routes of run "mends, fifth build" that edge stood 20.1 ps
+# earlier at SS for lnk_w_ready, which u_clock_reset/cfg_enable drives through the west partition
+# (-5.5 ps at sign-off, +14.6 ps here), so the repair counts the outputs' budgets from an edge
+# that much earlier, in its own sessions only. the orchestrating sessions load no design
+set forward_setup_spread 20
+if {[info exists stage_input]} {
+    set forward_driver [get_pins -of_objects [get_nets dbg_clk_out] -filter "direction == output"]
+    set_output_delay -clock dbg_clk -reference_pin $forward_driver -max [expr {550 + $forward_setup_spread}] \
+        [get_ports -filter "direction == output" lnk_*]
+    set_output_delay -clock dbg_clk -reference_pin $forward_driver -max [expr {400 + $forward_setup_spread}] \
+        [get_ports -filter "direction == output" {dan_* trc_*}]
+}
