@@ -269,12 +269,12 @@ align_clock_outputs $block $outputs_detached
 # constraints take the forwarded clock's edge at its port buffer, early for a hold check, where
 # sign-off takes the generated clock's late edge less the common path: 52.2 ps later at SS,
 # 37.9 ps at TT and 30.5 ps at FF at the south partition's outputs on the routes of that run.
-# the pins settle with the link outputs' hold counted from an edge 30 ps later, the figure of
-# FF, where the partitions' inputs hold least. the constraints are read again afterwards, since
+# the pins settle with the link outputs' hold counted from an edge 30 ps later (a negative
+# minimum output delay), the figure of FF, where the partitions' inputs hold least. the constraints are read again afterwards, since
 # the repairs cannot buffer a port that abuts a partition pin
 set forward_hold_spread 30
 set forward_driver [get_pins -of_objects [get_nets dbg_clk_out] -filter "direction == output"]
-set_output_delay -clock dbg_clk -reference_pin $forward_driver -min $forward_hold_spread \
+set_output_delay -clock dbg_clk -reference_pin $forward_driver -min [expr {-$forward_hold_spread}] \
     [get_ports -filter "direction == output" lnk_*]
 settle_block_clock_pins $block $blocks_detached $insertion
 read_constraints $sdc
