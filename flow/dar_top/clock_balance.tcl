@@ -261,22 +261,28 @@ estimate_parasitics -placement
 
 # the forwarded clock's port buffer moves to the new mean before the partitions' pins settle
 # against its edge. on the tree of run "mends, fifth build" the pins settled while the buffer
-# stood 52 ps before the mean, which it reached only afterwards (flow/common/cts.tcl aligns it
-# again after this script)
-align_clock_outputs $block $outputs_detached
-
-# the partitions' clock pins last, on the balanced tree. with several corners loaded the
-# constraints take the forwarded clock's edge at its port buffer, early for a hold check, where
-# sign-off takes the generated clock's late edge less the common path: 52.2 ps later at SS,
-# 37.9 ps at TT and 30.5 ps at FF at the south partition's outputs on the routes of that run.
-# the pins settle with the link outputs' hold counted from an edge 30 ps later (a negative
-# minimum output delay), the figure of FF, where the partitions' inputs hold least. the constraints are read again afterwards, since
-# the repairs cannot buffer a port that abuts a partition pin
+# stood 52 ps before the mean, which it reached only afterwards.
+# with several corners loaded the constraints take the forwarded clock's edge at its port
+# buffer, early for a hold check, where sign-off takes the generated clock's late edge less the
+# common path: 52.2 ps later at SS, 37.9 ps at TT and 30.5 ps at FF at the south partition's
+# outputs on the routes of that run. the pins settle with the link outputs' hold counted from an
+# edge 30 ps later (a negative minimum output delay), the figure of FF, where the partitions'
+# inputs hold least. the constraints are read again afterwards, since the repairs cannot buffer
+# a port that abuts a partition pin.
+# a pin that leaves or joins a trunk net above the buffer moves its edge (18.6 ps earlier at SS
+# after one settling), so the buffer is aligned and the pins settled twice, and the tree stage's
+# own alignment after this script is left out
 set forward_hold_spread 30
-set forward_driver [get_pins -of_objects [get_nets dbg_clk_out] -filter "direction == output"]
-set_output_delay -clock dbg_clk -reference_pin $forward_driver -min [expr {-$forward_hold_spread}] \
-    [get_ports -filter "direction == output" lnk_*]
-settle_block_clock_pins $block $blocks_detached $insertion
-read_constraints $sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+for {set pass 1} {$pass <= 2} {incr pass} {
+    align_clock_outputs $block $outputs_detached
+    set forward_driver [get_pins -of_objects [get_nets dbg_clk_out] -filter "direction == output"]
+    set_output_delay -clock dbg_clk -reference_pin $forward_driver -min [expr {-$forward_hold_spread}] \
+        [get_ports -filter "direction == output" lnk_*]
+    settle_block_clock_pins $block $blocks_detached $insertion
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+puts [format "clock output dbg_clk_out after the partitions settled: buffer output at %.1f ps (SS)" \
+    [midway_arrival $forward_driver]]
+set outputs_detached {}
