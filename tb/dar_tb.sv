@@ -1856,7 +1856,11 @@ module dar_tb;
     logic [11:0] mask;
     logic [127:0] head;
     mask = (port == PORT_DAN) ? 12'(1 << die) : subtree_mask(port);
-    head = observed_head.exists(int'(halt.packet)) ? observed_head[int'(halt.packet)] : halt.head;
+    // observed_head is read only under an if. verilator also evaluates the arm not taken of a wide conditional,
+    // and a read of a missing key adds it with its initial value, which is random under +verilator+rand+reset
+    head = halt.head;
+    if (observed_head.exists(int'(halt.packet)))
+      head = observed_head[int'(halt.packet)];
     return make_head(KIND_SINGLE, die[3:0], 4'd0, (port == PORT_DAN) ? die[3:0] : 4'(neighbour_die(port)), 4'd0,
                      PT_BCAST_RSP, head[TAG_HI:TAG_LO], 5'd1, head[FLOW_HI:FLOW_LO], head[SEQ_HI:SEQ_LO],
                      bcast_payload(4'd0, ptype_of(head), head[SRC_DIE_HI:SRC_DIE_LO], mask));
@@ -3846,7 +3850,9 @@ module dar_tb;
       @(posedge clk);
       waited++;
     end
-    head = observed_head.exists(packet) ? observed_head[packet] : '0;
+    head = '0;
+    if (observed_head.exists(packet))
+      head = observed_head[packet];
   endtask
 
   task automatic wait_free(input int t, input int limit);
