@@ -190,6 +190,11 @@ Plusargs                   Checks
                            second is busy, must be dropped. Every request gets exactly one answer, and ``LATE_COUNT``, ``DROP_COUNT_L`` and
                            ``TIMEOUT_COUNT`` are read. The sign-off runs have no line of their own for it, since ``+test=config`` ends with
                            these cases.
+                           After them, REQ_TIME is lowered to 128, and a request on each of credits 8 and 9 goes unanswered until its ERR_RSP
+                           marks its value. Once both marks must have expired (one epoch of the highest REQ_TIME since ``rst_n`` and one of
+                           257 cycles after the write), credit 8 has its other value marked by a second timeout and credit 9 by a ``dan_up``
+                           reset while its request is busy. The next request on each must leave with the first value and get its own
+                           response, and ``TIMEOUT_COUNT`` must read 3. This case answers mutant 5 (see Mutants).
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check
@@ -325,7 +330,11 @@ function"; why the two draws differ there was not traced. For the top, the
 first draw on the request table's marks is run "marks, first draw", on the
 bench before its epoch cases. It caught mutant 5 (below), which the bench
 with those cases, which restart the router before them, no longer catches
-(run "marks, function" and the same on 6c106a9).
+(run "marks, function" and the same on 6c106a9). The case of expired timeout
+marks now catches it in ``test=config`` and ``test=timeouts``, on a copy of the
+RTL with the mutation made by hand. Sign-off's mutant check has not been run
+again on this bench, so the figures above are still those of the bench
+without the case.
 
 The mutants below survived the bench at some earlier draw and are now caught.
 
@@ -364,10 +373,19 @@ top         ``dar_req_table.sv:137``, expiry of the stale marks    ``test=resets
                                                                                        before the resets and get its own
                                                                                        response. The mutant keeps the marks of
                                                                                        credit 3, so its request is dropped.
+top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    ``test=config``,    Credits 8 and 9 each have one value
+            next value held at 1 (mutant 5)                        ``test=timeouts``   marked by the ERR_RSP of an unanswered
+                                                                                       request, and once that mark must have
+                                                                                       expired, the other value by a second
+                                                                                       timeout or by a ``dan_up`` reset. No
+                                                                                       epoch ends in the mutant, so both values
+                                                                                       stay stale and the next request on each
+                                                                                       credit is dropped instead of leaving
+                                                                                       with the first value.
 =========== ====================================================== =================== ==========================================
 
 The remaining survivors change nothing that the specification or the interface
-description defines, except the one on ``epoch_time``, which the bench misses.
+description defines.
 
 =========== ====================================================== ==============================================================
 Level       Mutant                                                 Reason it survives
@@ -385,10 +403,6 @@ top         ``dar_credit_counter.sv:38``, reset of                 The flag is a
                                                                    own reset, which starts in the same cycle as the switch's and
                                                                    lasts at least until ``ready`` has risen again. The mutant
                                                                    therefore changes no reachable state.
-top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    A miss of the bench. The mutant holds bit 4 of the epoch count
-            next value held at 1                                   at 1, so no epoch ends and a timeout mark goes only when its
-                                                                   message comes. No case waits for a timeout mark to expire
-                                                                   without its message and then asks for the value again.
 top         ``dar_req_table.sv:217``, reset of ``mark_epoch``      The epoch bit of a mark is read only at an epoch's end, and
                                                                    then only to clear a timeout mark. Every timeout mark is
                                                                    cleared by ``rst_n`` and is set after it together with its

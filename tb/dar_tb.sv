@@ -3337,6 +3337,7 @@ module dar_tb;
 
     // request credits after timeouts and resets
     test_timeouts();
+    expired_timeout_marks();
   endtask
 
   // a configuration response waits in the endpoint for credits on one link while the next, for the die behind a
@@ -4388,6 +4389,73 @@ module dar_tb;
     cfg_write(REG_REQ_TIME, 32'h0000_2000);
   endtask
 
+  // timeout marks that expire with no response. the epoch running when REQ_TIME is lowered may have started with
+  // the highest REQ_TIME since rst_n, so a mark set after the write is gone once that epoch and one short one
+  // have passed
+  localparam int REQ_TIME_EXPIRY = 128;
+  localparam int EXPIRY_CREDIT = 8;
+  localparam int EXPIRY_CLEAR_CREDIT = 9;
+
+  task automatic expired_timeout_marks();
+    int side;
+    int t;
+    int u;
+    int first_id;
+    int second_id;
+    int g;
+    int h;
+    int unsigned expired;
+    int unsigned sent;
+    logic [127:0] head;
+    side = present[PORT_E] ? PORT_E : PORT_W;
+    t = EXPIRY_CREDIT;
+    u = EXPIRY_CLEAR_CREDIT;
+    settle(1000);
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_EXPIRY));
+    expired = cycle + 2 * req_time_high + 1 + 2 * REQ_TIME_EXPIRY + 1 + 64;
+    cfg_write(REG_LATE_COUNT, 32'd0);
+    cfg_write(REG_DROP_COUNT_L, 32'd0);
+    cfg_write(REG_TIMEOUT_COUNT, 32'd0);
+    answer_requests[side] = 1'b0;
+
+    // one unanswered request on each credit
+    $display("timeouts: marks of unanswered requests on credits %0d and %0d expire by cycle %0d", t, u, expired);
+    timeout_request(side, {4'h1, 4'(t)}, 1'b1, -1, head, sent);
+    g = int'(head[GEN_BIT]);
+    first_id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    timeout_request(side, {4'h1, 4'(u)}, 1'b1, -1, head, sent);
+    h = int'(head[GEN_BIT]);
+    second_id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(first_id, REQ_TIME_EXPIRY + 100, "ERR_RSP for request 18");
+    wait_response(second_id, REQ_TIME_EXPIRY + 100, "ERR_RSP for request 19");
+    while (cycle < expired)
+      @(posedge clk);
+
+    // other value marked by a second timeout
+    timeout_request(side, {4'h2, 4'(t)}, 1'b1, 1 - g, head, sent);
+    first_id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(first_id, REQ_TIME_EXPIRY + 100, "ERR_RSP for request 28");
+    timeout_request(side, {4'h3, 4'(t)}, 1'b1, g, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 38 got no response on dan_tx");
+
+    // other value marked by a dan_up reset
+    timeout_request(side, {4'h2, 4'(u)}, 1'b1, 1 - h, head, sent);
+    dan_down();
+    timeout_request(side, {4'h3, 4'(u)}, 1'b1, h, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(u, 100);
+    if (dan_busy[u])
+      fail("timeouts: request 39 got no response on dan_tx");
+
+    settle(1000);
+    timeout_counts(0, 0, 3, "timeouts: expired marks");
+    answer_requests[side] = 1'b1;
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
+  endtask
+
   // random mixed traffic
   task automatic test_random();
     halt_t halt;
@@ -4470,7 +4538,10 @@ module dar_tb;
       "links": test_links();
       "broadcast": test_broadcast();
       "config": test_config();
-      "timeouts": test_timeouts();
+      "timeouts": begin
+        test_timeouts();
+        expired_timeout_marks();
+      end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
