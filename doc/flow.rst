@@ -383,6 +383,22 @@ them. On the tree of run "mouth blockage" the south partition's inputs went
 from -92.6 ps to +1.7 ps at FF (run "settle trial"), with the pins 50 to 70 ps ahead of the SS target
 (``runs/dar_top_clock.rst``).
 
+At the top the abutted ports count their budgets from the edge at
+``dbg_clk_out``, so ``flow/dar_top/clock_balance.tcl`` first moves that
+clock's port buffer to the registers' mean and then settles the pins against
+its edge. With two corners loaded the flow's constraints take that edge at the
+port buffer's output, which OpenSTA reads early for a hold check, while
+sign-off's generated clock on the port is read late, less the common path
+through the clock mux: 52.2 ps later at SS, 37.9 ps at TT and 30.5 ps at FF
+at the south partition's outputs (run "forwarded clock, reading",
+``runs/mends.rst``). The pins therefore settle with the link outputs' hold
+counted from an edge 30 ps later (a minimum output delay of -30 ps), the FF
+figure, since the partitions' inputs hold least at FF. A pin that joins or
+leaves a trunk net above the port buffer moves its edge, so the alignment and
+the settling run twice, and the tree stage's own alignment afterwards is left
+out. The last repair on the routes counts the output budgets 20 ps tighter
+for the same reason on the setup side (``flow/dar_top/eco.tcl``).
+
 ``clock_tree_built`` is then set and the SDC is read again, so that the port
 budgets count from the registers' mean arrival, or at the top from the edge at
 ``dbg_clk_out``, after the tree. Repair runs

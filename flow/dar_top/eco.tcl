@@ -13,9 +13,10 @@ set eco_buffer_percent 4
 set eco_last_gasp 1
 # that pass brought setup to +1.6 ps on the extracted routes, and -15.3 ps once the changed nets
 # were routed, so the repair keeps a margin for the routes it changes, and a second round repairs
-# on the new routes
+# on the new routes. on run "mends, fifth build" a third round left setup and hold where the
+# second had (-63.2 and -10.1 ps at SS), so the top runs two
 set eco_setup_margin 5
-set eco_rounds 3
+set eco_rounds 2
 # in shift mode the paths from the debug access network, trace funnel and scan inputs to their
 # receive registers held less hold slack than in func on the fifth pass's routes (sign-off at FF:
 # dan_rx_flit[73] -6.6 ps in shift, -1.1 ps in func), since each mode refers its port budgets to
