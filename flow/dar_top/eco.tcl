@@ -47,3 +47,29 @@ if {[info exists stage_input]} {
     set_output_delay -clock dbg_clk -reference_pin $forward_driver -max [expr {400 + $forward_setup_spread}] \
         [get_ports -filter "direction == output" {dan_* trc_*}]
 }
+
+# nets that the router left in violation on a round's input lose their wires in the round's repair
+# session, and the repair's routing lays them again with the nets it changes. the detailed routes of
+# run "mends, sixth build" kept 3 violations at the east partition's edge in the northeast mouth
+# (an M2 spacing and two M6 shorts with its blockage), which later sessions do not revisit
+if {[info exists stage_input] && [info exists ::env(ECO_PLACED)] && [regexp {^5_eco_[0-9]+$} $::env(ECO_STAGE)]} {
+    set violation_report $build_dir/reports/[file rootname $stage_input]_drc.rpt
+    if {![file exists $violation_report]} {
+        error "no router report $violation_report for the nets in violation"
+    }
+    set file [open $violation_report]
+    set violation_text [read $file]
+    close $file
+    set violation_nets [lsort -unique [regexp -all -inline {net:\S+} $violation_text]]
+    set reopened 0
+    foreach entry $violation_nets {
+        set net [[ord::get_db_block] findNet [string range $entry 4 end]]
+        if {$net eq "NULL"} {
+            error "router report names [string range $entry 4 end], which the database lacks"
+        }
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr reopened
+    }
+    puts "eco: $reopened nets in violation on $stage_input lose their wires"
+}
