@@ -309,15 +309,15 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The
 partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
-figures are from ``signoff run CONFIG --only lock,design,bench,mutants,coverage``
-on the current RTL and bench, for each level (run "marks, function", with
-``-D variant=ns`` and ``-D variant=ew`` for the partition). A mutant that
-hangs a run counts as caught.
+figures are from the full sign-off of each level on the current RTL and bench
+(runs "mends, sixth build, sign-off" for the top and "gatesim guard,
+partitions sign-off 2" for the partitions, with ``-D variant=ns`` and ``-D
+variant=ew``). A mutant that hangs a run counts as caught.
 
 =============== ============= =============== ================= =============================
 Level           All modules   Control logic   Needed            First draw on this RTL
 =============== ============= =============== ================= =============================
-``dar_top``     28 of 30      18 of 20        26 and 14         29 of 30 and 18 of 20
+``dar_top``     29 of 30      18 of 20        26 and 14         29 of 30 and 18 of 20
 ``dar_link_ns`` 29 of 30      20 of 20        26 and 14         29 of 30 and 20 of 20
 ``dar_link_ew`` 29 of 30      20 of 20        26 and 14         30 of 30 and 20 of 20
 =============== ============= =============== ================= =============================
@@ -331,10 +331,10 @@ first draw on the request table's marks is run "marks, first draw", on the
 bench before its epoch cases. It caught mutant 5 (below), which the bench
 with those cases, which restart the router before them, no longer catches
 (run "marks, function" and the same on 6c106a9). The case of expired timeout
-marks now catches it in ``test=config`` and ``test=timeouts``, on a copy of the
-RTL with the mutation made by hand. Sign-off's mutant check has not been run
-again on this bench, so the figures above are still those of the bench
-without the case.
+marks catches it in ``test=config`` and ``test=timeouts``, on a copy of the
+RTL with the mutation made by hand, and sign-off's draw on the bench with
+that case no longer lists it among the survivors (29 of 30, with one more
+mutant proved equivalent; survivors 4, 102 and 104, below).
 
 The mutants below survived the bench at some earlier draw and are now caught.
 

@@ -185,9 +185,23 @@ mends, fifth build               dar_top      eco    -63.2 ps   -294.6 ps    -8.
 mends, fifth build               dar_top      drive  -63.2 ps   -            -8.1    -         1       78,305         80.0%
 mends, fifth build, sign-off     dar_top      final  -55.9 ps   -269.3 ps    -38.6   -         1       78,305         80.0%
 slew split, repair session       dar_top      drive  -13.6 ps   -            +4.3    -         -       76,197         -
+mends, sixth build               dar_top      cts    -8.2 ps    -14.8 ps     +2.5    -         -       75,661         79.5%
+mends, sixth build               dar_top      grt    -19.6 ps   -302.8 ps    -6.3    50        -       75,800         79.5%
+mends, sixth build               dar_top      route  -          -            -       -         3       75,800         79.5%
+mends, sixth build               dar_top      eco    +2.4 ps    0            -2.2    -         1       76,713         79.7%
+mends, sixth build               dar_top      drive  +2.4 ps    0            -2.2    -         1       76,714         79.7%
+mends, sixth build, sign-off     dar_top      final  -2.1 ps    -2.1 ps      -2.2    -         1       76,714         79.7%
+mends, sixth build, flat         dar_top      final  -42.7 ps   -91.6 ps     -6.2    -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
-Run "first mend, stopped" is the top's build of c4437f0, the first
+The "mends, sixth build" rows are the top's tree stage and every later stage
+again on the fifth build's placement, with the partitions' clock pins
+settled against the edge at ``dbg_clk_out`` as sign-off counts it
+(``mends.rst``, "Top, sixth build"); its sign-off row is run "mends, sixth
+build, sign-off" (every check, SIGNOFF FAIL on three small misses and the
+record), and its "flat" row is ``scripts/flat_timing.sh`` on that layout in
+func (SS setup, FF hold). Run "forwarded clock, reading" (``mends.rst``) read
+the fifth build's final database and has no stage row. Run "first mend, stopped" is the top's build of c4437f0, the first
 request-table mend, stopped in global routing when that mend was replaced
 (``mends.rst``, "Top, fifth build"). Run "slew split, repair session" is the
 slew repair's session alone on a copy of the fourth build's ``5_eco.odb``,
@@ -204,7 +218,7 @@ missing top netlist and has no stage row.
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, bench before" (the new tests on release 1.3's RTL, five runs failing),
 "mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
-"mends, function" (all levels pass), "marks, bench before", "marks, first
+"mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
 mend", "marks, bench", "marks, first draw", "marks, function", "marks,
 partitions sign-off", "marks, CI" (the request table's marks), "shift gates"
 (flat timing of a partition's netlist in shift with the old and new

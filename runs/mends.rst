@@ -484,3 +484,186 @@ at every seed on the synthesized and the final netlist, in the timeout case
 that fails at the top too. Slack is as before: func setup at SS +17.3 and
 +16.6 ps, hold at FF +8.2 and +9.0 ps, shift setup at SS +239.6 and +184.7
 ps; IR drop 0.54% and 0.49%; mutants 29 of 30 and 20 of 20 on both.
+
+Gate-level miss of the timeout case
+-----------------------------------
+
+The bench read a request's forwarded head with a 128-bit conditional,
+``observed_head.exists(packet) ? observed_head[packet] : '0``. Verilator
+evaluates both arms of such a conditional, and its read of a missing key adds
+that key with the array's initial value: zero by default, all ones under
+``+verilator+rand+reset+1`` and random under ``+2``, which the gate-level runs
+pass. In the timeout case with both values of credit 6 marked, the request
+table drops request 36 whole (``alloc_sent`` 0 at cycle 27,021) and nothing
+leaves on ``lnk_e_tx``, but the bench then found a "forwarded" head with
+``seq[0]`` 1 and failed. The RTL bench fails the same way with the same
+plusargs, and a probe on credit 6 showed the default and all-ones runs equal
+cycle for cycle through the case. Both reads (``tagged_request`` and
+``child_answer``) are now made under an ``if`` (4fdc829).
+
+Run "gatesim guard, partitions sign-off" is ``signoff run
+signoff/dar_link.toml -D variant=ns`` and ``variant=ew`` at 5 cores each on
+that bench and the bench case below, on the unchanged layouts: ``gatesim``
+passed every run (24 of 24 items) and failed only on its pending row, which
+then named nothing that fails. With the rows ``dar_link:gatesim`` and
+``dar_top:gatesim`` removed, run "gatesim guard, partitions sign-off 2" (the
+same) gave ``SIGNOFF PASS`` on both, 29 passed: func setup at SS +17.3 ps
+(``ns``) and +16.6 ps (``ew``), hold at FF +8.2 and +9.0 ps, mutants 29 of 30
+and 20 of 20, coverage 100% of lines and 99.3% of branches. The row
+``dar_top:levels`` went with it.
+
+Expired timeout marks
+---------------------
+
+Mutant 5 (``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s next value held
+at 1, so no epoch ends) survived the bench's timeout cases. The case
+``expired_timeout_marks`` (cfd321a), run after them in ``test=config`` and
+``test=timeouts``, lowers ``REQ_TIME`` to 128, lets one request on each of
+credits 8 and 9 time out, waits until those marks must have expired (one
+epoch of the highest ``REQ_TIME`` since ``rst_n`` and one of 257 cycles), and
+then marks each credit's other value, by a second timeout on credit 8 and by
+a ``dan_up`` reset on credit 9. The next request on each must leave with the
+first value and get its own response. On a copy of the RTL with the mutation
+made by hand, both ``test=config`` and ``test=timeouts`` failed with 15
+errors (both requests dropped); on the RTL all 12 lines of ``tb/runs.txt``
+passed (run "expired marks, bench").
+
+Forwarded clock and the partitions' clock pins
+----------------------------------------------
+
+Run "forwarded clock, reading" is OpenSTA on the fifth build's final database
+with sign-off's extraction for one corner at a time, reading the output hold
+of ``lnk_s_tx_flit[126]`` (driven by ``u_link_s`` straight to the port) and
+the setup of ``lnk_w_ready`` two ways: with the SDC's generated clock on
+``dbg_clk_out``, as sign-off reads it, and with the form that the flow's
+sessions use when two corners are loaded (``dbg_clk`` at the port buffer's
+output as ``-reference_pin``).
+
+==========================  ===============  ================  ============
+Check                       Generated clock  Reference pin     Difference
+==========================  ===============  ================  ============
+output hold, SS             -55.7 ps         -3.5 ps           52.2 ps
+output hold, TT             -44.5 ps         -6.6 ps           37.9 ps
+output hold, FF             -38.6 ps         -8.1 ps           30.5 ps
+``lnk_w_ready`` setup, SS   -5.5 ps          +14.6 ps          20.1 ps
+==========================  ===============  ================  ============
+
+For a hold check the generated clock's capture edge is late (525.7 ps at SS)
+and only the common path through the clock mux is credited back (14.7 ps),
+while the reference pin is read early (458.8 ps). For setup the reverse
+holds, and ``lnk_w_ready``, launched from a register on the same trunk as the
+port buffer, gets 44.8 ps back. So the flow read the link outputs' hold 30 to
+52 ps better than sign-off. The tree stage also settled the partitions' pins
+before it moved the port buffer to the registers' mean, while the buffer
+stood 52 ps early, which made the partitions' inputs look short of hold and
+drew their pins 24 to 56 ps earlier than the SS target. At sign-off the
+partitions' inputs held 61 to 80 ps at FF and their outputs missed by 17 to
+39 ps.
+
+The top's tree stage now aligns the buffer first and settles each partition's
+pin with the link outputs' hold counted from an edge 30 ps later (a minimum
+output delay of -30 ps against the port buffer, the FF figure, since the
+partitions' inputs hold least at FF), in two passes, since a pin that moves
+onto a trunk above the buffer moves its edge (18.6 ps at SS after one pass),
+and the stage's own alignment afterwards is left out. The last repair counts
+the output budgets 20 ps tighter. A first try of the margin had its sign
+reversed (a positive minimum output delay lowers the requirement: +26.5 ps
+with ``-min 30``, -33.5 ps with ``-min -30``) and was stopped in the tree
+stage.
+
+Top, sixth build
+----------------
+
+Run "mends, sixth build" is ``make build/dar_top/6_final.gds`` at 3081dfc
+from the fifth build's folder: the placement is the fifth build's, since no
+input of the stages up to ``4_chains`` changed, and the tree stage and every
+stage after it ran again, at 12 threads, from 12:06 to 15:32 UTC. Two
+earlier starts of the tree stage were stopped there, one with the margin's
+sign reversed (4a4c3f9) and one that settled the pins once and let the
+stage's own alignment move the port buffer by 18.6 ps afterwards (ecc6a7c).
+The last repair's first round ran before its rerouting of the nets in
+violation was committed (4785d2a), and its second with it; its two rounds
+are e39cabf's. ``make`` on a later commit therefore runs the last repair and
+the stages after it again, from these detailed routes.
+
+=====  =========  ===========  =======  =======  ==========================================
+Stage  Setup SS   TNS          Hold SS  Hold FF  Notes
+=====  =========  ===========  =======  =======  ==========================================
+dpl    -0.6 ps    -1.2 ps      -        -        the fifth build's placement
+cts    -8.2 ps    -14.8 ps     +8.7     +2.5     75,661 cells, utilization 79.5%; 3,332
+                                                 hold buffers
+grt    -19.6 ps   -302.8 ps    +2.0     -6.3     50 units of overflow
+route  -          -            -        -        45 minutes, 3 violations at the east
+                                                 partition's edge in the northeast mouth
+eco    +2.4 ps    0            +6.9     -2.2     two rounds: +1.7 and +2.4 ps; 3, then 1
+                                                 violation; 76,713 cells
+drive  +2.4 ps    0            +6.9     -2.2     7 cells sized or added, 0 pins over a
+                                                 limit, 1 violation
+=====  =========  ===========  =======  =======  ==========================================
+
+The second settling put the partitions' pins at 243.9 ps (``u_link_e``),
+261.0 ps (``u_link_n``), 251.2 ps (``u_link_s``) and 238.3 ps (``u_link_w``)
+at SS on the placement's estimate, 62 to 77 ps later than the fifth build's,
+with the port buffer's output at 449.1 ps against the registers' mean of
+452.2 ps; the flow read the abutted ports' worst hold over SS and FF at
++2.5 to +12.0 ps there. The scan inputs' path to the south partition, the
+worst of the fifth build, was -19.6 ps at global route and met after the
+last repair, whose first round started at -13.6 ps (the skid buffers'
+``next_slot`` to the endpoint's ``build_next``) against -93.4 ps on the
+fifth build's routes. The violation left is an M6 short of the scan hop net
+``u_endpoint/_0244_`` (from ``u_endpoint/build[55]`` in the northeast notch
+to the centre) with the east partition's blockage at x 150.624 um, y 150.9
+um; the second round took its wires off and the router laid them again
+against the same edge. At FF 2 endpoints kept up to 2.2 ps of hold
+miss on the flow's extraction (RSZ-0064).
+
+Run "mends, sixth build, sign-off" is ``signoff run signoff/dar_top.toml -j
+13`` on that layout, every check, 15:34 to 16:10 UTC. It ended ``SIGNOFF FAIL
+dar_top (not signed off): 26 passed; failed: record; open: routing,
+parasitics, slack, electrical``.
+
+============ ===========================================================================
+Check        Result
+============ ===========================================================================
+slack        func setup -2.1 ps at SS (1 endpoint, ``scan_in[9]`` to
+             ``u_link_s/scan_in[1]``), +110.1 ps at TT, +167.0 ps at FF; func hold
+             +6.9 ps at SS, +9.4 ps at TT, -2.2 ps at FF (2 endpoints,
+             ``u_link_e/sw_rx_flit[36]`` to crossbar skid registers of the east
+             input); shift setup +246.9 ps at SS, shift hold -2.2 ps at FF (the same)
+ports        link outputs' hold against ``dbg_clk_out`` +22.7 ps at SS, +11.5 ps at
+             TT, +4.9 ps at FF (``lnk_s_tx_flit[126]``); the partitions' inputs from
+             ports +59.1, +34.5 and +11.4 ps
+routing      1 violation: M6 short of ``u_endpoint/_0244_`` with the east
+             partition's blockage at x 150.661, y 151.440 um
+record       the figures of ``runs/signoff.csv`` predate the new layout (cell area
+             11,986 against 11,618 um2, synthesized cells 62,711 against 60,912,
+             wire length, exceptions 13 against 12)
+electrical   12 of 13; only ``port_buffers`` (the ``tool:`` row, 1,064 ports)
+parasitics   1,064 of 77,968 loaded nets without parasitics (the ``tool:`` row)
+passed       lock, placement, size, grid, structure, design, crossings, equiv, bench,
+             corners, coverage, macros, power, lvs, ir, gatesim, rtl, drc, mutants,
+             exceptions, clocks, constrained, sdc, levels, goals
+figures      power 238.5 mW, IR drop 1.76% (12.4 mV), clock skew 80.1 ps, clock slew
+             18.3 ps, 76,714 cells, utilization 79.7%; mutants 29 of 30 and 18 of 20
+             (survivors 4, 102 and 104), coverage 99.5% of lines and 99.2% of
+             branches; gate-level simulation 24 of 24
+============ ===========================================================================
+
+Against the fifth build's sign-off, the link outputs' hold went from -55.7 to
++22.7 ps at SS and from -38.6 to +4.9 ps at FF, and setup at SS from -55.9 to
+-2.1 ps; the scan inputs' path to the south partition gained the partition's
+later clock, and the skid buffers' path through the merge table, -26.6 ps
+there, now meets. Run "mends, sixth build, record" is the same command with
+``--record``, which writes the run's figures to ``runs/signoff.csv``.
+
+Run "mends, sixth build, flat" is ``scripts/flat_timing.sh --strict --jobs 2``
+on the three levels' final netlists, beside the sign-off run. Func at TT is
+complete and met (+79.4 ps setup, +5.5 ps hold). Func at SS misses setup by
+42.7 ps on 8 endpoints: ``scan_in[9]`` to a scan flop inside ``u_link_s``
+(-42.7 ps), ``scan_in[8]`` (-13.5 ps), ``scan_in[15]`` into ``u_link_w``
+(-5.6 ps) and ``u_clock_reset/cfg_enable`` through the partitions to their
+ready and credit outputs (-12.3 ps at ``lnk_s_rx_credit[0]``). Func at FF
+misses hold by 6.2 ps on 19 endpoints: the east partition's queue output into
+the crossbar skid registers (-6.2 ps) and ``lnk_n_rx_flit`` into the north
+partition's receive registers (-1.4 ps). These are the kinds of path that the
+top's flat repair (stage ``5_flat``) was made for on release 1.1's routes.

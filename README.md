@@ -10,24 +10,26 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, release 1.3 (placement as in release 1.1), at detailed placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, sixth build of the current commit, final placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
 **The current RTL and constraints have no signed-off top.** Since release
-1.3, five faults of the RTL are mended, each with a test in the bench that
-fails before the mend; the link and local port budgets of `dar_top` count
-from the forwarded clock `dbg_clk_out`; shift mode times the registers behind
-the clock gates; and the repair sessions map the timer's objects to the
-database directly (section "After release 1.3"). Both partitions are laid out
-again from an empty build folder and say SIGNOFF PASS (run "mends, partitions
-sign-off"). The top's new layout (run "mends, fourth build") is routed and
-through its last repair, with setup missed by 13.6 ps at SS (TNS -131.0 ps,
-inside the endpoint's merge table), hold met (+4.3 ps at FF) and 2 router
-violations at a partition's corner, on the flow's own extraction. Its slew
-repair then failed its own check: one trace-queue buffer at the largest size
-of its family leaves 29 of its 113 loads over the slew limit by up to 13.0
-ps. So `make` stops at the top's stage `5_drive`, and the top's final stage,
-GDS and sign-off have not been run on the current commit, nor has `make
-signoff`.
+1.3, five faults of the RTL are mended and the request table marks the values
+that a late response may still carry, each with a test in the bench that fails
+before the mend; the link and local port budgets of `dar_top` count from the
+forwarded clock `dbg_clk_out`; shift mode times the registers behind the clock
+gates; and the repair sessions map the timer's objects to the database
+directly (section "After release 1.3"). Both partitions say SIGNOFF PASS on
+the current bench (run "gatesim guard, partitions sign-off 2"). The top is
+laid out again and routed to GDS (run "mends, sixth build"), and its
+sign-off (run "mends, sixth build, sign-off") says SIGNOFF FAIL on three small
+misses: setup at SS in func by 2.1 ps on one scan input's path into the south
+partition, hold at FF by 2.2 ps on two crossbar skid registers fed by the east
+partition, and one M6 short of a scan hop net with the east partition's
+blockage. Its `record` check failed too, since the figures in
+`runs/signoff.csv` predated the new layout; they are recorded again. Every
+other check passes there, DRC and the levels check included, but for the two
+tool rows below. `make signoff` has not been run on the current
+commit.
 
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
 clone; see below), of the RTL and constraints before those changes, signs off
@@ -45,7 +47,7 @@ a flat repair on the routes, which cured release 1.1's flat-timing misses
 Release 1.3 adds the bench's answers to the mutants that survived release
 1.2's draw. The release section and the open items give the details.
 
-<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, releases 1.2 and 1.3, routed: metal M2 to M7 from the GDS">
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, sixth build of the current commit, routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
@@ -124,25 +126,38 @@ the flow (`runs/mends.rst`):
   filled the southwest channel's mouth, which overflowed. The top's flat
   repair (stage `5_flat`) is left out, since its change list was chosen on
   release 1.1's routes and no longer matches the netlist (`mk/top.mk`).
+  The top's tree stage moves the port buffer of `dbg_clk_out` to the
+  registers' mean before it settles the partitions' clock pins, and settles
+  them with the link outputs' hold counted 30 ps tighter than the flow's
+  constraints read it with two corners loaded, as sign-off's generated clock
+  counts it, in two passes. The last repair counts the output budgets 20 ps
+  tighter for the same reason, runs two rounds, and takes the wires off the
+  nets that the router left in violation on each round's input (run
+  "forwarded clock, reading", `runs/mends.rst`).
+- Bench: the timeout cases read a forwarded head under an `if`, since
+  Verilator evaluates both arms of a wide conditional and its read of a
+  missing key adds the key with the simulator's initial value, which the
+  gate-level runs set to ones or at random; and a case of timeout marks that
+  expire with no response answers mutant 5 (run "expired marks, bench").
 
 | Item | Figure | Run |
 |---|---|---|
 | Bench on release 1.3's RTL | 5 of 12 runs fail, each on a new test | "mends, bench before" |
-| Bench, coverage and mutants | pass at every level; mutants top 28 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3% | "marks, function" |
-| `dar_link_ns` | SIGNOFF FAIL on the unchanged layout, 28 passed, only `gatesim` failed (`test=config` on its netlists, the timeout case that fails at the top too; SIGNOFF PASS before the bench's timeout cases, run "mends, partitions sign-off"); setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "marks, partitions sign-off" |
-| `dar_link_ew` | SIGNOFF FAIL on the unchanged layout, 28 passed, only `gatesim` failed (`test=config` on its netlists, the timeout case that fails at the top too; SIGNOFF PASS before the bench's timeout cases, run "mends, partitions sign-off"); setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; IR drop 0.49%; 14,177 cells, utilization 66.2% | "marks, partitions sign-off" |
-| `dar_top` | routed to GDS; sign-off without drc (no verdict): setup at SS in func -55.9 ps on 17 endpoints (`scan_in` to `u_link_s`'s scan inputs, the skid buffers' `next_slot` through the merge table to the endpoint's `build_next` -26.6 ps, `cfg_enable` to `lnk_w_ready` -5.5 ps); output hold of the link outputs that the partitions drive straight to ports -55.7 ps at SS, -38.6 ps at FF in func, -23.8 ps in shift; gate-level simulation fails `test=config` on both netlists (a timeout case); setup +245.0 ps at SS in shift; slew and capacitance pass; IR drop 1.77%, power 239.1 mW; LVS, equivalence, crossings pass; 78,305 cells, utilization 80.0%; 1 routing violation (M2 spacing between a merge-table cell and the east partition) and 49 units of global-route overflow | "mends, fifth build" and "mends, fifth build, sign-off" (`runs/mends.rst`) |
+| Bench, coverage, mutants and gate-level simulation | pass at every level; mutants top 29 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3%; gate-level simulation passes every run on the synthesized and final netlists of all three levels | "mends, sixth build, sign-off" and "gatesim guard, partitions sign-off 2" |
+| `dar_link_ns` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.54%; 13,970 cells, utilization 65.6% | "gatesim guard, partitions sign-off 2" |
+| `dar_link_ew` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.49%; 14,177 cells, utilization 66.2% | "gatesim guard, partitions sign-off 2" |
+| `dar_top` | routed to GDS; SIGNOFF FAIL, 26 passed: setup at SS in func -2.1 ps on 1 endpoint (`scan_in[9]` to `u_link_s/scan_in[1]`), +110.1 ps at TT, +167.0 ps at FF; hold at FF -2.2 ps on 2 endpoints in func and shift (`u_link_e/sw_rx_flit[36]` to a crossbar skid register), +6.9 ps at SS; the link outputs' hold against `dbg_clk_out` +22.7 ps at SS and +4.9 ps at FF, the partitions' inputs from ports +11.4 ps at FF; setup in shift +246.9 ps at SS; 1 routing violation (an M6 short of a scan hop net with the east partition's blockage) and 50 units of global-route overflow; `record` failed, since the figures in `runs/signoff.csv` predate the new layout (recorded again in run "mends, sixth build, record"); DRC, LVS, equivalence, crossings, clocks, IR drop 1.76%, power 238.5 mW, levels and goals pass; 76,714 cells, utilization 79.7% | "mends, sixth build" and "mends, sixth build, sign-off" (`runs/mends.rst`) |
 | `.ci/run` on a clean clone of 05259eb, empty HOME | 18 passed, 0 failed, 977 s beside the top's sign-off run | "marks, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
-Not run on the current commit: `make signoff`, the top's DRC and a full
-sign-off run, flat timing, the own checks on final layouts and
-their broken inputs (the new `gate-held` input of flat timing included; run
-alone on `dar_link_ns` it stops for the missing top netlist, run "gate-held,
-partition alone") and `make
-handoff`. Whether the top needs the flat repair again is open: flat timing
-has not been run on the new routes, and `scripts/flat_eco.sh` needs the top's
-final netlist.
+Not run on the current commit: `make signoff`, the own checks on final
+layouts other than flat timing (run "mends, sixth build, flat"), the broken
+inputs of the own checks (the new `gate-held` input of flat timing included;
+run alone on `dar_link_ns` it stops for the missing top netlist, run
+"gate-held, partition alone"), `make handoff` and `make model`. The top's
+flat repair (stage `5_flat`) was not run on the new routes: a list from
+`scripts/flat_eco.sh` on them could size the scan input's buffers and put a
+hold buffer ahead of the two skid registers, which is the next step.
 
 ## Release 1.3
 
@@ -261,7 +276,7 @@ both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- The top of the current commit is routed to GDS (run "mends, fifth build") and misses timing in sign-off (run "mends, fifth build, sign-off", without drc): setup at SS in func by 55.9 ps on 17 endpoints, from `scan_in[9..11]` to the south partition's scan inputs (the last repair could not rebuffer that wire, RSZ-0075), from the skid buffers' `next_slot` through the merge table to the endpoint's `build_next` (-26.6 ps) and from `cfg_enable` to `lnk_w_ready` (-5.5 ps); and output hold of the link outputs that the partitions drive straight to ports, by 55.7 ps at SS in func, since the budgets count from the edge at `dbg_clk_out` (525.7 ps at SS) and the south partition's clock pin stands at 196.5 ps. The merge table straddles the northeast mouth (296 of its own nets cross it). The bench's `test=config` fails in gate-level simulation on the top's netlists and on each partition's netlist with the rest in RTL, in its timeout case with both values of a credit marked, while the RTL passes, so the partitions' sign-off now fails on `gatesim` alone (run "marks, partitions sign-off"); the cause is not traced. Flat timing, the own checks, DRC and the hand-off have not been run on this layout.
+- The top of the current commit is routed to GDS (run "mends, sixth build") and its sign-off (run "mends, sixth build, sign-off") misses setup at SS in func by 2.1 ps on one endpoint (`scan_in[9]` to the south partition's scan input, the wire from the port buffer at the die edge) and hold at FF by 2.2 ps on two (the east partition's `sw_rx_flit[36]` into crossbar skid registers, which the last repair left, RSZ-0064), and the router left one M6 short of a scan hop net (`u_endpoint/_0244_`) with the east partition's blockage in the northeast mouth, where the merge table straddles the channel and global routing kept 50 units of overflow. Flat timing of both levels on it (run "mends, sixth build, flat") misses setup at SS in func by 42.7 ps on 8 endpoints (scan inputs into the south and west partitions, and `cfg_enable` through the partitions to their ready and credit outputs) and hold at FF by 6.2 ps on 19 (the east partition's queue output into skid registers, and link inputs into the north partition's receive registers by 1.4 ps); see `signoff/pending` for shift. The top's flat repair on these routes (`scripts/flat_eco.sh`, then stage `5_flat`), a reroute of the short, and a box that keeps the merge table out of the northeast mouth are the next steps.
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
