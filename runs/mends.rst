@@ -615,7 +615,10 @@ fifth build's routes. The violation left is an M6 short of the scan hop net
 to the centre) with the east partition's blockage at x 150.624 um, y 150.9
 um; the second round took its wires off and the router laid them again
 against the same edge. At FF 2 endpoints kept up to 2.2 ps of hold
-miss on the flow's extraction (RSZ-0064).
+miss on the flow's extraction (RSZ-0064). The global routes' overflow lies at
+the northeast mouth alone, along the north and east partitions' corners (the
+congestion picture of ``5_grt.odb``, ``doc/images/dar_top_congestion.png``,
+counts 55 gcells and 59 units there).
 
 Run "mends, sixth build, sign-off" is ``signoff run signoff/dar_top.toml -j
 13`` on that layout, every check, 15:34 to 16:10 UTC. It ended ``SIGNOFF FAIL
