@@ -669,4 +669,11 @@ ready and credit outputs (-12.3 ps at ``lnk_s_rx_credit[0]``). Func at FF
 misses hold by 6.2 ps on 19 endpoints: the east partition's queue output into
 the crossbar skid registers (-6.2 ps) and ``lnk_n_rx_flit`` into the north
 partition's receive registers (-1.4 ps). These are the kinds of path that the
-top's flat repair (stage ``5_flat``) was made for on release 1.1's routes.
+top's flat repair (stage ``5_flat``) was made for on release 1.1's routes. In shift, the SS and TT sessions
+listed their worst endpoints within 100 s (setup +83.6 ps at SS; hold -0.3 ps
+at SS and -1.3 ps at TT, a west partition output into a skid register and
+``lnk_n_tx_credit[1]`` into the north partition) and then did not end their
+search for paths through every partition pin (``find_timing_paths
+-through``) in 40 minutes; both were stopped by hand, and shift at FF was not
+run. Flat timing in shift is therefore incomplete, which the script counts as
+a failure.
