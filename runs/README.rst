@@ -220,7 +220,7 @@ Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
 "mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
 mend", "marks, bench", "marks, first draw", "marks, function", "marks,
-partitions sign-off", "marks, CI" (the request table's marks), "shift gates"
+partitions sign-off", "marks, CI" (the request table's marks), "mends, sixth build, CI" (18 passed), "shift gates"
 (flat timing of a partition's netlist in shift with the old and new
 constraints) and "mends, CI" (18 passed). Earlier runs of the function checks
 (bench, coverage, mutants and the ``rtl`` check) are recorded in

@@ -470,6 +470,11 @@ box, the flat stage left out, records) with an empty HOME, beside the top's
 slew repair for its first minutes: 18 passed, 0 failed, in 906 s. The later
 commits change only documents and records.
 
+Run "mends, sixth build, CI" is ``.ci/run`` on a clean clone of 9eab906 (the
+sixth build's flow, the bench's two changes and their records) with an empty
+HOME, beside the top's record run: 18 passed, 0 failed, in 1,043 s. The later
+commits change records, documents and ``signoff/pending``.
+
 Run "marks, CI" is ``.ci/run`` on a clean clone of 05259eb with an empty
 HOME, beside the top's sign-off run: 18 passed, 0 failed, in 977 s. The
 later commits change the bench's timeout cases (6c106a9), records and

@@ -147,7 +147,7 @@ the flow (`runs/mends.rst`):
 | `dar_link_ns` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.54%; 13,970 cells, utilization 65.6% | "gatesim guard, partitions sign-off 2" |
 | `dar_link_ew` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.49%; 14,177 cells, utilization 66.2% | "gatesim guard, partitions sign-off 2" |
 | `dar_top` | routed to GDS; SIGNOFF FAIL, 26 passed: setup at SS in func -2.1 ps on 1 endpoint (`scan_in[9]` to `u_link_s/scan_in[1]`), +110.1 ps at TT, +167.0 ps at FF; hold at FF -2.2 ps on 2 endpoints in func and shift (`u_link_e/sw_rx_flit[36]` to a crossbar skid register), +6.9 ps at SS; the link outputs' hold against `dbg_clk_out` +22.7 ps at SS and +4.9 ps at FF, the partitions' inputs from ports +11.4 ps at FF; setup in shift +246.9 ps at SS; 1 routing violation (an M6 short of a scan hop net with the east partition's blockage) and 50 units of global-route overflow; `record` failed, since the figures in `runs/signoff.csv` predate the new layout (recorded again in run "mends, sixth build, record"); DRC, LVS, equivalence, crossings, clocks, IR drop 1.76%, power 238.5 mW, levels and goals pass; 76,714 cells, utilization 79.7% | "mends, sixth build" and "mends, sixth build, sign-off" (`runs/mends.rst`) |
-| `.ci/run` on a clean clone of 05259eb, empty HOME | 18 passed, 0 failed, 977 s beside the top's sign-off run | "marks, CI" |
+| `.ci/run` on a clean clone of 9eab906, empty HOME | 18 passed, 0 failed, 1,043 s beside the top's record run | "mends, sixth build, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
 Not run on the current commit: `make signoff`, the own checks on final
