@@ -662,7 +662,11 @@ Against the fifth build's sign-off, the link outputs' hold went from -55.7 to
 -2.1 ps; the scan inputs' path to the south partition gained the partition's
 later clock, and the skid buffers' path through the merge table, -26.6 ps
 there, now meets. Run "mends, sixth build, record" is the same command with
-``--record``, which writes the run's figures to ``runs/signoff.csv``.
+``-j 12 --record``, which writes the run's figures to ``runs/signoff.csv``
+(16:13 to 16:47 UTC, beside CI). Its items read as before, and it ended
+``SIGNOFF OPEN dar_top (not signed off): 26 passed; open: routing,
+parasitics, slack, electrical``, every open item on a row of
+``signoff/pending``.
 
 Run "mends, sixth build, flat" is ``scripts/flat_timing.sh --strict --jobs 2``
 on the three levels' final netlists, beside the sign-off run. Func at TT is

@@ -21,14 +21,17 @@ gates; and the repair sessions map the timer's objects to the database
 directly (section "After release 1.3"). Both partitions say SIGNOFF PASS on
 the current bench (run "gatesim guard, partitions sign-off 2"). The top is
 laid out again and routed to GDS (run "mends, sixth build"), and its
-sign-off (run "mends, sixth build, sign-off") says SIGNOFF FAIL on three small
-misses: setup at SS in func by 2.1 ps on one scan input's path into the south
+sign-off (run "mends, sixth build, sign-off") misses three small items:
+setup at SS in func by 2.1 ps on one scan input's path into the south
 partition, hold at FF by 2.2 ps on two crossbar skid registers fed by the east
 partition, and one M6 short of a scan hop net with the east partition's
-blockage. Its `record` check failed too, since the figures in
-`runs/signoff.csv` predated the new layout; they are recorded again. Every
-other check passes there, DRC and the levels check included, but for the two
-tool rows below. `make signoff` has not been run on the current
+blockage. That run also failed `record`, since the figures in
+`runs/signoff.csv` predated the new layout. With them recorded again (run
+"mends, sixth build, record") it says SIGNOFF OPEN: every check passes, DRC
+and the levels check included, but for those three misses and the two tool
+rows below, which `signoff/pending` lists. The top is therefore not signed
+off. Flat timing of both levels misses too (`signoff/pending`, row
+`flat_timing`). `make signoff` has not been run on the current
 commit.
 
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
@@ -146,7 +149,7 @@ the flow (`runs/mends.rst`):
 | Bench, coverage, mutants and gate-level simulation | pass at every level; mutants top 29 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3%; gate-level simulation passes every run on the synthesized and final netlists of all three levels | "mends, sixth build, sign-off" and "gatesim guard, partitions sign-off 2" |
 | `dar_link_ns` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.54%; 13,970 cells, utilization 65.6% | "gatesim guard, partitions sign-off 2" |
 | `dar_link_ew` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.49%; 14,177 cells, utilization 66.2% | "gatesim guard, partitions sign-off 2" |
-| `dar_top` | routed to GDS; SIGNOFF FAIL, 26 passed: setup at SS in func -2.1 ps on 1 endpoint (`scan_in[9]` to `u_link_s/scan_in[1]`), +110.1 ps at TT, +167.0 ps at FF; hold at FF -2.2 ps on 2 endpoints in func and shift (`u_link_e/sw_rx_flit[36]` to a crossbar skid register), +6.9 ps at SS; the link outputs' hold against `dbg_clk_out` +22.7 ps at SS and +4.9 ps at FF, the partitions' inputs from ports +11.4 ps at FF; setup in shift +246.9 ps at SS; 1 routing violation (an M6 short of a scan hop net with the east partition's blockage) and 50 units of global-route overflow; `record` failed, since the figures in `runs/signoff.csv` predate the new layout (recorded again in run "mends, sixth build, record"); DRC, LVS, equivalence, crossings, clocks, IR drop 1.76%, power 238.5 mW, levels and goals pass; 76,714 cells, utilization 79.7% | "mends, sixth build" and "mends, sixth build, sign-off" (`runs/mends.rst`) |
+| `dar_top` | routed to GDS; SIGNOFF FAIL, 26 passed, then SIGNOFF OPEN with the figures recorded: setup at SS in func -2.1 ps on 1 endpoint (`scan_in[9]` to `u_link_s/scan_in[1]`), +110.1 ps at TT, +167.0 ps at FF; hold at FF -2.2 ps on 2 endpoints in func and shift (`u_link_e/sw_rx_flit[36]` to a crossbar skid register), +6.9 ps at SS; the link outputs' hold against `dbg_clk_out` +22.7 ps at SS and +4.9 ps at FF, the partitions' inputs from ports +11.4 ps at FF; setup in shift +246.9 ps at SS; 1 routing violation (an M6 short of a scan hop net with the east partition's blockage) and 50 units of global-route overflow; `record` failed, since the figures in `runs/signoff.csv` predated the new layout; recorded again, SIGNOFF OPEN on the pending rows alone (run "mends, sixth build, record"); DRC, LVS, equivalence, crossings, clocks, IR drop 1.76%, power 238.5 mW, levels and goals pass; 76,714 cells, utilization 79.7% | "mends, sixth build", "mends, sixth build, sign-off" and "mends, sixth build, record" (`runs/mends.rst`) |
 | `.ci/run` on a clean clone of 9eab906, empty HOME | 18 passed, 0 failed, 1,043 s beside the top's record run | "mends, sixth build, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
 
