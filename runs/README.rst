@@ -199,7 +199,8 @@ again on the fifth build's placement, with the partitions' clock pins
 settled against the edge at ``dbg_clk_out`` as sign-off counts it
 (``mends.rst``, "Top, sixth build"); its sign-off row is run "mends, sixth
 build, sign-off" (every check, SIGNOFF FAIL on three small misses and the
-record), and its "flat" row is ``scripts/flat_timing.sh`` on that layout in
+record; run "mends, sixth build, record", the same with ``--record``, SIGNOFF
+OPEN on the pending rows alone), and its "flat" row is ``scripts/flat_timing.sh`` on that layout in
 func (SS setup, FF hold). Run "forwarded clock, reading" (``mends.rst``) read
 the fifth build's final database and has no stage row. Run "first mend, stopped" is the top's build of c4437f0, the first
 request-table mend, stopped in global routing when that mend was replaced
