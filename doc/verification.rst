@@ -332,7 +332,7 @@ bench before its epoch cases. It caught mutant 5 (below), which the bench
 with those cases, which restart the router before them, no longer catches
 (run "marks, function" and the same on 6c106a9). The case of expired timeout
 marks catches it in ``test=config`` and ``test=timeouts``, on a copy of the
-RTL with the mutation made by hand, and sign-off's draw on the bench with
+RTL that carries the mutation, and sign-off's draw on the bench with
 that case no longer lists it among the survivors (29 of 30, with one more
 mutant proved equivalent; survivors 4, 102 and 104, below).
 

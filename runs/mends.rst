@@ -528,8 +528,8 @@ credits 8 and 9 time out, waits until those marks must have expired (one
 epoch of the highest ``REQ_TIME`` since ``rst_n`` and one of 257 cycles), and
 then marks each credit's other value, by a second timeout on credit 8 and by
 a ``dan_up`` reset on credit 9. The next request on each must leave with the
-first value and get its own response. On a copy of the RTL with the mutation
-made by hand, both ``test=config`` and ``test=timeouts`` failed with 15
+first value and get its own response. On a copy of the RTL that carries the
+mutation, both ``test=config`` and ``test=timeouts`` failed with 15
 errors (both requests dropped); on the RTL all 12 lines of ``tb/runs.txt``
 passed (run "expired marks, bench").
 
@@ -683,6 +683,6 @@ listed their worst endpoints within 100 s (setup +83.6 ps at SS; hold -0.3 ps
 at SS and -1.3 ps at TT, a west partition output into a skid register and
 ``lnk_n_tx_credit[1]`` into the north partition) and then did not end their
 search for paths through every partition pin (``find_timing_paths
--through``) in 40 minutes; both were stopped by hand, and shift at FF was not
+-through``) in 40 minutes; both were stopped, and shift at FF was not
 run. Flat timing in shift is therefore incomplete, which the script counts as
 a failure.
