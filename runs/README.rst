@@ -185,6 +185,9 @@ mends, fifth build               dar_top      eco    -63.2 ps   -294.6 ps    -8.
 mends, fifth build               dar_top      drive  -63.2 ps   -            -8.1    -         1       78,305         80.0%
 mends, fifth build, sign-off     dar_top      final  -55.9 ps   -269.3 ps    -38.6   -         1       78,305         80.0%
 slew split, repair session       dar_top      drive  -13.6 ps   -            +4.3    -         -       76,197         -
+forwarded clock, reading         dar_top      final  -5.5 ps    -            -38.6   -         -       78,305         80.0%
+sixth build, reversed margin     dar_top      cts    -          -            -       -         -       -              -
+sixth build, single settling     dar_top      cts    -          -            -       -         -       -              -
 mends, sixth build               dar_top      cts    -8.2 ps    -14.8 ps     +2.5    -         -       75,661         79.5%
 mends, sixth build               dar_top      grt    -19.6 ps   -302.8 ps    -6.3    50        -       75,800         79.5%
 mends, sixth build               dar_top      route  -          -            -       -         3       75,800         79.5%
@@ -192,6 +195,11 @@ mends, sixth build               dar_top      eco    +2.4 ps    0            -2.
 mends, sixth build               dar_top      drive  +2.4 ps    0            -2.2    -         1       76,714         79.7%
 mends, sixth build, sign-off     dar_top      final  -2.1 ps    -2.1 ps      -2.2    -         1       76,714         79.7%
 mends, sixth build, flat         dar_top      final  -42.7 ps   -91.6 ps     -6.2    -         -       -              -
+mends, sixth build, record       dar_top      final  -2.1 ps    -2.1 ps      -2.2    -         1       76,714         79.7%
+gatesim guard, partitions 2      dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
+gatesim guard, partitions 2      dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
+gatesim guard, partitions        dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
+gatesim guard, partitions        dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 The "mends, sixth build" rows are the top's tree stage and every later stage
@@ -202,7 +210,16 @@ build, sign-off" (every check, SIGNOFF FAIL on three small misses and the
 record; run "mends, sixth build, record", the same with ``--record``, SIGNOFF
 OPEN on the pending rows alone), and its "flat" row is ``scripts/flat_timing.sh`` on that layout in
 func (SS setup, FF hold). Run "forwarded clock, reading" (``mends.rst``) read
-the fifth build's final database and has no stage row. Run "first mend, stopped" is the top's build of c4437f0, the first
+the fifth build's final database with OpenSTA one corner at a time; its row
+gives sign-off's reading of ``lnk_w_ready``'s setup at SS and of the link
+outputs' hold at FF, which the flow's two-corner constraints read as +14.6 and
+-8.1 ps. Runs "sixth build, reversed margin" and "sixth build, single
+settling" are the two tree stages stopped before their repair, so they have
+no slack row figures (``mends.rst``, "Top, sixth build"). The rows "gatesim
+guard, partitions" and "gatesim guard, partitions 2" are runs "gatesim guard,
+partitions sign-off" (SIGNOFF FAIL on the pending row ``dar_link:gatesim``
+alone, under which nothing failed any more) and "gatesim guard, partitions
+sign-off 2" (SIGNOFF PASS), on the unchanged partition layouts. Run "first mend, stopped" is the top's build of c4437f0, the first
 request-table mend, stopped in global routing when that mend was replaced
 (``mends.rst``, "Top, fifth build"). Run "slew split, repair session" is the
 slew repair's session alone on a copy of the fourth build's ``5_eco.odb``,

@@ -583,9 +583,19 @@ Run "mends, sixth build" is ``make build/dar_top/6_final.gds`` at 3081dfc
 from the fifth build's folder: the placement is the fifth build's, since no
 input of the stages up to ``4_chains`` changed, and the tree stage and every
 stage after it ran again, at 12 threads, from 12:06 to 15:32 UTC. Two
-earlier starts of the tree stage were stopped there, one with the margin's
-sign reversed (4a4c3f9) and one that settled the pins once and let the
-stage's own alignment move the port buffer by 18.6 ps afterwards (ecc6a7c).
+earlier starts of the tree stage were stopped there, before its repair, so
+neither has a stage report. Run "sixth build, reversed margin" (4a4c3f9, 11:23
+to 11:42 UTC) settled the pins with a minimum output delay of +30 ps, which
+lowers the outputs' hold requirement: ``u_link_e`` at 216.1 ps, ``u_link_n``
+at 220.0 ps and ``u_link_s`` at 197.8 ps (SS), with the abutted ports' hold
+read at +41.1, +34.9 and +33.2 ps, 24 to 39 ps later than the fifth build's
+pins but short of what sign-off's reading asks. Run "sixth build, single
+settling" (ecc6a7c, 11:42 to 12:06 UTC) had the sign right and put the pins at
+261.9, 261.0, 251.2 and 238.3 ps with the worst hold read at +2.4 to +12.0 ps,
+against the port buffer at 467.7 ps; the stage's own alignment afterwards
+found the buffer at 449.1 ps, since the west partition's pin had moved onto
+the trunk above it, an edge 18.6 ps earlier than the one the partitions'
+inputs had settled against, and the stage was stopped.
 The last repair's first round ran before its rerouting of the nets in
 violation was committed (4785d2a), and its second with it; its two rounds
 are e39cabf's. ``make`` on a later commit therefore runs the last repair and
