@@ -332,9 +332,10 @@ bench before its epoch cases. It caught mutant 5 (below), which the bench
 with those cases, which restart the router before them, no longer catches
 (run "marks, function" and the same on 6c106a9). The case of expired timeout
 marks catches it in ``test=config`` and ``test=timeouts``, on a copy of the
-RTL that carries the mutation, and sign-off's draw on the bench with
-that case no longer lists it among the survivors (29 of 30, with one more
-mutant proved equivalent; survivors 4, 102 and 104, below).
+RTL that carries the mutation (run "expired marks, bench"), and sign-off's
+draw on the bench with that case no longer lists it among the survivors (29
+of 30, with one more mutant proved equivalent; survivors 4, 102 and 104,
+below; run "mends, sixth build, sign-off").
 
 The mutants below survived the bench at some earlier draw and are now caught.
 
