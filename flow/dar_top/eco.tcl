@@ -72,4 +72,60 @@ if {[info exists stage_input] && [info exists ::env(ECO_PLACED)] && [regexp {^5_
         incr reopened
     }
     puts "eco: $reopened nets in violation on $stage_input lose their wires"
+
+    # a marker of a wire in one of the top's own routing blockages (a partition's closed M6 span) lies
+    # at the blockage's edge: the router drops a via on a track of the layer above or below within a
+    # via's enclosure of that edge. on run "mends, sixth build" each such net was laid again at the same
+    # edge of the east partition's top M6 span, 0.5 to 2 um from the last marker, in the detailed
+    # routes, both repair rounds and the slew repair. the layers above and below are therefore closed
+    # along that edge, over the blockage's whole length, from 60 nm outside it to 100 nm inside it,
+    # which takes one or two tracks of each layer. the new blockages stay in the database, so later
+    # routing sessions keep off the edge too
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set edge_blockages 0
+    set strips {}
+    foreach {match type sources layer_name} [regexp -all -inline \
+        {violation type: ([^\n]+)\n\s+srcs: ([^\n]+)\n\s+bbox = \([^)]+\) - \([^)]+\) on Layer (\S+)} $violation_text] {
+        if {![string match "obstruction:*" [string trim $sources]]} continue
+        regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer} $match -> x0 y0 x1 y1
+        lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] left bottom right top
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set found 0
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box getTechLayer] ne $layer} continue
+            if {$right < [$box xMin] || $left > [$box xMax] || $top < [$box yMin] || $bottom > [$box yMax]} continue
+            set outside [expr {round(0.06 * $dbu)}]
+            set inside [expr {round(0.10 * $dbu)}]
+            if {$left <= [$box xMin]} {
+                set strip [list [expr {[$box xMin] - $outside}] [$box yMin] [expr {[$box xMin] + $inside}] [$box yMax]]
+            } elseif {$right >= [$box xMax]} {
+                set strip [list [expr {[$box xMax] - $inside}] [$box yMin] [expr {[$box xMax] + $outside}] [$box yMax]]
+            } elseif {$bottom <= [$box yMin]} {
+                set strip [list [$box xMin] [expr {[$box yMin] - $outside}] [$box xMax] [expr {[$box yMin] + $inside}]]
+            } elseif {$top >= [$box yMax]} {
+                set strip [list [$box xMin] [expr {[$box yMax] - $inside}] [$box xMax] [expr {[$box yMax] + $outside}]]
+            } else {
+                continue
+            }
+            set found 1
+            if {$strip in $strips} break
+            lappend strips $strip
+            foreach level [list [expr {[$layer getRoutingLevel] - 1}] [expr {[$layer getRoutingLevel] + 1}]] {
+                foreach neighbour [[ord::get_db_tech] getLayers] {
+                    if {[$neighbour getType] ne "ROUTING" || [$neighbour getRoutingLevel] != $level} continue
+                    odb::dbObstruction_create [ord::get_db_block] $neighbour {*}$strip
+                    puts "eco: [$neighbour getName] closed at the edge of the $layer_name blockage at\
+                        [format %.3f [expr {double([$box xMin]) / $dbu}]] [format %.3f [expr {double([$box yMin]) / $dbu}]]:\
+                        [lmap value $strip {format %.3f [expr {double($value) / $dbu}]}]"
+                    incr edge_blockages
+                }
+            }
+            break
+        }
+        if {!$found} {
+            error "marker on $layer_name at $x0 $y0 names an obstruction that the database lacks"
+        }
+    }
+    puts "eco: $edge_blockages routing blockages at the edges of the top's own blockages"
 }
