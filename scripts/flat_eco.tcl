@@ -7,7 +7,8 @@
 #     included) take, one at a time, the size of their family and threshold flavour that gives the
 #     path the most slack, while the worst setup slack stays at the target or where it was;
 #   - hold, at FF: each top net whose loads in the top end a path under the hold target gets one
-#     buffer ahead of those loads; paths that end inside a partition are counted and left alone;
+#     buffer ahead of those loads; paths that end inside a partition or at an output port are
+#     counted and left alone;
 #   - verify, at SS: the paths still under the setup target, and under zero hold, are listed.
 # Each step writes the whole list so far to FLAT_ECO_OUT. New nets here have no parasitics, so the
 # slack is an estimate; the routed result is judged by the flat timing check (make flat-timing).
@@ -275,6 +276,7 @@ if {$step eq "hold"} {
         set nets [dict create]
         set net_of [dict create]
         set inside 0
+        set at_ports 0
         foreach end [under min $hold_target] {
             set endpoint [[$end path] pin]
             set name [get_full_name $endpoint]
@@ -282,11 +284,17 @@ if {$step eq "hold"} {
                 incr inside
                 continue
             }
+            # an output port's net is the partition's pin that it abuts, or a port buffer's output,
+            # which has no load in the top to put a buffer ahead of
+            if {[get_property $endpoint is_port]} {
+                incr at_ports
+                continue
+            }
             set net [get_nets -of_objects $endpoint]
             dict set net_of [get_full_name $net] $net
             dict lappend nets [get_full_name $net] $endpoint
         }
-        puts "flat eco: hold round $round, [dict size $nets] nets with loads in the top under $hold_target ps, $inside endpoints inside a partition left to its own margin"
+        puts "flat eco: hold round $round, [dict size $nets] nets with loads in the top under $hold_target ps, $inside endpoints inside a partition left to its own margin, $at_ports output ports left as they are"
         dict for {net_name loads} $nets {
             set net [dict get $net_of $net_name]
             set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]

@@ -345,32 +345,82 @@ close $worst
 
 mark "worst endpoints listed"
 
-# paths across a partition boundary, through any partition pin but the clock
+# paths across a partition boundary: among the endpoints, worst first, those whose worst path
+# runs through more than one level (the top and a partition, or two partitions). the scan widens
+# until every partition's worst crossing endpoint is found, or every endpoint is read, and until
+# it has read past the last failing endpoint. an endpoint whose worst path stays in one level can
+# hide a crossing path with more slack behind it, so the crossing figures are the endpoints' worst
+# paths; every failing endpoint is counted in the slack figures either way. a search with every
+# partition pin as -through did not end in 40 minutes in shift mode, where scan_en is free
 dict set figures cross_setup -
 dict set figures cross_hold -
 if {[dict size $partitions]} {
-    set boundary {}
     set crossing [open $out/crossing.rpt w]
+    set worst_of [dict create]
+    set failing_of [dict create]
+    set worst_end [dict create]
+    foreach {check side} {setup max hold min} {
+        foreach count {200 2000 20000 200000} {
+            set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+            set worst [dict create]
+            set failing 0
+            set first ""
+            set last_slack ""
+            foreach path_end $ends {
+                set slack [get_property $path_end slack]
+                set last_slack $slack
+                set places {}
+                foreach point [get_property $path_end points] {
+                    set place [region [get_full_name [get_property $point pin]]]
+                    if {$place ni $places} {
+                        lappend places $place
+                    }
+                }
+                if {[llength $places] < 2} continue
+                if {$first eq ""} {
+                    set first $path_end
+                }
+                if {$slack < 0} {
+                    incr failing
+                }
+                foreach place $places {
+                    if {$place ne "top" && ![dict exists $worst $place]} {
+                        dict set worst $place $slack
+                    }
+                }
+            }
+            set complete [expr {[llength $ends] < $count}]
+            set past_failing [expr {$last_slack eq "" || $last_slack >= 0}]
+            if {$complete || ([dict size $worst] == [dict size $partitions] && $past_failing)} break
+        }
+        if {!$complete && !$past_failing} {
+            fault "crossing $check: more than $count endpoints fail, not all read"
+        }
+        note "crossing $check: [llength $ends] endpoints read"
+        dict set worst_of $check $worst
+        dict set failing_of $check $failing
+        dict set worst_end $check $first
+        dict set figures cross_$check [expr {$first eq "" ? "-" : [get_property $first slack]}]
+        if {$first eq ""} {
+            set file [open $out/crossing_${check}_paths.rpt w]
+            puts $file "no endpoint's worst path runs through a partition pin"
+            close $file
+        } else {
+            report_checks -to [get_property $first endpoint] -path_delay $side -group_path_count 1 \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/crossing_${check}_paths.rpt
+        }
+    }
     puts $crossing [format "%-10s %12s %12s" partition setup_wns_ps hold_wns_ps]
     dict for {instance master} $partitions {
-        set pins [get_pins -quiet $instance/* -filter "name != clk"]
-        lappend boundary {*}$pins
         set row [list $instance]
-        foreach side {max min} {
-            set path_end [lindex [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-            lappend row [expr {$path_end eq "" ? "-" : [ps [get_property $path_end slack]]}]
+        foreach check {setup hold} {
+            set worst [dict get $worst_of $check]
+            lappend row [expr {[dict exists $worst $instance] ? [ps [dict get $worst $instance]] : "-"}]
         }
         puts $crossing [format "%-10s %12s %12s" {*}$row]
     }
-    set count_limit 10000
-    foreach {check side} {setup max hold min} {
-        set path_end [lindex [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack] 0]
-        dict set figures cross_$check [expr {$path_end eq "" ? "-" : [get_property $path_end slack]}]
-        set count [llength [find_timing_paths -through $boundary -path_delay $side -slack_max 0 \
-            -group_path_count $count_limit -endpoint_path_count 1]]
-        puts $crossing "failing $check endpoints across a boundary: [expr {$count < $count_limit ? $count : "$count_limit or more"}]"
-        report_checks -through $boundary -path_delay $side -group_path_count 5 -sort_by_slack \
-            -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/crossing_${check}_paths.rpt
+    foreach check {setup hold} {
+        puts $crossing "failing $check endpoints whose worst path crosses a boundary: [dict get $failing_of $check]"
     }
     close $crossing
 }
