@@ -651,7 +651,7 @@ The lasting cure is the revision of the budgets (``doc/budgets.rst``), which
 changes every stage of both levels and is not in this release. The flat
 repair is the change that a flat sign-off timer would give as an ECO: it is
 chosen on flat timing and applied on the routed top, and only the top's own
-cells change. ``scripts/flat_eco.sh`` runs three OpenSTA sessions on the three
+cells change. ``scripts/flat_eco.sh`` runs four OpenSTA sessions on the three
 levels' routed netlists and extracted parasitics (``scripts/flat_eco.tcl``,
 func mode, one corner per session as in the flat check): at SS, each path
 under a 15 ps setup target has its top cells sized up within their family and
@@ -660,8 +660,11 @@ one at a time, to the size that gives the path the most slack while the worst
 setup slack does not fall; at FF, each top net whose loads in the top end a
 path under a 4 ps hold target gets one ``BUFx2_ASAP7_75t_R`` ahead of those
 loads, placed at their centroid, in two rounds (loads left on a net whose
-other loads moved behind a buffer see a lighter net); at SS again, what is
-left under the targets is listed. The flow's list sizes only paths that
+other loads moved behind a buffer see a lighter net), and then the same at SS,
+where a path's hold can be smaller than at FF; at SS again, what is left under
+the targets is listed. Paths that end inside a partition or at an output port
+are counted and left: the port's net abuts a partition pin or is a port
+buffer's output, with no load in the top to put a buffer ahead of. The flow's list sizes only paths that
 cross a partition or reach a port, and the top's own paths only where they
 miss (``FLAT_ECO_SCOPE=crossing``), since every size routes the cell's nets
 again and the new routes can cost more than the size gave: a first list that

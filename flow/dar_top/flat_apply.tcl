@@ -85,8 +85,19 @@ foreach line [split [read $list] \n] {
             }
             set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double([$block getDbUnitsPerMicron])}]
             set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double([$block getDbUnitsPerMicron])}]
-            insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins [lindex $loads 0]]] -load_pins [get_pins $loads] \
-                -location [list $x $y] -buffer_name $name -net_name ${name}_net
+            set created [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins [lindex $loads 0]]] \
+                -load_pins [get_pins $loads] -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+            # insert_buffer adds a number to the instance and net names it is given, and a later line of
+            # the list names them as the list's generator does, so they take those names
+            set buffer [sta::sta_to_db_inst $created]
+            if {![$buffer rename $name]} {
+                error "flat: the new buffer [$buffer getName] cannot be named $name"
+            }
+            foreach iterm [$buffer getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] rename ${name}_net]} {
+                    error "flat: the net of the new buffer $name cannot be named ${name}_net"
+                }
+            }
             incr buffered
         }
         default {
