@@ -34,11 +34,12 @@ dar_top.fix ?=
 # the flat repair on the slew repair's routes (flow/dar_top/flat.tcl) applies a change list that
 # scripts/flat_eco.sh writes from the flat timing of both levels: it sizes the top's cells on paths
 # that miss setup flat and buffers the top's loads of paths that miss hold flat. the list in the
-# tree, flow/dar_top/flat_eco.txt, was written on release 1.1's routes and no longer matches the
-# top's netlist (the stage stops on it), so the top names no list:
-#   make dar_top.flat=flow/dar_top/flat_eco.txt build/dar_top/6_final.gds
-# runs the stage once a list is written on the current routes
-dar_top.flat ?=
+# tree, flow/dar_top/flat_eco.txt, is written on the slew repair's final routes of the current
+# RTL and flow by
+#   FLAT_ECO_SETUP_PS=15 FLAT_ECO_SCOPE=crossing scripts/flat_eco.sh
+# and is written again whenever a stage up to the slew repair changes, since the stage stops on a
+# line that no longer matches the netlist
+dar_top.flat ?= flow/dar_top/flat_eco.txt
 # a second round (flow/dar_top/flat2.tcl, stage 5_flat2) can follow on the first round's routes,
 # with a list written from the flat timing after it; the top names none (runs/flat_eco.rst)
 dar_top.flat2 ?=
