@@ -40,9 +40,10 @@ dar_top.fix ?=
 # and is written again whenever a stage up to the slew repair changes, since the stage stops on a
 # line that no longer matches the netlist
 dar_top.flat ?= flow/dar_top/flat_eco.txt
-# a second round (flow/dar_top/flat2.tcl, stage 5_flat2) can follow on the first round's routes,
-# with a list written from the flat timing after it; the top names none (runs/flat_eco.rst)
-dar_top.flat2 ?=
+# a second round (flow/dar_top/flat2.tcl, stage 5_flat2) follows on the first round's routes, with
+# the list flow/dar_top/flat_eco2.txt, written from the flat timing after the first round by
+#   FLAT_ECO_SETUP_PS=15 FLAT_ECO_SCOPE=crossing FLAT_ECO_PREFIX=flat2_hold scripts/flat_eco.sh flow/dar_top/flat_eco2.txt
+dar_top.flat2 ?= flow/dar_top/flat_eco2.txt
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))

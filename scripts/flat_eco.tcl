@@ -21,6 +21,8 @@ set corner $::env(FLAT_ECO_CORNER)
 set setup_target $::env(FLAT_ECO_SETUP_PS)
 set hold_target $::env(FLAT_ECO_HOLD_PS)
 set hold_cell $::env(FLAT_ECO_HOLD_CELL)
+# the new buffers' names; a later round's list names its own, since the netlist holds the earlier ones
+set hold_prefix [expr {[info exists ::env(FLAT_ECO_PREFIX)] && $::env(FLAT_ECO_PREFIX) ne "" ? $::env(FLAT_ECO_PREFIX) : "flat_hold"}]
 set build $::env(FLAT_ECO_BUILD)
 set crossing_only [expr {[info exists ::env(FLAT_ECO_SCOPE)] && $::env(FLAT_ECO_SCOPE) eq "crossing"}]
 set all_sizes [expr {[info exists ::env(FLAT_ECO_SIZES)] && $::env(FLAT_ECO_SIZES) eq "all"}]
@@ -132,6 +134,9 @@ proc under {side target} {
 
 # the changes of the earlier steps (FLAT_ECO_IN), applied as flow/dar_top/flat_apply.tcl applies them
 proc add_buffer {buffer cell net loads} {
+    if {[get_cells -quiet $buffer] ne ""} {
+        error "flat eco: an instance $buffer is already in the netlist (give FLAT_ECO_PREFIX for a later round)"
+    }
     make_instance $buffer [lindex [get_lib_cells */$cell] 0]
     make_net ${buffer}_net
     set new [get_nets ${buffer}_net]
@@ -301,7 +306,7 @@ if {$step eq "hold"} {
             set from [expr {[llength $drivers] ? [get_full_name [lindex $drivers 0]] : $net_name}]
             set start [tcl::mathfunc::min {*}[lmap pin $loads {end_slack $pin min}]]
             incr count
-            set buffer flat_hold_$count
+            set buffer ${::hold_prefix}_$count
             add_buffer $buffer $hold_cell $net $loads
             set hold [tcl::mathfunc::min {*}[lmap pin $loads {end_slack $pin min}]]
             puts [format "flat eco: %s, %s on %s ahead of %d loads, hold %.1f to %.1f ps" \
