@@ -27,7 +27,8 @@ route       ``flow/common/global_route.tcl``   ``5_grt.odb``         global rout
 last repair ``flow/common/eco.tcl``            ``5_eco.odb``         repair on the extracted routes, only changed nets routed again (levels with ``LEVEL.eco``)
 drive       ``flow/common/drive.tcl``          ``5_drive.odb``       trial, not in any level's flow: drivers sized on the extracted routes, hold repaired (``LEVEL.drive``)
 fix         ``flow/common/fix.tcl``            ``5_fix.odb``         trial, not in any level's flow: a round of the last repair after the drive repair (``LEVEL.fix``)
-flat        ``flow/dar_top/flat.tcl``          ``5_flat.odb``        the top only, when it names a list: a change list chosen on flat timing, applied on the slew repair's routes (``LEVEL.flat``; empty now)
+flat        ``flow/dar_top/flat.tcl``          ``5_flat.odb``        the top only, when it names a list: a change list chosen on flat timing, applied on the slew repair's routes (``LEVEL.flat``)
+            ``flow/dar_top/flat2.tcl``         ``5_flat2.odb``       the top only: a second list, chosen on flat timing of the first round's routes (``LEVEL.flat2``)
 final       ``flow/common/final.tcl``          ``6_final.odb``       fill, extraction (``6_final.spef``), netlist (``6_final.v``), DEF, timing and clock reports
 GDS         ``scripts/gds.sh``                 ``6_final.gds``       KLayout stream of the DEF with the cell layouts and, at the top, the partitions' GDS
 views       ``flow/common/abstract.tcl``       ``views/LEVEL.lef``   abstract LEF, and a Liberty view for each corner (``views/LEVEL_ss.lib``, ``_tt``, ``_ff``)
@@ -684,13 +685,16 @@ was chosen on other routes (seen failing on a list with one stale size,
 ``runs/flat_eco.rst``). The changed cells are legalised with every other cell
 locked, the nets on their pins lose their wires, the routing sessions are the
 slew repair's, and the slew and capacitance limits are checked again on the
-new routes. The list in the tree was chosen on release 1.1's routed levels and is not
-chosen again by the build; ``scripts/flat_eco.sh`` writes a new one from the
-levels in ``BUILD`` when they change. After the RTL mends the top's netlist
-no longer matches it, so the top names no list (``dar_top.flat`` is empty in
-``mk/top.mk``), the stage is left out and the final stage starts from the slew
-repair. With a list written on the current routes, ``make
-dar_top.flat=flow/dar_top/flat_eco.txt build/dar_top/6_final.gds`` runs it.
+new routes. Each new buffer and its net take the names that the list gives
+them (``insert_buffer`` adds a number to both), since a later line can name a
+net that an earlier line made. The lists in the tree, ``flow/dar_top/flat_eco.txt``
+and ``flow/dar_top/flat_eco2.txt``, are written on the current routes and not
+chosen again by the build; ``scripts/flat_eco.sh`` writes new ones from the
+levels in ``BUILD`` when a stage up to the slew repair changes, with the
+commands in ``mk/top.mk``. The second round (stage ``5_flat2``,
+``flow/dar_top/flat2.tcl``) applies the second list on the first round's
+routes, and its buffers are named ``flat2_hold_N`` (``FLAT_ECO_PREFIX``),
+apart from the first round's ``flat_hold_N``.
 
 On release 1.2's layout, with the stage, flat timing of both levels passes in every mode and
 corner (setup +4.8 ps at SS, +7.5 ps through a partition pin, hold +2.2 ps at

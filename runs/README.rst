@@ -196,6 +196,12 @@ mends, sixth build               dar_top      drive  +2.4 ps    0            -2.
 mends, sixth build, sign-off     dar_top      final  -2.1 ps    -2.1 ps      -2.2    -         1       76,714         79.7%
 mends, sixth build, flat         dar_top      final  -42.7 ps   -91.6 ps     -6.2    -         -       -              -
 mends, sixth build, record       dar_top      final  -2.1 ps    -2.1 ps      -2.2    -         1       76,714         79.7%
+edge blockages                   dar_top      eco    +1.2 ps    0            -4.0    -         18      76,619         79.7%
+mends, seventh build             dar_top      eco    -9.1 ps    -15.3 ps     +2.1    -         2       76,701         79.7%
+mends, seventh build             dar_top      drive  -9.1 ps    -15.3 ps     +2.1    -         2       76,701         79.7%
+mends, seventh build             dar_top      flat   +4.2 ps    0            -1.3    -         1       76,947         79.7%
+mends, seventh build, flat       dar_top      final  +0.2 ps    0            -3.5    -         -       -              -
+crossing by endpoints            dar_top      final  +83.6 ps   0            -9.6    -         -       -              -
 gatesim guard, partitions 2      dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
 gatesim guard, partitions 2      dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
 gatesim guard, partitions        dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%

@@ -127,8 +127,14 @@ the flow (`runs/mends.rst`):
   moves the endpoint's busy flags into a box of the centre beside the class
   arbiter (`flow/dar_top/place.tcl`; doc/flow.rst), since placed freely they
   filled the southwest channel's mouth, which overflowed. The top's flat
-  repair (stage `5_flat`) is left out, since its change list was chosen on
-  release 1.1's routes and no longer matches the netlist (`mk/top.mk`).
+  repair runs again in two rounds (stages `5_flat` and `5_flat2`), with
+  change lists written on the current routes (`flow/dar_top/flat_eco.txt`
+  and `flat_eco2.txt`, `mk/top.mk`); the list's generator now adds a hold
+  session at SS, leaves paths that end at an output port, and names each
+  round's buffers apart, and the stage gives each new buffer and net the name
+  that the list gives it. Flat timing finds its crossing paths among the
+  endpoints' worst paths, since its search through every partition pin did
+  not end in shift mode.
   The top's tree stage moves the port buffer of `dbg_clk_out` to the
   registers' mean before it settles the partitions' clock pins, and settles
   them with the link outputs' hold counted 30 ps tighter than the flow's
