@@ -310,7 +310,7 @@ partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
 figures are from the full sign-off of each level on the current RTL and bench
-(runs "mends, sixth build, sign-off" for the top and "gatesim guard,
+(runs "mends, seventh build, sign-off" for the top and "gatesim guard,
 partitions sign-off 2" for the partitions, with ``-D variant=ns`` and ``-D
 variant=ew``). A mutant that hangs a run counts as caught.
 
@@ -335,7 +335,7 @@ marks catches it in ``test=config`` and ``test=timeouts``, on a copy of the
 RTL that carries the mutation (run "expired marks, bench"), and sign-off's
 draw on the bench with that case no longer lists it among the survivors (29
 of 30, with one more mutant proved equivalent; survivors 4, 102 and 104,
-below; run "mends, sixth build, sign-off").
+below; run "mends, seventh build, sign-off").
 
 The mutants below survived the bench at some earlier draw and are now caught.
 

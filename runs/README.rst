@@ -201,6 +201,10 @@ mends, seventh build             dar_top      eco    -9.1 ps    -15.3 ps     +2.
 mends, seventh build             dar_top      drive  -9.1 ps    -15.3 ps     +2.1    -         2       76,701         79.7%
 mends, seventh build             dar_top      flat   +4.2 ps    0            -1.3    -         1       76,947         79.7%
 mends, seventh build, flat       dar_top      final  +0.2 ps    0            -3.5    -         -       -              -
+mends, seventh build, sign-off 1 dar_top      final  +4.2 ps    0            -1.3    -         1       76,947         79.7%
+mends, seventh build             dar_top      flat2  +3.9 ps    0            +2.1    -         0       76,978         79.8%
+mends, seventh build, sign-off   dar_top      final  +3.9 ps    0            +3.2    -         0       76,978         79.8%
+mends, seventh build, flat 2     dar_top      final  -0.2 ps    -0.2 ps      -1.3    -         -       -              -
 crossing by endpoints            dar_top      final  +83.6 ps   0            -9.6    -         -       -              -
 gatesim guard, partitions 2      dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
 gatesim guard, partitions 2      dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
@@ -208,6 +212,24 @@ gatesim guard, partitions        dar_link_ns  final  +17.3 ps   0            +8.
 gatesim guard, partitions        dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
+The "mends, seventh build" rows are the top's last repair and every later
+stage again on the sixth build's detailed routes, with two rounds of the flat
+repair (``mends.rst``, "Top, seventh build"); the last repair's second
+routing session was killed for memory and run again alone on its saved input.
+Its "sign-off 1" row is sign-off of the first flat round's layout (SIGNOFF
+OPEN, hold -1.3 ps at FF on 2 endpoints and 1 router violation besides the
+tool rows), its "sign-off" row is run "mends, seventh build, sign-off" on the
+second round's layout (``signoff run -j 13 --record``, SIGNOFF OPEN on the two
+tool rows alone, 28 passed), and its "flat" rows are ``make flat-timing``
+after each round (func SS setup, FF hold; the second round's worst hold is
+-3.5 ps at SS). Run "edge blockages" is the last repair with the layers next
+to the east partition's blockage closed, stopped in its second round. Run
+"crossing by endpoints" is flat timing in shift on the sixth build's netlists
+with the new crossing search; its row gives shift setup at SS and shift hold
+at FF. Run "flat repair trial", the flat repair on a copy of the sixth build,
+was stopped in its routing and has no row. Run "mends, seventh build, CI" is
+``.ci/run`` on a clean clone of f937f9f with an empty HOME (18 passed, 0
+failed, 921 s).
 The "mends, sixth build" rows are the top's tree stage and every later stage
 again on the fifth build's placement, with the partitions' clock pins
 settled against the edge at ``dbg_clk_out`` as sign-off counts it

@@ -34,16 +34,16 @@ dar_link-ns,wire_length_um,74871.3
 dar_top,bench_halt_latency_cycles,9
 dar_top,bench_link_flits_per_cycle,1
 dar_top,bench_link_latency_cycles,8
-dar_top,cell_area_um2,11986
+dar_top,cell_area_um2,12005.7
 dar_top,core_area_um2,41225.2
 dar_top,die_area_um2,41225.2
 dar_top,excepted_endpoints,2084
 dar_top,exceptions,13
-dar_top,hold_slack_ns,-0.002222
+dar_top,hold_slack_ns,0.003222
 dar_top,max_delays_ns,23
 dar_top,period_ns,10
-dar_top,power_mw,238.508
-dar_top,setup_slack_ns,-0.002113
+dar_top,power_mw,238.559
+dar_top,setup_slack_ns,0.003874
 dar_top,synth_cells,62711
 dar_top,timed_endpoints,74899
-dar_top,wire_length_um,606289
+dar_top,wire_length_um,607221

@@ -10,29 +10,31 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, sixth build of the current commit, final placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, seventh build of the current commit, final placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
-**The current RTL and constraints have no signed-off top.** Since release
-1.3, five faults of the RTL are mended and the request table marks the values
-that a late response may still carry, each with a test in the bench that fails
-before the mend; the link and local port budgets of `dar_top` count from the
-forwarded clock `dbg_clk_out`; shift mode times the registers behind the clock
-gates; and the repair sessions map the timer's objects to the database
-directly (section "After release 1.3"). Both partitions say SIGNOFF PASS on
-the current bench (run "gatesim guard, partitions sign-off 2"). The top is
-laid out again and routed to GDS (run "mends, sixth build"), and its
-sign-off (run "mends, sixth build, sign-off") misses three small items:
-setup at SS in func by 2.1 ps on one scan input's path into the south
-partition, hold at FF by 2.2 ps on two crossbar skid registers fed by the east
-partition, and one M6 short of a scan hop net with the east partition's
-blockage. That run also failed `record`, since the figures in
-`runs/signoff.csv` predated the new layout. With them recorded again (run
-"mends, sixth build, record") it says SIGNOFF OPEN: every check passes, DRC
-and the levels check included, but for those three misses and the two tool
-rows below, which `signoff/pending` lists. The top is therefore not signed
-off. Flat timing of both levels misses too (`signoff/pending`, row
-`flat_timing`). `make signoff` has not been run on the current
-commit.
+**The current commit's top is not signed off: its sign-off says SIGNOFF
+OPEN on the two tool rows alone.** Since release 1.3, five faults of the RTL
+are mended and the request table marks the values that a late response may
+still carry, each with a test in the bench that fails before the mend; the
+link and local port budgets of `dar_top` count from the forwarded clock
+`dbg_clk_out`; shift mode times the registers behind the clock gates; and the
+repair sessions map the timer's objects to the database directly (section
+"After release 1.3"). Both partitions say SIGNOFF PASS on the current bench
+(run "gatesim guard, partitions sign-off 2"). The top is laid out again and
+routed to GDS with two rounds of its flat repair (run "mends, seventh
+build"), and its sign-off (run "mends, seventh build, sign-off") meets setup
+and hold in both modes at every corner, the link outputs' hold against
+`dbg_clk_out` included, and passes routing, DRC, LVS, IR drop, clocks,
+gate-level simulation and the levels check; what stays open are the two items
+that the `signoff` command cannot judge on ports that abut a partition pin
+(tool rows, each with an own check standing in). Flat timing of both levels,
+the project's own check, is complete in every mode and corner and misses
+hold by up to 3.6 ps at SS on three crossbar skid registers fed by the west
+partition, setup by 0.2 ps at SS on one output path, and in shift hold by
+12.6 ps at FF on the north partition's link inputs, which abut their ports
+(`signoff/pending`, row `flat_timing`). `make signoff` as one command has not
+been run on the current commit; its pieces were run one by one (section
+"After release 1.3").
 
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
 clone; see below), of the RTL and constraints before those changes, signs off
@@ -50,7 +52,7 @@ a flat repair on the routes, which cured release 1.1's flat-timing misses
 Release 1.3 adds the bench's answers to the mutants that survived release
 1.2's draw. The release section and the open items give the details.
 
-<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, sixth build of the current commit, routed: metal M2 to M7 from the GDS">
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, seventh build of the current commit, routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
@@ -152,21 +154,23 @@ the flow (`runs/mends.rst`):
 | Item | Figure | Run |
 |---|---|---|
 | Bench on release 1.3's RTL | 5 of 12 runs fail, each on a new test | "mends, bench before" |
-| Bench, coverage, mutants and gate-level simulation | pass at every level; mutants top 29 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3%; gate-level simulation passes every run on the synthesized and final netlists of all three levels | "mends, sixth build, sign-off" and "gatesim guard, partitions sign-off 2" |
+| Bench, coverage, mutants and gate-level simulation | pass at every level; mutants top 29 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3%; gate-level simulation passes every run on the synthesized and final netlists of all three levels | "mends, seventh build, sign-off" and "gatesim guard, partitions sign-off 2" |
 | `dar_link_ns` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.54%; 13,970 cells, utilization 65.6% | "gatesim guard, partitions sign-off 2" |
 | `dar_link_ew` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.49%; 14,177 cells, utilization 66.2% | "gatesim guard, partitions sign-off 2" |
-| `dar_top` | routed to GDS; SIGNOFF FAIL, 26 passed, then SIGNOFF OPEN with the figures recorded: setup at SS in func -2.1 ps on 1 endpoint (`scan_in[9]` to `u_link_s/scan_in[1]`), +110.1 ps at TT, +167.0 ps at FF; hold at FF -2.2 ps on 2 endpoints in func and shift (`u_link_e/sw_rx_flit[36]` to a crossbar skid register), +6.9 ps at SS; the link outputs' hold against `dbg_clk_out` +22.7 ps at SS and +4.9 ps at FF, the partitions' inputs from ports +11.4 ps at FF; setup in shift +246.9 ps at SS; 1 routing violation (an M6 short of a scan hop net with the east partition's blockage) and 50 units of global-route overflow; `record` failed, since the figures in `runs/signoff.csv` predated the new layout; recorded again, SIGNOFF OPEN on the pending rows alone (run "mends, sixth build, record"); DRC, LVS, equivalence, crossings, clocks, IR drop 1.76%, power 238.5 mW, levels and goals pass; 76,714 cells, utilization 79.7% | "mends, sixth build", "mends, sixth build, sign-off" and "mends, sixth build, record" (`runs/mends.rst`) |
-| `.ci/run` on a clean clone of 9eab906, empty HOME | 18 passed, 0 failed, 1,043 s beside the top's record run | "mends, sixth build, CI" |
-| `make model` | both models pass with the same states as before, all seven mutants fail as they must | "mends, model" |
+| `dar_top` | routed to GDS with two rounds of the flat repair; SIGNOFF OPEN, 28 passed, open only on the two tool rows: setup at SS +3.9 ps in func (+9.0 ps at the outputs, `cfg_enable` to `lnk_e_ready`), +105.0 ps at TT, +159.3 ps at FF, +248.2 ps at SS in shift; hold +4.1 ps at SS, +6.1 ps at TT, +3.3 ps at FF in func and +3.2 ps at FF in shift (west skid registers); the link outputs' hold against `dbg_clk_out` +22.6 ps at SS and +4.9 ps at FF; routing 0 violations; DRC, LVS, equivalence, crossings, clocks (skew 79.9 ps, slew 18.2 ps), IR drop 1.76%, gate-level simulation 24 of 24, mutants 29 of 30 and 18 of 20, coverage 99.5% of lines and 99.2% of branches, levels and goals pass; power 238.6 mW, 76,978 cells, utilization 79.8%; figures recorded in `runs/signoff.csv` | "mends, seventh build" and "mends, seventh build, sign-off" (`runs/mends.rst`) |
+| `.ci/run` on a clean clone of f937f9f, empty HOME | 18 passed, 0 failed, 921 s beside the top's flat repair | "mends, seventh build, CI" |
+| `make model` | both models pass with the same states as before, all seven mutants fail as they must, 126 s | "mends, own checks before the top" |
 
-Not run on the current commit: `make signoff`, the own checks on final
-layouts other than flat timing (run "mends, sixth build, flat"), the broken
-inputs of the own checks (the new `gate-held` input of flat timing included;
-run alone on `dar_link_ns` it stops for the missing top netlist, run
-"gate-held, partition alone"), `make handoff` and `make model`. The top's
-flat repair (stage `5_flat`) was not run on the new routes: a list from
-`scripts/flat_eco.sh` on them could size the scan input's buffers and put a
-hold buffer ahead of the two skid registers, which is the next step.
+On the current commit, `make signoff`'s pieces were run one by one on the
+same build folder: the top's sign-off (run "mends, seventh build, sign-off";
+the partitions' runs are "gatesim guard, partitions sign-off 2", on their
+unchanged layouts), flat timing (run "mends, seventh build, flat 2", which
+fails as listed above), and every other own check and every own check's
+broken input, each of which passed or was caught (runs "mends, seventh build,
+own checks" and "mends, own checks before the top", `runs/mends.rst`). `make
+handoff` and `make handoff-check` were run on the new top (run "mends,
+seventh build, hand-off"). Not run: `make signoff` as one command, and
+`signoff run --release`.
 
 ## Release 1.3
 
@@ -285,7 +289,7 @@ both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- The top of the current commit is routed to GDS (run "mends, sixth build") and its sign-off (run "mends, sixth build, sign-off") misses setup at SS in func by 2.1 ps on one endpoint (`scan_in[9]` to the south partition's scan input, the wire from the port buffer at the die edge) and hold at FF by 2.2 ps on two (the east partition's `sw_rx_flit[36]` into crossbar skid registers, which the last repair left, RSZ-0064), and the router left one M6 short of a scan hop net (`u_endpoint/_0244_`) with the east partition's blockage in the northeast mouth, where the merge table straddles the channel and global routing kept 50 units of overflow. Flat timing of both levels on it (run "mends, sixth build, flat") misses setup at SS in func by 42.7 ps on 8 endpoints (scan inputs into the south and west partitions, and `cfg_enable` through the partitions to their ready and credit outputs) and hold at FF by 6.2 ps on 19 (the east partition's queue output into skid registers, and link inputs into the north partition's receive registers by 1.4 ps); see `signoff/pending` for shift. The top's flat repair on these routes (`scripts/flat_eco.sh`, then stage `5_flat`), a reroute of the short, and a box that keeps the merge table out of the northeast mouth are the next steps.
+- The top of the current commit signs off on the partitions' Liberty views (run "mends, seventh build, sign-off"), but flat timing of both levels on the same layout (run "mends, seventh build, flat 2") misses hold at SS by 3.6 ps on three crossbar skid registers fed by the west partition, setup at SS in func by 0.2 ps (`cfg_enable` through the east partition to `lnk_e_ready`), hold at FF in func by 1.3 ps and in shift by 12.6 ps on the north partition's link inputs, and hold at TT in shift by 1.2 ps (`signoff/pending`, row `flat_timing`). The north partition's inputs abut their ports, with no cell of the top on the path, so no repair of the top reaches them; in shift, flat timing counts the port budgets from a register of the north partition, nearest the mean of both levels' registers, and sign-off from a top register (`runs/mends.rst`, "Flat timing's crossing paths"). The flat repair's lists are chosen on estimated parasitics for the nets they add, and each round's routes moved neighbouring skid registers' hold by a few ps; a third round was not run. The last repair's router laid the same short at the east partition's west edge in the northeast mouth in every session until the flat repair routed the nets there again; closing the layers next to that edge made 18 violations (run "edge blockages"). The mouth's overflow (50 units at global route) stays, and a box that keeps the merge table out of it is not built.
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
@@ -326,7 +330,7 @@ KLayout technology and stream scripts are used where they lie), the
 | `make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds` | the top with the drive repair trial and the round after it (not the flow's top; `runs/drive.rst`) |
 | `tests/cases/drive/register_names.sh` | the slew repair's sessions on a copy of `dar_link_ns`'s routes with the slew limit lowered, so that register outputs with bus indices are over it (outside CI; `runs/drive_names.rst`) |
 | `python3 scripts/release_figures.py` | each level's sign-off verdict, misses, slack by mode and corner and other figures, from `build/signoff/*/report.json` (`runs/release_signoff.txt` is its output on release 1.2) |
-| `make model` | the Murphi models (outside CI, a few minutes) |
+| `make model` | both models pass with the same states as before, all seven mutants fail as they must, 126 s | "mends, own checks before the top" |
 | `python3 model/dar_model.py check` | routing, delivery and CRC checks of the reference model |
 | `python3 scripts/designs.py` | rewrites the generated `designs/*.json` from `rtl/files.f`, `tb/files.f` and `tb/runs.txt` |
 
