@@ -201,7 +201,7 @@ mends, seventh build             dar_top      eco    -9.1 ps    -15.3 ps     +2.
 mends, seventh build             dar_top      drive  -9.1 ps    -15.3 ps     +2.1    -         2       76,701         79.7%
 mends, seventh build             dar_top      flat   +4.2 ps    0            -1.3    -         1       76,947         79.7%
 mends, seventh build, flat       dar_top      final  +0.2 ps    0            -3.5    -         -       -              -
-mends, seventh build, sign-off 1 dar_top      final  +4.2 ps    0            -1.3    -         1       76,947         79.7%
+seventh build, sign-off 1        dar_top      final  +4.2 ps    0            -1.3    -         1       76,947         79.7%
 mends, seventh build             dar_top      flat2  +3.9 ps    0            +2.1    -         0       76,978         79.8%
 mends, seventh build, sign-off   dar_top      final  +3.9 ps    0            +3.2    -         0       76,978         79.8%
 mends, seventh build, flat 2     dar_top      final  -0.2 ps    -0.2 ps      -1.3    -         -       -              -
