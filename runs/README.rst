@@ -205,6 +205,7 @@ seventh build, sign-off 1        dar_top      final  +4.2 ps    0            -1.
 mends, seventh build             dar_top      flat2  +3.9 ps    0            +2.1    -         0       76,978         79.8%
 mends, seventh build, sign-off   dar_top      final  +3.9 ps    0            +3.2    -         0       76,978         79.8%
 mends, seventh build, flat 2     dar_top      final  -0.2 ps    -0.2 ps      -1.3    -         -       -              -
+flat repair trial                dar_top      flat   -          -            -       -         -       -              -
 crossing by endpoints            dar_top      final  +83.6 ps   0            -9.6    -         -       -              -
 gatesim guard, partitions 2      dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
 gatesim guard, partitions 2      dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
@@ -227,7 +228,8 @@ to the east partition's blockage closed, stopped in its second round. Run
 "crossing by endpoints" is flat timing in shift on the sixth build's netlists
 with the new crossing search; its row gives shift setup at SS and shift hold
 at FF. Run "flat repair trial", the flat repair on a copy of the sixth build,
-was stopped in its routing and has no row. Run "mends, seventh build, CI" is
+was stopped in its routing, so its row has no figures (its record in
+``mends.rst`` gives the lists it read and why its first sessions stopped). Run "mends, seventh build, CI" is
 ``.ci/run`` on a clean clone of f937f9f with an empty HOME (18 passed, 0
 failed, 921 s).
 The "mends, sixth build" rows are the top's tree stage and every later stage
@@ -266,7 +268,7 @@ Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
 "mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
 mend", "marks, bench", "marks, first draw", "marks, function", "marks,
-partitions sign-off", "marks, CI" (the request table's marks), "mends, sixth build, CI" (18 passed), "shift gates"
+partitions sign-off", "marks, CI" (the request table's marks), "mends, sixth build, CI" (18 passed), "mends, seventh build, CI" (18 passed), "mends, own checks before the top" and "mends, seventh build, own checks" (every own check passes but flat timing, every broken input caught), "mends, seventh build, hand-off" (both views pass), "shift gates"
 (flat timing of a partition's netlist in shift with the old and new
 constraints) and "mends, CI" (18 passed). Earlier runs of the function checks
 (bench, coverage, mutants and the ``rtl`` check) are recorded in
