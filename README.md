@@ -289,7 +289,7 @@ both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- The top of the current commit signs off on the partitions' Liberty views (run "mends, seventh build, sign-off"), but flat timing of both levels on the same layout (run "mends, seventh build, flat 2") misses hold at SS by 3.6 ps on three crossbar skid registers fed by the west partition, setup at SS in func by 0.2 ps (`cfg_enable` through the east partition to `lnk_e_ready`), hold at FF in func by 1.3 ps and in shift by 12.6 ps on the north partition's link inputs, and hold at TT in shift by 1.2 ps (`signoff/pending`, row `flat_timing`). The north partition's inputs abut their ports, with no cell of the top on the path, so no repair of the top reaches them; in shift, flat timing counts the port budgets from a register of the north partition, nearest the mean of both levels' registers, and sign-off from a top register (`runs/mends.rst`, "Flat timing's crossing paths"). The flat repair's lists are chosen on estimated parasitics for the nets they add, and each round's routes moved neighbouring skid registers' hold by a few ps; a third round was not run. The last repair's router laid the same short at the east partition's west edge in the northeast mouth in every session until the flat repair routed the nets there again; closing the layers next to that edge made 18 violations (run "edge blockages"). The mouth's overflow (50 units at global route) stays, and a box that keeps the merge table out of it is not built.
+- The top of the current commit signs off on the partitions' Liberty views (run "mends, seventh build, sign-off"), but flat timing of both levels on the same layout (run "mends, seventh build, flat 2") misses hold at SS by 3.6 ps on three crossbar skid registers fed by the west partition, setup at SS in func by 0.2 ps (`cfg_enable` through the east partition to `lnk_e_ready`), hold at FF in func by 1.3 ps and in shift by 12.6 ps on the north partition's link inputs, and hold at TT in shift by 1.2 ps (`signoff/pending`, row `flat_timing`). The north partition's inputs abut their ports, with no cell of the top on the path, so no repair of the top reaches them; in shift, flat timing counts the port budgets from a register of the north partition, nearest the mean of both levels' registers, and sign-off from a top register (`runs/mends.rst`, "Flat timing's crossing paths"). The flat repair's lists are chosen on estimated parasitics for the nets they add, and each round's routes moved neighbouring skid registers' hold by a few ps; a third round was not run. The last repair's router laid the same short at the east partition's west edge in the northeast mouth in every session until the flat repair routed the nets there again; closing the layers next to that edge made 18 violations (run "edge blockages"). The mouth's overflow (50 units at global route in run "mends, sixth build", whose global routes the seventh build reuses; `signoff/pending`, row `route_overflow`) stays, and a box that keeps the merge table out of it is not built.
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
