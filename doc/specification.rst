@@ -417,12 +417,18 @@ it. The local port keeps a table of the 16 credits:
   A credit that a real response frees after the endpoint has taken the
   ERR_RSP has the value marked for that ERR_RSP. A response that carries a
   value marked for its own kind removes that mark, and any response that
-  carries a stale value is dropped as late. The router counts epochs of
-  ``2 * REQ_TIME + 1`` cycles, with ``REQ_TIME`` as it stands when the epoch
-  starts and the first epoch starting as ``rst_n`` is released, and a mark
-  set when a credit is freed expires
-  at the end of the epoch after the one in which it was set, so it lasts at
-  least ``2 * REQ_TIME + 1`` cycles. These marks are kept through a clear.
+  carries a stale value is dropped as late. A mark lasts only while a message
+  of its request can still come under the rule of use (below): a request
+  that takes a value on which no mark stands opens a window for that value
+  of its credit, which closes in the cycle 2 * ``REQ_TIME`` to 2 *
+  ``REQ_TIME`` + 15 cycles after the first cycle in which the request holds
+  the credit busy, with ``REQ_TIME`` as it stood when the request took the
+  credit (the time counts in steps of 16 cycles). A credit freed before that
+  cycle has its value marked as above, and the mark ends with that cycle, so
+  that the value is no longer stale from the next cycle on; a credit freed in
+  that cycle or later is left with no mark. A request that finds both values
+  stale opens no window and leaves the older request's window as it was. The
+  windows and their marks are kept through a clear.
 - One generation bit tells a late response from the current one only while no
   request and its response together take longer than twice ``REQ_TIME``
   (16,384 cycles at the reset value): within that bound no response completes

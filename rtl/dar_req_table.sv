@@ -40,14 +40,15 @@ module dar_req_table
   logic [1:0]         clear_error [CREDITS];
   logic [1:0]         timeout_real [CREDITS];
   logic [1:0]         timeout_error [CREDITS];
-  logic [1:0]         mark_epoch [CREDITS];
+  logic [1:0]         window [CREDITS];
+  logic [1:0]         window_open [CREDITS];
+  logic [1:0]         window_close [CREDITS];
+  logic [13:0]        window_end [CREDITS][2];
   logic [CREDITS-1:0] sent;
   logic [CREDITS-1:0] mark_real;
   logic [CREDITS-1:0] mark_error;
   logic [CREDITS-1:0] real_hit;
   logic [CREDITS-1:0] error_hit;
-  logic [16:0]        epoch_time;
-  logic               epoch;
   logic [CREDITS-1:0] next_gen;
   logic [CREDITS-1:0] stamp_stale;
   logic [CREDITS-1:0] stale_hit;
@@ -67,10 +68,15 @@ module dar_req_table
   logic [3:0]         offer_next;
   logic               offer_valid;
   logic [3:0]         offer;
-  logic [15:0]        clock_count;
-  logic [15:0]        clock_next;
+  logic [17:0]        clock_count;
+  logic [17:0]        clock_next;
   logic [11:0]        now;
   logic [11:0]        deadline_next;
+  logic [13:0]        window_now;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0]        window_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [13:0]        window_next;
 
   // the generation bit is set to the inverse of the stamp when a credit is allocated,
   // so a busy credit's stamped seq[0] is the inverse of its generation bit. a stamp
@@ -108,9 +114,16 @@ module dar_req_table
   end
 
   // time in steps of 16 cycles
-  assign clock_next = clock_count + 16'd1;
+  assign clock_next = clock_count + 18'd1;
   assign now = clock_count[15:4];
   assign deadline_next = clock_next[15:4] + req_time[15:4];
+
+  // the end of a request's window, the first step that starts at least 2 x req_time cycles after the
+  // first cycle in which its credit is busy. a window lasts at most 8,193 steps, so 14 bits of time
+  // reach its end before they wrap
+  assign window_now = clock_count[17:4];
+  assign window_sum = clock_next + {req_time, 1'b0} + 18'd15;
+  assign window_next = window_sum[17:4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,49 +209,75 @@ module dar_req_table
     end
   end
 
-  // timeout marks. epochs of 2 x req_time + 1 cycles; a mark records the epoch in
-  // which it was set and expires at the end of the next one, so it lasts at least
-  // 2 x req_time + 1 cycles after the credit was freed, longer than the rest of its
-  // request's time under the rule of use. the marks are kept through a clear.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      epoch_time <= '0;
-      epoch <= 1'b0;
-    end else if (epoch_time == '0) begin
-      epoch_time <= {req_time, 1'b0};
-      epoch <= !epoch;
-    end else begin
-      epoch_time <= epoch_time - 17'd1;
+  // timeout marks. a request that takes a value no mark is on opens that value's window, which
+  // closes 2 x req_time to 2 x req_time + 15 cycles after the first cycle in which its credit is
+  // busy, with req_time as it stood then; by the rule of use no message of the request comes after
+  // that. a timeout mark is set only while its request's window is open and expires as it closes,
+  // so it lasts no longer than a message of its request can still come. a request that finds both
+  // values stale opens no window and leaves the older request's window as it was. the windows and
+  // marks are kept through a clear.
+  always_comb begin
+    for (int c = 0; c < CREDITS; c++) begin
+      for (int v = 0; v < 2; v++) begin
+        window_open[c][v] = allocate[c] && alloc_seq[0] == 1'(v) && !stale[c][v];
+        window_close[c][v] = window[c][v] && window_now == window_end[c][v];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CREDITS; c++) begin
+        window[c] <= '0;
         timeout_real[c] <= '0;
         timeout_error[c] <= '0;
-        mark_epoch[c] <= '0;
       end
     end else begin
       for (int c = 0; c < CREDITS; c++) begin
         for (int v = 0; v < 2; v++) begin
-          if ((mark_real[c] || mark_error[c]) && match_gen == 1'(v)) begin
-            timeout_real[c][v] <= timeout_real[c][v] || mark_real[c];
-            timeout_error[c][v] <= timeout_error[c][v] || mark_error[c];
-            mark_epoch[c][v] <= epoch;
-          end else if (epoch_time == '0 && mark_epoch[c][v] != epoch) begin
+          if (window_open[c][v]) begin
+            window[c][v] <= 1'b1;
+          end else if (window_close[c][v]) begin
+            window[c][v] <= 1'b0;
+          end
+          if (window_close[c][v]) begin
             timeout_real[c][v] <= 1'b0;
             timeout_error[c][v] <= 1'b0;
-          end else begin
-            if (real_hit[c] && match_gen == 1'(v)) begin
+          end else if (match_gen == 1'(v)) begin
+            if (mark_real[c] && window[c][v]) begin
+              timeout_real[c][v] <= 1'b1;
+            end else if (real_hit[c]) begin
               timeout_real[c][v] <= 1'b0;
             end
-            if (error_hit[c] && match_gen == 1'(v)) begin
+            if (mark_error[c] && window[c][v]) begin
+              timeout_error[c][v] <= 1'b1;
+            end else if (error_hit[c]) begin
               timeout_error[c][v] <= 1'b0;
             end
           end
         end
       end
+    end
+  end
+
+  // each window's end is written as the window opens
+  for (genvar c = 0; c < CREDITS; c++) begin : g_window
+    for (genvar v = 0; v < 2; v++) begin : g_value
+      logic window_clk;
+      logic [13:0] stored_end;
+
+      dar_clock_gate u_gate (
+        .clk       (clk),
+        .en        (window_open[c][v]),
+        .test_mode (test_mode),
+        .gclk      (window_clk)
+      );
+
+      always_ff @(posedge window_clk) begin
+        stored_end <= window_next;
+      end
+
+      assign window_end[c][v] = stored_end;
     end
   end
 
