@@ -540,8 +540,10 @@ module dar_tb;
   int unsigned dan_clear_cycle = 0;
   int unsigned stale_until = 0;
   int req_time = 8192;
+  int req_time_written = 8192;
   int unsigned dan_sent_at [16];
-  int dan_sent_req_time [16];
+  int dan_sent_req_low [16];
+  int dan_sent_req_high [16];
   bit dan_maybe_held [16];
   bit dan_forwarded [16];
 
@@ -558,12 +560,20 @@ module dar_tb;
   int unsigned mark_removal_downs [16][2][2];
   int unsigned response_sent_at [16][2];
   int unsigned port_downs = 0;
-  int req_time_high = 8192;
 
-  // the epoch phase is not seen at the ports, so a mark is sure for 2 x REQ_TIME + 1 cycles after it is set and
-  // may last two epochs, each as long as the highest REQ_TIME since rst_n allows
-  function automatic int unsigned mark_span();
-    return 2 * (2 * req_time_high + 1) + 64;
+  // a timeout mark ends as its request's window closes, 2 x REQ_TIME to 2 x REQ_TIME + 15 cycles after the
+  // request's first busy cycle. the bench counts from the cycle it sent the request, so a flit it sends is
+  // sure to meet the mark up to 16 cycles before the earliest close, and may meet it up to 64 cycles after the
+  // latest, to cover the ports' latencies
+  localparam int MARK_EARLY = 16;
+  localparam int MARK_LATE = 64;
+
+  function automatic int unsigned window_sure_until(input int t);
+    return dan_sent_at[t] + 2 * dan_sent_req_low[t] - MARK_EARLY;
+  endfunction
+
+  function automatic int unsigned window_closed_by(input int t);
+    return dan_sent_at[t] + 2 * dan_sent_req_high[t] + 15 + MARK_LATE;
   endfunction
 
   function automatic int mark_kind_now(input int t, input int v, input int k);
@@ -590,12 +600,20 @@ module dar_tb;
     return MARK_MAYBE;
   endfunction
 
+  // the mark belongs to the request now on credit t, and is set only while that request's window is open. the
+  // response that frees the credit leaves on dan_tx after the table has seen it, so a mark seen to be set
+  // before the earliest close is sure to have been set
   function automatic void set_mark(input int t, input int v, input int k, input bit sure);
-    if (sure || mark_kind_now(t, v, k) != MARK_SURE) begin
-      mark_state[t][v][k] = sure ? MARK_SURE : MARK_MAYBE;
-      mark_sure_until[t][v][k] = cycle + 2 * req_time + 1 - 16;
+    if (cycle >= window_closed_by(t))
+      return;
+    if (mark_kind_now(t, v, k) == MARK_NONE || mark_until[t][v][k] < window_closed_by(t))
+      mark_until[t][v][k] = window_closed_by(t);
+    if (sure && cycle < window_sure_until(t)) begin
+      mark_state[t][v][k] = MARK_SURE;
+      mark_sure_until[t][v][k] = window_sure_until(t);
+    end else if (mark_state[t][v][k] != MARK_SURE) begin
+      mark_state[t][v][k] = MARK_MAYBE;
     end
-    mark_until[t][v][k] = cycle + mark_span();
     mark_removal[t][v][k] = 0;
   endfunction
 
@@ -607,20 +625,6 @@ module dar_tb;
     mark_state[t][v][k] = MARK_MAYBE;
     mark_removal[t][v][k] = cycle + 1000;
     mark_removal_downs[t][v][k] = port_downs;
-  endfunction
-
-  function automatic void marks_unsure();
-    for (int t = 0; t < credit_count; t++) begin
-      for (int v = 0; v < 2; v++) begin
-        for (int k = 0; k < 2; k++) begin
-          if (mark_kind_now(t, v, k) == MARK_NONE)
-            continue;
-          mark_state[t][v][k] = MARK_MAYBE;
-          if (mark_until[t][v][k] < cycle + mark_span())
-            mark_until[t][v][k] = cycle + mark_span();
-        end
-      end
-    end
   endfunction
 
   function automatic void marks_reset();
@@ -657,7 +661,8 @@ module dar_tb;
       dan_stamp_known[t] = 1'b0;
       dan_stamp[t] = 1'b0;
       dan_sent_at[t] = 0;
-      dan_sent_req_time[t] = 8192;
+      dan_sent_req_low[t] = 8192;
+      dan_sent_req_high[t] = 8192;
       dan_maybe_held[t] = 1'b0;
       dan_forwarded[t] = 1'b0;
     end
@@ -710,7 +715,7 @@ module dar_tb;
         set_mark(t, int'(flit[GEN_BIT]), KIND_REAL, dan_forwarded[t] && !dan_maybe_held[t]
                  && response_sent_at[t][int'(flit[GEN_BIT])] < dan_sent_at[t]);
     end else begin
-      steps = ((dan_sent_req_time[t] < req_time) ? dan_sent_req_time[t] : req_time) / 16;
+      steps = ((dan_sent_req_low[t] < req_time) ? dan_sent_req_low[t] : req_time) / 16;
       maybe_taken = steps == 0 || cycle - dan_sent_at[t] >= 16 * (steps - 1);
       if (maybe_taken) begin
         set_mark(t, int'(flit[GEN_BIT]), KIND_ERROR, 1'b0);
@@ -997,7 +1002,8 @@ module dar_tb;
             fail($sformatf("bench: request sent on busy credit %0d", t));
           dan_busy[t] = 1'b1;
           dan_sent_at[t] = cycle;
-          dan_sent_req_time[t] = req_time;
+          dan_sent_req_low[t] = (req_time < req_time_written) ? req_time : req_time_written;
+          dan_sent_req_high[t] = (req_time > req_time_written) ? req_time : req_time_written;
           dan_maybe_held[t] = cycle < stale_until || (mark_now(t, 0) != MARK_NONE && mark_now(t, 1) != MARK_NONE);
           // a value marked stale by a clear is skipped, so the stamp is learnt until every clear mark has expired,
           // and also while a timeout mark may or may not be there
@@ -1765,11 +1771,8 @@ module dar_tb;
   task automatic cfg_write(input logic [7:0] address, input logic [31:0] data);
     logic [3:0] status;
     logic [31:0] value;
-    if (address == REG_REQ_TIME) begin
-      if (int'(data[15:0]) > req_time_high)
-        req_time_high = int'(data[15:0]);
-      marks_unsure();
-    end
+    if (address == REG_REQ_TIME)
+      req_time_written = int'(data[15:0]);
     cfg_access_from(cfg_port, 1'b1, address, data, status, value);
     if (status != 4'd0)
       fail($sformatf("CFG_WR %02h: status %0d, expected 0", address, status));
@@ -1777,10 +1780,8 @@ module dar_tb;
       local_credits_dan = int'(data[7:0]);
       local_credits_trc = int'(data[15:8]);
     end
-    if (address == REG_REQ_TIME) begin
+    if (address == REG_REQ_TIME)
       req_time = int'(data[15:0]);
-      marks_unsure();
-    end
   endtask
 
   task automatic cfg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -3490,7 +3491,7 @@ module dar_tb;
     if (!all_up())
       fail($sformatf("ports not up again after %s", lock_loss ? "lock loss" : "rst_n"));
     req_time = 8192;
-    req_time_high = 8192;
+    req_time_written = 8192;
     stale_until = 0;
     marks_reset();
     for (int p = 0; p < port_count; p++)
@@ -4047,14 +4048,15 @@ module dar_tb;
   // timeout marks on one request credit, with the die to the east answering at fixed delays
   localparam int REQ_TIME_TIMEOUTS = 256;
   localparam int TIMEOUT_CREDIT = 6;
-  localparam int TIMEOUT_LATE_FIRST = 384;
   localparam int TIMEOUT_LATE_SECOND = 364;
   localparam int TIMEOUT_LATE_CLEAR = 480;
-  // an answer that should win over its credit's ERR_RSP comes 200 cycles after its request, because at this
-  // REQ_TIME the credit may expire 241 cycles after it was marked busy
-  localparam int TIMEOUT_PROMPT = 200;
-  // the router's first edge out of reset comes this many cycles after the reset gate opens
-  localparam int EPOCH_DELAY = 4;
+  // the third request of two timeouts in a row goes out after the first one's window has closed and while the
+  // second one's is open
+  localparam int TIMEOUT_THIRD = 628;
+  // a request sent this many cycles before the earliest close of an earlier request's window, or after the
+  // latest, has a certain outcome. both requests take the same path into the table, so their latencies cancel
+  localparam int WINDOW_BEFORE = 24;
+  localparam int WINDOW_AFTER = 16 + 8;
 
   function automatic logic [127:0] east_answer(input int side, input logic [127:0] head);
     return make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(neighbour_die(side)), 4'd1, PT_RSP, head[TAG_HI:TAG_LO], 5'd1,
@@ -4091,6 +4093,26 @@ module dar_tb;
            seen[GEN_BIT], stamp));
   endtask
 
+  // an unanswered request and its ERR_RSP, which marks its value
+  task automatic timed_out_request(input int side, input logic [7:0] tag, input int stamp, input int limit,
+                                   output logic [127:0] head, output int unsigned sent);
+    int id;
+    timeout_request(side, tag, 1'b1, stamp, head, sent);
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, limit, $sformatf("ERR_RSP for request %02h", tag));
+  endtask
+
+  // a request that must leave with the given seq[0] and is answered at once
+  task automatic answered_request(input int side, input logic [7:0] tag, input int stamp);
+    logic [127:0] head;
+    int unsigned sent;
+    timeout_request(side, tag, 1'b1, stamp, head, sent);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(int'(tag[3:0]), 100);
+    if (dan_busy[int'(tag[3:0])])
+      fail($sformatf("timeouts: request %02h got no response on dan_tx", tag));
+  endtask
+
   task automatic timeout_counts(input int late, input int dropped, input int timeouts, input string what);
     cfg_expect(REG_LATE_COUNT, 32'(late), what);
     cfg_expect(REG_DROP_COUNT_L, 32'(dropped), what);
@@ -4100,173 +4122,10 @@ module dar_tb;
     cfg_write(REG_TIMEOUT_COUNT, 32'd0);
   endtask
 
-  // rst_n with the ports idle, so that the epochs of the timeout marks start at a known cycle
-  task automatic restart_router(output int unsigned start);
-    @(posedge clk);
-    #0.3;
-    rst_n = 1'b0;
-    repeat (5) @(posedge ref_clk);
-    local_credits_dan = 8;
-    local_credits_trc = 8;
-    rst_n = 1'b1;
-    do
+  // marks left by earlier traffic are waited out, so that both values of the credit are free
+  task automatic wait_unmarked(input int t);
+    while (cycle < stale_until || mark_now(t, 0) != MARK_NONE || mark_now(t, 1) != MARK_NONE)
       @(posedge clk);
-    while (gate_closed);
-    start = cycle;
-    wait_all_up(2000, "timeouts: rst_n");
-    req_time = 8192;
-    req_time_high = 8192;
-    stale_until = 0;
-    marks_reset();
-  endtask
-
-  // last cycle of an epoch, numbered from 1 at rst_n. the first has bit 1 and lasts 2 x 8192 + 1 cycles, since
-  // REQ_TIME is written after it starts, and the bits alternate from there
-  function automatic int unsigned epoch_end(input int unsigned start, input int number);
-    return start + EPOCH_DELAY + 2 * 8192 + 1 + (number - 1) * (2 * REQ_TIME_TIMEOUTS + 1);
-  endfunction
-
-  // a late response after its credit was freed by the ERR_RSP a few cycles before the end of an epoch with the
-  // given bit. ERR_RSPs come on a grid of 16 cycles, so the request is pushed a whole number of steps from the
-  // one that measured the grid, and lands at most 16 cycles before the end
-  task automatic late_after_epoch(input int epoch_bit, input logic [3:0] first_tag, input int unsigned start,
-                                  input int unsigned grid_push, input int unsigned grid_latency, output int g);
-    int side;
-    int t;
-    int id;
-    int number;
-    int unsigned last;
-    int unsigned push;
-    int unsigned sent;
-    int unsigned first_sent;
-    int unsigned late_due;
-    logic [127:0] head;
-    logic [127:0] late;
-    string first;
-    string second;
-    string third;
-    side = PORT_E;
-    t = TIMEOUT_CREDIT;
-    first = $sformatf("%02h", {first_tag, 4'(t)});
-    second = $sformatf("%02h", {first_tag + 4'd1, 4'(t)});
-    third = $sformatf("%02h", {first_tag + 4'd2, 4'(t)});
-    number = 2 - epoch_bit;
-    while (epoch_end(start, number) < cycle + grid_latency + 100)
-      number += 2;
-    last = epoch_end(start, number);
-    push = grid_push + 16 * ((last - 1 - grid_latency - grid_push) / 16);
-    $display("timeouts: a late response after its credit was freed by the ERR_RSP in an epoch with bit %0d, which ends at cycle %0d",
-             epoch_bit, last);
-    while (cycle < push)
-      @(posedge clk);
-    timeout_request(side, {first_tag, 4'(t)}, 1'b1, -1, head, first_sent);
-    g = int'(head[GEN_BIT]);
-    late = east_answer(side, head);
-    stale[stale_count] = seal(late);
-    stale_count++;
-    late_due = first_sent + TIMEOUT_LATE_FIRST;
-    schedule_at(side, late_due, late, 1'b0);
-    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(id, REQ_TIME_TIMEOUTS + 100, {"ERR_RSP for request ", first});
-    if (responses[id].matched && responses[id].cycle >= last)
-      fail($sformatf("bench: ERR_RSP for %s at cycle %0d, after the epoch that ends at cycle %0d", first,
-           responses[id].cycle, last));
-    else if (responses[id].matched)
-      $display("timeouts: ERR_RSP for %s at cycle %0d, %0d cycles before the end of the epoch", first,
-               responses[id].cycle, last - responses[id].cycle);
-
-    timeout_request(side, {first_tag + 4'd1, 4'(t)}, 1'b1, 1 - g, head, sent);
-    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
-    wait_free(t, 100);
-    if (dan_busy[t])
-      fail({"timeouts: request ", second, " got no response on dan_tx"});
-
-    // the value of the first request stays marked into the next epoch, until its late response comes
-    while (cycle <= last)
-      @(posedge clk);
-    timeout_request(side, {first_tag + 4'd2, 4'(t)}, 1'b1, 1 - g, head, sent);
-    if (sent + 20 > late_due || sent + TIMEOUT_PROMPT < late_due + 20)
-      fail({"bench: the late response to ", first, " does not fall while ", third, " is busy"});
-    schedule_at(side, sent + TIMEOUT_PROMPT, east_answer(side, head), 1'b1);
-    wait_free(t, TIMEOUT_PROMPT + 200);
-    if (dan_busy[t])
-      fail({"timeouts: request ", third, " got no response on dan_tx"});
-    settle(1000);
-    timeout_counts(1, 0, 1, {"timeouts: late response to ", first});
-    if (dan_busy[t])
-      free_failed(side, t);
-  endtask
-
-  // the ERR_RSP frees the credit a few cycles after an epoch starts, so its mark lasts to the end of the epoch
-  // after that one. the third request goes out 32 cycles after the end of the epoch the ERR_RSP falls in, where the
-  // value is still marked but a count that starts its epochs late would have let the mark go
-  task automatic late_after_start(input logic [3:0] first_tag, input int unsigned start, input int unsigned grid_push,
-                                  input int unsigned grid_latency, output int g);
-    int side;
-    int t;
-    int id;
-    int number;
-    int unsigned last;
-    int unsigned push;
-    int unsigned sent;
-    int unsigned late_due;
-    logic [127:0] head;
-    logic [127:0] late;
-    string first;
-    string second;
-    string third;
-    side = PORT_E;
-    t = TIMEOUT_CREDIT;
-    first = $sformatf("%02h", {first_tag, 4'(t)});
-    second = $sformatf("%02h", {first_tag + 4'd1, 4'(t)});
-    third = $sformatf("%02h", {first_tag + 4'd2, 4'(t)});
-    // epochs of 513 cycles move the grid one cycle each, so one is chosen where the ERR_RSP lands 3 to 12 cycles in
-    number = 1;
-    do begin
-      number++;
-      last = epoch_end(start, number);
-      push = grid_push + 16 * ((last - 1 - grid_latency - grid_push) / 16 + 1);
-    end while (last < cycle + grid_latency + 100 || push + grid_latency < last + 3 || push + grid_latency > last + 12);
-    $display("timeouts: a late response after its credit was freed by the ERR_RSP just after the epoch that ends at cycle %0d",
-             last);
-    while (cycle < push)
-      @(posedge clk);
-    timeout_request(side, {first_tag, 4'(t)}, 1'b1, -1, head, sent);
-    g = int'(head[GEN_BIT]);
-    late = east_answer(side, head);
-    stale[stale_count] = seal(late);
-    stale_count++;
-    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(id, REQ_TIME_TIMEOUTS + 100, {"ERR_RSP for request ", first});
-    if (responses[id].matched && (responses[id].cycle <= last || responses[id].cycle > last + 12))
-      fail($sformatf("bench: ERR_RSP for %s at cycle %0d, not 1 to 12 cycles after the epoch that ends at cycle %0d",
-           first, responses[id].cycle, last));
-    else if (responses[id].matched)
-      $display("timeouts: ERR_RSP for %s at cycle %0d, %0d cycles after the end of the epoch", first,
-               responses[id].cycle, responses[id].cycle - last);
-
-    timeout_request(side, {first_tag + 4'd1, 4'(t)}, 1'b1, 1 - g, head, sent);
-    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
-    wait_free(t, 100);
-    if (dan_busy[t])
-      fail({"timeouts: request ", second, " got no response on dan_tx"});
-
-    // the value of the first request stays marked through the next epoch
-    while (cycle <= epoch_end(start, number + 1) + 32)
-      @(posedge clk);
-    timeout_request(side, {first_tag + 4'd2, 4'(t)}, 1'b1, 1 - g, head, sent);
-    late_due = sent + 100;
-    if (late_due + 20 > epoch_end(start, number + 2))
-      fail({"bench: the late response to ", first, " does not fall before its mark expires"});
-    schedule_at(side, late_due, late, 1'b0);
-    schedule_at(side, sent + TIMEOUT_PROMPT, east_answer(side, head), 1'b1);
-    wait_free(t, TIMEOUT_PROMPT + 200);
-    if (dan_busy[t])
-      fail({"timeouts: request ", third, " got no response on dan_tx"});
-    settle(1000);
-    timeout_counts(1, 0, 1, {"timeouts: late response to ", first});
-    if (dan_busy[t])
-      free_failed(side, t);
   endtask
 
   task automatic test_timeouts();
@@ -4277,9 +4136,6 @@ module dar_tb;
     int unsigned sent;
     int unsigned first_sent;
     int unsigned late_due;
-    int unsigned start;
-    int unsigned grid_push;
-    int unsigned grid_latency;
     logic [127:0] head;
     logic [127:0] late;
     logic [127:0] error;
@@ -4291,48 +4147,96 @@ module dar_tb;
       return;
     end
 
-    // rst_n clears the marks of earlier traffic
-    settle(1000);
-    restart_router(start);
     cfg_write(REG_REQ_TIME, 32'(REQ_TIME_TIMEOUTS));
-    timeout_counts(0, 0, 0, "timeouts: before the first request");
+    cfg_write(REG_LATE_COUNT, 32'd0);
+    cfg_write(REG_DROP_COUNT_L, 32'd0);
+    cfg_write(REG_TIMEOUT_COUNT, 32'd0);
+    wait_unmarked(t);
     answer_requests[side] = 1'b0;
 
-    // grid of the ERR_RSPs, from an unanswered request on the next credit
-    grid_push = cycle;
-    timeout_request(side, {4'h0, 4'(t + 1)}, 1'b1, -1, head, sent);
-    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 07");
-    grid_latency = responses[id].cycle - grid_push;
-    timeout_counts(0, 0, 1, "timeouts: request 07");
+    // two timeouts in a row mark both values, and the first mark ends with its window
+    $display("timeouts: two timeouts in a row, then a request after the first one's window");
+    timed_out_request(side, {4'h1, 4'(t)}, -1, REQ_TIME_TIMEOUTS + 100, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    wait_cycles(40);
+    timed_out_request(side, {4'h2, 4'(t)}, 1 - g, REQ_TIME_TIMEOUTS + 100, head, sent);
+    while (cycle < first_sent + TIMEOUT_THIRD)
+      @(posedge clk);
+    if (cycle >= sent + 2 * REQ_TIME_TIMEOUTS - WINDOW_BEFORE)
+      fail("bench: request 36 does not fall inside the window of 26");
+    answer_requests[side] = 1'b1;
+    timeout_request(side, {4'h3, 4'(t)}, 1'b1, g, head, sent);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 36 got no response on dan_tx");
+    settle(1000);
+    timeout_counts(0, 0, 2, "timeouts: two timeouts in a row");
+    answer_requests[side] = 1'b0;
 
-    late_after_epoch(1, 4'h1, start, grid_push, grid_latency, g);
-    late_after_epoch(0, 4'h7, start, grid_push, grid_latency, g);
-    late_after_start(4'hA, start, grid_push, grid_latency, g);
+    // the late response comes within 2 x REQ_TIME of its request, while the request after it is busy
+    $display("timeouts: a mark in force shortly before its window closes, with a late response");
+    wait_unmarked(t);
+    timeout_request(side, {4'h4, 4'(t)}, 1'b1, -1, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    late = east_answer(side, head);
+    stale[stale_count] = seal(late);
+    stale_count++;
+    late_due = first_sent + 2 * REQ_TIME_TIMEOUTS - 16;
+    schedule_at(side, late_due, late, 1'b0);
+    id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 46");
+    answered_request(side, {4'h5, 4'(t)}, 1 - g);
+    while (cycle < first_sent + 2 * REQ_TIME_TIMEOUTS - WINDOW_BEFORE)
+      @(posedge clk);
+    timeout_request(side, {4'h6, 4'(t)}, 1'b1, 1 - g, head, sent);
+    if (sent + 4 > late_due)
+      fail("bench: the late response to 46 does not fall while 66 is busy");
+    schedule_at(side, late_due + 40, east_answer(side, head), 1'b1);
+    wait_free(t, late_due + 200 - cycle);
+    if (dan_busy[t])
+      fail("timeouts: request 66 got no response on dan_tx");
+    settle(1000);
+    timeout_counts(1, 0, 1, "timeouts: late response to 46");
+    if (dan_busy[t])
+      free_failed(side, t);
+
+    // no response comes, so only the window's close removes the mark
+    $display("timeouts: a mark gone shortly after its window closes");
+    wait_unmarked(t);
+    timed_out_request(side, {4'h7, 4'(t)}, -1, REQ_TIME_TIMEOUTS + 100, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    answered_request(side, {4'h8, 4'(t)}, 1 - g);
+    while (cycle < first_sent + 2 * REQ_TIME_TIMEOUTS + WINDOW_AFTER)
+      @(posedge clk);
+    answered_request(side, {4'h9, 4'(t)}, g);
+    settle(1000);
+    timeout_counts(0, 0, 1, "timeouts: mark of 76 gone");
 
     $display("timeouts: both values marked, by a dan_up reset and by a timeout");
-    timeout_request(side, {4'h1, 4'(t)}, 1'b1, g, head, sent);
+    wait_unmarked(t);
+    timeout_request(side, {4'hA, 4'(t)}, 1'b1, -1, head, sent);
+    g = int'(head[GEN_BIT]);
     dan_down();
 
-    timeout_request(side, {4'h2, 4'(t)}, 1'b1, 1 - g, head, sent);
+    timeout_request(side, {4'hB, 4'(t)}, 1'b1, 1 - g, head, sent);
     late = east_answer(side, head);
     stale[stale_count] = seal(late);
     stale_count++;
     late_due = sent + TIMEOUT_LATE_SECOND;
     schedule_at(side, late_due, late, 1'b0);
     id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 26");
+    wait_response(id, REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request b6");
 
-    // 36 finds one value marked by the clear and the other by the timeout of 26, so it is dropped with the
-    // value of 26, and its ERR_RSP waits until the late response to 26 has removed that mark
-    timeout_request(side, {4'h3, 4'(t)}, 1'b0, 1 - g, head, sent);
+    // c6 finds one value marked by the clear and the other by the timeout of b6, so it is dropped with the
+    // value of b6, and its ERR_RSP waits until the late response to b6 has removed that mark
+    timeout_request(side, {4'hC, 4'(t)}, 1'b0, 1 - g, head, sent);
     id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(id, 2 * REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request 36, which was dropped");
+    wait_response(id, 2 * REQ_TIME_TIMEOUTS + 100, "ERR_RSP for request c6, which was dropped");
     if (responses[id].matched && responses[id].cycle < late_due)
-      fail($sformatf("timeouts: ERR_RSP for 36 at cycle %0d, before the late response to 26 at cycle %0d", responses[id].cycle,
+      fail($sformatf("timeouts: ERR_RSP for c6 at cycle %0d, before the late response to b6 at cycle %0d", responses[id].cycle,
            late_due));
     if (dan_busy[t])
-      fail("timeouts: credit 6 still busy after the ERR_RSP for 36");
+      fail("timeouts: credit 6 still busy after the ERR_RSP for c6");
 
     // nothing more may come for credit 6
     wait_cycles(2 * REQ_TIME_TIMEOUTS);
@@ -4343,7 +4247,7 @@ module dar_tb;
     // which a dan_up reset leaves locked
     $display("timeouts: an ERR_RSP taken before a dan_up reset reaches dan_tx after it");
     answer_requests[PORT_DAN] = 1'b0;
-    timeout_request(side, {4'h4, 4'(t)}, 1'b1, -1, head, first_sent);
+    timeout_request(side, {4'hD, 4'(t)}, 1'b1, -1, head, first_sent);
     g = int'(head[GEN_BIT]);
     late = east_answer(side, head);
     error = timeout_error(head);
@@ -4367,18 +4271,14 @@ module dar_tb;
     wait_cycles(20);
 
     // the old value stays marked for the real response, so both requests after the reset take the other one
-    timeout_request(side, {4'h5, 4'(t)}, 1'b1, 1 - g, head, sent);
-    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
-    wait_free(t, 100);
-    if (dan_busy[t])
-      fail("timeouts: request 56 got no response on dan_tx");
-    timeout_request(side, {4'h6, 4'(t)}, 1'b1, 1 - g, head, sent);
+    answered_request(side, {4'hE, 4'(t)}, 1 - g);
+    timeout_request(side, {4'hF, 4'(t)}, 1'b1, 1 - g, head, sent);
     if (sent + 20 > late_due)
-      fail("bench: the late response to 46 does not fall while 66 is busy");
+      fail("bench: the late response to d6 does not fall while f6 is busy");
     schedule_at(side, late_due + 40, east_answer(side, head), 1'b1);
     wait_free(t, late_due + 200 - cycle);
     if (dan_busy[t])
-      fail("timeouts: request 66 got no response on dan_tx");
+      fail("timeouts: request f6 got no response on dan_tx");
     settle(1000);
     timeout_counts(2, 0, 1, "timeouts: ERR_RSP after a dan_up reset");
     if (dan_busy[t])
@@ -4389,9 +4289,10 @@ module dar_tb;
     cfg_write(REG_REQ_TIME, 32'h0000_2000);
   endtask
 
-  // timeout marks that expire with no response. the epoch running when REQ_TIME is lowered may have started with
-  // the highest REQ_TIME since rst_n, so a mark set after the write is gone once that epoch and one short one
-  // have passed
+  // REQ_TIME lowered while a timeout mark stands. the mark keeps the window of its request, taken at the higher
+  // REQ_TIME, and ends with it. the other value is then marked by a second timeout on credit 8 and by a dan_up
+  // reset on credit 9, so a mark that outlives its window leaves both values stale
+  localparam int REQ_TIME_EXPIRY_HIGH = 512;
   localparam int REQ_TIME_EXPIRY = 128;
   localparam int EXPIRY_CREDIT = 8;
   localparam int EXPIRY_CLEAR_CREDIT = 9;
@@ -4399,56 +4300,40 @@ module dar_tb;
   task automatic expired_timeout_marks();
     int side;
     int t;
-    int u;
-    int first_id;
-    int second_id;
     int g;
-    int h;
-    int unsigned expired;
+    int unsigned first_sent;
     int unsigned sent;
     logic [127:0] head;
     side = present[PORT_E] ? PORT_E : PORT_W;
-    t = EXPIRY_CREDIT;
-    u = EXPIRY_CLEAR_CREDIT;
     settle(1000);
-    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_EXPIRY));
-    expired = cycle + 2 * req_time_high + 1 + 2 * REQ_TIME_EXPIRY + 1 + 64;
     cfg_write(REG_LATE_COUNT, 32'd0);
     cfg_write(REG_DROP_COUNT_L, 32'd0);
     cfg_write(REG_TIMEOUT_COUNT, 32'd0);
     answer_requests[side] = 1'b0;
 
-    // one unanswered request on each credit
-    $display("timeouts: marks of unanswered requests on credits %0d and %0d expire by cycle %0d", t, u, expired);
-    timeout_request(side, {4'h1, 4'(t)}, 1'b1, -1, head, sent);
-    g = int'(head[GEN_BIT]);
-    first_id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    timeout_request(side, {4'h1, 4'(u)}, 1'b1, -1, head, sent);
-    h = int'(head[GEN_BIT]);
-    second_id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(first_id, REQ_TIME_EXPIRY + 100, "ERR_RSP for request 18");
-    wait_response(second_id, REQ_TIME_EXPIRY + 100, "ERR_RSP for request 19");
-    while (cycle < expired)
-      @(posedge clk);
+    for (t = EXPIRY_CREDIT; t <= EXPIRY_CLEAR_CREDIT; t++) begin
+      wait_unmarked(t);
+      cfg_write(REG_REQ_TIME, 32'(REQ_TIME_EXPIRY_HIGH));
+      $display("timeouts: REQ_TIME lowered to %0d while a mark from REQ_TIME %0d stands on credit %0d", REQ_TIME_EXPIRY,
+               REQ_TIME_EXPIRY_HIGH, t);
+      timed_out_request(side, {4'h1, 4'(t)}, -1, REQ_TIME_EXPIRY_HIGH + 100, head, first_sent);
+      g = int'(head[GEN_BIT]);
+      cfg_write(REG_REQ_TIME, 32'(REQ_TIME_EXPIRY));
+      answered_request(side, {4'h2, 4'(t)}, 1 - g);
 
-    // other value marked by a second timeout
-    timeout_request(side, {4'h2, 4'(t)}, 1'b1, 1 - g, head, sent);
-    first_id = expect_response(PORT_DAN, timeout_error(head), router_mask(1'b1));
-    wait_response(first_id, REQ_TIME_EXPIRY + 100, "ERR_RSP for request 28");
-    timeout_request(side, {4'h3, 4'(t)}, 1'b1, g, head, sent);
-    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
-    wait_free(t, 100);
-    if (dan_busy[t])
-      fail("timeouts: request 38 got no response on dan_tx");
+      while (cycle < first_sent + 2 * REQ_TIME_EXPIRY_HIGH - WINDOW_BEFORE)
+        @(posedge clk);
+      if (t == EXPIRY_CREDIT) begin
+        timed_out_request(side, {4'h3, 4'(t)}, 1 - g, REQ_TIME_EXPIRY + 100, head, sent);
+      end else begin
+        timeout_request(side, {4'h3, 4'(t)}, 1'b1, 1 - g, head, sent);
+        dan_down();
+      end
 
-    // other value marked by a dan_up reset
-    timeout_request(side, {4'h2, 4'(u)}, 1'b1, 1 - h, head, sent);
-    dan_down();
-    timeout_request(side, {4'h3, 4'(u)}, 1'b1, h, head, sent);
-    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
-    wait_free(u, 100);
-    if (dan_busy[u])
-      fail("timeouts: request 39 got no response on dan_tx");
+      while (cycle < first_sent + 2 * REQ_TIME_EXPIRY_HIGH + WINDOW_AFTER)
+        @(posedge clk);
+      answered_request(side, {4'h4, 4'(t)}, g);
+    end
 
     settle(1000);
     timeout_counts(0, 0, 3, "timeouts: expired marks");
