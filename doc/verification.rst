@@ -174,27 +174,31 @@ Plusargs                   Checks
                            flits that must be dropped whole, and ``LOCAL_CREDITS`` taken while the port is down.
                            Last, a CFG_RSP waits for the control credits of an X link while the response to a read from the die behind a Y
                            link is chosen behind it, and that Y link goes down 2 or 10 cycles before the credits return. The second response
-                           must be dropped, and the endpoint must go on answering. Then the cases of ``+test=timeouts``.
-``+test=timeouts``         At die 5, after a ``rst_n`` with the ports idle and with REQ_TIME 256, requests on credit 6 to die 6, answered at
-                           fixed delays. A response that arrives after its credit's ERR_RSP, while a later request on that credit is busy,
-                           must be dropped and counted as late, and the later requests must take the other ``seq[0]`` value and get their own
-                           responses. This runs twice, with the ERR_RSP at ``dan_tx`` at most 16 cycles before the end of an epoch with bit 1
-                           and then of one with bit 0, timed from the ``rst_n`` and from the ERR_RSP of an unanswered request on credit 7,
-                           and the third request goes out in the next epoch. A third run has the ERR_RSP within 16 cycles after an epoch
-                           starts and the third request 32 cycles into the next epoch, where the value must still be marked. Then a
-                           ``dan_up`` reset and a timeout mark both values, so the next request is dropped whole and answered only by its
-                           ERR_RSP, after the late response to the request before it.
+                           must be dropped, and the endpoint must go on answering. Then the cases of
+                           ``+test=timeouts``, which first wait out the marks that this traffic may have left on their credits.
+``+test=timeouts``         At die 5 with REQ_TIME 256, requests on credit 6 to die 6, which answers at fixed delays or not at all. No reset
+                           is made before them. Two requests in a row time out, and a third goes out 628 cycles after the first, after the
+                           first one's window has closed and while the second one's is open. It must leave with the first one's ``seq[0]``
+                           value and get its own response, and ``DROP_COUNT_L`` must stay 0. Then a request times out, one with the other
+                           value is answered, and the next goes out 24 cycles before the earliest close of the first one's window. It must
+                           take the other value, and the late response to the first, sent within twice REQ_TIME of it while the third is
+                           busy, must be dropped and counted as late. Repeated with no late response, a third request sent 24 cycles after
+                           the latest close must take the first one's value again. Then a ``dan_up`` reset and a timeout mark both
+                           values, so the next request is dropped whole and answered only by its ERR_RSP, after the late response to the
+                           request before it.
                            Last, an ERR_RSP that the endpoint has taken waits behind a packet that locks the control output to ``dan_tx``
                            while ``dan_up`` falls and returns, and must be dropped once it comes. The two requests after the reset must both
                            take the other value, and the real response to the timed-out request, sent within twice REQ_TIME of it while the
                            second is busy, must be dropped. Every request gets exactly one answer, and ``LATE_COUNT``, ``DROP_COUNT_L`` and
                            ``TIMEOUT_COUNT`` are read. The sign-off runs have no line of their own for it, since ``+test=config`` ends with
                            these cases.
-                           After them, REQ_TIME is lowered to 128, and a request on each of credits 8 and 9 goes unanswered until its ERR_RSP
-                           marks its value. Once both marks must have expired (one epoch of the highest REQ_TIME since ``rst_n`` and one of
-                           257 cycles after the write), credit 8 has its other value marked by a second timeout and credit 9 by a ``dan_up``
-                           reset while its request is busy. The next request on each must leave with the first value and get its own
-                           response, and ``TIMEOUT_COUNT`` must read 3. This case answers mutant 5 (see Mutants).
+                           After them, on each of credits 8 and 9, a request taken at REQ_TIME 512 goes unanswered until its ERR_RSP marks
+                           its value, and REQ_TIME is then lowered to 128. After a request with the other value has been answered, the next
+                           goes out 24 cycles before the earliest close of the first one's window and must take the other value, since the
+                           window keeps the REQ_TIME of its own request. That request's value is then marked, on credit 8 by a timeout and on
+                           credit 9 by a ``dan_up`` reset while the request is busy. The next request on each, 24 cycles after the latest
+                           close, must leave with the first value and get its own response, and ``TIMEOUT_COUNT`` must read 3. This case
+                           answers mutant 5 (see Mutants).
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check
@@ -244,6 +248,13 @@ read it otherwise.
 - After a ``dan_up`` reset the generation bit of each request is learnt from
   the request itself until twice ``REQ_TIME`` (plus 300 cycles) has passed,
   because a request whose own value is still marked stale takes the other one.
+- A timeout mark is counted from the cycle in which the bench sent its
+  request, with ``REQ_TIME`` as it stood then. It is taken as certain until 16
+  cycles before twice ``REQ_TIME`` has passed, and as possible until 79 cycles
+  after (15 cycles of the step and 64 for the ports' latency). While a mark is
+  only possible, the generation bit of the next request on its credit is
+  learnt from the request itself. A request sent while a write of
+  ``REQ_TIME`` is on its way may use the old or the new value.
 - Only the first bad head of a run of bad heads is counted as a drop, because
   the ones after it arrive while the ingress is discarding.
 - A busy answer is expected with only the credit bits of the tag and the
@@ -263,12 +274,11 @@ Results
 The table gives the runs of the sign-off configuration on the current RTL,
 from ``signoff run signoff/dar_top.toml --only
 lock,design,bench,mutants,coverage``, which passes (run "mends, function",
-``runs/mends.rst``). All twelve runs take about 10 s of wall time together in
-the RTL simulation on this machine (run "mends, mutant 104"), within the 40 s
-that sign-off allows. In each run but ``test=resets`` and ``test=config`` the
-reset gate closes once, at the start, with 978 samples while it is closed. In
-``test=config`` it closes a second time, at the ``rst_n`` before the timeout
-cases (1,929 samples in all, run "marks, bench").
+``runs/mends.rst``). All twelve runs take about 13 s of wall time together in
+the RTL simulation on this machine (run "windows, bench"), within the 40 s
+that sign-off allows. In each run but ``test=resets`` the reset gate closes
+once, at the start, with 978 samples while it is closed (run "windows,
+bench").
 
 ========================== ======= ================================================================================
 Run                        Result  Figures
@@ -327,15 +337,24 @@ marks' expiry (run "mends, first draw", ``runs/mends.rst``). There
 ``dar_link_ew`` caught the control queue's ``direct`` mutant, which survives
 in ``dar_link_ns`` in both draws and in ``dar_link_ew`` in run "mends,
 function"; why the two draws differ there was not traced. For the top, the
-first draw on the request table's marks is run "marks, first draw", on the
-bench before its epoch cases. It caught mutant 5 (below), which the bench
-with those cases, which restart the router before them, no longer catches
-(run "marks, function" and the same on 6c106a9). The case of expired timeout
-marks catches it in ``test=config`` and ``test=timeouts``, on a copy of the
-RTL that carries the mutation (run "expired marks, bench"), and sign-off's
-draw on the bench with that case no longer lists it among the survivors (29
-of 30, with one more mutant proved equivalent; survivors 4, 102 and 104,
-below; run "mends, seventh build, sign-off").
+first draw on the request table's marks is run "marks, first draw", made
+before the bench had cases for the marks' expiry. It caught mutant 5
+(below), which the bench with its former epoch cases, which restarted the
+router before them, no longer caught (run "marks, function" and the same on
+6c106a9). The case of expired timeout marks caught it in ``test=config`` and
+``test=timeouts``, on a copy of the RTL that carries the mutation (run
+"expired marks, bench"), and sign-off's draw on the bench with that case no
+longer listed it among the survivors (29 of 30, with one more mutant proved
+equivalent; survivors 4, 102 and 104, below; run "mends, seventh build,
+sign-off").
+
+These draws were made on the request table with epochs. Its timeout marks
+now end with their request's window (cf83140), so the epoch counter and the
+epoch bit of each mark are gone, and mutant 5 and the survivor in
+``mark_epoch`` below name logic that no longer exists. The top has not been
+drawn again since. The expiry case lowers ``REQ_TIME`` while a mark stands,
+so that a window that closes by the lowered value, or never closes, fails
+it (run "windows, bench").
 
 The mutants below survived the bench at some earlier draw and are now caught.
 
@@ -376,13 +395,13 @@ top         ``dar_req_table.sv:137``, expiry of the stale marks    ``test=resets
                                                                                        credit 3, so its request is dropped.
 top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    ``test=config``,    Credits 8 and 9 each have one value
             next value held at 1 (mutant 5)                        ``test=timeouts``   marked by the ERR_RSP of an unanswered
-                                                                                       request, and once that mark must have
-                                                                                       expired, the other value by a second
-                                                                                       timeout or by a ``dan_up`` reset. No
-                                                                                       epoch ends in the mutant, so both values
-                                                                                       stay stale and the next request on each
-                                                                                       credit is dropped instead of leaving
-                                                                                       with the first value.
+                                                                                       request, and the other by a timeout or
+                                                                                       by a ``dan_up`` reset before the first
+                                                                                       mark's window closes. No mark expires in
+                                                                                       the mutant, so the next request on each
+                                                                                       credit, sent after that window, is
+                                                                                       dropped instead of leaving with the
+                                                                                       first value.
 =========== ====================================================== =================== ==========================================
 
 The remaining survivors change nothing that the specification or the interface
