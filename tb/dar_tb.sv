@@ -4053,10 +4053,10 @@ module dar_tb;
   // the third request of two timeouts in a row goes out after the first one's window has closed and while the
   // second one's is open
   localparam int TIMEOUT_THIRD = 628;
-  // a request sent this many cycles before the earliest close of an earlier request's window, or after the
-  // latest, has a certain outcome. both requests take the same path into the table, so their latencies cancel
+  // a request sent this many cycles before the earliest close of an earlier request's window, or after its latest
+  // close, has a certain outcome. both requests take the same path into the table, so their latencies cancel
   localparam int WINDOW_BEFORE = 24;
-  localparam int WINDOW_AFTER = 16 + 8;
+  localparam int WINDOW_AFTER = 24;
 
   function automatic logic [127:0] east_answer(input int side, input logic [127:0] head);
     return make_head(KIND_SINGLE, 4'(die), 4'd2, 4'(neighbour_die(side)), 4'd1, PT_RSP, head[TAG_HI:TAG_LO], 5'd1,
@@ -4206,7 +4206,7 @@ module dar_tb;
     timed_out_request(side, {4'h7, 4'(t)}, -1, REQ_TIME_TIMEOUTS + 100, head, first_sent);
     g = int'(head[GEN_BIT]);
     answered_request(side, {4'h8, 4'(t)}, 1 - g);
-    while (cycle < first_sent + 2 * REQ_TIME_TIMEOUTS + WINDOW_AFTER)
+    while (cycle < first_sent + 2 * REQ_TIME_TIMEOUTS + 15 + WINDOW_AFTER)
       @(posedge clk);
     answered_request(side, {4'h9, 4'(t)}, g);
     settle(1000);
@@ -4330,7 +4330,7 @@ module dar_tb;
         dan_down();
       end
 
-      while (cycle < first_sent + 2 * REQ_TIME_EXPIRY_HIGH + WINDOW_AFTER)
+      while (cycle < first_sent + 2 * REQ_TIME_EXPIRY_HIGH + 15 + WINDOW_AFTER)
         @(posedge clk);
       answered_request(side, {4'h4, 4'(t)}, g);
     end
