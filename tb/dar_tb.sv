@@ -3339,6 +3339,7 @@ module dar_tb;
     // request credits after timeouts and resets
     test_timeouts();
     expired_timeout_marks();
+    own_value_marks();
   endtask
 
   // a configuration response waits in the endpoint for credits on one link while the next, for the die behind a
@@ -4341,6 +4342,81 @@ module dar_tb;
     cfg_write(REG_REQ_TIME, 32'h0000_2000);
   endtask
 
+  // the ERR_RSP of a forwarded request marks only that request's own value, also while the other value's window is
+  // open. on credit 7 an answered request keeps its window open past the next request's ERR_RSP, and a timeout at a
+  // lower REQ_TIME then marks the first value while the second one's mark stands, so the late response to the
+  // second request meets a mark beside its own
+  localparam int REQ_TIME_OWN_HIGH = 1024;
+  localparam int REQ_TIME_OWN_LOW = 256;
+  localparam int OWN_CREDIT = 7;
+
+  task automatic own_value_marks();
+    int side;
+    int t;
+    int g;
+    int unsigned first_sent;
+    int unsigned second_sent;
+    int unsigned fourth_sent;
+    int unsigned sent;
+    logic [127:0] head;
+    logic [127:0] late;
+    side = present[PORT_E] ? PORT_E : PORT_W;
+    t = OWN_CREDIT;
+    settle(1000);
+    wait_unmarked(t);
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_OWN_HIGH));
+    cfg_write(REG_LATE_COUNT, 32'd0);
+    cfg_write(REG_DROP_COUNT_L, 32'd0);
+    cfg_write(REG_TIMEOUT_COUNT, 32'd0);
+    answer_requests[side] = 1'b0;
+
+    $display("timeouts: a timeout marks its own value alone while the other value's window is open");
+    timeout_request(side, {4'h1, 4'(t)}, 1'b1, -1, head, first_sent);
+    g = int'(head[GEN_BIT]);
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 17 got no response on dan_tx");
+    timed_out_request(side, {4'h2, 4'(t)}, 1 - g, REQ_TIME_OWN_HIGH + 100, head, second_sent);
+    late = east_answer(side, head);
+
+    timeout_request(side, {4'h3, 4'(t)}, 1'b1, g, head, sent);
+    if (sent >= first_sent + 2 * REQ_TIME_OWN_HIGH - WINDOW_BEFORE)
+      fail("bench: request 37 does not fall inside the window of 17");
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 37 got no response on dan_tx");
+
+    // 47 takes the first value again and times out within the window of 27, and only then comes the late
+    // response to 27
+    $display("timeouts: a late response removes its own value's mark alone");
+    cfg_write(REG_REQ_TIME, 32'(REQ_TIME_OWN_LOW));
+    timed_out_request(side, {4'h4, 4'(t)}, g, REQ_TIME_OWN_LOW + 100, head, fourth_sent);
+    if (cycle >= second_sent + 2 * REQ_TIME_OWN_HIGH - WINDOW_BEFORE)
+      fail("bench: the late response to 27 does not fall inside its window");
+    stale[stale_count] = seal(late);
+    stale_count++;
+    schedule_at(side, cycle + 1, late, 1'b0);
+    wait_cycles(40);
+    answered_request(side, {4'h5, 4'(t)}, 1 - g);
+    timeout_request(side, {4'h6, 4'(t)}, 1'b1, 1 - g, head, sent);
+    if (sent >= fourth_sent + 2 * REQ_TIME_OWN_LOW - WINDOW_BEFORE)
+      fail("bench: request 67 does not fall inside the window of 47");
+    schedule_at(side, cycle + 1, east_answer(side, head), 1'b1);
+    wait_free(t, 100);
+    if (dan_busy[t])
+      fail("timeouts: request 67 got no response on dan_tx");
+
+    settle(1000);
+    timeout_counts(1, 0, 2, "timeouts: own value marks");
+    if (dan_busy[t])
+      free_failed(side, t);
+    answer_requests[side] = 1'b1;
+    stale_count = 0;
+    cfg_write(REG_REQ_TIME, 32'h0000_2000);
+  endtask
+
   // random mixed traffic
   task automatic test_random();
     halt_t halt;
@@ -4426,6 +4502,7 @@ module dar_tb;
       "timeouts": begin
         test_timeouts();
         expired_timeout_marks();
+        own_value_marks();
       end
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
