@@ -197,8 +197,13 @@ Plusargs                   Checks
                            goes out 24 cycles before the earliest close of the first one's window and must take the other value, since the
                            window keeps the REQ_TIME of its own request. That request's value is then marked, on credit 8 by a timeout and on
                            credit 9 by a ``dan_up`` reset while the request is busy. The next request on each, 24 cycles after the latest
-                           close, must leave with the first value and get its own response, and ``TIMEOUT_COUNT`` must read 3. This case
-                           answers mutant 5 (see Mutants).
+                           close, must leave with the first value and get its own response, and ``TIMEOUT_COUNT`` must read 3.
+                           Last, on credit 7 at REQ_TIME 1,024, an answered request is followed by one that times out, so its ERR_RSP marks
+                           the second value while the first value's window is still open. The next request must leave with the first value
+                           and get its own response. REQ_TIME is then lowered to 256, a request on the first value times out, and the late
+                           response to the second request follows within its window. The next two requests must both take the second value,
+                           since that response removes the mark on its own value and leaves the other. ``LATE_COUNT`` must read 1,
+                           ``DROP_COUNT_L`` 0 and ``TIMEOUT_COUNT`` 2. This case answers mutant 10 (see Mutants).
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check
@@ -319,42 +324,42 @@ Sign-off draws 30 mutants over all modules and 20 in control logic. The
 partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
-figures are from the full sign-off of each level on the current RTL and bench
-(runs "mends, seventh build, sign-off" for the top and "gatesim guard,
-partitions sign-off 2" for the partitions, with ``-D variant=ns`` and ``-D
-variant=ew``). A mutant that hangs a run counts as caught.
+partitions' figures are from their full sign-off on the current RTL and bench
+(run "gatesim guard, partitions sign-off 2", with ``-D variant=ns`` and ``-D
+variant=ew``). The top's are from run "windows, function" (``signoff run
+signoff/dar_top.toml --only lock,design,bench,mutants,coverage``), the first
+draw on the request table whose timeout marks end with their request's window
+(cf83140), in which both mutant items passed. A mutant that hangs a run counts
+as caught.
 
 =============== ============= =============== ================= =============================
 Level           All modules   Control logic   Needed            First draw on this RTL
 =============== ============= =============== ================= =============================
-``dar_top``     29 of 30      18 of 20        26 and 14         29 of 30 and 18 of 20
+``dar_top``     28 of 30      19 of 20        26 and 14         28 of 30 and 19 of 20
 ``dar_link_ns`` 29 of 30      20 of 20        26 and 14         29 of 30 and 20 of 20
 ``dar_link_ew`` 29 of 30      20 of 20        26 and 14         30 of 30 and 20 of 20
 =============== ============= =============== ================= =============================
 
-The first draw on this RTL ran on the bench before its test of the stale
-marks' expiry (run "mends, first draw", ``runs/mends.rst``). There
+The partitions' first draw on this RTL ran on the bench before its test of
+the stale marks' expiry (run "mends, first draw", ``runs/mends.rst``). There
 ``dar_link_ew`` caught the control queue's ``direct`` mutant, which survives
 in ``dar_link_ns`` in both draws and in ``dar_link_ew`` in run "mends,
-function"; why the two draws differ there was not traced. For the top, the
-first draw on the request table's marks is run "marks, first draw", made
-before the bench had cases for the marks' expiry. It caught mutant 5
-(below), which the bench with its former epoch cases, which restarted the
-router before them, no longer caught (run "marks, function" and the same on
-6c106a9). The case of expired timeout marks caught it in ``test=config`` and
-``test=timeouts``, on a copy of the RTL that carries the mutation (run
-"expired marks, bench"), and sign-off's draw on the bench with that case no
-longer listed it among the survivors (29 of 30, with one more mutant proved
-equivalent; survivors 4, 102 and 104, below; run "mends, seventh build,
-sign-off").
+function"; why the two draws differ there was not traced.
 
-These draws were made on the request table with epochs. Its timeout marks
-now end with their request's window (cf83140), so the epoch counter and the
-epoch bit of each mark are gone, and mutant 5 and the survivor in
-``mark_epoch`` below name logic that no longer exists. The top has not been
-drawn again since. The expiry case lowers ``REQ_TIME`` while a mark stands,
-so that a window that closes by the lowered value, or never closes, fails
-it (run "windows, bench").
+In the top's draw, two of the 28 mutants caught over all modules hung their
+run, and mutant 8 (``dar_route.sv:49``) was proved equivalent. Mutants 4, 10
+and 102 survived. Mutant 109 (``dar_req_table.sv:222``, the value test in
+``window_open`` stuck at 1) was set aside by sign-off's rule and is not
+counted. Mutant 10 lets the real-response timeout mark ignore the response's
+value. A copy of the RTL in which both its setting and its removal ignore the
+value already fails the earlier timeout cases (an ERR_RSP marks both values
+while the other value's window is open), and a copy in which only the removal
+ignores it passes them, so the mutant is read as the second. The case on
+credit 7 in ``test=timeouts`` fails on both copies (run "mutant 10, bench on
+the mutant"), and every run passes on the RTL (run "mutant 10, bench"). The
+top has not been drawn again since. The expiry case on credits 8 and 9 lowers
+``REQ_TIME`` while a mark stands, so that a window that closes by the lowered
+value, or never closes, fails it (run "windows, bench").
 
 The mutants below survived the bench at some earlier draw and are now caught.
 
@@ -393,15 +398,16 @@ top         ``dar_req_table.sv:137``, expiry of the stale marks    ``test=resets
                                                                                        before the resets and get its own
                                                                                        response. The mutant keeps the marks of
                                                                                        credit 3, so its request is dropped.
-top         ``dar_req_table.sv:204``, bit 4 of ``epoch_time``'s    ``test=config``,    Credits 8 and 9 each have one value
-            next value held at 1 (mutant 5)                        ``test=timeouts``   marked by the ERR_RSP of an unanswered
-                                                                                       request, and the other by a timeout or
-                                                                                       by a ``dan_up`` reset before the first
-                                                                                       mark's window closes. No mark expires in
-                                                                                       the mutant, so the next request on each
-                                                                                       credit, sent after that window, is
-                                                                                       dropped instead of leaving with the
-                                                                                       first value.
+top         ``dar_req_table.sv:246``, real-response timeout        ``test=config``,    On credit 7 both values carry a timeout
+            mark removed on both values (mutant 10)                ``test=timeouts``   mark when the late response to the
+                                                                                       second request comes. It must remove
+                                                                                       only its own value's mark, so the two
+                                                                                       requests after it take that value. The
+                                                                                       mutant removes both, and the second of
+                                                                                       them leaves with the other value. A
+                                                                                       copy that also sets the mark on both
+                                                                                       values fails earlier, where the request
+                                                                                       after an ERR_RSP is dropped.
 =========== ====================================================== =================== ==========================================
 
 The remaining survivors change nothing that the specification or the interface
@@ -423,13 +429,6 @@ top         ``dar_credit_counter.sv:38``, reset of                 The flag is a
                                                                    own reset, which starts in the same cycle as the switch's and
                                                                    lasts at least until ``ready`` has risen again. The mutant
                                                                    therefore changes no reachable state.
-top         ``dar_req_table.sv:217``, reset of ``mark_epoch``      The epoch bit of a mark is read only at an epoch's end, and
-                                                                   then only to clear a timeout mark. Every timeout mark is
-                                                                   cleared by ``rst_n`` and is set after it together with its
-                                                                   epoch bit, so the bit's reset value is never read. The
-                                                                   timeout cases catch a mark whose bit is held at 0 (a mark set
-                                                                   in an epoch with bit 1 then expires with that epoch), but not
-                                                                   this mutant.
 partition   ``dar_vc_queues.sv:159``, control ``direct``           A control flit that finds its queue empty but cannot bypass,
                                                                    because the trace channel takes the output register or no skid
                                                                    credit is left, goes through the SRAM instead of straight into
