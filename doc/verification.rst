@@ -279,9 +279,9 @@ Results
 The table gives the runs of the sign-off configuration on the current RTL,
 from ``signoff run signoff/dar_top.toml --only
 lock,design,bench,mutants,coverage``, which passes (run "mends, function",
-``runs/mends.rst``). All twelve runs take 9 to 13 s of wall time together in
-the RTL simulation on this machine (run "windows, bench"), within the 40 s
-that sign-off allows. In each run but ``test=resets`` the reset gate closes
+``runs/mends.rst``). All twelve runs take 9 to 14 s of wall time together in
+the RTL simulation on this machine (runs "windows, bench" and "mutant 10,
+bench"), within the 40 s that sign-off allows. In each run but ``test=resets`` the reset gate closes
 once, at the start, with 978 samples while it is closed (run "windows,
 bench").
 
