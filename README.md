@@ -109,8 +109,14 @@ the flow (`runs/mends.rst`):
   fcdfdcd) also marks the stamp of a credit that is freed after the endpoint
   has taken its ERR_RSP, for the kind of message that may still carry it (the
   real response or the ERR_RSP), so no response that comes after its
-  request's ERR_RSP completes a later request, within the rule of use.
-  doc/specification.rst and doc/interface.rst state each rule.
+  request's ERR_RSP completes a later request, within the rule of use. A
+  timeout mark (commit cf83140) lasts only while a message of its request
+  can still come under the rule of use: it ends 2 * `REQ_TIME` to 2 *
+  `REQ_TIME` + 15 cycles after its request took the credit, with `REQ_TIME`
+  as it stood then, and a credit freed later is left unmarked, so timeouts
+  alone drop no request and hold no ERR_RSP once no message of the timed-out
+  request can come. doc/specification.rst and doc/interface.rst state each
+  rule.
 - Constraints: the `lnk_*`, `dan_*` and `trc_*` ports of `dar_top` count their
   budgets from the edge at `dbg_clk_out`, as the specification's limits now
   ask (`-clock dbg_clk_out`; in the flow's sessions with two corners loaded,
@@ -298,7 +304,7 @@ capacitance items in releases 1.1 and 1.2. Beyond them:
 - Flattening the top before the gate mapper removes 10% of its cells (run "inverter folding", runs/dar_top_size.rst); it is not in the flow yet.
 - Three mutants survive, listed in doc/verification.rst with their reasons: at the top the local trace queue's read-ahead condition and in the partition the control queue's direct path, each of which only makes a flit leave later, in order and intact, under contention, whose timing the specification leaves free; and at the top the reset of one credit counter, which changes no reachable state, since the partition's own reset holds the link down for longer. The new checks of mutants 100 and 109 find the fault only by the end-of-run checks (lost flits, an open packet), not in the cycle in which it happens.
 - Reading the RTL against its documents found four weaknesses, which stand: an abort tail is counted as a drop again at every later router, since the ingress does not look at its abort bit (`dar_ingress.sv`); `DROP_COUNT_L` and `LATE_COUNT` lose counts in bursts longer than their 15-deep backlog (80 events read 55 in a directed simulation); a merge entry clears the owed bit of whichever port a response arrives on, so a reply detoured around a link that went down after the broadcast can clear the wrong bit and the parent reports a timeout although every die answered (`dar_merge_table.sv`); and `src_die` is not checked at the ingress, so a HALT with `src_die` 12 to 15 is carried out and its merged response is dropped at the top row, and its requester times out (doc/specification.rst, Broadcast unit). doc/interface.rst gives the behaviour as built.
-- The mends after release 1.3 leave these weaknesses, found while making them: a credit with both values marked stale holds its next request's ERR_RSP until a mark expires, which after two timeouts in a row of requests that left the die takes up to two epochs (`4 * REQ_TIME + 2` cycles); the two kinds of mark on one value share an epoch bit, so setting one keeps the other longer; a request head that reaches `dan_rx` while a packet is still open is lost with that packet and does not take its credit (doc/specification.rst says so); the bench learns the generation bit after every `rst_n`, and wherever its reference cannot tell whether a mark is set (a request that may have been held, an ERR_RSP that may have been taken), rather than predicting it; the models' request scenario has no stale marks (doc/models.rst, decision 9); the test of a head granted to a link output while the link is down catches the fault at only some of its six offsets; the local ports can be neither forced down nor lost, so the rule that `ready` rises only after `up` has been low for 8 edges is checked there by the bench's monitor alone.
+- The mends after release 1.3 leave these weaknesses, found while making them: a request head that reaches `dan_rx` while a packet is still open is lost with that packet and does not take its credit (doc/specification.rst says so); the bench learns the generation bit after every `rst_n`, and wherever its reference cannot tell whether a mark is set (a request that may have been held, an ERR_RSP that may have been taken), rather than predicting it; the models' request scenario has no stale marks (doc/models.rst, decision 9); the test of a head granted to a link output while the link is down catches the fault at only some of its six offsets; the local ports can be neither forced down nor lost, so the rule that `ready` rises only after `up` has been low for 8 edges is checked there by the bench's monitor alone.
 - Sign-off times the top on the partitions' Liberty views, and the partitions' own figures rest on the SRAMs' typical-only Liberty with a 10% derate: estimates.
 - With two or more links down, delivery and freedom from deadlock are not claimed. A Y link down drops the packets whose destination lies in that column on the far side.
 - A response older than twice `REQ_TIME` can complete a later request on the same credit (one generation bit), which the specification states as a rule of use.
