@@ -687,11 +687,13 @@ locked, the nets on their pins lose their wires, the routing sessions are the
 slew repair's, and the slew and capacitance limits are checked again on the
 new routes. Each new buffer and its net take the names that the list gives
 them (``insert_buffer`` adds a number to both), since a later line can name a
-net that an earlier line made. The lists in the tree, ``flow/dar_top/flat_eco.txt``
-and ``flow/dar_top/flat_eco2.txt``, are written on the current routes and not
-chosen again by the build; ``scripts/flat_eco.sh`` writes new ones from the
-levels in ``BUILD`` when a stage up to the slew repair changes, with the
-commands in ``mk/top.mk``. The second round (stage ``5_flat2``,
+net that an earlier line made. A list is written on the routes it repairs and
+not chosen again by the build; ``scripts/flat_eco.sh`` writes a new one from
+the levels in ``BUILD`` when a stage up to the slew repair changes, with the
+commands in ``mk/top.mk``, and ``dar_top.flat`` and ``dar_top.flat2`` name
+the lists that the build applies. The current routes have no list yet, so
+the final stage follows the slew repair; the lists of commit 82e1c93's routes
+are kept in ``eco/82e1c93``. The second round (stage ``5_flat2``,
 ``flow/dar_top/flat2.tcl``) applies the second list on the first round's
 routes, and its buffers are named ``flat2_hold_N`` (``FLAT_ECO_PREFIX``),
 apart from the first round's ``flat_hold_N``.

@@ -203,7 +203,7 @@ Plusargs                   Checks
                            and get its own response. REQ_TIME is then lowered to 256, a request on the first value times out, and the late
                            response to the second request follows within its window. The next two requests must both take the second value,
                            since that response removes the mark on its own value and leaves the other. ``LATE_COUNT`` must read 1,
-                           ``DROP_COUNT_L`` 0 and ``TIMEOUT_COUNT`` 2. This case answers mutant 10 (see Mutants).
+                           ``DROP_COUNT_L`` 0 and ``TIMEOUT_COUNT`` 2. It was written for mutant 10, which it does not reach (see Mutants).
 ``+test=random +seed=N``   Random traffic of both types and virtual channels from every port, random back-pressure and send rates,
                            configuration accesses and broadcasts under load.
 ``+die=N``                 Added to a run, places the router at die N. Die 0 (southwest corner) and die 11 (northeast corner) check
@@ -350,14 +350,19 @@ In the top's draw, two of the 28 mutants caught over all modules hung their
 run, and mutant 8 (``dar_route.sv:49``) was proved equivalent. Mutants 4, 10
 and 102 survived. Mutant 109 (``dar_req_table.sv:222``, the value test in
 ``window_open`` stuck at 1) was set aside by sign-off's rule and is not
-counted. Mutant 10 lets the real-response timeout mark ignore the response's
-value. A copy of the RTL in which both its setting and its removal ignore the
-value already fails the earlier timeout cases (an ERR_RSP marks both values
-while the other value's window is open), and a copy in which only the removal
-ignores it passes them, so the mutant is read as the second. The case on
-credit 7 in ``test=timeouts`` fails on both copies (run "mutant 10, bench on
-the mutant"), and every run passes on the RTL (run "mutant 10, bench"). The
-top has not been drawn again since. The expiry case on credits 8 and 9 lowers
+counted. Mutant 10 acts on one credit and one value, since a mutant changes
+one bit of the logic as Yosys reads it: in the draw's netlist it is the
+removal of credit 14's real-response mark on value 1, which the mutant makes
+on every response whose ``seq[0]`` is 1, whatever its credit. The case on
+credit 7 in ``test=timeouts`` was written for a copy of the RTL in which the
+removal ignores the value on every credit, and fails on that copy (run
+"mutant 10, bench on the mutant"), but no case marks credit 14, and the
+sign-off on that bench (run "windows, top sign-off") still lists mutant 10 as
+a survivor. It stands as a miss of the bench: a case that marks each credit's
+values by a timeout and sends a response with that value on another credit
+before the credit's next two requests would reach it.
+
+The expiry case on credits 8 and 9 lowers
 ``REQ_TIME`` while a mark stands, so that a window that closes by the lowered
 value, or never closes, fails it (run "windows, bench").
 
@@ -398,16 +403,6 @@ top         ``dar_req_table.sv:137``, expiry of the stale marks    ``test=resets
                                                                                        before the resets and get its own
                                                                                        response. The mutant keeps the marks of
                                                                                        credit 3, so its request is dropped.
-top         ``dar_req_table.sv:246``, real-response timeout        ``test=config``,    On credit 7 both values carry a timeout
-            mark removed on both values (mutant 10)                ``test=timeouts``   mark when the late response to the
-                                                                                       second request comes. It must remove
-                                                                                       only its own value's mark, so the two
-                                                                                       requests after it take that value. The
-                                                                                       mutant removes both, and the second of
-                                                                                       them leaves with the other value. A
-                                                                                       copy that also sets the mark on both
-                                                                                       values fails earlier, where the request
-                                                                                       after an ERR_RSP is dropped.
 =========== ====================================================== =================== ==========================================
 
 The remaining survivors change nothing that the specification or the interface

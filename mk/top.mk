@@ -31,19 +31,20 @@ dar_top.eco := flow/dar_top/eco.tcl
 #   make dar_top.drive=flow/dar_top/drive.tcl dar_top.fix=1 build/dar_top/6_final.gds
 dar_top.drive ?= flow/dar_top/slew.tcl
 dar_top.fix ?=
-# the flat repair on the slew repair's routes (flow/dar_top/flat.tcl) applies a change list that
-# scripts/flat_eco.sh writes from the flat timing of both levels: it sizes the top's cells on paths
-# that miss setup flat and buffers the top's loads of paths that miss hold flat. the list in the
-# tree, flow/dar_top/flat_eco.txt, is written on the slew repair's final routes of the current
-# RTL and flow by
+# the flat repair on the slew repair's routes (flow/dar_top/flat.tcl, stage 5_flat) applies a
+# change list that scripts/flat_eco.sh writes from the flat timing of both levels: it sizes the
+# top's cells on paths that miss setup flat and buffers the top's loads of paths that miss hold
+# flat. a list is written on the final layout of the slew repair's routes
+# (make dar_top.flat= dar_top.flat2= build/dar_top/6_final.odb) by
 #   FLAT_ECO_SETUP_PS=15 FLAT_ECO_SCOPE=crossing scripts/flat_eco.sh
-# and is written again whenever a stage up to the slew repair changes, since the stage stops on a
-# line that no longer matches the netlist
-dar_top.flat ?= flow/dar_top/flat_eco.txt
-# a second round (flow/dar_top/flat2.tcl, stage 5_flat2) follows on the first round's routes, with
-# the list flow/dar_top/flat_eco2.txt, written from the flat timing after the first round by
+# and named here, and written again whenever a stage up to the slew repair changes, since the
+# stage stops on a line that no longer matches the netlist. a second round (flow/dar_top/flat2.tcl,
+# stage 5_flat2) applies a list written after the first by
 #   FLAT_ECO_SETUP_PS=15 FLAT_ECO_SCOPE=crossing FLAT_ECO_PREFIX=flat2_hold scripts/flat_eco.sh flow/dar_top/flat_eco2.txt
-dar_top.flat2 ?= flow/dar_top/flat_eco2.txt
+# the current routes have no list yet, so the final stage follows the slew repair. the lists of
+# commit 82e1c93's routes are kept in eco/82e1c93 and serve only that commit
+dar_top.flat ?=
+dar_top.flat2 ?=
 # scripts that only the clock tree stage reads
 dar_top.cts := flow/common/clock_leaves.tcl flow/common/block_clocks.tcl flow/dar_top/clock_root.tcl flow/dar_top/clock_balance.tcl
 dar_top.lefs := $(dar_link_ns.lefs) $(abspath views/dar_pll.lef $(TOP_VIEWS))

@@ -211,7 +211,27 @@ gatesim guard, partitions 2      dar_link_ns  final  +17.3 ps   0            +8.
 gatesim guard, partitions 2      dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
 gatesim guard, partitions        dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
 gatesim guard, partitions        dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
+windows, partitions sign-off     dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
+windows, partitions sign-off     dar_link_ew  final  +9.4 ps    0            +8.8    0         0       14,192         66.2%
+windows, top                     dar_top      dpl    +0.5 ps    0            -       -         -       68,879         76.6%
+windows, top                     dar_top      cts    +1.0 ps    0            +3.2    -         -       76,389         80.1%
+windows, top                     dar_top      grt    -17.6 ps   -446.2 ps    -36.8   181       -       76,526         80.1%
+windows, top                     dar_top      route  -          -            -       -         1       76,526         80.1%
+windows, top                     dar_top      eco    -29.7 ps   -264.8 ps    +3.4    -         6       77,801         80.4%
+windows, top                     dar_top      drive  -29.7 ps   -265.7 ps    +3.2    -         3       77,809         80.4%
+windows, top                     dar_top      final  -29.7 ps   -265.7 ps    +3.2    -         3       77,809         80.4%
+windows, top sign-off            dar_top      final  -29.7 ps   -265.7 ps    -7.2    -         3       77,809         80.4%
+windows, top, flat               dar_top      final  -29.7 ps   -283.8 ps    -18.6   -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
+
+The "windows" rows are every level laid out again from an empty build folder
+after the request table's window mend (``mends.rst``, "Top, windows build"):
+``dar_link_ew``'s routes came out other than before, the top has no flat
+repair round, and its sign-off row gives the worst hold item, the outputs'
+hold against ``dbg_clk_out`` at FF. Run "windows, top, flat" is ``make
+flat-timing`` on that layout, whose hold column is shift at FF. Run "windows,
+flat list", the flat repair list for these routes, was stopped in its setup
+session and has no row.
 
 The "mends, seventh build" rows are the top's last repair and every later
 stage again on the sixth build's detailed routes, with two rounds of the flat
@@ -266,7 +286,7 @@ missing top netlist and has no stage row.
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, bench before" (the new tests on release 1.3's RTL, five runs failing),
 "mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
-"mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "windows, bench on the old table" and "windows, bench" (the timeout marks' windows), "mutant 10, bench on the mutant" and "mutant 10, bench" (the case that answers mutant 10), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
+"mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "windows, bench on the old table" and "windows, bench" (the timeout marks' windows), "mutant 10, bench on the mutant" and "mutant 10, bench" (the case that answers mutant 10), "windows, function" (the top's draw on the windowed table: survivors 4, 10 and 102), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
 mend", "marks, bench", "marks, first draw", "marks, function", "marks,
 partitions sign-off", "marks, CI" (the request table's marks), "mends, sixth build, CI" (18 passed), "mends, seventh build, CI" (18 passed), "mends, own checks before the top" and "mends, seventh build, own checks" (every own check passes but flat timing, every broken input caught), "mends, seventh build, hand-off" (both views pass), "shift gates"
 (flat timing of a partition's netlist in shift with the old and new

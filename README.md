@@ -10,31 +10,32 @@ resume out to every die with one merged response. It is built in ASAP7 at
 copies of the link partition `dar_link`, hardened as `dar_link_ns` and
 `dar_link_ew`, and 20 `fakeregfile` SRAM macros.
 
-<img src="doc/images/dar_top.png" width="360" alt="dar_top, seventh build of the current commit, final placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
+<img src="doc/images/dar_top.png" width="360" alt="dar_top, the current commit's layout (run windows, top), final placement: the four partitions in a pinwheel, the PLL in the northwest corner with its keep-out, the local port's SRAMs in the two southern notches and part of the endpoint in the northeast notch">
 
 **The current commit's top is not signed off: its sign-off says SIGNOFF
-OPEN on the two tool rows alone.** Since release 1.3, five faults of the RTL
-are mended and the request table marks the values that a late response may
-still carry, each with a test in the bench that fails before the mend; the
-link and local port budgets of `dar_top` count from the forwarded clock
-`dbg_clk_out`; shift mode times the registers behind the clock gates; and the
-repair sessions map the timer's objects to the database directly (section
-"After release 1.3"). Both partitions say SIGNOFF PASS on the current bench
-(run "gatesim guard, partitions sign-off 2"). The top is laid out again and
-routed to GDS with two rounds of its flat repair (run "mends, seventh
-build"), and its sign-off (run "mends, seventh build, sign-off") meets setup
-and hold in both modes at every corner, the link outputs' hold against
-`dbg_clk_out` included, and passes routing, DRC, LVS, IR drop, clocks,
-gate-level simulation and the levels check; what stays open are the two items
-that the `signoff` command cannot judge on ports that abut a partition pin
-(tool rows, each with an own check standing in). Flat timing of both levels,
-the project's own check, is complete in every mode and corner and misses
-hold by up to 3.6 ps at SS on three crossbar skid registers fed by the west
-partition, setup by 0.2 ps at SS on one output path, and in shift hold by
-12.6 ps at FF on the north partition's link inputs, which abut their ports
-(`signoff/pending`, row `flat_timing`). `make signoff` as one command has not
-been run on the current commit; its pieces were run one by one (section
-"After release 1.3").
+FAIL on setup and hold.** Since release 1.3, five faults of the RTL are
+mended, the request table marks the values that a late response may still
+carry, and its timeout marks last only while a message of their request can
+still come under the rule of use, each with a test in the bench that fails
+before the mend; the link and local port budgets of `dar_top` count from the
+forwarded clock `dbg_clk_out`; shift mode times the registers behind the clock
+gates; and the repair sessions map the timer's objects to the database
+directly (section "After release 1.3"). Both partitions say SIGNOFF PASS on
+the current bench (run "windows, partitions sign-off"). The top is laid out
+again from the current RTL through its last repair and slew repair, with no
+flat repair round (run "windows, top"), and its sign-off (run "windows, top
+sign-off") misses setup at SS in func by 29.7 ps on 19 endpoints (from the
+broadcast valid register through the allocator to an output's credit count),
+the link and local outputs' hold against `dbg_clk_out` by up to 7.2 ps at FF,
+and shift hold at FF by 1.4 ps on 11 endpoints; the global route overflows at
+two channel mouths (181 units) and the router leaves 3 violations at the east
+partition's edge. The two items that the `signoff` command cannot judge on
+ports that abut a partition pin stay open (tool rows, each with an own check
+standing in). The layout of commit 82e1c93, before the window mend, signed off
+with only the tool rows open (run "mends, seventh build, sign-off"); the flat
+repair lists of its routes are kept in `eco/82e1c93` and serve only that
+commit. `make signoff` as one command has not been run on the current commit;
+its pieces were run one by one (section "After release 1.3").
 
 Release 1.3 (commit 43ea614, run "release 1.3", `make signoff` from a clean
 clone; see below), of the RTL and constraints before those changes, signs off
@@ -52,7 +53,7 @@ a flat repair on the routes, which cured release 1.1's flat-timing misses
 Release 1.3 adds the bench's answers to the mutants that survived release
 1.2's draw. The release section and the open items give the details.
 
-<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, seventh build of the current commit, routed: metal M2 to M7 from the GDS">
+<img src="doc/images/dar_top_routed.png" width="360" alt="dar_top, the current commit's layout (run windows, top), routed: metal M2 to M7 from the GDS">
 
 ## Targets and results
 
@@ -135,9 +136,10 @@ the flow (`runs/mends.rst`):
   moves the endpoint's busy flags into a box of the centre beside the class
   arbiter (`flow/dar_top/place.tcl`; doc/flow.rst), since placed freely they
   filled the southwest channel's mouth, which overflowed. The top's flat
-  repair runs again in two rounds (stages `5_flat` and `5_flat2`), with
-  change lists written on the current routes (`flow/dar_top/flat_eco.txt`
-  and `flat_eco2.txt`, `mk/top.mk`); the list's generator now adds a hold
+  repair stages (`5_flat` and `5_flat2`) apply change lists written on the
+  routes they repair; the current routes have none yet, so the final stage
+  follows the slew repair, and the two lists of commit 82e1c93's routes are
+  kept in `eco/82e1c93` (`mk/top.mk`). The list's generator now adds a hold
   session at SS, leaves paths that end at an output port, and names each
   round's buffers apart, and the stage gives each new buffer and net the name
   that the list gives it. Flat timing finds its crossing paths among the
@@ -154,8 +156,13 @@ the flow (`runs/mends.rst`):
 - Bench: the timeout cases read a forwarded head under an `if`, since
   Verilator evaluates both arms of a wide conditional and its read of a
   missing key adds the key with the simulator's initial value, which the
-  gate-level runs set to ones or at random; and a case of timeout marks that
-  expire with no response answers mutant 5 (run "expired marks, bench").
+  gate-level runs set to ones or at random. The timeout cases follow the
+  marks' windows: two timeouts in a row on one credit leave the next request,
+  sent once the first request's window has closed, free to go out with the
+  first one's value (it fails on the table before the window mend, run
+  "windows, bench on the old table"); a window keeps the `REQ_TIME` of its own
+  request; and a timeout beside an open window marks only its own value (run
+  "mutant 10, bench").
 
 | Item | Figure | Run |
 |---|---|---|
