@@ -27,12 +27,13 @@ flat repair round (run "windows, top"), and its sign-off (run "windows, top
 sign-off") misses setup at SS in func by 29.7 ps on 19 endpoints (from the
 broadcast valid register through the allocator to an output's credit count),
 the link and local outputs' hold against `dbg_clk_out` by up to 7.2 ps at FF,
-and shift hold at FF by 1.4 ps on 11 endpoints; the global route overflows at
+and shift hold at FF by 1.4 ps on 11 endpoints, and the port registers' clock
+skew is 61.5 ps against the 50 ps limit; the global route overflows at
 two channel mouths (181 units) and the router leaves 3 violations at the east
 partition's edge. The two items that the `signoff` command cannot judge on
 ports that abut a partition pin stay open (tool rows, each with an own check
-standing in). The layout of commit 82e1c93, before the window mend, signed off
-with only the tool rows open (run "mends, seventh build, sign-off"); the flat
+standing in). The layout of commit 82e1c93, before the window mend, passed every
+sign-off item but the two tool rows (run "mends, seventh build, sign-off"); the flat
 repair lists of its routes are kept in `eco/82e1c93` and serve only that
 commit. `make signoff` as one command has not been run on the current commit;
 its pieces were run one by one (section "After release 1.3").
@@ -167,23 +168,22 @@ the flow (`runs/mends.rst`):
 | Item | Figure | Run |
 |---|---|---|
 | Bench on release 1.3's RTL | 5 of 12 runs fail, each on a new test | "mends, bench before" |
-| Bench, coverage, mutants and gate-level simulation | pass at every level; mutants top 29 of 30 and 18 of 20, partitions 29 of 30 and 20 of 20; coverage top 99.5% of lines and 99.2% of branches, partitions 100% and 99.3%; gate-level simulation passes every run on the synthesized and final netlists of all three levels | "mends, seventh build, sign-off" and "gatesim guard, partitions sign-off 2" |
-| `dar_link_ns` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +17.3 ps in func and +239.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.54%; 13,970 cells, utilization 65.6% | "gatesim guard, partitions sign-off 2" |
-| `dar_link_ew` | SIGNOFF PASS on the unchanged layout, 29 passed; setup at SS +16.6 ps in func and +184.7 ps in shift; hold +9.0 ps at FF and +35.5 ps at SS; gate-level simulation passes every run; mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.3% of branches; IR drop 0.49%; 14,177 cells, utilization 66.2% | "gatesim guard, partitions sign-off 2" |
-| `dar_top` | routed to GDS with two rounds of the flat repair; SIGNOFF OPEN, 28 passed, open only on the two tool rows: setup at SS +3.9 ps in func (+9.0 ps at the outputs, `cfg_enable` to `lnk_e_ready`), +105.0 ps at TT, +159.3 ps at FF, +248.2 ps at SS in shift; hold +4.1 ps at SS, +6.1 ps at TT, +3.3 ps at FF in func and +3.2 ps at FF in shift (west skid registers); the link outputs' hold against `dbg_clk_out` +22.6 ps at SS and +4.9 ps at FF; routing 0 violations; DRC, LVS, equivalence, crossings, clocks (skew 79.9 ps, slew 18.2 ps), IR drop 1.76%, gate-level simulation 24 of 24, mutants 29 of 30 and 18 of 20, coverage 99.5% of lines and 99.2% of branches, levels and goals pass; power 238.6 mW, 76,978 cells, utilization 79.8%; figures recorded in `runs/signoff.csv` | "mends, seventh build" and "mends, seventh build, sign-off" (`runs/mends.rst`) |
+| Bench on the table before the window mend | `test=timeouts` and `test=config` fail on the two-timeouts case (request 36 does not leave on `lnk_e_tx`, `DROP_COUNT_L` reads 1) | "windows, bench on the old table" |
+| Bench, coverage, mutants and gate-level simulation | pass at every level; mutants top 28 of 30 and 19 of 20 (survivors 4, 10 and 102), partitions 29 of 30 and 20 of 20; coverage top 99.4% of lines and 99.0% of branches, partitions 100% and 99.3%; gate-level simulation passes every run on the synthesized and final netlists of all three levels | "windows, top sign-off" and "windows, partitions sign-off" |
+| `dar_link_ns` | SIGNOFF PASS, 28 passed, laid out again with the same result as before; setup at SS +17.3 ps in func; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "windows, partitions sign-off" |
+| `dar_link_ew` | SIGNOFF PASS, 28 passed, laid out again with other routes than before; setup at SS +9.4 ps in func and +404.9 ps in shift; hold +8.8 ps at FF and +36.9 ps at SS in both modes; 14,192 cells, utilization 66.2% | "windows, partitions sign-off" |
+| `dar_top` | routed to GDS with no flat repair round; SIGNOFF FAIL, 25 passed: setup at SS -29.7 ps in func (19 endpoints), +148.0 ps at TT, +213.2 ps at FF, +261.9 ps at SS in shift; hold +5.6 ps at SS, +10.4 ps at TT, +3.2 ps at FF in func and -1.4 ps at FF in shift (11 endpoints); the outputs' hold against `dbg_clk_out` -2.1 ps at SS and -7.2 ps at FF; port skew 61.5 ps (limit 50); 3 router violations; DRC, LVS, equivalence, crossings, IR drop 1.77%, gate-level simulation 24 of 24, levels and goals pass; power 237.7 mW, 77,809 cells, utilization 80.4%; figures recorded in `runs/signoff.csv` | "windows, top" and "windows, top sign-off" (`runs/mends.rst`) |
 | `.ci/run` on a clean clone of f937f9f, empty HOME | 18 passed, 0 failed, 921 s beside the top's flat repair | "mends, seventh build, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must, 126 s | "mends, own checks before the top" |
 
-On the current commit, `make signoff`'s pieces were run one by one on the
-same build folder: the top's sign-off (run "mends, seventh build, sign-off";
-the partitions' runs are "gatesim guard, partitions sign-off 2", on their
-unchanged layouts), flat timing (run "mends, seventh build, flat 2", which
-fails as listed above), and every other own check and every own check's
-broken input, each of which passed or was caught (runs "mends, seventh build,
-own checks" and "mends, own checks before the top", `runs/mends.rst`). `make
-handoff` and `make handoff-check` were run on the new top (run "mends,
-seventh build, hand-off"). Not run: `make signoff` as one command, and
-`signoff run --release`.
+On the current commit, `make signoff`'s pieces were run one by one on one
+build folder, laid out from empty: the sign-off of every level (runs
+"windows, partitions sign-off" and "windows, top sign-off") and flat timing
+(run "windows, top, flat", which fails as listed below). The other own checks,
+the hand-off views and their checks were not run on this layout; their last
+runs are on commit 82e1c93's layout (runs "mends, seventh build, own checks"
+and "mends, seventh build, hand-off"). Not run: `make signoff` as one command,
+and `signoff run --release`.
 
 ## Release 1.3
 
@@ -302,7 +302,8 @@ both pins (`u_switch/u_xbar/_13297_/B` 0.358 ns and `_19463_/Y` 0.321 ns at
 SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
-- The top of the current commit signs off on the partitions' Liberty views (run "mends, seventh build, sign-off"), but flat timing of both levels on the same layout (run "mends, seventh build, flat 2") misses hold at SS by 3.6 ps on three crossbar skid registers fed by the west partition, setup at SS in func by 0.2 ps (`cfg_enable` through the east partition to `lnk_e_ready`), hold at FF in func by 1.3 ps and in shift by 12.6 ps on the north partition's link inputs, and hold at TT in shift by 1.2 ps (`signoff/pending`, row `flat_timing`). The north partition's inputs abut their ports, with no cell of the top on the path, so no repair of the top reaches them; in shift, flat timing counts the port budgets from a register of the north partition, nearest the mean of both levels' registers, and sign-off from a top register (`runs/mends.rst`, "Flat timing's crossing paths"). The flat repair's lists are chosen on estimated parasitics for the nets they add, and each round's routes moved neighbouring skid registers' hold by a few ps; a third round was not run. The last repair's router laid the same short at the east partition's west edge in the northeast mouth in every session until the flat repair routed the nets there again; closing the layers next to that edge made 18 violations (run "edge blockages"). The mouth's overflow (50 units at global route in run "mends, sixth build", whose global routes the seventh build reuses; `signoff/pending`, row `route_overflow`) stays, and a box that keeps the merge table out of it is not built.
+- The top of the current commit is not closed (run "windows, top sign-off"; `signoff/pending`, rows `dar_top:slack`, `dar_top:clocks`, `dar_top:routing`): setup at SS misses by 29.7 ps from the broadcast valid register through the allocator to an output's credit count, where the last repair's second round estimated +5.0 ps before routing its changes and read -29.7 ps after; the outputs' hold against `dbg_clk_out` misses by up to 7.2 ps at FF and shift hold by 1.4 ps; the local egress's trace registers stand 61.5 ps from the port registers' mean clock arrival (limit 50 ps); and the router leaves 3 violations against the east partition's edge in the northeast mouth. No flat repair list is written for these routes (its generator was stopped in its setup session, run "windows, flat list"). Flat timing of both levels on the same layout (run "windows, top, flat") misses setup at SS by 29.7 ps, hold in func by up to 13.4 ps and in shift by up to 18.6 ps at FF (row `flat_timing`). The global route overflows by 181 units at the northeast mouth and, since the request table grew, the southeast one (row `route_overflow`); a box that keeps the merge table and the local port's logic out of the mouths is not built. The layout of commit 82e1c93 met every sign-off item but the tool rows with two flat repair rounds (run "mends, seventh build, sign-off"), and its lists are kept in `eco/82e1c93`.
+- Mutant 10 of the top's draw survives (doc/verification.rst, Mutants): it removes credit 14's real-response mark on value 1 on any response with `seq[0]` 1, and the bench's timeout cases mark only credits 6 to 9.
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
