@@ -286,7 +286,7 @@ missing top netlist and has no stage row.
 Runs of the function checks after release 1.3 are recorded in ``mends.rst``:
 "mends, bench before" (the new tests on release 1.3's RTL, five runs failing),
 "mends, first draw" (a new top survivor), "mends, mutant 104" (caught),
-"mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "windows, bench on the old table" and "windows, bench" (the timeout marks' windows), "mutant 10, bench on the mutant" and "mutant 10, bench" (the case that answers mutant 10), "windows, function" (the top's draw on the windowed table: survivors 4, 10 and 102), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
+"mends, function" (all levels pass), "expired marks, bench" (the case that answers mutant 5), "windows, bench on the old table" and "windows, bench" (the timeout marks' windows), "mutant 10, bench on the mutant" and "mutant 10, bench" (the case that answers mutant 10), "windows, function" (the top's draw on the windowed table: survivors 4, 10 and 102), "windows, CI" (``.ci/run`` on a clean clone of 0ac1ac1 with an empty HOME: 18 passed, 0 failed, 798 s), "gatesim guard, partitions sign-off" and "gatesim guard, partitions sign-off 2" (the bench's guarded head lookup; SIGNOFF PASS on both partitions), "marks, bench before", "marks, first
 mend", "marks, bench", "marks, first draw", "marks, function", "marks,
 partitions sign-off", "marks, CI" (the request table's marks), "mends, sixth build, CI" (18 passed), "mends, seventh build, CI" (18 passed), "mends, own checks before the top" and "mends, seventh build, own checks" (every own check passes but flat timing, every broken input caught), "mends, seventh build, hand-off" (both views pass), "shift gates"
 (flat timing of a partition's netlist in shift with the old and new
