@@ -278,8 +278,8 @@ Results
 
 The table gives the runs of the sign-off configuration on the current RTL,
 from ``signoff run signoff/dar_top.toml --only
-lock,design,bench,mutants,coverage``, which passes (run "mends, function",
-``runs/mends.rst``). All twelve runs take 9 to 14 s of wall time together in
+lock,design,bench,mutants,coverage``, which passes (run "windows, CI" on
+0ac1ac1, and the same checks in run "windows, top sign-off", ``runs/mends.rst``). All twelve runs take 9 to 14 s of wall time together in
 the RTL simulation on this machine (runs "windows, bench" and "mutant 10,
 bench"), within the 40 s that sign-off allows. In each run but ``test=resets`` the reset gate closes
 once, at the start, with 978 samples while it is closed (run "windows,
@@ -310,12 +310,15 @@ saturation of the CRC counts.
 Coverage
 ~~~~~~~~
 
-All runs together reach 99.5% of the RTL's lines and 99.1% of its branches,
-against 90% each (run "mends, function"). Each
-partition variant reaches all of its 334 lines and 148 of its 149 branches. The branches not reached are the saturation
-of a counter sum in ``dar_config_regs``, of the bad-CRC run in
-``dar_link_state`` and of the backlog in ``dar_pulse_merge``, and the bad CRC
-inside a packet at the local egress, which no input can reach.
+All runs together reach 99.4% of the RTL's lines (1,286 of 1,294) and 99.0%
+of its branches (473 of 478), against 90% each (run "windows, top sign-off").
+Each partition variant reaches all of its 335 lines and 148 of its 149
+branches (run "windows, partitions sign-off"). The branches not reached are
+the saturation of a counter sum in ``dar_config_regs``, of the bad-CRC run in
+``dar_link_state`` and of the backlog in ``dar_pulse_merge``, the bad CRC
+inside a packet at the local egress, which no input can reach, and in
+``dar_req_table`` the removal of a timeout mark for the ERR_RSP by a late
+ERR_RSP, which no case of the bench makes.
 
 Mutants
 ~~~~~~~
@@ -325,7 +328,7 @@ partition is mutated where it stands in this bench, as ``dut.u_link_n`` for
 ``dar_link_ns`` and ``dut.u_link_e`` for ``dar_link_ew``, so the mutant also
 acts in the partition placed opposite (``u_link_s`` and ``u_link_w``). The
 partitions' figures are from their full sign-off on the current RTL and bench
-(run "gatesim guard, partitions sign-off 2", with ``-D variant=ns`` and ``-D
+(run "windows, partitions sign-off", with ``-D variant=ns`` and ``-D
 variant=ew``). The top's are from run "windows, function" (``signoff run
 signoff/dar_top.toml --only lock,design,bench,mutants,coverage``), the first
 draw on the request table whose timeout marks end with their request's window

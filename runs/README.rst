@@ -211,6 +211,8 @@ gatesim guard, partitions 2      dar_link_ns  final  +17.3 ps   0            +8.
 gatesim guard, partitions 2      dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
 gatesim guard, partitions        dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
 gatesim guard, partitions        dar_link_ew  final  +16.6 ps   0            +9.0    0         0       14,177         66.2%
+windows, partitions              dar_link_ns  final  +17.9 ps   0            +8.2    0         0       13,970         65.6%
+windows, partitions              dar_link_ew  final  +7.0 ps    0            +8.8    0         0       14,192         66.2%
 windows, partitions sign-off     dar_link_ns  final  +17.3 ps   0            +8.2    0         0       13,970         65.6%
 windows, partitions sign-off     dar_link_ew  final  +9.4 ps    0            +8.8    0         0       14,192         66.2%
 windows, top                     dar_top      dpl    +0.5 ps    0            -       -         -       68,879         76.6%
@@ -222,6 +224,7 @@ windows, top                     dar_top      drive  -29.7 ps   -265.7 ps    +3.
 windows, top                     dar_top      final  -29.7 ps   -265.7 ps    +3.2    -         3       77,809         80.4%
 windows, top sign-off            dar_top      final  -29.7 ps   -265.7 ps    -7.2    -         3       77,809         80.4%
 windows, top, flat               dar_top      final  -29.7 ps   -283.8 ps    -18.6   -         -       -              -
+windows, flat list               dar_top      flat   -          -            -       -         -       -              -
 ===============================  ===========  =====  =========  ===========  ======  ========  ======  =============  ===============
 
 The "windows" rows are every level laid out again from an empty build folder
@@ -231,7 +234,8 @@ repair round, and its sign-off row gives the worst hold item, the outputs'
 hold against ``dbg_clk_out`` at FF. Run "windows, top, flat" is ``make
 flat-timing`` on that layout, whose hold column is shift at FF. Run "windows,
 flat list", the flat repair list for these routes, was stopped in its setup
-session and has no row.
+session: its row has no figures, since it wrote no list (its setup session
+still read -16.0 ps at SS after three rounds of sizing).
 
 The "mends, seventh build" rows are the top's last repair and every later
 stage again on the sixth build's detailed routes, with two rounds of the flat
