@@ -303,7 +303,7 @@ SS in release 1.0), and sign-off's electrical check passes its slew and
 capacitance items in releases 1.1 and 1.2. Beyond them:
 
 - The top of the current commit is not closed (run "windows, top sign-off"; `signoff/pending`, rows `dar_top:slack`, `dar_top:clocks`, `dar_top:routing`): setup at SS misses by 29.7 ps from the broadcast valid register through the allocator to an output's credit count, where the last repair's second round estimated +5.0 ps before routing its changes and read -29.7 ps after; the outputs' hold against `dbg_clk_out` misses by up to 7.2 ps at FF and shift hold by 1.4 ps; the local egress's trace registers stand 61.5 ps from the port registers' mean clock arrival (limit 50 ps); and the router leaves 3 violations against the east partition's edge in the northeast mouth. No flat repair list is written for these routes (its generator was stopped in its setup session, run "windows, flat list"). Flat timing of both levels on the same layout (run "windows, top, flat") misses setup at SS by 29.7 ps, hold in func by up to 13.4 ps and in shift by up to 18.6 ps at FF (row `flat_timing`). The global route overflows by 181 units at the northeast mouth and, since the request table grew, the southeast one (row `route_overflow`); a box that keeps the merge table and the local port's logic out of the mouths is not built. The layout of commit 82e1c93 met every sign-off item but the tool rows with two flat repair rounds (run "mends, seventh build, sign-off"), and its lists are kept in `eco/82e1c93`.
-- Mutant 10 of the top's draw survives (doc/verification.rst, Mutants): it removes credit 14's real-response mark on value 1 on any response with `seq[0]` 1, and the bench's timeout cases mark only credits 6 to 9.
+- Mutant 10 of the top's draw survives (doc/verification.rst, Mutants): it removes credit 14's real-response mark on value 1 on any response with `seq[0]` 1, and the bench's timeout cases mark only credits 6 to 9. No case reaches the removal of a mark for the ERR_RSP by a late ERR_RSP (`dar_req_table.sv:252`, the one branch of the table that coverage lists).
 - Flat timing of both levels passes in release 1.2 only through the top's flat repair, a change list chosen on flat timing of release 1.1's routes, where flat timing missed setup by 19.6 ps at SS in func on 12 endpoints (from the top's port enable `u_clock_reset/cfg_enable` through the west partition to `lnk_w_ready`, and from `scan_in` to scan inputs in the partitions) and hold by less than 0.1 ps at FF on 1 endpoint (a partition's queue output into a crossbar skid register), while sign-off on the partitions' Liberty views met both (run "release 1.1"). The list is chosen by a script outside the build, so a change upstream of the top's last stages needs `scripts/flat_eco.sh` run again, and the stage stops on a list that no longer matches the layout. Sign-off's timing of the top on the views and flat timing agree only after the repair; the lasting cure is the revision of the budgets below.
 - The cause is in the partitions' timing views (run "views at the budget", `runs/views.rst`). `write_timing_model` gives each input pin one scalar setup and hold value, taken at the transition that the session sets there, and release 1.0's views were written at an ideal edge while the top leaves 374 of the 713 partition inputs that it drives over 80 ps at SS, up to 358 ps: `dar_link_ns`'s view asks about 38 ps more setup at 150 ps than at an ideal edge. And a view's clock-to-output arc carries the partition's late delay, which the top's early derate shortens for hold: alone, the partition's early analysis of its outputs arrived at 0.879 to 1.0 times the view's arcs at FF. A revision of the budgets follows from it: the partitions closed and characterised with an 80 ps transition budget at the inputs that the top drives (the die's 20 ps driver transition at the link inputs), published as each pin's `max_transition`, so that the top's repairs and sign-off hold the top to it (sign-off itself keeps reading the specification's `BUFx4` driver at the partition's inputs, as its `sdc` check asks), the partitions' arcs derated 0.90 early at the top, and each partition's clock pin aimed with its registers' mean clock insertion, which its view publishes, in place of the view's `max_clock_tree_path` (the latest register: 211.5 ps against a mean of about 160 ps at SS). On release 1.0's layout, timed with such views, setup at SS reads -5.9 ps and 375 partition pins are over 80 ps, and hold at FF -3.4 ps with the 0.90 derate; the revision changes both partitions' constraints and views and so every stage of both levels, and is not in this release.
 - A drive repair of the partitions' input transitions on the routed top, without the views' budget, was tried after release 1.0 (run "drive repair" and the round after it, `runs/drive.rst`): it sized 339 drivers and met setup (+5.6 ps) and hold (+5.0 ps) on the flow's extraction after one more round of the last repair, but its final layout (run "drive trial, final") had 12 pins over the slew limit at SS (up to 0.395 ns, crossbar registers' `QN` pins and the sized inverters' inputs) and 2 router markers on `cfg_enable` (spacing on M6 to the routing blockage over `u_link_w`, found again by sign-off's `routing` alone in run "fix, first round, routing" and not cleared by new global routes around them), and flat timing improved only to -17.4 ps setup at SS (8 endpoints) with hold +2.1 ps at FF (run "drive trial, flat", `runs/drive_flat.txt`). It is not in the flow; its stage, now with a check of the limits after its routing, serves the top's slew repair. The repair sessions on the routes (the last repair, the drive repair and its round after) repeat part of each other's code, which is to be shared.
