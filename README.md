@@ -173,7 +173,7 @@ the flow (`runs/mends.rst`):
 | `dar_link_ns` | SIGNOFF PASS, 28 passed, laid out again with the same result as before; setup at SS +17.3 ps in func and +425.6 ps in shift; hold +8.2 ps at FF and +32.5 ps at SS in both modes; IR drop 0.54%; 13,970 cells, utilization 65.6% | "windows, partitions sign-off" |
 | `dar_link_ew` | SIGNOFF PASS, 28 passed, laid out again with other routes than before; setup at SS +9.4 ps in func and +404.9 ps in shift; hold +8.8 ps at FF and +36.9 ps at SS in both modes; IR drop 0.49%; 14,192 cells, utilization 66.2% | "windows, partitions sign-off" |
 | `dar_top` | routed to GDS with no flat repair round; SIGNOFF FAIL, 25 passed: setup at SS -29.7 ps in func (19 endpoints), +148.0 ps at TT, +213.2 ps at FF, +261.9 ps at SS in shift; hold +5.6 ps at SS, +10.4 ps at TT, +3.2 ps at FF in func and -1.4 ps at FF in shift (11 endpoints); the outputs' hold against `dbg_clk_out` -2.1 ps at SS and -7.2 ps at FF; port skew 61.5 ps (limit 50); 3 router violations; DRC, LVS, equivalence, crossings, IR drop 1.77%, gate-level simulation 24 of 24, levels and goals pass; power 237.7 mW, 77,809 cells, utilization 80.4%; figures recorded in `runs/signoff.csv` | "windows, top" and "windows, top sign-off" (`runs/mends.rst`) |
-| `.ci/run` on a clean clone of 0ac1ac1, empty HOME | 18 passed, 0 failed, 798 s; the later commits change only the README and the run records | "windows, CI" |
+| `.ci/run` on a clean clone of 0ac1ac1, empty HOME | 18 passed, 0 failed, 798 s; the later commits change only the README, doc/verification.rst and the run records | "windows, CI" |
 | `make model` | both models pass with the same states as before, all seven mutants fail as they must, 126 s | "mends, own checks before the top" |
 
 On the current commit, `make signoff`'s pieces were run one by one on one
